@@ -1,0 +1,205 @@
+.. ============================================================================
+.. design_review.rst : review findings on the plan and their cover
+.. ============================================================================
+
+========================
+Hawfinch-SME plan review
+========================
+
+1. Findings
+===========
+
+The plan was read against the customer's requirements by working concrete
+cases through it. Each finding below was shown with a failing case and led to
+a change of the plan or the specification. The table gives the case, its
+severity, the fix, and the test or run that covers it. Run names are those of
+the testbench (``test=NAME``) and of the records in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A flat run at distance 1 extends into source words not yet written,
+       or written only after a candidate read, and matches the previous
+       CTU's pixels in that slot.
+     - high
+     - Source writes take their bank ahead of reads. The match unit keeps a
+       committed-word count and holds any read whose operand reaches an
+       unwritten word.
+     - ``test=frontier``: flat runs at distances 1 to 3 across the arrival
+       frontier with random source gaps, against the model.
+   * - R2
+     - CTU n still searches its last positions when CTU n+1 arrives, so an
+       early slot swap misreads n and a late one overwrites it.
+     - high
+     - ``src_ready`` is low from a CTU's last beat to its last decision, and
+       the slot, generation, palette, left flag and settings change together.
+     - ``test=frontier`` with back-to-back CTUs ending in text, against the
+       model. An RTL assertion checks that no beat is accepted in that
+       interval.
+   * - R3
+     - In a photographic region a group waits about 35 cycles for its first
+       compare, against the 10-cycle bound of the lookahead.
+     - high
+     - Beats are accepted only when the hash unit needs them and the
+       lookahead has room. The head candidate of each group's first position
+       has a reserved issue slot and is compared on the group's own pixels.
+     - RTL assertion on every group of every run, the photographic CTUs of
+       ``test=workload`` included.
+   * - R4
+     - A core reset after beat 600, with the capture DMA still running,
+       splices every later CTU from two.
+     - high
+     - A CTU ends at ``src_last`` or at its 1,024th beat, a short CTU is
+       padded, the same rule holds on ``recon_last``, and the DMA, the
+       reconstruction sender and the entropy coder are reset with the core.
+     - ``test=framing`` (early, late and missing ``last`` on both streams)
+       and ``test=core_reset``.
+   * - R5
+     - ``RECON_EN`` cleared for ten CTUs leaves their reconstructions queued,
+       so a later CTU searches stale pixels as its left CTU, or the block
+       waits for ever.
+     - high
+     - ``RECON_EN`` is latched per CTU and the stream is always drained in
+       order. Reconstructions of CTUs coded without it are discarded.
+     - ``test=recon`` toggles ``RECON_EN`` with reconstructions that differ
+       from the source.
+   * - R6
+     - Head entries keep their power-up contents, and a stale valid head
+       gives the hardware a candidate that the model never had.
+     - high
+     - All 512 head words are cleared after each core reset, with
+       ``src_ready`` low meanwhile.
+     - Gate-level runs from random starts, and ``test=core_reset`` after
+       traffic.
+   * - R7
+     - A core reset alone sets the core's depth back to 8 while ``SEARCH``
+       reads 16, an APB reset makes a receiver flag a CTU done that never
+       happened, and two errors in one ``pclk`` period cancel.
+     - high
+     - The core asks for the whole configuration after either reset, error
+       flags are sticky levels in the core, and each domain sees the other's
+       reset.
+     - ``test=core_reset``, ``test=apb_reset`` and ``test=errors``.
+   * - R8
+     - The compare loop as first drawn (compare, count, add, next address,
+       issue, fan-out, setup) takes about 920 ps at SS.
+     - high
+     - The extension address is the previous one plus C, formed a cycle
+       early, so only the all-match result reaches the macro address pins.
+     - Placed timing of the loop at SS, in runs/.
+   * - R9
+     - Macro clocks 40 ps late leave -56 ps of hold at FF on about 2,400
+       macro inputs.
+     - medium
+     - The macros' clock pins are planned about 40 ps early instead.
+     - Clock tree report of the macro offset and the hold buffer count, in
+       runs/.
+   * - R10
+     - Two photographic, six text and four other CTUs cost about 8,190
+       cycles per CTU.
+     - medium
+     - The ``GOOD_LENGTH`` rule, search settings chosen on the model's cycle
+       estimate, the workload mix stated in the specification, and the
+       slowest CTU printed.
+     - ``test=workload`` prints ``FIGURE ctu_cycles``, compared with the
+       model's estimate.
+   * - R11
+     - ``CHAIN_DEPTH`` of 0 or 17 to 31 has no defined effect, and at 0 a
+       search may never end.
+     - low
+     - Clamped to 1 to 16 in the model and the RTL.
+     - ``test=config`` writes 0, 17 and 31.
+   * - R12
+     - Positions 4,094 and 4,095 are never linked, so the last chain word is
+       never written and the lazy search at 4,094 has no head.
+     - medium
+     - The partial chain word is written with invalid links, and searches
+       there return no candidate.
+     - ``test=frontier`` includes a CTU that ends in a repeated pattern.
+   * - R13
+     - At C = 16 an operand spans five source words and four banks give
+       four.
+     - medium
+     - The first operand is read over two cycles into a shared register.
+     - Applies only if C = 16 is chosen. The first synthesis kept C = 8
+       (runs/).
+   * - R14
+     - 54 mW of macros draw about 86 mA per rail against 15.75 mV, and a
+       grid fed along whole straps hides the drop.
+     - medium
+     - The feed pitch is derived before the grid is built, and sign-off
+       feeds the grid at points of that pitch.
+     - Sign-off ``ir`` with point sources.
+   * - R15
+     - The ECO's parity check reads pixels past the CTU end, unwritten after
+       a reset.
+     - low
+     - The check is masked to the pixels that the compare counts.
+     - ECO testbench run after a reset.
+   * - R16
+     - The listed units count to about 20,000 to 25,000 cells at C = 8, not
+       50,000.
+     - medium
+     - The first synthesis decides C, and the planned size is corrected if
+       C = 16 falls short. Nothing is added to reach a size.
+     - First synthesis cell count, in runs/.
+   * - R17
+     - After a core reset alone, the reconstruction sender continues with
+       the rest of an old CTU, and its beats are taken as the reconstruction
+       of the first new CTU, shifting every later one by a CTU.
+     - high
+     - The interface specification requires the sender to be reset with the
+       core and to drop every beat from before the reset.
+     - ``test=core_reset`` with a sender that follows that rule.
+   * - R18
+     - A string longer than the lookahead waits for source words that are
+       accepted only when the lookahead has room, which needs the string's
+       decision.
+     - high
+     - Lookahead groups that a running match of 16 pixels or more has
+       covered are freed, because such a string is always coded.
+     - ``test=frontier`` codes strings longer than 64 pixels under source
+       gaps.
+   * - R19
+     - Two different error flags rising within one ``pclk`` period flip a
+       shared toggle twice and raise no interrupt, then or later.
+     - high
+     - Each sticky flag crosses as a level, and ``IRQ_STATUS.ERROR`` is high
+       while any of them is set. Toggles carry CTU done only.
+     - ``test=errors``.
+   * - R20
+     - Losing the beat that carries ``src_last`` merges two CTUs and discards
+       the next one, so every later CTU reaches the entropy coder one place
+       early, and two such losses hang the reconstruction stream.
+     - high
+     - No beat is discarded. A CTU ends at ``src_last`` or its 1,024th beat,
+       and the next beat starts the next CTU, so a lost beat damages two
+       CTUs and the count of CTUs is kept.
+     - ``test=framing`` with a lost ``last`` beat on both streams.
+   * - R21
+     - A core reset alone returns the CTU-done toggle to 0 while the
+       register side still holds 1, which raises a CTU done for an aborted
+       CTU.
+     - medium
+     - Each domain synchronizes the other's reset, suppresses events and
+       reloads its history while the peer is in reset, and detects events
+       one stage later than the suppression.
+     - ``test=core_reset`` with an odd and an even number of completed CTUs
+       before the reset.
+   * - R22
+     - A group's first compare needs the next beat's pixels, which the
+       committed-word check holds back, so no result comes within 10 cycles
+       when the DMA pauses.
+     - high
+     - The first compare covers the group's own four pixels only. A count
+       of four is provisional, and the search continues at offset 4 without
+       skipping a pixel.
+     - RTL assertion on every group, and ``test=frontier`` with source
+       gaps.

@@ -1,0 +1,464 @@
+.. ============================================================================
+.. plan.rst : Hawfinch-SME specification, floorplan and clocking
+.. ============================================================================
+
+==============================
+Hawfinch-SME specification
+==============================
+
+1. Design
+=========
+
+Hawfinch-SME is the dictionary string-match encoder of one of the four
+screen-content engines of a cloud-desktop encoder chip. It codes one 64x64
+CTU of 8-bit RGB 4:4:4 pixels at a time. Every pixel is coded as part of a
+string copied from earlier pixels, as an index into the CTU's 8-color
+palette, or as an unmatched pixel. The syntax leaves on a 64-bit stream to
+the adjacent entropy coder.
+
+Each engine covers a quarter of an 8K60 desktop, 498 Mpx/s. At the 1.0 GHz
+core clock that is 2.008 cycles per pixel, and with 5% margin on the rate the
+engine must average 1.9 cycles per pixel, or 7,800 cycles per CTU of 4,096
+pixels.
+
+The block is built flat as the level ``hawfinch`` (top module ``hawfinch``).
+Its coding tools are exact, so the reconstruction of a pixel equals its
+source pixel. The ports and registers are specified in the interface
+specification. This document gives the function, the units, the memories,
+the throughput, and the floorplan and clocking.
+
+2. Pixels, positions and slots
+==============================
+
+A pixel is 24 bits with R in bits 23 to 16, G in bits 15 to 8 and B in bits
+7 to 0. The position p of a pixel counts in raster order inside its CTU
+(p = 64y + x, 0 to 4095). Strings run across row ends in that order.
+
+A pixel group is the four pixels of one source beat, group g holding
+positions 4g to 4g + 3.
+
+The window holds two slots of 4,096 pixels. A CTU is given a 2-bit
+generation number, which is 0 for the first CTU after a core reset and
+increases by one (modulo 4) with every CTU. The CTU with generation G is
+written into slot G[0], the current slot, and the other slot, the left slot,
+holds the CTU coded before it. The physical window position of pixel q of
+slot s is w = 4096s + q, a 13-bit number.
+
+Searches address a virtual array X of 8,192 pixels in which X[0..4095] is the
+left slot and X[4096..8191] the current slot, so position p of the CTU being
+coded is X[4096 + p]. A candidate at virtual position v has the distance
+D = 4096 + p - v (1 to 8,191).
+
+A CTU has a left CTU when the ``src_row_start`` bit of its first beat is 0
+and it is not the first CTU after a core reset. The left slot is read only
+when the CTU has a left CTU.
+
+3. Hash and link tables
+=======================
+
+3.1 Hash function
+-----------------
+
+Position p (0 to 4,093) is hashed from the pixels a = S[p], b = S[p+1] and
+c = S[p+2] of the source CTU S. With rotl(x, n) a left rotation of a 24-bit
+word by n bits, the hash is computed as follows.
+
+.. code-block:: text
+
+   x     = a ^ rotl(b, 7) ^ rotl(c, 14)
+   index = x[10:0] ^ x[21:11]          11 bits, the head table entry
+   tag   = x[23:22] ^ x[12:11]         2 bits, the check tag
+
+Positions 4,094 and 4,095 are not hashed and not linked.
+
+3.2 Head and chain entries
+--------------------------
+
+The head table has 2,048 entries and the chain table 8,192, one for each
+physical window position. Both hold 16-bit entries, laid out as in the table
+below.
+
+============  ==============  ===============================
+Bits          Head entry      Chain entry
+============  ==============  ===============================
+12 to 0       position w      link, the position w' it names
+13            valid           valid
+15 to 14      generation      tag of the entry's own position
+============  ==============  ===============================
+
+A head entry read while coding the CTU with generation G, at position p of
+slot s = G[0], names a usable candidate in one of two cases.
+
+* Current: valid is 1, the generation equals G, and w[11:0] < p.
+* Left: valid is 1, the generation equals G - 1 (modulo 4), and the CTU has
+  a left CTU.
+
+Any other head entry names no candidate. The generation is only 2 bits wide,
+so an entry from four CTUs back can pass the first test. It then names a
+pixel of the current CTU below p, which is a candidate like any other, and
+the model keeps the same table state so both agree.
+
+3.3 Linking
+-----------
+
+For p = 0 to 4,093 in order, with (index, tag) the hash of p:
+
+#. The head entry at index is read. It must reflect the write made for p - 1.
+#. The chain entry of window position 4096s + p is written with the link set
+   to the head entry's position, valid set when the head entry names a
+   usable candidate under section 3.2, and the tag set to the tag of p.
+#. The head entry at index is written with position 4096s + p, valid 1 and
+   generation G.
+
+The chain entries of positions 4,094 and 4,095 are written with valid 0.
+After a core reset every head entry is cleared to zero before the first CTU
+is accepted. Chain entries are never cleared, because an entry is always
+written before it can be read.
+
+4. Search
+=========
+
+4.1 Candidates
+--------------
+
+The search at position p with depth d visits candidates c1, c2 and so on,
+up to d of them.
+
+* c1 is the head candidate, the position that linking p read from the head
+  table, if that entry names a usable candidate. Otherwise the search has no
+  candidate. Positions 4,094 and 4,095 have no candidate.
+* c(k+1) is the link of the chain entry at c(k), unless that entry's valid
+  bit is 0, or c(k) lies in the left slot and the link lies in the current
+  slot. Either case ends the walk. The second case names a pixel two CTUs
+  back.
+
+A candidate ck with k of 2 or more whose chain entry's tag differs from the
+tag of p is skipped, taken as length 0, and still counts toward d. The head
+candidate is always compared.
+
+4.2 Length
+----------
+
+The length of a compared candidate at virtual position v is the largest
+L such that X[v + i] = S[p + i] for every i < L, with p + L at most 4,096.
+Strings may overlap the pixels that they code (v + L greater than 4096 + p).
+The current slot holds the CTU's own source pixels, so X[4096 + q] = S[q].
+
+4.3 Best candidate and early end
+--------------------------------
+
+The candidates are taken in order k = 1, 2, and so on. A candidate becomes
+the best when its length is greater than the best so far, so the earlier
+candidate wins a tie. The search ends after the candidate whose length is at
+least ``NICE_LENGTH`` or reaches the end of the CTU (p + L = 4,096), after
+the d-th candidate, or when the walk ends. The result of search(p, d) is the
+best length L and its distance D, and is taken as no string when L is below
+3 (the minimum length).
+
+4.4 Search settings
+-------------------
+
+The settings are read from the ``SEARCH`` register when the CTU starts.
+Their use is given in the table below.
+
+=============  ========  ======================================================
+Setting        Reset     Use
+=============  ========  ======================================================
+CHAIN_DEPTH    8         candidates visited, clamped to 1 to 16
+NICE_LENGTH    16        a candidate this long ends the search
+GOOD_LENGTH    4         a string this long has its lazy search at depth d/4
+LAZY_LIMIT     16        a string this long skips the lazy search
+=============  ========  ======================================================
+
+With D the clamped depth, the lazy search uses depth max(1, D div 4) when the
+string at p is at least ``GOOD_LENGTH`` long, and D otherwise.
+
+5. Decision
+===========
+
+5.1 Element costs
+-----------------
+
+Each element has a bit count. EG(n) below is the length of the order-0
+Exp-Golomb code of n, 2 floor(log2(n + 1)) + 1.
+
+==================  ====================================  ====================
+Element             Code                                  Bits
+==================  ====================================  ====================
+String (L, D)       ``1``, EG code of L - 3, EG code      1 + EG(L-3) + EG(D-1)
+                    of D - 1
+Palette index i     ``01``, i in 3 bits                   5
+Unmatched pixel     ``00``, R, G and B in 8 bits each     26
+==================  ====================================  ====================
+
+The cost of coding pixel p alone is 5 when S[p] is in the palette at that
+point and 26 otherwise. A string (L, D) at p is taken by rate when its bit
+count is less than L times the cost of coding pixel p alone.
+
+5.2 Palette
+-----------
+
+The palette has eight entries, each a valid bit and a pixel, and a
+round-robin pointer. It is empty, with the pointer at 0, when a CTU starts.
+A pixel coded alone is coded as the index of the lowest valid entry equal to
+it, if there is one. Otherwise it is coded as an unmatched pixel, written
+into the entry at the pointer, and the pointer advances by one modulo 8.
+Pixels coded inside strings leave the palette unchanged. The decoder keeps
+the same palette, so none is sent.
+
+5.3 Lazy choice
+---------------
+
+The decision walks the CTU from p = 0 as follows, with D the clamped depth.
+
+#. (L0, D0) = search(p, D).
+#. If L0 is at least 3, ``LAZY_EN`` is 1, L0 is below ``LAZY_LIMIT`` and p
+   is below 4,095, then (L1, D1) = search(p + 1, d1) with the lazy depth d1
+   of section 4.4. If L1 is greater than L0, pixel p is coded alone, and
+   position p + 1 is decided at once without a further lazy search: the
+   string (L1, D1) is coded if it is taken by rate, and pixel p + 1 is coded
+   alone otherwise. The walk continues after what was coded.
+#. Otherwise the string (L0, D0) is coded if L0 is at least 3 and it is taken
+   by rate, and pixel p is coded alone otherwise.
+
+Positions covered by a coded string are never searched again. The syntax is
+a function of the CTU's pixels, its left slot, the link tables and the
+settings alone, and never of stalls on any port.
+
+6. Syntax and packing
+=====================
+
+The elements of a CTU form one bit string in coding order, each code written
+most significant bit first. Exp-Golomb codes are written as k zeros followed
+by n + 1 in k + 1 bits, where k = floor(log2(n + 1)). The bit string is cut
+into 64-bit words, its first bit in bit 63 of the first word, and the last
+word is padded with zeros. ``ec_last`` marks the last word of the CTU. A CTU
+always has at least one element, so it has at least one word.
+
+The packer merges the variable-length codes with a shift-and-mask merge of
+the kind described in A flexible transport stream processor for DTV (section
+II.B, the merge instruction). A string code is at most 49 bits long, so one
+code is merged into a word and its overflow per cycle.
+
+7. CTU framing, slots and reconstruction
+========================================
+
+7.1 Source framing
+------------------
+
+A CTU ends at the beat that carries ``src_last`` or at its 1,024th beat,
+whichever comes first. A CTU that ends before its 1,024th beat is completed
+by repeating the last pixel of its last beat. A CTU that reaches its 1,024th
+beat without ``src_last`` ends there, and the next beat starts the next CTU.
+In both cases the source framing error flag is set. A lost beat damages the
+CTU that it belonged to, and when it carried ``src_last`` also the CTU after
+it, and the stream is aligned again from the following ``src_last``. The number of CTUs coded
+equals the number of CTUs sent when a beat is lost, and exceeds it by one
+when a beat is added.
+
+7.2 Slot swap
+-------------
+
+``src_ready`` is low from the cycle after a CTU's last beat (or its last
+padding beat) until the CTU's last element is decided. The slot, the
+generation, the palette, the left-CTU flag, ``RECON_EN`` and the search
+settings then change together, when the next CTU's first beat is accepted.
+
+7.3 Reconstruction
+------------------
+
+The reconstructed stream carries, in coding order, one reconstruction for
+every CTU that the block has coded, in the source format and with the same
+framing rule on ``recon_last``. Its framing error sets the reconstructed
+framing error flag. A beat of a CTU's reconstruction is accepted only once
+that CTU's last element is decided.
+
+``CTRL.RECON_EN`` is latched with each CTU. The reconstruction of a CTU coded
+with ``RECON_EN`` set is written into that CTU's slot. The reconstruction of
+a CTU coded with it clear is accepted and discarded, and the slot keeps the
+source pixels. A CTU cannot start before the reconstruction of the CTU two
+before it has been written in full, if that CTU was coded with ``RECON_EN``
+set, because it reuses the slot.
+
+The syntax is exact against the reference model when every written
+reconstruction equals the source, or has arrived in full before the next
+CTU's first source beat. Otherwise a compare can read some words of the left
+slot before and some after their reconstruction is written.
+
+8. Units and pipeline
+=====================
+
+The data flows from west to east through the units below. Each is one module
+or a small group of them, and every macro, clock gate and synchronizer sits
+behind a wrapper module.
+
+=====================  ==========================================================
+Unit                   Function
+=====================  ==========================================================
+Source ingress         Registers the source stream, counts beats, applies the
+                       framing rule, pads short CTUs, and passes each beat to
+                       the window, the source buffer, the hash unit and the
+                       lookahead.
+Reconstructed ingress  Registers the reconstructed stream and queues its words
+                       for the window slot of the CTU they reconstruct.
+Hash unit              Hashes one position per cycle, reads and writes the head
+                       table, and links the old head into the chain table
+                       through an eight-entry word buffer.
+Chain walker           Follows chain links for the searches in flight.
+Match unit             Issues one window and source read per cycle, rotates the
+                       words into C pixels, compares them, counts to the first
+                       mismatch and adds the count to the running length.
+Search control         Keeps the lookahead, starts the searches that the
+                       decision needs and folds candidate lengths in order.
+Decision unit          Makes the lazy choice and the rate choice and keeps the
+                       palette.
+Packer                 Merges the codes into 64-bit words and drives the
+                       entropy-coder stream through a FIFO.
+Register file          APB registers in the ``pclk`` domain, and the handshakes
+                       that carry configuration, status and events across.
+=====================  ==========================================================
+
+The compare width C is the parameter ``COMPARE_PIXELS``.
+
+9. Memories
+===========
+
+All twenty macros are the platform's fake memories, which have timing views
+for one corner only. Timing figures that rest on them are estimates, and
+sign-off adds a 10% derate to them. They are listed in the table below.
+
+=====================  ======================  =====  ==============================  =========================
+Use                    Macro                   Count  Organisation                    Accesses per cycle
+=====================  ======================  =====  ==============================  =========================
+Reconstructed window   ``fakeram_256x128``     8      2,048 words of four pixels,     3 reads for an operand,
+                                                      word u in bank u mod 8          or 1 write
+Current-CTU source     ``fakeram_256x128``     4      1,024 words of four pixels,     3 reads for an operand,
+                                                      word u in bank u mod 4          or 1 write
+Chain table            ``fakeram_256x128``     4      8,192 entries, eight to a       1 read per link,
+                                                      word, word u in bank u mod 4    1 write per 8 positions
+Hash heads             ``fakeregfile_128x64``  4      2,048 entries, four to a word,  1 read and 1 masked
+                                                      word u in bank u mod 4          write
+=====================  ======================  =====  ==============================  =========================
+
+The address maps follow from the entry layouts of section 3.2 and are given
+in the table below, for window position w, source position q, and head index
+i.
+
+============  ============  =================  ================  ==================
+Memory        Word          Bank               Address in bank   Field in the word
+============  ============  =================  ================  ==================
+Window        u = w >> 2    u[2:0]             u[10:3]           pixel w[1:0]
+Source        u = q >> 2    u[1:0]             u[9:2]            pixel q[1:0]
+Chain         u = w >> 3    u[1:0]             u[9:2]            entry w[2:0]
+Heads         u = i >> 2    u[1:0]             u[8:2]            entry i[1:0]
+============  ============  =================  ================  ==================
+
+Pixel j of a word lies in bits 24j + 23 to 24j, and entry e in bits 16e + 15
+to 16e. Bits 127 to 96 of the window and source words are spare and written
+as 0. An operand of eight pixels at any alignment spans three consecutive
+words, which lie in three different banks of the window and of the source
+buffer. A read that runs past the last word of the left slot continues with
+the first word of the current slot.
+
+Source beats are written into the current slot and the source buffer as they
+arrive, one word per beat, and take their bank ahead of any read in that
+cycle. Reconstructed words wait in a buffer of four words and take their bank
+when no read needs it, or ahead of reads once they have waited four cycles.
+The head table is a 1R1W register file, so the head read of position p and
+the head write of p - 1 happen in the same cycle, and a bypass returns the
+written entry when the indexes are equal. Chain entries are collected eight
+at a time in a word buffer and written as one word, and a chain read of an
+entry still in the buffer is served from it. The fake memories' shipped
+models OR the write data into the word, and the register file's model has the
+wrong ports, so the project simulates them with behavioural models of its own
+that have the pins of the abstracts.
+
+10. Clocks, resets and modes
+============================
+
+``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, asynchronous to each other.
+Configuration crosses from ``pclk`` to ``clk`` and status from ``clk`` to
+``pclk`` by request and acknowledge handshakes on two-flop synchronizers, with
+the data held stable while the request is pending. Single-bit levels, the
+error flags among them, cross through two-flop synchronizers.
+
+``rst_n`` and ``presetn`` are asynchronous inputs. Each is synchronized in
+its own domain and applied synchronously, because the cell library has no
+scan flop with an asynchronous reset. Each is also synchronized into the
+other domain, where it suppresses event detection and reloads the history of
+every receiver until the peer's signals have settled after the release. The
+behaviour of each reset alone is given in the interface specification.
+
+The block has two modes. In ``func`` the scan enable is held at 0. In
+``shift`` it is held at 1, and the tester drives both clocks at 100 MHz in
+phase. Every scan chain crosses between the two clock trees only through a
+lockup latch. Full scan uses 16 chains balanced within 10%, stitched by
+location after global placement. Synthesis gates every register group that
+has an enable with the library's integrated clock gate, whose test enable is
+driven by ``scan_en``.
+
+11. Throughput
+==============
+
+11.1 Cycle budget
+-----------------
+
+The budget is 7,800 cycles per CTU, averaged over the testbench's desktop
+workload at a chain depth of 8 with the source and reconstructed streams
+always valid and the entropy coder always ready. The rate is a sustained one,
+so the mean over a representative desktop is the figure, and the slowest CTU
+is printed and recorded beside it. The figure is the cycles from the first
+accepted source beat to the last syntax word, divided by the number of CTUs.
+
+The hash unit links one position per cycle, which sets a floor of 4,096
+cycles per CTU, and the searches run beside it. A search costs one issue per
+candidate compare, one per further eight pixels of a matching candidate, and
+one reserved issue per beat for the group's first compare. The chain walker
+follows one link per cycle, and the searches at p and p + 1 are in flight
+together. Photographic content has about four links per head and almost no
+strings, so every position is searched and such a CTU costs 11,000 to 15,000
+cycles. Desktop content is mostly long strings, which skip the positions that
+they cover.
+
+11.2 Workload
+-------------
+
+The workload is a strip of twelve CTUs (768 by 64 pixels) of one CTU row,
+made by a seeded generator in the model. From west to east it holds a
+gradient background with an icon and its label, an editor with coloured
+anti-aliased code text, line numbers and a scroll bar, an options dialog with
+a title bar, buttons, a text field and check boxes, an image viewer showing a
+photographic landscape, and a file manager with repeated 16 by 16 icons and a
+selected row. Consecutive CTUs continue the same windows, so the left CTU
+helps. The photograph covers 20% of the pixels and three of the twelve CTUs
+(one in four, against the required one in six at least).
+
+The string lengths that the model measures on the workload (seed 1) are given
+in the table below.
+
+===========  ===========  ===========  ===========  ===========  ===========  ============
+3 pixels     4 to 7       8 to 15      16 to 31     32 to 63     64 to 255    256 and more
+===========  ===========  ===========  ===========  ===========  ===========  ============
+156          860          776          312          175          44           5
+===========  ===========  ===========  ===========  ===========  ===========  ============
+
+11.3 Search settings
+--------------------
+
+The reset values of ``NICE_LENGTH``, ``GOOD_LENGTH`` and ``LAZY_LIMIT`` were
+chosen on the model's cycle estimate over three seeds of the workload at a
+chain depth of 8. The estimate for the chosen values and for the values first
+planned is given in the table below.
+
+=======================  ====================  ====================  ==============
+NICE, GOOD, LAZY_LIMIT   Mean cycles per CTU   Mean bits per CTU     Margin on 7,800
+=======================  ====================  ====================  ==============
+32, 8, 16 (first plan)   7,380 to 7,591        27,304                2.7% or more
+16, 4, 16 (reset)        7,012 to 7,208        27,326                7.6% or more
+=======================  ====================  ====================  ==============
+
+A ``GOOD_LENGTH`` of 4 is the largest lever, because most desktop strings are
+4 to 15 pixels long and their lazy searches then run at a quarter of the
+depth. ``LAZY_LIMIT`` moves the figure little. The bit count rises by 0.1%.
+The estimate is the model's and is compared with the testbench's figure on
+the RTL in runs/.
