@@ -1,0 +1,98 @@
+# ============================================================================
+# tools.mk : synthesis, layout and equivalence tools of the flow
+# ============================================================================
+
+SYNTH   := gatesyn
+LAYOUT  := laypnr
+EQCHECK := eqcheck
+SIM     := poppy
+
+# Stages are redone when a tool changes, so its version joins each hash.
+SYNTH_VERSION       := $(shell $(SYNTH) --version 2>/dev/null)
+LAYOUT_VERSION      := $(shell $(LAYOUT) -version 2>/dev/null)
+EQUIVALENCE_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
+
+# ----------------------------------------------------------------------------
+# Commands
+# ----------------------------------------------------------------------------
+
+# SYNTH_DIR, RTL_FILES, SDC_FILE and NUM_CORES come from the environment.
+SYNTHESIZE = $(SYNTH) tools/synth.tcl
+
+# The stage scripts are OpenROAD Tcl, run to their end.
+RUN_LAYOUT = $(LAYOUT) -exit
+
+# Messages that fail a stage: constraints that name nothing and constraint
+# commands that do nothing.
+SYNTH_LOG_ERRORS  := 'SDC-002'
+LAYOUT_LOG_ERRORS := 'WARNING STA-[0-9]+\].* not found' 'WARNING STA-[0-9]+\].* does nothing'
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+
+# Two proofs chain the RTL to the placed netlist: the RTL against the
+# synthesized netlist, guided by the hints of synthesis, then that netlist
+# against the placed one. A single proof from the RTL to the placed netlist
+# ended without an answer after 500 s on some placements.
+EQ_DIR      = $(BUILD)/eqcheck
+EQ_BUDGET_S = 300
+
+define eqcheck_common
+verilog_design1_top: 'hawfinch'
+verilog_design2_top: 'hawfinch'
+liberty_files: [$(EQ_LIBS)]
+mode: replace
+clock: ['clk', 'pclk']
+control_rule: off
+constants: {scan_en: 0}
+threads: $(NUM_CORES)
+budget_wall_s: $(EQ_BUDGET_S)
+endef
+
+define eqcheck_rtl
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/synth.v', 'in/ref.v.boxes']
+coarse_cells: true
+hints: ['in/hints']
+report_json: 'rtl.json'
+log_file: 'rtl.log'
+endef
+
+define eqcheck_layout
+input_paths:
+  - ['in/synth.v']
+  - ['in/place.v']
+ignored_cells: ['TAPCELL_ASAP7_75t_R']
+report_json: 'layout.json'
+log_file: 'layout.log'
+endef
+export eqcheck_common eqcheck_rtl eqcheck_layout
+
+# The scan outputs leave the reference and copies of both netlists, since
+# the chains drive them and the RTL does not.
+$(EQ_DIR)/in/ref.v: $(EQ_DIR)/inputs.sha
+	@mkdir -p $(@D)
+	@echo "Reference of the RTL in $@"
+	@$(SYNTH) ref --top hawfinch $(addprefix --lib ,$(EQ_LIB_FILES)) --remove-port scan_out \
+	    --findings $(EQ_DIR)/in/findings.txt -o $@ $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
+
+# The RTL job takes the keys that the hints ask for, and lets an x of the
+# reference take any value where the RTL leaves one (a read past the end of
+# an array).
+$(EQ_DIR)/passed: $(EQ_DIR)/in/ref.v
+	rm -rf $(EQ_DIR)/in/hints && cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
+	python3 scripts/strip_port.py scan_out $(SYNTH_DIR)/hawfinch.v $(EQ_DIR)/in/synth.v
+	python3 scripts/strip_port.py scan_out $(PLACE_DIR)/place.v $(EQ_DIR)/in/place.v
+	printf '%s\n%s\n' "$$eqcheck_common" "$$eqcheck_rtl" > $(EQ_DIR)/rtl.yaml
+	sed -n 's/^# the job needs //p' $(EQ_DIR)/in/hints/hints.lec >> $(EQ_DIR)/rtl.yaml
+	if grep -qE '^(x|undriven|full_case|parallel_case)\b' $(EQ_DIR)/in/findings.txt; \
+	    then echo 'golden_x: dont_care' >> $(EQ_DIR)/rtl.yaml; \
+	    else echo 'golden_x: free' >> $(EQ_DIR)/rtl.yaml; fi
+	printf '%s\n%s\n' "$$eqcheck_common" "$$eqcheck_layout" > $(EQ_DIR)/layout.yaml
+	@real_dir=$$(realpath -e $(EQ_DIR)) && cd $$real_dir && for job in rtl layout; do \
+	    $(EQCHECK) --config $$job.yaml > $$job.run.log 2>&1; status=$$?; \
+	    echo "$$job: $$(grep -o 'Verdict: [A-Z-]* (exit [0-9])' $$job.run.log)"; \
+	    if [ $$status -ne 0 ]; then exit $$status; fi; done
+	@touch $@
