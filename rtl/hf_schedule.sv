@@ -1,0 +1,664 @@
+// ============================================================================
+// hf_schedule.sv : searches at the decision position and the next
+// ============================================================================
+
+module hf_schedule
+    import hf_pkg::MIN_LENGTH;
+(
+    input  logic        clk,
+    input  logic        reset,
+    input  logic        ctu_clear,
+    input  logic [4:0]  chain_depth,
+    input  logic        lazy_enable,
+    input  logic [7:0]  good_length,
+    input  logic [7:0]  lazy_limit,
+
+    // Lookahead
+    output logic [11:0] read_position,
+    input  logic        read_ready,
+    input  logic [23:0] read_pixel,
+    input  logic [12:0] read_head,
+    input  logic        read_usable,
+    input  logic [1:0]  read_tag,
+    input  logic [2:0]  read_count,
+    input  logic        ring_full,
+    output logic [10:0] keep_group,
+
+    // Jobs
+    output logic        job_valid,
+    input  logic        job_ready,
+    output logic        job_id,
+    output logic [11:0] job_position,
+    output logic [12:0] job_head,
+    output logic [1:0]  job_tag,
+    output logic [4:0]  job_depth,
+    output logic [4:0]  job_quarter_depth,
+    output logic        job_head_count_valid,
+    output logic [2:0]  job_head_count,
+    output logic        job_cancel,
+    output logic        job_cancel_id,
+    input  logic        result_valid,
+    input  logic        result_id,
+    input  logic [12:0] result_length,
+    input  logic [12:0] result_distance,
+    input  logic [12:0] result_quarter_length,
+    input  logic [12:0] result_quarter_distance,
+    input  logic [1:0]  quarter_valid,
+    input  logic [1:0][12:0] quarter_length,
+    input  logic [1:0][12:0] quarter_distance,
+    input  logic [12:0] job_lower_bound_0,
+    input  logic [12:0] job_lower_bound_1,
+
+    // Decision
+    output logic        current_done,
+    output logic        current_forced,
+    output logic [12:0] current_length,
+    output logic [12:0] current_distance,
+    output logic        current_string,
+    output logic        current_cheap,
+    output logic        current_good,
+    output logic        current_below_limit,
+    output logic [23:0] current_pixel,
+    output logic        position_last,
+    output logic        string_end,
+    output logic        decided_all,
+    output logic        next_done,
+    output logic        next_quarter_done,
+    output logic [12:0] next_length,
+    output logic [12:0] next_distance,
+    output logic        next_string,
+    output logic        next_cheap,
+    output logic [12:0] next_quarter_length,
+    output logic [12:0] next_quarter_distance,
+    output logic        next_quarter_string,
+    output logic        next_quarter_cheap,
+    input  logic        decide_string,
+    input  logic        decide_alone,
+    input  logic        decide_lazy,
+    input  logic        element_free,
+    input  logic        lazy_search,
+    input  logic        use_quarter,
+    input  logic [12:0] lazy_length,
+    input  logic [12:0] lazy_distance,
+    input  logic        lazy_string,
+    input  logic        lazy_cheap
+);
+
+    typedef enum logic [2:0] {
+        SEARCH_NONE,
+        SEARCH_LOADED,
+        SEARCH_PENDING,
+        SEARCH_RUNNING,
+        SEARCH_DONE,
+        SEARCH_SKIPPED
+    } search_state_t;
+
+    typedef struct packed {
+        logic [12:0] head;
+        logic [1:0]  tag;
+        logic [2:0]  count;
+        logic [23:0] pixel;
+    } entry_t;
+
+    typedef struct packed {
+        logic [12:0] length;
+        logic [12:0] distance;
+        logic        string_found;
+        logic        cheap;
+        logic        good;
+        logic        below_limit;
+        logic [12:0] quarter_length;
+        logic [12:0] quarter_distance;
+        logic        quarter_string;
+        logic        quarter_cheap;
+    } result_t;
+
+    typedef struct packed {
+        search_state_t state;
+        logic          id;
+        logic          bound_ok;
+        logic          quarter_only;
+        logic          quarter_known;
+        entry_t        entry;
+        result_t       result;
+    } search_t;
+
+    localparam logic [12:0] COVER_LENGTH = 13'd16;
+    localparam logic [12:0] SURE_LENGTH  = 13'd10;
+    localparam int          QUARTER_WAIT_BITS = 4;
+
+    search_t     current;
+    search_t     next;
+    logic        forced;
+    logic [12:0] position;
+    logic [12:0] position_next;
+    logic [12:0] position_after;
+
+    // ------------------------------------------------------------------------
+    // Settings
+    // ------------------------------------------------------------------------
+
+    logic [4:0] quarter_depth;
+
+    assign quarter_depth = (chain_depth[4:2] == 3'd0) ? 5'd1 : {2'b00, chain_depth[4:2]};
+
+    // ------------------------------------------------------------------------
+    // Decision view
+    // ------------------------------------------------------------------------
+
+    logic [12:0] string_position;
+    logic [12:0] string_position_next;
+    logic [12:0] string_position_after;
+    logic        current_empty;
+
+    assign string_position       = position + current.result.length;
+    assign string_position_next  = position + current.result.length + 13'd1;
+    assign string_position_after = position + current.result.length + 13'd2;
+
+    // A result too short for a string is decided in the cycle it arrives,
+    // because the choice needs neither its length nor its rate.
+    assign current_empty = result_valid && (current.state == SEARCH_RUNNING) && (current.id == result_id) &&
+                           (result_length < 13'(MIN_LENGTH));
+
+    assign current_done          = ((current.state == SEARCH_DONE) || current_empty) && !position[12];
+    assign current_forced        = forced;
+    assign current_length        = current.result.length;
+    assign current_distance      = current.result.distance;
+    assign current_string        = (current.state == SEARCH_DONE) && current.result.string_found;
+    assign current_cheap         = current.result.cheap;
+    assign current_good          = current.result.good;
+    assign current_below_limit   = current.result.below_limit;
+    assign current_pixel         = current.entry.pixel;
+    assign position_last         = position_next[12];
+    assign string_end            = string_position[12];
+    assign decided_all           = position[12];
+    assign next_done             = (next.state == SEARCH_DONE);
+    assign next_quarter_done     = (next.state == SEARCH_RUNNING) && next.quarter_known;
+    assign next_length           = next.result.length;
+    assign next_distance         = next.result.distance;
+    assign next_string           = next.result.string_found;
+    assign next_cheap            = next.result.cheap;
+    assign next_quarter_length   = next.result.quarter_length;
+    assign next_quarter_distance = next.result.quarter_distance;
+    assign next_quarter_string   = next.result.quarter_string;
+    assign next_quarter_cheap    = next.result.quarter_cheap;
+
+    // ------------------------------------------------------------------------
+    // Results
+    // ------------------------------------------------------------------------
+
+    logic result_cheap;
+    logic result_quarter_cheap;
+
+    hf_string_rate u_result_rate (
+        .length      (result_length),
+        .distance    (result_distance),
+        .beats_index (result_cheap)
+    );
+
+    hf_string_rate u_quarter_rate (
+        .length      (result_quarter_length),
+        .distance    (result_quarter_distance),
+        .beats_index (result_quarter_cheap)
+    );
+
+    result_t arriving;
+
+    assign arriving = '{length:           result_length,
+                        distance:         result_distance,
+                        string_found:     (result_length >= 13'(MIN_LENGTH)),
+                        cheap:            result_cheap,
+                        good:             (result_length >= {5'd0, good_length}),
+                        below_limit:      (result_length < {5'd0, lazy_limit}),
+                        quarter_length:   result_quarter_length,
+                        quarter_distance: result_quarter_distance,
+                        quarter_string:   (result_quarter_length >= 13'(MIN_LENGTH)),
+                        quarter_cheap:    result_quarter_cheap};
+
+    // Quarter-depth result of the search at p + 1, which the lazy step can
+    // use before the full-depth walk has ended
+    logic        quarter_event;
+    logic [12:0] event_length;
+    logic [12:0] event_distance;
+    logic        event_cheap;
+
+    assign quarter_event  = quarter_valid[next.id];
+    assign event_length   = quarter_length[next.id];
+    assign event_distance = quarter_distance[next.id];
+
+    hf_string_rate u_event_rate (
+        .length      (event_length),
+        .distance    (event_distance),
+        .beats_index (event_cheap)
+    );
+
+    function automatic search_t track_job(search_t search, logic accept, logic accept_id,
+                                          logic finish, logic finish_id, result_t result);
+        search_t updated;
+
+        updated = search;
+        if (search.state == SEARCH_RUNNING) begin
+            updated.bound_ok = 1'b1;
+        end
+        if (accept && search.state == SEARCH_PENDING && search.id == accept_id) begin
+            updated.state         = SEARCH_RUNNING;
+            updated.bound_ok      = 1'b0;
+            updated.quarter_known = 1'b0;
+        end
+        if (finish && search.state == SEARCH_RUNNING && search.id == finish_id) begin
+            updated.state  = SEARCH_DONE;
+            updated.result = result;
+        end
+        return updated;
+    endfunction
+
+    // A quarter-only job gives both results at once and takes no early one
+    function automatic search_t track_quarter(search_t search, logic arrive, logic [12:0] length,
+                                              logic [12:0] distance, logic cheap);
+        search_t updated;
+
+        updated = search;
+        if (arrive && search.state == SEARCH_RUNNING && !search.quarter_only) begin
+            updated.quarter_known           = 1'b1;
+            updated.result.quarter_length   = length;
+            updated.result.quarter_distance = distance;
+            updated.result.quarter_string   = (length >= 13'(MIN_LENGTH));
+            updated.result.quarter_cheap    = cheap;
+        end
+        return updated;
+    endfunction
+
+    logic    job_accept;
+    search_t current_tracked;
+    search_t next_job_tracked;
+    search_t next_tracked;
+
+    assign job_accept       = job_valid && job_ready;
+    assign current_tracked  = track_job(current, job_accept, job_id, result_valid, result_id, arriving);
+    assign next_job_tracked = track_job(next, job_accept, job_id, result_valid, result_id, arriving);
+    assign next_tracked     = track_quarter(next_job_tracked, quarter_event, event_length, event_distance,
+                                            event_cheap);
+
+    // ------------------------------------------------------------------------
+    // Early ends of the search at p + 1
+    // ------------------------------------------------------------------------
+
+    logic [12:0] current_bound;
+    logic [12:0] next_bound;
+    logic        current_bound_ok;
+    logic        next_bound_ok;
+    logic        string_certain;
+    logic        next_wanted;
+    logic        next_needs_quarter;
+    logic        skip_next;
+    logic        shorten_next;
+    logic        restart_due;
+
+    assign current_bound    = current.id ? job_lower_bound_1 : job_lower_bound_0;
+    assign next_bound       = next.id ? job_lower_bound_1 : job_lower_bound_0;
+    assign current_bound_ok = (current.state == SEARCH_RUNNING) && current.bound_ok;
+    assign next_bound_ok    = (next.state == SEARCH_RUNNING) && next.bound_ok;
+
+    // A running match this long is coded as a string at p without a lazy step
+    assign string_certain = current_bound_ok && (current_bound >= SURE_LENGTH) &&
+                            (!lazy_enable || current_bound >= {5'd0, lazy_limit});
+    assign next_wanted    = (next.state != SEARCH_SKIPPED) && !position[12];
+    assign skip_next      = string_certain && next_wanted;
+
+    // The lazy step only needs the quarter-depth result at p + 1, and a job of
+    // that depth gives a lower bound that the ring can be released on.
+    assign next_needs_quarter = current_done && lazy_search && use_quarter && !next.quarter_only &&
+                                (quarter_depth != chain_depth);
+    assign shorten_next       = next_needs_quarter && ring_full &&
+                                (next_tracked.state == SEARCH_LOADED ||
+                                 next_tracked.state == SEARCH_PENDING ||
+                                 (next_tracked.state == SEARCH_RUNNING && restart_due));
+
+    // A running full-depth job soon gives its quarter result, and is restarted
+    // at the quarter depth only after the full ring has held it this long.
+    // A long string at p + 1 can release the ring only through the bound of a
+    // quarter-depth job.
+    logic [QUARTER_WAIT_BITS-1:0] quarter_wait;
+
+    always_ff @(posedge clk) begin
+        if (reset || ctu_clear || !(next_needs_quarter && ring_full && next.state == SEARCH_RUNNING)) begin
+            quarter_wait <= '0;
+        end else if (!restart_due) begin
+            quarter_wait <= quarter_wait + 1'b1;
+        end
+    end
+
+    assign restart_due = &quarter_wait;
+
+    // ------------------------------------------------------------------------
+    // Loads and issues
+    // ------------------------------------------------------------------------
+
+    logic next_blocked;
+    logic quick_alone;
+    logic job_free;
+    logic load_current;
+    logic load_next;
+    logic load_after;
+    logic read_outside;
+    logic promoted_waits;
+    logic start_load;
+    logic issue_current;
+    logic issue_next;
+    logic free_id;
+
+    assign job_free = !job_valid || job_ready;
+
+    // The search at p + 1 stays as it is while a decision may take it over.
+    // A result without a string is always coded alone, which is known early.
+    assign next_blocked = (current_done && !(lazy_search && !next_done)) || skip_next || shorten_next;
+    assign quick_alone  = current_done && !current_string && element_free;
+
+    // The port reads p + 2 once both searches hold their position, so that
+    // the search at p + 2 starts in the cycle that p is coded alone.
+    always_comb begin
+        if (current.state == SEARCH_NONE) begin
+            read_position = position[11:0];
+            read_outside  = 1'b0;
+        end else if (next.state == SEARCH_NONE) begin
+            read_position = position_next[11:0];
+            read_outside  = position_next[12];
+        end else begin
+            read_position = position_after[11:0];
+            read_outside  = position_after[12];
+        end
+    end
+
+    assign promoted_waits = (next_tracked.state == SEARCH_LOADED) ||
+                            (next_tracked.state == SEARCH_DONE && next_tracked.quarter_only);
+
+    // The search at p takes the job register first
+    assign issue_current = !position[12] && job_free && (current.state == SEARCH_LOADED);
+    assign load_current  = !position[12] && (current.state == SEARCH_NONE) && read_ready;
+    assign load_next     = !position[12] && !next_blocked && (current.state != SEARCH_NONE) &&
+                           (next.state == SEARCH_NONE) && (read_ready || read_outside);
+    assign load_after    = quick_alone && (current.state != SEARCH_NONE) && (next.state != SEARCH_NONE) &&
+                           (next.state != SEARCH_SKIPPED) && (read_ready || read_outside);
+    assign start_load    = (load_current || load_next || (load_after && !promoted_waits)) &&
+                           read_usable && !read_outside && job_free && !issue_current;
+    assign issue_next    = !position[12] && !next_blocked && job_free && (next.state == SEARCH_LOADED) &&
+                           !issue_current && !start_load;
+
+    logic current_busy;
+    logic next_busy;
+
+    assign current_busy = (current.state == SEARCH_PENDING || current.state == SEARCH_RUNNING) && !current_empty;
+    assign next_busy    = (next.state == SEARCH_PENDING || next.state == SEARCH_RUNNING);
+    assign free_id      = current_busy ? !current.id : next_busy ? !next.id : 1'b0;
+
+    entry_t ring_view;
+
+    assign ring_view = '{head: read_head, tag: read_tag, count: read_count, pixel: read_pixel};
+
+    function automatic search_t load_search(search_t search, entry_t view, logic usable, logic outside,
+                                            logic start, logic start_id);
+        search_t loaded;
+
+        loaded               = search;
+        loaded.entry         = view;
+        loaded.quarter_only  = 1'b0;
+        loaded.quarter_known = 1'b0;
+        loaded.id            = start_id;
+        if (outside || !usable) begin
+            loaded.state                 = SEARCH_DONE;
+            loaded.result.length         = '0;
+            loaded.result.string_found   = 1'b0;
+            loaded.result.quarter_length = '0;
+            loaded.result.quarter_string = 1'b0;
+        end else begin
+            loaded.state = start ? SEARCH_PENDING : SEARCH_LOADED;
+        end
+        return loaded;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Next state
+    // ------------------------------------------------------------------------
+
+    search_t     current_new;
+    search_t     next_new;
+    logic        forced_new;
+    logic [12:0] position_new;
+    logic [12:0] position_next_new;
+    logic [12:0] position_after_new;
+    logic        drop_next;
+    logic        cancel_new;
+    logic        cancel_id_new;
+    logic        withdraw;
+
+    always_comb begin
+        current_new        = current_tracked;
+        next_new           = next_tracked;
+        forced_new         = forced;
+        position_new       = position;
+        position_next_new  = position_next;
+        position_after_new = position_after;
+        drop_next          = 1'b0;
+
+        if (decide_string) begin
+            current_new.state  = SEARCH_NONE;
+            next_new.state     = SEARCH_NONE;
+            forced_new         = 1'b0;
+            position_new       = string_position;
+            position_next_new  = string_position_next;
+            position_after_new = string_position_after;
+            drop_next          = 1'b1;
+        end else if (decide_alone || decide_lazy) begin
+            current_new        = next_tracked;
+            next_new.state     = SEARCH_NONE;
+            forced_new         = decide_lazy;
+            drop_next          = decide_lazy;
+            position_new       = position_next;
+            position_next_new  = position_after;
+            position_after_new = position_after + 13'd1;
+            if (load_after) begin
+                next_new = load_search(next_tracked, ring_view, read_usable, read_outside, start_load, free_id);
+            end
+            if (decide_lazy) begin
+                current_new.state               = SEARCH_DONE;
+                current_new.result.length       = lazy_length;
+                current_new.result.distance     = lazy_distance;
+                current_new.result.string_found = lazy_string;
+                current_new.result.cheap        = lazy_cheap;
+            end else if (next_tracked.state == SEARCH_SKIPPED) begin
+                current_new.state = SEARCH_NONE;
+            end else if (next_tracked.state == SEARCH_DONE && next_tracked.quarter_only) begin
+                current_new.state        = SEARCH_LOADED;
+                current_new.quarter_only = 1'b0;
+            end
+        end else if (skip_next) begin
+            next_new.state = SEARCH_SKIPPED;
+            drop_next      = 1'b1;
+        end else if (shorten_next) begin
+            next_new.state         = SEARCH_LOADED;
+            next_new.quarter_only  = 1'b1;
+            next_new.quarter_known = 1'b0;
+            drop_next              = 1'b1;
+        end else if (load_current) begin
+            current_new = load_search(current_tracked, ring_view, read_usable, 1'b0, start_load, free_id);
+        end else if (load_next) begin
+            next_new = load_search(next_tracked, ring_view, read_usable, read_outside, start_load, free_id);
+        end
+
+        if (issue_current) begin
+            current_new.state = SEARCH_PENDING;
+            current_new.id    = free_id;
+        end
+        if (issue_next) begin
+            next_new.state = SEARCH_PENDING;
+            next_new.id    = free_id;
+        end
+    end
+
+    // A search dropped while its job waits for the engine is withdrawn, one
+    // already taken is cancelled.
+    assign cancel_new    = drop_next && (next_tracked.state == SEARCH_RUNNING);
+    assign cancel_id_new = next_tracked.id;
+    assign withdraw      = drop_next && (next_tracked.state == SEARCH_PENDING);
+
+    always_ff @(posedge clk) begin
+        if (reset || ctu_clear) begin
+            current.state         <= SEARCH_NONE;
+            current.id            <= 1'b0;
+            current.quarter_only  <= 1'b0;
+            current.quarter_known <= 1'b0;
+            next.state            <= SEARCH_NONE;
+            next.id               <= 1'b0;
+            next.quarter_only     <= 1'b0;
+            next.quarter_known    <= 1'b0;
+            forced                <= 1'b0;
+            position              <= '0;
+            position_next         <= 13'd1;
+            position_after        <= 13'd2;
+        end else begin
+            current        <= current_new;
+            next           <= next_new;
+            forced         <= forced_new;
+            position       <= position_new;
+            position_next  <= position_next_new;
+            position_after <= position_after_new;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Job register
+    // ------------------------------------------------------------------------
+
+    logic        start_copy;
+    logic [11:0] copy_position;
+    logic [12:0] copy_head;
+    logic [1:0]  copy_tag;
+    logic [2:0]  copy_count;
+    logic        copy_quarter_only;
+
+    assign start_copy        = issue_current || issue_next;
+    assign copy_position     = issue_current ? position[11:0] : position_next[11:0];
+    assign copy_head         = issue_current ? current.entry.head : next.entry.head;
+    assign copy_tag          = issue_current ? current.entry.tag : next.entry.tag;
+    assign copy_count        = issue_current ? current.entry.count : next.entry.count;
+    assign copy_quarter_only = issue_current ? current.quarter_only : next.quarter_only;
+
+    always_ff @(posedge clk) begin
+        if (reset || ctu_clear) begin
+            job_valid  <= 1'b0;
+            job_cancel <= 1'b0;
+        end else begin
+            if (start_load || start_copy) begin
+                job_valid <= 1'b1;
+            end else if (job_accept || withdraw) begin
+                job_valid <= 1'b0;
+            end
+            job_cancel <= cancel_new;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (cancel_new) begin
+            job_cancel_id <= cancel_id_new;
+        end
+        if (start_load) begin
+            job_id               <= free_id;
+            job_position         <= read_position;
+            job_head             <= read_head;
+            job_tag              <= read_tag;
+            job_depth            <= chain_depth;
+            job_quarter_depth    <= quarter_depth;
+            job_head_count_valid <= (read_position[1:0] == 2'd0);
+            job_head_count       <= read_count;
+        end else if (start_copy) begin
+            job_id               <= free_id;
+            job_position         <= copy_position;
+            job_head             <= copy_head;
+            job_tag              <= copy_tag;
+            job_depth            <= copy_quarter_only ? quarter_depth : chain_depth;
+            job_quarter_depth    <= quarter_depth;
+            job_head_count_valid <= (copy_position[1:0] == 2'd0);
+            job_head_count       <= copy_count;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Ring release
+    // ------------------------------------------------------------------------
+
+    // Positions inside a string that is certain to be coded are not needed,
+    // apart from the pixels at p and p + 1, which the searches hold.
+    logic        cover_allowed;
+    logic        cover_running;
+    logic        cover_current;
+    logic        cover_next;
+    logic        cover_running_held;
+    logic        cover_current_held;
+    logic        cover_next_held;
+    logic [10:0] running_end_group;
+    logic [10:0] current_end_group;
+    logic [10:0] next_end_group;
+    logic [10:0] position_group;
+    logic [10:0] keep_group_next;
+
+    assign cover_allowed = (current.state != SEARCH_NONE) && (next.state != SEARCH_NONE) && !position[12];
+    assign cover_running = cover_allowed && current_bound_ok && (current_bound >= COVER_LENGTH);
+    assign cover_current = cover_allowed && (current.state == SEARCH_DONE) && (current.result.length >= COVER_LENGTH);
+    assign cover_next    = cover_allowed && current_done && lazy_search && next_bound_ok &&
+                           (!use_quarter || next.quarter_only || quarter_depth == chain_depth) &&
+                           (next_bound > current.result.length) && (next_bound >= COVER_LENGTH);
+
+    always_ff @(posedge clk) begin
+        if (reset || ctu_clear) begin
+            cover_running_held <= 1'b0;
+            cover_current_held <= 1'b0;
+            cover_next_held    <= 1'b0;
+            position_group     <= '0;
+        end else begin
+            cover_running_held <= cover_running;
+            cover_current_held <= cover_current;
+            cover_next_held    <= cover_next;
+            position_group     <= position[12:2];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        running_end_group <= 11'((position + current_bound) >> 2);
+        current_end_group <= string_position[12:2];
+        next_end_group    <= 11'((position_next + next_bound) >> 2);
+    end
+
+    always_comb begin
+        if (cover_next_held) begin
+            keep_group_next = next_end_group;
+        end else if (cover_current_held) begin
+            keep_group_next = current_end_group;
+        end else if (cover_running_held) begin
+            keep_group_next = running_end_group;
+        end else begin
+            keep_group_next = position_group;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset || ctu_clear) begin
+            keep_group <= '0;
+        end else begin
+            keep_group <= keep_group_next;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (!reset) begin
+            assert (!(decide_alone && next_tracked.state != SEARCH_NONE && next_tracked.quarter_only &&
+                      next_tracked.state != SEARCH_DONE));
+            assert (!(job_accept && withdraw));
+            assert (!(quick_alone && !decide_alone));
+        end
+    end
+
+endmodule
