@@ -1,0 +1,96 @@
+// ============================================================================
+// hawfinch_tb_pkg.sv : testbench constants, vector layouts and helpers
+// ============================================================================
+
+package hawfinch_tb_pkg;
+
+    // ------------------------------------------------------------------------
+    // Register map
+    // ------------------------------------------------------------------------
+
+    localparam logic [11:0] REG_ID            = 12'h000;
+    localparam logic [11:0] REG_CTRL          = 12'h004;
+    localparam logic [11:0] REG_SEARCH        = 12'h008;
+    localparam logic [11:0] REG_STATUS        = 12'h00C;
+    localparam logic [11:0] REG_ERROR_STATUS  = 12'h010;
+    localparam logic [11:0] REG_IRQ_STATUS    = 12'h014;
+    localparam logic [11:0] REG_IRQ_ENABLE    = 12'h018;
+    localparam logic [11:0] REG_CTU_COUNT     = 12'h01C;
+    localparam logic [11:0] REG_CTU_CYCLES    = 12'h020;
+    localparam logic [11:0] REG_STRING_COUNT  = 12'h024;
+    localparam logic [11:0] REG_PALETTE_COUNT = 12'h028;
+    localparam logic [11:0] REG_PIXEL_COUNT   = 12'h02C;
+
+    localparam logic [31:0] ID_VALUE          = 32'h4846_0100;
+    localparam logic [31:0] CTRL_RESET        = 32'h0000_0003;
+    localparam logic [31:0] SEARCH_RESET      = {hf_pkg::LAZY_LIMIT_RESET,
+                                                 hf_pkg::GOOD_LENGTH_RESET,
+                                                 hf_pkg::NICE_LENGTH_RESET,
+                                                 3'b000,
+                                                 hf_pkg::CHAIN_DEPTH_RESET};
+
+    // Status bits that the bench follows
+    localparam int FLAG_SRC_FRAME   = 0;
+    localparam int FLAG_RECON_FRAME = 1;
+    localparam int FLAG_CTU_DONE    = 2;
+    localparam int FLAGS            = 3;
+
+    // ------------------------------------------------------------------------
+    // Vector layouts
+    // ------------------------------------------------------------------------
+
+    // Beat lines of the source and reconstructed streams
+    localparam int BEAT_LAST       = 96;
+    localparam int BEAT_ROW_START  = 97;
+    localparam int BEAT_WAIT_RECON = 98;
+    localparam int BEAT_CORE_RESET = 99;
+    localparam int BEAT_APB_RESET  = 100;
+    localparam int LINE_CTU        = 104;
+    localparam int LINE_EPOCH      = 112;
+    localparam int LINE_VALID      = 127;
+
+    // Expected word lines, numbered like the beats
+    localparam int WORD_LAST       = 64;
+
+    // Configuration lines, one for each coded CTU
+    localparam int CONFIG_CTRL     = 32;
+    localparam int CONFIG_HOLD     = 126;
+
+    // ------------------------------------------------------------------------
+    // Sizes
+    // ------------------------------------------------------------------------
+
+    localparam int CTU_PIXELS      = 4096;
+    localparam int CTU_BEATS       = 1024;
+    localparam int MAX_CTUS        = 48;
+    localparam int MAX_BEAT_LINES  = 49152;
+    localparam int MAX_WORD_LINES  = 40960;
+    localparam int MAX_CTU_WORDS   = 2048;
+    localparam int MAX_COMPLETIONS = 64;
+    localparam int MAX_EVENTS      = 64;
+
+    // ------------------------------------------------------------------------
+    // Helpers
+    // ------------------------------------------------------------------------
+
+    function automatic int unsigned next_random(inout int unsigned state);
+        state = state ^ (state << 13);
+        state = state ^ (state >> 17);
+        state = state ^ (state << 5);
+        return state;
+    endfunction
+
+    function automatic int exp_golomb_bits(int unsigned value);
+        int prefix;
+        prefix = 0;
+        while ((value + 1) >> (prefix + 1) != 0) begin
+            prefix++;
+        end
+        return 2 * prefix + 1;
+    endfunction
+
+    function automatic logic listed_register(logic [11:0] address);
+        return address[11:2] <= REG_PIXEL_COUNT[11:2];
+    endfunction
+
+endpackage
