@@ -96,3 +96,12 @@ $(EQ_DIR)/passed: $(EQ_DIR)/in/ref.v
 	    echo "$$job: $$(grep -o 'Verdict: [A-Z-]* (exit [0-9])' $$job.run.log)"; \
 	    if [ $$status -ne 0 ]; then exit $$status; fi; done
 	@touch $@
+
+# ----------------------------------------------------------------------------
+# Presence of the tools
+# ----------------------------------------------------------------------------
+
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH) $(LAYOUT) $(EQCHECK) $(SIM); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
