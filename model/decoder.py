@@ -55,7 +55,7 @@ def decode(words, left_pixels=None):
             distance = reader.exp_golomb() + 1
             if p + length > PIXELS:
                 raise DecodeError(f"string at {p} runs past the CTU end")
-            if distance > PIXELS + p - 1:
+            if distance > PIXELS + p:
                 raise DecodeError(f"distance {distance} at {p} points before the left slot")
             start = PIXELS + p - distance
             for i in range(length):

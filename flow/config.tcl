@@ -1,0 +1,116 @@
+# ============================================================================
+# config.tcl : kit files and layout settings by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+set DESIGN_NAME             hawfinch
+set PLATFORM_DIR            $::env(FLOW_HOME)/platforms/asap7
+set VT_LIST                 {R L SL}
+
+set TECH_LEF                $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+set SC_LEF                  {}
+foreach vt $VT_LIST {
+    lappend SC_LEF $PLATFORM_DIR/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set ADDITIONAL_LEFS         [list $PLATFORM_DIR/lef/fakeram_256x128.lef \
+                                  $PLATFORM_DIR/lef/fakeregfile_128x64.lef]
+
+# Liberty by corner: SS at 0.63 V and 100 C for setup, FF for hold
+proc corner_libs {corner} {
+    set dir $::PLATFORM_DIR/lib/NLDM
+    set libs {}
+    foreach vt {RVT LVT SLVT} {
+        lappend libs $dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+                     $dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                     $dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+                     $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+                     $dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    return $libs
+}
+set LIB_SLOW                [corner_libs SS]
+set LIB_FAST                [corner_libs FF]
+
+# The SRAM views exist at the typical corner only and serve both corners.
+set ADDITIONAL_LIBS         [list $PLATFORM_DIR/lib/NLDM/fakeram_256x128.lib \
+                                  $PLATFORM_DIR/lib/NLDM/fakeregfile_128x64.lib]
+
+set SETRC_FILE              $PLATFORM_DIR/setRC.tcl
+set TRACKS_FILE             $PLATFORM_DIR/openRoad/make_tracks.tcl
+
+# DFFHQx4 and DFFLQx4 have no scan twin, and SDF* come in only by the swap.
+set DONT_USE_CELLS          {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+                            DHLx* DLLx* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+                            ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL}
+set CLOCK_GATE_CELL         ICGx1_ASAP7_75t_R
+set SLVT_MAX_SHARE          0.25
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set PLACE_SITE              asap7sc7p5t
+set CORE_UTILIZATION        0.52
+set UTILIZATION_TOLERANCE   0.02
+set DIE_ASPECT              1.5
+set CORE_MARGIN             4.32
+set DIE_GRID_Y              0.54
+
+# Macros sit on both the row grid and the M4 and M5 track grids
+set MACRO_GRID_X            0.432
+set MACRO_GRID_Y            2.16
+set MACRO_ROWS_HALO_X       2.16
+set MACRO_ROWS_HALO_Y       2.16
+set MACRO_PIN_CHANNEL       8.64
+set MACRO_BACK_GAP          4.32
+set MACRO_STACK_GAP         4.32
+set WINDOW_GAP_MARGIN       6.48
+set WEST_STRIP              4.32
+set WALKER_CHANNEL          17.28
+
+set KEEPOUT_SIZE            25.0
+set KEEPOUT_X_SHARE         [expr {1.0 / 3.0}]
+set KEEPOUT_Y_SHARE         0.5
+set KEEPOUT_LAYERS          {M1 M2 M3 M4 M5 M6 M7}
+
+set IO_PLACER_H             M4
+set IO_PLACER_V             M5
+set CLOCK_PIN_SPAN          10.0
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set TAP_CELL_NAME           TAPCELL_ASAP7_75t_R
+set TAPCELL_DISTANCE        25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set PDN_RAIL_WIDTH          0.018
+set PDN_M5_WIDTH            0.12
+set PDN_M5_PITCH            2.7
+set PDN_M6_WIDTH            0.288
+set PDN_M6_PITCH            5.4
+set PDN_SRAM_M5_PITCH       5.4
+set PDN_M7_WIDTH            0.544
+set PDN_TOP_WIDTH           1.6
+set PDN_TOP_PITCH           10.8
+set PDN_M6_M7_CUT_PITCH     0.078
+set PDN_M8_M9_CUT_PITCH     0.114
+set PDN_FEED_PITCH          30
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set MIN_ROUTING_LAYER       M2
+set MAX_ROUTING_LAYER       M7
+set PLACE_DENSITY           0.62
+set SCAN_CHAINS             16
+set SCAN_LOCKUP_CELL        DLLx1_ASAP7_75t_R
+set SCAN_GATE_CELL          AND2x2_ASAP7_75t_R

@@ -1,0 +1,216 @@
+# ============================================================================
+# check_floorplan.py : holds a layout to the floorplan targets
+# ============================================================================
+
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+ROUTING_LAYERS = [f"M{index}" for index in range(1, 8)]
+ORIENTATIONS = {"R0", "MY", "MX", "R180"}
+
+# Edge and stretch of the die for each port, by name
+PIN_SIDES = [
+    (r"^(src|recon)_", "west", None),
+    (r"^ec_", "east", None),
+    (r"^(clk|rst_n)$", "south", "middle"),
+    (r"^(apb_|irq$|pclk$|presetn$)", "south", "east_half"),
+    (r"^scan_", "south", "west_half"),
+]
+
+
+def read_settings(path):
+    settings = {}
+    pattern = re.compile(r"^set\s+(\w+)\s+(.+?)\s*$")
+    for line in open(path):
+        match = pattern.match(line)
+        if not match:
+            continue
+        name, value = match.groups()
+        expression = re.fullmatch(r"\[expr \{([0-9.+\-*/ ()]+)\}\]", value)
+        if expression:
+            value = eval(expression.group(1), {"__builtins__": {}})
+        elif re.fullmatch(r"-?[0-9.]+", value):
+            value = float(value)
+        elif value.startswith("{") and value.endswith("}"):
+            value = value[1:-1].split()
+        settings[name] = value
+    return settings
+
+
+def overlaps(box, other):
+    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+def rect(box):
+    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("layout", help="DEF of the floorplan or the placed design")
+    parser.add_argument("--settings", default="flow/config.tcl")
+    arguments = parser.parse_args()
+    settings = read_settings(arguments.settings)
+
+    database = odb.dbDatabase.create()
+    odb.read_lef(database, settings["TECH_LEF"].replace("$PLATFORM_DIR", platform(settings)))
+    for name in ["R", "L", "SL"]:
+        odb.read_lef(database, f"{platform(settings)}/lef/asap7sc7p5t_28_{name}_1x_220121a.lef")
+    for name in ["fakeram_256x128", "fakeregfile_128x64"]:
+        odb.read_lef(database, f"{platform(settings)}/lef/{name}.lef")
+    odb.read_def(database.getTech(), arguments.layout)
+    block = database.getChip().getBlock()
+    dbu = block.getDefUnits()
+    faults = []
+
+    # Die and core
+    die = rect(block.getDieArea())
+    width = (die[2] - die[0]) / dbu
+    height = (die[3] - die[1]) / dbu
+    aspect = width / height
+    if abs(aspect - settings["DIE_ASPECT"]) > 0.005:
+        faults.append(f"die is {width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
+    margin = settings["CORE_MARGIN"]
+    core_area = (width - 2 * margin) * (height - 2 * margin)
+
+    # Utilization of cells, taps and macros
+    cell_area = 0.0
+    macro_area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / dbu / dbu
+        if master.isBlock():
+            macro_area += area
+        elif master.getType() not in ("CORE_SPACER", "CORE_ANTENNACELL"):
+            cell_area += area
+    utilization = (cell_area + macro_area) / core_area
+    target = settings["CORE_UTILIZATION"]
+    tolerance = settings["UTILIZATION_TOLERANCE"]
+    if abs(utilization - target) > tolerance:
+        faults.append(f"utilization {100 * utilization:.1f}% is outside {100 * target:.0f} +- {100 * tolerance:.0f}%")
+
+    # Keep-out
+    half = settings["KEEPOUT_SIZE"] / 2
+    centre_x = settings["KEEPOUT_X_SHARE"] * width
+    centre_y = settings["KEEPOUT_Y_SHARE"] * height
+    keepout = tuple(round(value * dbu) for value in
+                    (centre_x - half, centre_y - half, centre_x + half, centre_y + half))
+    if not any(rect(blockage.getBBox()) == keepout and not blockage.isSoft()
+               for blockage in block.getBlockages()):
+        faults.append("keep-out has no hard placement blockage")
+    obstructed = {obstruction.getBBox().getTechLayer().getName()
+                  for obstruction in block.getObstructions()
+                  if rect(obstruction.getBBox()) == keepout}
+    for layer in ROUTING_LAYERS:
+        if layer not in obstructed:
+            faults.append(f"keep-out has no routing obstruction on {layer}")
+    for inst in block.getInsts():
+        if overlaps(rect(inst.getBBox()), keepout):
+            faults.append(f"instance {inst.getName()} lies in the keep-out")
+    for row in block.getRows():
+        if overlaps(rect(row.getBBox()), keepout):
+            faults.append(f"row {row.getName()} crosses the keep-out")
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box.isVia():
+                    via = box.getTechVia() or box.getBlockVia()
+                    layers = [via.getBottomLayer(), via.getTopLayer()]
+                else:
+                    layers = [box.getTechLayer()]
+                names = {item.getName() for item in layers if item is not None}
+                if names & set(ROUTING_LAYERS) and overlaps(rect(box), keepout):
+                    faults.append(f"{net.getName()} has a shape on {sorted(names)} in the keep-out")
+        wire = net.getWire()
+        if wire is not None:
+            for shape in wire_shapes(wire):
+                if shape[0] in ROUTING_LAYERS and overlaps(shape[1], keepout):
+                    faults.append(f"net {net.getName()} is routed on {shape[0]} in the keep-out")
+
+    # Pin sides
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        side = next(((edge, stretch) for pattern, edge, stretch in PIN_SIDES if re.search(pattern, name)), None)
+        if side is None:
+            faults.append(f"port {name} has no side")
+            continue
+        boxes = [rect(pin.getBBox()) for pin in bterm.getBPins()]
+        if not boxes:
+            faults.append(f"port {name} is not placed")
+            continue
+        x = (boxes[0][0] + boxes[0][2]) / 2 / dbu
+        y = (boxes[0][1] + boxes[0][3]) / 2 / dbu
+        edge, stretch = side
+        found = {"west": boxes[0][0] == die[0], "east": boxes[0][2] == die[2],
+                 "south": boxes[0][1] == die[1]}[edge]
+        if stretch == "middle":
+            found = found and abs(x - width / 2) <= settings["CLOCK_PIN_SPAN"] / 2
+        elif stretch == "east_half":
+            found = found and x >= width / 2
+        elif stretch == "west_half":
+            found = found and x <= width / 2
+        if not found:
+            faults.append(f"port {name} at ({x:.1f}, {y:.1f}) is not on the {edge} edge"
+                          + (f", {stretch.replace('_', ' ')}" if stretch else ""))
+
+    # Macros
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    core = (die[0] + margin * dbu, die[1] + margin * dbu, die[2] - margin * dbu, die[3] - margin * dbu)
+    for index, inst in enumerate(macros):
+        box = rect(inst.getBBox())
+        if inst.getOrient() not in ORIENTATIONS:
+            faults.append(f"macro {inst.getName()} has orientation {inst.getOrient()}")
+        if not inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"):
+            faults.append(f"macro {inst.getName()} is not fixed")
+        if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
+            faults.append(f"macro {inst.getName()} lies outside the core")
+        for other in macros[index + 1:]:
+            if overlaps(box, rect(other.getBBox())):
+                faults.append(f"macro {inst.getName()} overlaps {other.getName()}")
+        if re.search(r"u_window_bank_\d+", inst.getName()):
+            pins_east = inst.getOrient() in ("MY", "R180")
+            west_of_gap = (box[0] + box[2]) / 2 < keepout[0]
+            if pins_east != west_of_gap:
+                faults.append(f"window bank {inst.getName()} does not face the gap")
+
+    # Routing layers
+    low = settings["MIN_ROUTING_LAYER"]
+    high = settings["MAX_ROUTING_LAYER"]
+    if low not in ROUTING_LAYERS or high != ROUTING_LAYERS[-1]:
+        faults.append(f"routing layers {low} to {high} are not within M1 to M7 up to M7")
+
+    for fault in faults[:50]:
+        print(f"FAIL: {fault}")
+    if len(faults) > 50:
+        print(f"FAIL: {len(faults) - 50} more")
+    print(f"check_floorplan: die {width:.2f} x {height:.2f} um (aspect {aspect:.3f}), "
+          f"utilization {100 * utilization:.1f}%, {len(macros)} macros, {len(faults)} faults")
+    sys.exit(1 if faults else 0)
+
+
+def platform(settings):
+    return settings["PLATFORM_DIR"].replace("$::env(FLOW_HOME)", os.environ["FLOW_HOME"])
+
+
+def wire_shapes(wire):
+    decoder = odb.dbWireShapeItr()
+    decoder.begin(wire)
+    shapes = []
+    while True:
+        shape = odb.dbShape()
+        if not decoder.next(shape):
+            break
+        layer = shape.getTechLayer()
+        if layer is not None:
+            shapes.append((layer.getName(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+    return shapes
+
+
+if __name__ == "__main__":
+    main()
