@@ -462,3 +462,99 @@ A ``GOOD_LENGTH`` of 4 is the largest lever, because most desktop strings are
 depth. ``LAZY_LIMIT`` moves the figure little. The bit count rises by 0.1%.
 The estimate is the model's and is compared with the testbench's figure on
 the RTL in runs/.
+
+12. Timing budgets
+==================
+
+The targets are met at SS, 0.63 V and 100 C, with 5% on-chip variation early
+and late, 30 ps of setup and 8 ps of hold uncertainty, and hold also at FF.
+The macros have a typical view only, so sign-off derates them by 10%. Every
+port is registered at the block's edge. The external delays, counted from the
+mean clock arrival at the port registers, are given in the table below, the
+same for inputs and outputs of each interface.
+
+=====================  ==========  ==========  ============================
+Interface              Clock       Delay       Remaining for the block
+=====================  ==========  ==========  ============================
+Source stream          ``clk``     450 ps      520 ps less skew
+Reconstructed stream   ``clk``     350 ps      620 ps less skew
+Entropy-coder stream   ``clk``     400 ps      570 ps less skew
+APB and ``irq``        ``pclk``    5 ns        about 5 ns
+Scan ports (shift)     10 ns       4 ns        about 6 ns
+=====================  ==========  ==========  ============================
+
+Crossings between ``clk`` and ``pclk`` are bounded by a maximum delay of one
+``clk`` period without clock latency, and have no hold check. ``rst_n`` and
+``presetn`` are asynchronous and bounded the same way.
+
+The compare loop and the read path set the period. The macros deliver read
+data about 220 ps after the clock edge (240 ps with the derate) and need 50 ps
+of setup and of hold on every input. The read path runs from a window bank
+through the three-word rotator across the keep-out into the compare register,
+and the loop from the compare register through the all-match AND and the
+issue select to the bank address pins. Each is planned within 70% of the
+period after placement. At FF a register's clock to output is about 47 ps
+against the macros' 55 ps of hold, so the macros' clock pins are placed on
+the register tree about 40 ps ahead of the registers that drive them. That
+gives their inputs positive hold slack and moves 40 ps from the address path
+to the read path, which has the margin.
+
+13. Floorplan and power
+=======================
+
+The die is a 1.5:1 rectangle sized from the synthesized netlist so that the
+standard cells and the twenty macros fill 52% of the core. The sensor
+keep-out is a 25 by 25 um square centred a third of the way in from the west
+edge at mid-height, with no cell and no signal, clock or power shape on M1 to
+M7. Only the M8 and M9 straps cross it, and the hand-off abstract leaves it
+free of obstruction on M1 to M7 so that the chip can place its sensor there.
+
+The macros follow the data flow from west to east. The head banks and the
+hash unit take the west strip beside the stream pins. The eight window banks
+stand in four columns of two, two columns on each side of the keep-out, with
+their pins facing the gap between the groups, which the rotator and the
+compare fill north and south of the keep-out. The source banks stand next to
+the compare, then the chain banks with the walker between their columns, and
+the decision unit, packer and register file lie by the east and south pins.
+All macro pins lie on one vertical M4 edge, so the macros are placed only in
+the orientations R0, MY, MX and R180.
+
+The static drop must stay within 2.5% of 0.63 V, 15.75 mV, on each rail at
+SS, with 3 mW for each 256x128 macro and 1.5 mW for each 128x64. The macros
+alone draw 54 mW, 85.7 mA a rail. The drop of the feed mesh grows with the
+square of the feed pitch and dominates the sum, so the feed pitch is derived
+first, and sign-off feeds the grid at points of that pitch, never along whole
+straps. The die, the macro columns and channels, the grid's layers and
+pitches and the drop estimate are derived in the layout notes (Hawfinch-SME
+layout, sections 1 and 2), which give a feed pitch of 30 um.
+
+14. Size
+========
+
+The plan asked for about 50,000 standard cells at C = 8, while a count of the
+units gave 20,000 to 25,000, so the first synthesis decided. It gave 28,304
+cells at C = 8, of which 8,930 are flip-flops, and 4,890 um2 of cells. C is
+the only size parameter. C = 16 doubles the compare and the rotator and adds
+two operand words, which scales only the match unit's datapath, about a third
+of the engine's 15,000 cells. That estimate gives about 5,000 more cells,
+still well short of 50,000. C = 16 was not synthesized, because the match
+unit is built for three-word operands. The planned size is therefore corrected to
+about 30,000 cells. C stays at 8, which meets the cycle budget and the
+compare loop at 1.0 GHz, and avoids the two-cycle first operand that C = 16
+needs. Nothing is added to reach a size. SLVT cells are limited to 25% of the
+total.
+
+15. ECO provisions
+==================
+
+After closure an ECO adds even parity for each pixel in the window's spare
+bits, checked on every candidate read, with errors reported by a new bit in
+``ERROR_STATUS`` and the existing error interrupt. The window wrapper already
+carries all 128 bits to and from each macro, and the spare write bits are
+driven low. ``ERROR_STATUS`` bit 2 is reserved for the check. The parity
+check sits one stage after the rotator and outside the compare loop, covers
+only the pixels that the compare counts, and the placement leaves room for it
+beside the window banks. The error interrupt is the level OR of the error
+flags, so the ECO adds one flag and its bit and nothing else in that path.
+The frozen RTL holds no logic for it. The ECO keeps the outline, pins and
+macro placement.

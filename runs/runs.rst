@@ -1,0 +1,63 @@
+.. ============================================================================
+.. runs.rst : table of the implementation runs
+.. ============================================================================
+
+====================
+Hawfinch-SME runs
+====================
+
+Each run of the flow that decided something is listed below, with the stage
+that it reached and its figures. Slack is at SS for setup and at FF for hold,
+in ps. Area is the standard-cell area in um2, macros excluded. A dash marks a
+figure that the stage does not give. The records named in the last column
+give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 9 9 9 9 8 8 20
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 1
+     - synthesis, first RTL
+     - -2 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 4,890
+     - First synthesis and the compare width
+   * - 2
+     - global placement
+     - -121.4
+     - -8,340
+     - -5.1
+     - -
+     - -
+     - 4,890
+     - First placement
+   * - 3
+     - global placement
+     - -51.8
+     - -371
+     - -5.1
+     - -
+     - -
+     - 4,938
+     - First placement
+   * - 4
+     - global placement
+     - -131.1
+     - -4,995
+     - -5.2
+     - -
+     - -
+     - 4,950
+     - Throughput of the first RTL
