@@ -267,6 +267,7 @@ module hawfinch
     logic        result_id;
     logic [12:0] result_length;
     logic [12:0] result_distance;
+    logic [12:0] result_end;
     logic [12:0] result_quarter_length;
     logic [12:0] result_quarter_distance;
     logic [1:0]  quarter_valid;
@@ -318,6 +319,7 @@ module hawfinch
         .result_id               (result_id),
         .result_length           (result_length),
         .result_distance         (result_distance),
+        .result_end              (result_end),
         .result_quarter_length   (result_quarter_length),
         .result_quarter_distance (result_quarter_distance),
         .quarter_valid           (quarter_valid),
@@ -381,6 +383,7 @@ module hawfinch
         .result_id               (result_id),
         .result_length           (result_length),
         .result_distance         (result_distance),
+        .result_end              (result_end),
         .result_quarter_length   (result_quarter_length),
         .result_quarter_distance (result_quarter_distance),
         .quarter_valid           (quarter_valid),

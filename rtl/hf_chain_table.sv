@@ -72,10 +72,11 @@ module hf_chain_table
         end
     end
 
-    // Word start only into a free buffer
+    // Word start only into a free buffer, and never on a word being read
     always_ff @(posedge clk) begin
         if (!core_reset && write_valid && write_slot == 3'd0) begin
             assert (!buffer_open[write_position[4:3]]);
+            assert (!(read_valid && read_position[12:3] == write_position[12:3]));
         end
     end
 
@@ -99,40 +100,36 @@ module hf_chain_table
     // ------------------------------------------------------------------------
 
     // A word still open in its buffer is stale in the bank, so the read takes
-    // the buffer. The buffer cannot change before the data is used, because
-    // the read itself holds off the write that would free it.
-    logic       buffer_hit;
-    logic       read_valid_delayed;
+    // the buffer. The entry is not registered, so that the walker can follow
+    // one link per cycle. The buffer hit is found in the data cycle, to keep
+    // its compare off the address path. The buffer state it sees is the one
+    // at the read, because the read holds off the write that would free the
+    // buffer, and a word never starts on a position that a walk can read.
     logic [1:0] read_bank;
     logic [2:0] read_slot;
+    logic [7:0] read_row;
     logic       read_from_buffer;
-
-    assign buffer_hit = buffer_open[read_position[4:3]]
-                     && buffer_address[read_position[4:3]] == read_position[12:5];
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
-            read_valid_delayed <= 1'b0;
-            read_data_valid    <= 1'b0;
+            read_data_valid <= 1'b0;
         end else begin
-            read_valid_delayed <= read_valid;
-            read_data_valid    <= read_valid_delayed;
+            read_data_valid <= read_valid;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        read_bank <= read_position[4:3];
+        read_slot <= read_position[2:0];
+        read_row  <= read_position[12:5];
     end
 
     logic [127:0] bank_data [4];
     logic [127:0] source_word;
 
-    assign source_word = read_from_buffer ? buffer_word[read_bank] : bank_data[read_bank];
-
-    always_ff @(posedge clk) begin
-        read_bank        <= read_position[4:3];
-        read_slot        <= read_position[2:0];
-        read_from_buffer <= buffer_hit;
-        if (read_valid_delayed) begin
-            read_data <= source_word[16*read_slot +: 16];
-        end
-    end
+    assign read_from_buffer = buffer_open[read_bank] && (buffer_address[read_bank] == read_row);
+    assign source_word      = read_from_buffer ? buffer_word[read_bank] : bank_data[read_bank];
+    assign read_data        = source_word[16*read_slot +: 16];
 
     // ------------------------------------------------------------------------
     // Banks

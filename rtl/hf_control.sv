@@ -51,6 +51,7 @@ module hf_control
     input  logic          result_id,
     input  logic [12:0]   result_length,
     input  logic [12:0]   result_distance,
+    input  logic [12:0]   result_end,
     input  logic [12:0]   result_quarter_length,
     input  logic [12:0]   result_quarter_distance,
     input  logic [1:0]    quarter_valid,
@@ -157,6 +158,8 @@ module hf_control
     logic        decide_string;
     logic        decide_alone;
     logic        decide_lazy;
+    logic        decision_ready;
+    logic        alone_chosen;
     logic        element_free;
     logic        lazy_search;
     logic        use_quarter;
@@ -198,6 +201,7 @@ module hf_control
         .result_id               (result_id),
         .result_length           (result_length),
         .result_distance         (result_distance),
+        .result_end              (result_end),
         .result_quarter_length   (result_quarter_length),
         .result_quarter_distance (result_quarter_distance),
         .quarter_valid           (quarter_valid),
@@ -230,6 +234,8 @@ module hf_control
         .decide_string           (decide_string),
         .decide_alone            (decide_alone),
         .decide_lazy             (decide_lazy),
+        .decision_ready          (decision_ready),
+        .alone_chosen            (alone_chosen),
         .element_free            (element_free),
         .lazy_search             (lazy_search),
         .use_quarter             (use_quarter),
@@ -272,6 +278,8 @@ module hf_control
         .decide_string         (decide_string),
         .decide_alone          (decide_alone),
         .decide_lazy           (decide_lazy),
+        .decision_ready        (decision_ready),
+        .alone_chosen          (alone_chosen),
         .element_free          (element_free),
         .lazy_search           (lazy_search),
         .use_quarter           (use_quarter),

@@ -95,13 +95,21 @@ module hf_core_status (
     end
 
     // Counts from the cycle after the first beat is accepted and stops in
-    // the cycle after the last word is sent, which gives their difference
+    // the cycle after the last word is sent, which gives their difference.
+    // The 32-bit counts step in two halves, the upper one on a flag set a
+    // cycle ahead when the lower half is about to wrap, to keep a full-width
+    // carry out of one cycle.
+    logic [1:0] slot_low_full;
+
     always_ff @(posedge clk) begin
         for (int slot = 0; slot < 2; slot++) begin
             if (ctu_start && ctu_slot == slot[0]) begin
-                slot_cycles[slot] <= 32'd1;
+                slot_cycles[slot]   <= 32'd1;
+                slot_low_full[slot] <= 1'b0;
             end else if (slot_in_flight[slot] && !(oldest == slot[0] && (words_sent || last_word_sent))) begin
-                slot_cycles[slot] <= slot_cycles[slot] + 1'b1;
+                slot_cycles[slot][15:0]  <= slot_cycles[slot][15:0] + 16'd1;
+                slot_cycles[slot][31:16] <= slot_cycles[slot][31:16] + {15'd0, slot_low_full[slot]};
+                slot_low_full[slot]      <= (slot_cycles[slot][15:0] == 16'hFFFE);
             end
         end
     end
@@ -122,19 +130,24 @@ module hf_core_status (
     // Completed CTUs
     // ------------------------------------------------------------------------
 
+    logic count_low_full;
+
     always_ff @(posedge clk) begin
         if (core_reset) begin
-            ctu_count     <= 32'd0;
-            ctu_cycles    <= 32'd0;
-            string_count  <= 13'd0;
-            palette_count <= 13'd0;
-            pixel_count   <= 13'd0;
+            ctu_count        <= 32'd0;
+            count_low_full   <= 1'b0;
+            ctu_cycles       <= 32'd0;
+            string_count     <= 13'd0;
+            palette_count    <= 13'd0;
+            pixel_count      <= 13'd0;
         end else if (ctu_completed) begin
-            ctu_count     <= ctu_count + 1'b1;
-            ctu_cycles    <= slot_cycles[oldest];
-            string_count  <= slot_string[oldest];
-            palette_count <= slot_palette[oldest];
-            pixel_count   <= slot_pixel[oldest];
+            ctu_count[15:0]  <= ctu_count[15:0] + 16'd1;
+            ctu_count[31:16] <= ctu_count[31:16] + {15'd0, count_low_full};
+            count_low_full   <= (ctu_count[15:0] == 16'hFFFE);
+            ctu_cycles       <= slot_cycles[oldest];
+            string_count     <= slot_string[oldest];
+            palette_count    <= slot_palette[oldest];
+            pixel_count      <= slot_pixel[oldest];
         end
     end
 

@@ -41,6 +41,8 @@ module hf_decide
     output logic        decide_string,
     output logic        decide_alone,
     output logic        decide_lazy,
+    output logic        decision_ready,
+    output logic        alone_chosen,
     output logic        element_free,
     output logic        lazy_search,
     output logic        use_quarter,
@@ -119,6 +121,10 @@ module hf_decide
     assign decide_lazy   = ready && lazy_search && lazy_wins;
     assign decide_string = ready && !decide_lazy && take_string;
     assign decide_alone  = ready && !decide_lazy && !take_string;
+
+    // The choice apart from its timing, for registers that can take either
+    assign decision_ready = ready;
+    assign alone_chosen   = (lazy_search && lazy_wins) || !take_string;
 
     // ------------------------------------------------------------------------
     // Palette update

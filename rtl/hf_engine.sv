@@ -58,6 +58,7 @@ module hf_engine
     output logic         result_id,
     output logic [12:0]  result_length,
     output logic [12:0]  result_distance,
+    output logic [12:0]  result_end,
     output logic [12:0]  result_quarter_length,
     output logic [12:0]  result_quarter_distance,
     output logic [1:0]   quarter_valid,
@@ -86,6 +87,7 @@ module hf_engine
     logic [1:0]        fold_quarter_ready;
     logic [1:0][12:0]  fold_length;
     logic [1:0][12:0]  fold_distance;
+    logic [1:0][12:0]  fold_end;
     logic [1:0][12:0]  fold_quarter_length;
     logic [1:0][12:0]  fold_quarter_distance;
     logic [1:0][12:0]  lower_bound;
@@ -200,6 +202,7 @@ module hf_engine
     logic [1:0][12:0] push_window_position;
     logic [1:0][12:0] push_source_position;
     logic [1:0]       push_offset;
+    logic [1:0]       push_committed;
     logic [1:0]       known_valid;
     logic [1:0][3:0]  known_index;
     logic [1:0][12:0] known_length;
@@ -229,6 +232,8 @@ module hf_engine
         .start_count_valid     (job_head_count_valid),
         .start_count           (job_head_count),
         .kill                  (kill),
+        .older_job             (older_job),
+        .committed_words       (committed_words),
         .chain_read_valid      (chain_read_valid),
         .chain_read_position   (chain_read_position),
         .chain_read_data       (chain_read_data),
@@ -240,6 +245,7 @@ module hf_engine
         .push_window_position  (push_window_position),
         .push_source_position  (push_source_position),
         .push_offset           (push_offset),
+        .push_committed        (push_committed),
         .known_valid           (known_valid),
         .known_index           (known_index),
         .known_length          (known_length),
@@ -265,6 +271,7 @@ module hf_engine
         .push_window_position (push_window_position),
         .push_source_position (push_source_position),
         .push_offset          (push_offset),
+        .push_committed       (push_committed),
         .queue_count          (queue_count),
         .older_job            (older_job),
         .kill                 (kill),
@@ -327,6 +334,7 @@ module hf_engine
             .quarter_ready           (fold_quarter_ready[j]),
             .result_length           (fold_length[j]),
             .result_distance         (fold_distance[j]),
+            .result_end              (fold_end[j]),
             .result_quarter_length   (fold_quarter_length[j]),
             .result_quarter_distance (fold_quarter_distance[j]),
             .lower_bound             (lower_bound[j])
@@ -351,6 +359,7 @@ module hf_engine
         result_id               <= emit_id;
         result_length           <= fold_length[emit_id];
         result_distance         <= fold_distance[emit_id];
+        result_end              <= fold_end[emit_id];
         result_quarter_length   <= fold_quarter_length[emit_id];
         result_quarter_distance <= fold_quarter_distance[emit_id];
         if (core_reset) begin

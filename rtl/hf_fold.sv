@@ -41,6 +41,7 @@ module hf_fold (
     output logic        quarter_ready,
     output logic [12:0] result_length,
     output logic [12:0] result_distance,
+    output logic [12:0] result_end,
     output logic [12:0] result_quarter_length,
     output logic [12:0] result_quarter_distance,
     output logic [12:0] lower_bound
@@ -52,6 +53,7 @@ module hf_fold (
     // Job state
     // =========================================================================
 
+    logic [11:0]             search_position;
     logic [12:0]             remaining;
     logic [4:0]              depth;
     logic [4:0]              quarter_depth;
@@ -70,6 +72,7 @@ module hf_fold (
 
     always_ff @(posedge clk) begin
         if (start) begin
+            search_position <= start_position;
             remaining     <= 13'd4096 - {1'b0, start_position};
             depth         <= start_depth;
             quarter_depth <= start_quarter_depth;
@@ -210,6 +213,8 @@ module hf_fold (
     assign result_ready            = stop | waiting;
     assign result_length           = fold_length;
     assign result_distance         = fold_distance;
+    assign result_end              = (take & better) ? {1'b0, search_position} + entry_length
+                                                     : {1'b0, search_position} + best_length;
     assign quarter_ready           = take & (rank == quarter_depth);
     assign result_quarter_length   = in_quarter ? fold_length : quarter_length;
     assign result_quarter_distance = in_quarter ? fold_distance : quarter_distance;
@@ -226,6 +231,9 @@ module hf_fold (
     logic [3:0]  seen_index;
     logic [12:0] seen_length;
     logic [12:0] seen_bound;
+    logic        seen_whole;
+    logic        seen_raises;
+    logic        nice_raises;
 
     always_ff @(posedge clk) begin
         seen_index  <= step_index;
@@ -237,13 +245,16 @@ module hf_fold (
         end
     end
 
-    assign seen_bound = (seen_index <= pointer || seen_length <= {5'd0, nice_length}) ? seen_length
-                                                                                     : {5'd0, nice_length};
+    // Both bounds are compared with the held one beside the cap choice
+    assign seen_whole  = (seen_index <= pointer) || (seen_length <= {5'd0, nice_length});
+    assign seen_bound  = seen_whole ? seen_length : {5'd0, nice_length};
+    assign seen_raises = seen_length > lower_bound;
+    assign nice_raises = {5'd0, nice_length} > lower_bound;
 
     always_ff @(posedge clk) begin
         if (core_reset || start) begin
             lower_bound <= 13'd0;
-        end else if (seen_valid && active && seen_bound > lower_bound) begin
+        end else if (seen_valid && active && (seen_whole ? seen_raises : nice_raises)) begin
             lower_bound <= seen_bound;
         end
     end

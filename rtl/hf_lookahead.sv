@@ -157,10 +157,11 @@ module hf_lookahead
         end
     end
 
-    // A beat is accepted only where the hash unit also asked for one, two
-    // cycles before it is presented. Room given while the hash unit did not
-    // ask is not counted as used. Both sides pulse every third cycle when
-    // nearly full, and counting such room could keep them out of step forever.
+    // Beats can still arrive from the grants of the last two cycles, and one
+    // more from the room given now. A grant is room that the hash unit also
+    // asked for. Room alone is not counted, because both sides pulse every
+    // third cycle when nearly full and could stay out of step for good.
+    // Groups released in this cycle are counted a cycle later.
     assign pace_now = lookahead_room && hash_wants_beat;
 
     always_ff @(posedge clk) begin

@@ -24,6 +24,7 @@ module hf_match
     input  logic [1:0][12:0] push_window_position,
     input  logic [1:0][12:0] push_source_position,
     input  logic [1:0]       push_offset,
+    input  logic [1:0]       push_committed,
     output logic [1:0][1:0]  queue_count,
     input  logic             older_job,
     input  logic [1:0]       kill,
@@ -87,7 +88,6 @@ module hf_match
     logic       [1:0][QUEUE_ENTRIES-1:0]      queue_committed;
     logic       [1:0][QUEUE_ENTRIES-1:0]      committed_next;
     logic       [1:0][QUEUE_ENTRIES-1:0]      entry_committed;
-    logic       [1:0]                         pushed_committed;
     logic       [1:0][1:0]                    count_next;
     logic       [1:0]                         pop;
 
@@ -117,10 +117,10 @@ module hf_match
         assign pushed[j].source_position = push_source_position[j];
     end
 
-    // Committed checks are made before the shift, to keep them off the issue path
+    // Committed checks are made before the shift, to keep them off the issue
+    // path. The walker checks a pushed candidate ahead of its source select.
     always_comb begin
         for (int j = 0; j < 2; j++) begin
-            pushed_committed[j] = ({1'b0, pushed[j].last_word} < committed_words);
             for (int e = 0; e < QUEUE_ENTRIES; e++) begin
                 entry_committed[j][e] = ({1'b0, queue[j][e].last_word} < committed_words);
             end
@@ -143,7 +143,7 @@ module hf_match
             end
             if (push_valid[j]) begin
                 queue_next[j][count_next[j][0]]     = pushed[j];
-                committed_next[j][count_next[j][0]] = pushed_committed[j];
+                committed_next[j][count_next[j][0]] = push_committed[j];
                 count_next[j]                       = count_next[j] + 2'd1;
             end
         end

@@ -41,6 +41,7 @@ module hf_schedule
     input  logic        result_id,
     input  logic [12:0] result_length,
     input  logic [12:0] result_distance,
+    input  logic [12:0] result_end,
     input  logic [12:0] result_quarter_length,
     input  logic [12:0] result_quarter_distance,
     input  logic [1:0]  quarter_valid,
@@ -75,6 +76,8 @@ module hf_schedule
     input  logic        decide_string,
     input  logic        decide_alone,
     input  logic        decide_lazy,
+    input  logic        decision_ready,
+    input  logic        alone_chosen,
     input  logic        element_free,
     input  logic        lazy_search,
     input  logic        use_quarter,
@@ -111,6 +114,7 @@ module hf_schedule
         logic [12:0] quarter_distance;
         logic        quarter_string;
         logic        quarter_cheap;
+        logic [12:0] end_position;
     } result_t;
 
     typedef struct packed {
@@ -123,8 +127,8 @@ module hf_schedule
         result_t       result;
     } search_t;
 
-    localparam logic [12:0] COVER_LENGTH = 13'd16;
-    localparam logic [12:0] SURE_LENGTH  = 13'd10;
+    localparam logic [12:0] COVER_LENGTH      = 13'd16;
+    localparam logic [12:0] SURE_LENGTH       = 13'd10;
     localparam int          QUARTER_WAIT_BITS = 4;
 
     search_t     current;
@@ -151,9 +155,15 @@ module hf_schedule
     logic [12:0] string_position_after;
     logic        current_empty;
 
-    assign string_position       = position + current.result.length;
-    assign string_position_next  = position + current.result.length + 13'd1;
-    assign string_position_after = position + current.result.length + 13'd2;
+    // A finished search keeps the position after its string, which the
+    // engine returns with the length, so that no add lies on the read port.
+    // Only the quarter-depth result of a lazy step needs its own add.
+    logic [12:0] lazy_quarter_end;
+
+    assign lazy_quarter_end      = position_next + next.result.quarter_length;
+    assign string_position       = current.result.end_position;
+    assign string_position_next  = current.result.end_position + 13'd1;
+    assign string_position_after = current.result.end_position + 13'd2;
 
     // A result too short for a string is decided in the cycle it arrives,
     // because the choice needs neither its length nor its rate.
@@ -213,10 +223,11 @@ module hf_schedule
                         quarter_length:   result_quarter_length,
                         quarter_distance: result_quarter_distance,
                         quarter_string:   (result_quarter_length >= 13'(MIN_LENGTH)),
-                        quarter_cheap:    result_quarter_cheap};
+                        quarter_cheap:    result_quarter_cheap,
+                        end_position:     result_end};
 
-    // Quarter-depth result of the search at p + 1, which the lazy step can
-    // use before the full-depth walk has ended
+    // The lazy step can take the quarter-depth result at p + 1 before the
+    // full-depth walk has ended.
     logic        quarter_event;
     logic [12:0] event_length;
     logic [12:0] event_distance;
@@ -314,10 +325,10 @@ module hf_schedule
                                  next_tracked.state == SEARCH_PENDING ||
                                  (next_tracked.state == SEARCH_RUNNING && restart_due));
 
-    // A running full-depth job soon gives its quarter result, and is restarted
-    // at the quarter depth only after the full ring has held it this long.
-    // A long string at p + 1 can release the ring only through the bound of a
-    // quarter-depth job.
+    // A full-depth job at p + 1 soon gives its quarter result, so it is
+    // restarted at the quarter depth only after the full ring has held it for
+    // 15 cycles. Only the bound of a quarter-depth job can release the ring
+    // for a long string at p + 1.
     logic [QUARTER_WAIT_BITS-1:0] quarter_wait;
 
     always_ff @(posedge clk) begin
@@ -346,6 +357,8 @@ module hf_schedule
     logic issue_current;
     logic issue_next;
     logic free_id;
+    logic read_string;
+    logic load_string;
 
     assign job_free = !job_valid || job_ready;
 
@@ -355,11 +368,19 @@ module hf_schedule
     assign quick_alone  = current_done && !current_string && element_free;
 
     // The port reads p + 2 once both searches hold their position, so that
-    // the search at p + 2 starts in the cycle that p is coded alone.
+    // the search at p + 2 starts in the cycle that p is coded alone. Behind a
+    // string result it reads the end of the string instead, where the next
+    // search starts in the cycle that the string is coded.
+    assign read_string = (current.state == SEARCH_DONE) && current.result.string_found &&
+                         ((next.state != SEARCH_NONE) || !lazy_search);
+
     always_comb begin
         if (current.state == SEARCH_NONE) begin
             read_position = position[11:0];
             read_outside  = 1'b0;
+        end else if (read_string) begin
+            read_position = string_position[11:0];
+            read_outside  = string_position[12];
         end else if (next.state == SEARCH_NONE) begin
             read_position = position_next[11:0];
             read_outside  = position_next[12];
@@ -379,7 +400,8 @@ module hf_schedule
                            (next.state == SEARCH_NONE) && (read_ready || read_outside);
     assign load_after    = quick_alone && (current.state != SEARCH_NONE) && (next.state != SEARCH_NONE) &&
                            (next.state != SEARCH_SKIPPED) && (read_ready || read_outside);
-    assign start_load    = (load_current || load_next || (load_after && !promoted_waits)) &&
+    assign load_string   = decide_string && read_string && read_ready && !read_outside;
+    assign start_load    = (load_current || load_next || (load_after && !promoted_waits) || load_string) &&
                            read_usable && !read_outside && job_free && !issue_current;
     assign issue_next    = !position[12] && !next_blocked && job_free && (next.state == SEARCH_LOADED) &&
                            !issue_current && !start_load;
@@ -395,8 +417,8 @@ module hf_schedule
 
     assign ring_view = '{head: read_head, tag: read_tag, count: read_count, pixel: read_pixel};
 
-    function automatic search_t load_search(search_t search, entry_t view, logic usable, logic outside,
-                                            logic start, logic start_id);
+    function automatic search_t load_search(search_t search, logic [12:0] search_position, entry_t view,
+                                            logic usable, logic outside, logic start, logic start_id);
         search_t loaded;
 
         loaded               = search;
@@ -410,6 +432,7 @@ module hf_schedule
             loaded.result.string_found   = 1'b0;
             loaded.result.quarter_length = '0;
             loaded.result.quarter_string = 1'b0;
+            loaded.result.end_position   = search_position;
         end else begin
             loaded.state = start ? SEARCH_PENDING : SEARCH_LOADED;
         end
@@ -443,6 +466,10 @@ module hf_schedule
         if (decide_string) begin
             current_new.state  = SEARCH_NONE;
             next_new.state     = SEARCH_NONE;
+            if (load_string) begin
+                current_new = load_search(current_tracked, string_position, ring_view, read_usable, read_outside,
+                                          start_load, free_id);
+            end
             forced_new         = 1'b0;
             position_new       = string_position;
             position_next_new  = string_position_next;
@@ -457,7 +484,8 @@ module hf_schedule
             position_next_new  = position_after;
             position_after_new = position_after + 13'd1;
             if (load_after) begin
-                next_new = load_search(next_tracked, ring_view, read_usable, read_outside, start_load, free_id);
+                next_new = load_search(next_tracked, position_after, ring_view, read_usable, read_outside,
+                                       start_load, free_id);
             end
             if (decide_lazy) begin
                 current_new.state               = SEARCH_DONE;
@@ -465,6 +493,7 @@ module hf_schedule
                 current_new.result.distance     = lazy_distance;
                 current_new.result.string_found = lazy_string;
                 current_new.result.cheap        = lazy_cheap;
+                current_new.result.end_position = use_quarter ? lazy_quarter_end : next.result.end_position;
             end else if (next_tracked.state == SEARCH_SKIPPED) begin
                 current_new.state = SEARCH_NONE;
             end else if (next_tracked.state == SEARCH_DONE && next_tracked.quarter_only) begin
@@ -480,9 +509,10 @@ module hf_schedule
             next_new.quarter_known = 1'b0;
             drop_next              = 1'b1;
         end else if (load_current) begin
-            current_new = load_search(current_tracked, ring_view, read_usable, 1'b0, start_load, free_id);
+            current_new = load_search(current_tracked, position, ring_view, read_usable, 1'b0, start_load, free_id);
         end else if (load_next) begin
-            next_new = load_search(next_tracked, ring_view, read_usable, read_outside, start_load, free_id);
+            next_new = load_search(next_tracked, position_next, ring_view, read_usable, read_outside, start_load,
+                                   free_id);
         end
 
         if (issue_current) begin
@@ -492,6 +522,24 @@ module hf_schedule
         if (issue_next) begin
             next_new.state = SEARCH_PENDING;
             next_new.id    = free_id;
+        end
+
+        // Entries are loaded without the load conditions, which come late.
+        // A search reads its entry only while it holds one, so an entry
+        // written into a free search is never used. The choice between the
+        // entry at p + 1 and the read port waits for the palette compare, so
+        // it is kept apart from the decision time.
+        if (decision_ready) begin
+            current_new.entry = alone_chosen ? next.entry : ring_view;
+        end else if (current.state == SEARCH_NONE) begin
+            current_new.entry = ring_view;
+        end else begin
+            current_new.entry = current.entry;
+        end
+        if (quick_alone || next.state == SEARCH_NONE) begin
+            next_new.entry = ring_view;
+        end else begin
+            next_new.entry = next.entry;
         end
     end
 
@@ -557,28 +605,37 @@ module hf_schedule
         end
     end
 
+    // The job fields are written whenever the register is free, from the
+    // source that a start in this cycle would take, so that the late start
+    // decision drives job_valid alone. A search at p + 1 is never issued in a
+    // cycle that may load from the read port instead.
+    logic take_read;
+
+    assign take_read = !issue_current &&
+                       ((next.state != SEARCH_LOADED) || quick_alone || (read_string && !lazy_search));
+
     always_ff @(posedge clk) begin
         if (cancel_new) begin
             job_cancel_id <= cancel_id_new;
         end
-        if (start_load) begin
-            job_id               <= free_id;
-            job_position         <= read_position;
-            job_head             <= read_head;
-            job_tag              <= read_tag;
-            job_depth            <= chain_depth;
-            job_quarter_depth    <= quarter_depth;
-            job_head_count_valid <= (read_position[1:0] == 2'd0);
-            job_head_count       <= read_count;
-        end else if (start_copy) begin
-            job_id               <= free_id;
-            job_position         <= copy_position;
-            job_head             <= copy_head;
-            job_tag              <= copy_tag;
-            job_depth            <= copy_quarter_only ? quarter_depth : chain_depth;
-            job_quarter_depth    <= quarter_depth;
-            job_head_count_valid <= (copy_position[1:0] == 2'd0);
-            job_head_count       <= copy_count;
+        if (job_free) begin
+            job_id            <= free_id;
+            job_quarter_depth <= quarter_depth;
+            if (take_read) begin
+                job_position         <= read_position;
+                job_head             <= read_head;
+                job_tag              <= read_tag;
+                job_depth            <= chain_depth;
+                job_head_count_valid <= (read_position[1:0] == 2'd0);
+                job_head_count       <= read_count;
+            end else begin
+                job_position         <= copy_position;
+                job_head             <= copy_head;
+                job_tag              <= copy_tag;
+                job_depth            <= copy_quarter_only ? quarter_depth : chain_depth;
+                job_head_count_valid <= (copy_position[1:0] == 2'd0);
+                job_head_count       <= copy_count;
+            end
         end
     end
 
@@ -658,6 +715,13 @@ module hf_schedule
                       next_tracked.state != SEARCH_DONE));
             assert (!(job_accept && withdraw));
             assert (!(quick_alone && !decide_alone));
+            assert (!(current.state == SEARCH_NONE && next.state != SEARCH_NONE));
+            assert (!(start_load && !take_read));
+            assert (!(start_copy && take_read));
+            assert (decision_ready == (decide_string || decide_alone || decide_lazy));
+            assert (!decision_ready || alone_chosen == (decide_alone || decide_lazy));
+            assert (!(current.state == SEARCH_DONE && string_position != position + current.result.length));
+            assert (!(next.state == SEARCH_DONE && next.result.end_position != position_next + next.result.length));
         end
     end
 

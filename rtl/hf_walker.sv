@@ -20,6 +20,8 @@ module hf_walker
     input  logic             start_count_valid,
     input  logic [2:0]       start_count,
     input  logic [1:0]       kill,
+    input  logic             older_job,
+    input  logic [10:0]      committed_words,
 
     // Chain read port
     output logic             chain_read_valid,
@@ -35,6 +37,7 @@ module hf_walker
     output logic [1:0][12:0] push_window_position,
     output logic [1:0][12:0] push_source_position,
     output logic [1:0]       push_offset,
+    output logic [1:0]       push_committed,
 
     // Lengths known without a compare
     output logic [1:0]       known_valid,
@@ -56,14 +59,13 @@ module hf_walker
     logic [1:0][11:0] job_position;
     logic [1:0][1:0]  job_tag;
     logic [1:0][4:0]  job_depth;
+    logic [1:0][9:0]  job_last_word;
     logic [1:0]       want;
     logic [1:0][12:0] walk_position;
     logic [1:0][3:0]  walk_index;
-    logic             turn;
-    logic             read_valid_1;
-    logic             read_job_1;
-    logic             read_valid_2;
-    logic             read_job_2;
+    logic [1:0]       depth_left;
+    logic             read_valid;
+    logic             read_job;
 
     // =========================================================================
     // Candidates, skips and next links
@@ -85,6 +87,7 @@ module hf_walker
     logic [1:0][3:0]  request_index;
     logic [1:0]       room;
     logic [1:0]       ready;
+    logic             owner;
     logic [1:0]       grant;
 
     // A head whose first four pixels were already compared either has its
@@ -94,16 +97,37 @@ module hf_walker
     assign head_walk   = start_usable & (start_depth > 5'd1);
     assign head_offset = start_count_valid ? 3'd4 : 3'd0;
 
+    // The committed check is made for both sources of a pushed candidate and
+    // selected late, because the job start arrives late in the cycle. A walk
+    // candidate is compared from its job position, so its last word is kept.
+    function automatic logic [9:0] last_word(logic [12:0] position);
+        logic [13:0] reach;
+
+        reach = {1'b0, position} + 14'd7;
+        return (reach >= 14'd4096) ? 10'h3FF : reach[11:2];
+    endfunction
+
+    logic       head_committed;
+    logic [1:0] walk_committed;
+
+    assign head_committed = {1'b0, last_word({1'b0, start_position} + {10'd0, head_offset})} < committed_words;
+
+    always_comb begin
+        for (int j = 0; j < 2; j++) begin
+            walk_committed[j] = {1'b0, job_last_word[j]} < committed_words;
+        end
+    end
+
     always_comb begin
         for (int j = 0; j < 2; j++) begin
             arrive[j]    = start & (start_id == 1'(j));
-            response[j]  = chain_read_data_valid & read_valid_2 & (read_job_2 == 1'(j)) & ~kill[j];
+            response[j]  = chain_read_data_valid & read_valid & (read_job == 1'(j)) & ~kill[j];
             tag_match[j] = (chain_read_data.tag == job_tag[j]);
 
             // Stop at an invalid link, a left candidate linking into the current slot, or the depth
             has_next[j] = chain_read_data.valid
                         & ~((walk_position[j][12] != ctu_slot) & (chain_read_data.link[12] == ctu_slot))
-                        & (({1'b0, walk_index[j]} + 5'd1) < job_depth[j]);
+                        & depth_left[j];
 
             // Candidate entering the compare queue
             candidate[j]        = arrive[j] ? start_head : walk_position[j];
@@ -118,6 +142,7 @@ module hf_walker
             push_window_position[j] = virtual_position[j] + {10'd0, offset[j]};
             push_source_position[j] = {1'b0, base_position[j]} + {10'd0, offset[j]};
             push_offset[j]          = arrive[j] & start_count_valid;
+            push_committed[j]       = arrive[j] ? head_committed : walk_committed[j];
 
             known_valid[j]    = (arrive[j] & head_known)
                               | (response[j] & (walk_index[j] != 4'd0) & ~tag_match[j]);
@@ -154,8 +179,13 @@ module hf_walker
     // Chain port
     // =========================================================================
 
-    assign grant[0] = ready[0] & (~ready[1] | ~turn);
-    assign grant[1] = ready[1] & ~grant[0];
+    // The chain entry comes straight from the banks late in the cycle, and its
+    // link goes back to them as the next address in the same cycle, so the
+    // walker follows one link per cycle. Keep logic off this path. The older
+    // search goes first, because it sets the decision time.
+    assign owner    = ready[older_job] ? older_job : ~older_job;
+    assign grant[0] = ready[0] & ~owner;
+    assign grant[1] = ready[1] & owner;
 
     assign chain_read_valid    = |grant;
     assign chain_read_position = grant[1] ? request_position[1] : request_position[0];
@@ -163,41 +193,47 @@ module hf_walker
     always_ff @(posedge clk) begin
         for (int j = 0; j < 2; j++) begin
             if (arrive[j]) begin
-                job_position[j] <= start_position;
-                job_tag[j]      <= start_tag;
-                job_depth[j]    <= start_depth;
+                job_position[j]  <= start_position;
+                job_tag[j]       <= start_tag;
+                job_depth[j]     <= start_depth;
+                job_last_word[j] <= last_word({1'b0, start_position});
             end
             if (request[j]) begin
                 walk_position[j] <= request_position[j];
                 walk_index[j]    <= request_index[j];
+            end
+
+            // Depth left after the walk index, kept a cycle ahead of the chain entry
+            if (arrive[j]) begin
+                depth_left[j] <= request[j] ? (start_depth > 5'd1) : (({1'b0, walk_index[j]} + 5'd1) < start_depth);
+            end else if (request[j] && response[j]) begin
+                depth_left[j] <= ({1'b0, walk_index[j]} + 5'd2) < job_depth[j];
             end
         end
     end
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
-            want         <= 2'b00;
-            turn         <= 1'b0;
-            read_valid_1 <= 1'b0;
-            read_job_1   <= 1'b0;
-            read_valid_2 <= 1'b0;
-            read_job_2   <= 1'b0;
+            want       <= 2'b00;
+            read_valid <= 1'b0;
+            read_job   <= 1'b0;
         end else begin
             for (int j = 0; j < 2; j++) begin
                 want[j] <= request[j] & ~grant[j];
             end
-
-            if (grant != 2'b00) begin
-                turn <= grant[0];
-            end
-
-            read_valid_1 <= grant != 2'b00;
-            read_job_1   <= grant[1];
-            read_valid_2 <= read_valid_1 & ~kill[read_job_1];
-            read_job_2   <= read_job_1;
+            read_valid <= grant != 2'b00;
+            read_job   <= grant[1];
         end
     end
 
-    assign walker_busy = (want != 2'b00) | read_valid_1 | read_valid_2;
+    assign walker_busy = (want != 2'b00) | read_valid;
+
+    always_ff @(posedge clk) begin
+        if (!core_reset) begin
+            for (int j = 0; j < 2; j++) begin
+                assert (!response[j] || depth_left[j] == (({1'b0, walk_index[j]} + 5'd1) < job_depth[j]));
+            end
+        end
+    end
 
 endmodule
