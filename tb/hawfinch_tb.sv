@@ -375,16 +375,6 @@ module hawfinch_tb;
     // Source stream
     // ========================================================================
 
-    function automatic int gap_length(inout int unsigned state, input int percent, input int maximum);
-        if (percent == 0) begin
-            return 0;
-        end
-        if (next_random(state) % 100 >= percent) begin
-            return 0;
-        end
-        return 1 + int'(next_random(state) % maximum);
-    endfunction
-
     // Every input changes on the falling edge, away from the sampling edge
     task automatic source_player();
         int          index;
@@ -435,7 +425,14 @@ module hawfinch_tb;
                 end
             end
 
-            gap = gap_length(source_random, source_gap_percent, source_gap_max);
+            gap = 0;
+            if (source_gap_percent > 0) begin
+                source_random = random_step(source_random);
+                if (source_random % 100 < source_gap_percent) begin
+                    source_random = random_step(source_random);
+                    gap = 1 + int'(source_random % source_gap_max);
+                end
+            end
             if (gap > 0) begin
                 src_valid = 1'b0;
                 repeat (gap) @(negedge clk);
@@ -572,7 +569,14 @@ module hawfinch_tb;
                 continue;
             end
 
-            gap = gap_length(recon_random, recon_gap_percent, recon_gap_max);
+            gap = 0;
+            if (recon_gap_percent > 0) begin
+                recon_random = random_step(recon_random);
+                if (recon_random % 100 < recon_gap_percent) begin
+                    recon_random = random_step(recon_random);
+                    gap = 1 + int'(recon_random % recon_gap_max);
+                end
+            end
             if (gap > 0) begin
                 recon_valid = 1'b0;
                 repeat (gap) @(negedge clk);
@@ -648,8 +652,10 @@ module hawfinch_tb;
         end else if (ec_run > 0) begin
             ec_run = ec_run - 1;
         end else begin
-            ec_ready = (next_random(ec_random) % 100) >= ec_stall_percent;
-            ec_run   = int'(next_random(ec_random) % ec_stall_max);
+            ec_random = random_step(ec_random);
+            ec_ready  = ec_random % 100 >= ec_stall_percent;
+            ec_random = random_step(ec_random);
+            ec_run    = int'(ec_random % ec_stall_max);
         end
     end
 
@@ -1114,6 +1120,19 @@ module hawfinch_tb;
         bit  allowed;
         int  expected;
 
+        // A copy taken after a core reset began holds the reset values until a CTU completes
+        if (core_fall_time > 0.0 && read_time - copy_margin_ns >= core_fall_time && value != 0) begin
+            allowed = 1'b0;
+            for (int i = 0; i < completion_total; i++) begin
+                if (completion_time[i] > core_fall_time && completion_time[i] <= read_time) begin
+                    allowed = 1'b1;
+                end
+            end
+            if (!allowed) begin
+                fail($sformatf("%s reads %0d after the core reset, before any CTU completed", name, value));
+                return;
+            end
+        end
         if (core_reset_near(read_time)) begin
             return;
         end
@@ -1610,16 +1629,22 @@ module hawfinch_tb;
         wait (core_epoch >= 1);
         wait (rst_n === 1'b1);
         wait_pclk(1);
+
+        // Core state while the copy is still held back, then once it arrives
+        apb_read(REG_STATUS, value);
+        for (logic [11:0] address = REG_CTU_COUNT; address <= REG_PIXEL_COUNT; address += 4) begin
+            apb_read(address, value);
+        end
         apb_read(REG_CTRL, value);
         apb_read(REG_SEARCH, value);
         apb_read(REG_IRQ_ENABLE, value);
-        apb_read(REG_STATUS, value);
         wait_copy();
         apb_read(REG_STATUS, value);
         apb_read(REG_ERROR_STATUS, value);
         apb_read(REG_IRQ_STATUS, value);
-        apb_read(REG_CTU_COUNT, value);
-        apb_read(REG_CTU_CYCLES, value);
+        for (logic [11:0] address = REG_CTU_COUNT; address <= REG_PIXEL_COUNT; address += 4) begin
+            apb_read(address, value);
+        end
         service_errors = 1'b1;
     endtask
 

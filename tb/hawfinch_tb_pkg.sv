@@ -73,7 +73,9 @@ package hawfinch_tb_pkg;
     // Helpers
     // ------------------------------------------------------------------------
 
-    function automatic int unsigned next_random(inout int unsigned state);
+    // The state is passed and returned by value. With an inout argument,
+    // ec_ready stayed low for good in some Verilator builds of the bench.
+    function automatic int unsigned random_step(int unsigned state);
         state = state ^ (state << 13);
         state = state ^ (state >> 17);
         state = state ^ (state << 5);
