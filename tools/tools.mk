@@ -105,3 +105,14 @@ $(EQ_DIR)/passed: $(EQ_DIR)/in/ref.v
 tools-present:
 	@for tool in $(SYNTH) $(LAYOUT) $(EQCHECK) $(SIM); do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# ----------------------------------------------------------------------------
+# Simulator command line of the project's own checks
+# ----------------------------------------------------------------------------
+
+# The scripts fill in the file list, the top, and each cell library's path.
+SIM_RUN         = $(SIM) sim -f {files} --top {top} --seed 1 --timescale 1ns/1ps
+SIM_NETLIST_OPT = -nospecify
+SIM_LIBRARY_OPT = -v {path}
+SIM_ARGS        = --simulator "$(SIM_RUN)" --netlist-options="$(SIM_NETLIST_OPT)" \
+                  --library-option="$(SIM_LIBRARY_OPT)"
