@@ -320,6 +320,71 @@ Register file          APB registers in the ``pclk`` domain, and the handshakes
 
 The compare width C is the parameter ``COMPARE_PIXELS``.
 
+8.1 Searches
+------------
+
+Each search walks its chain one link per cycle and queues its candidates for
+the match unit. The match unit issues one window and source read per cycle
+through a three-stage pipeline (issue, read, compare) and keeps three
+candidates in a barrel, so that a candidate whose compare matched all C
+pixels issues its next step exactly when its result is registered. The
+extension address is the previous address plus C, formed a cycle early, and
+only the registered all-match result reaches the issue select. A read whose
+source operand reaches a word not yet written is held, by a check made a
+cycle ahead. The fold takes each search's candidate lengths in candidate
+order and gives the full-depth and the quarter-depth result. The searches at
+p and p + 1 are in flight together, and a search that a decision makes
+unnecessary is cancelled. Results are functions of the position alone, so
+the order in which searches run never changes the syntax.
+
+8.2 First compare
+-----------------
+
+The head candidate of each group's first position has a reserved issue slot
+ahead of every other read, and is compared with the group's own four pixels,
+which were written with the beat. A count below four is the candidate's
+final length. A count of four is provisional, and the search continues that
+candidate at offset 4, so no pixel is skipped and no read waits for a later
+beat. The bound of 10 cycles from a beat's acceptance to this result is
+derived in the table below, with t the cycle in which the beat is accepted.
+
+=====  ==============================================================
+Cycle  Step
+=====  ==============================================================
+t      beat accepted at the port
+t+1    beat registered, written to the window and the source buffer,
+       hash of position 4g - 2
+t+2    hash of 4g - 1
+t+3    hash of 4g, head read address registered
+t+4    head entry read, bypass of the write for 4g - 1
+t+5    link record of 4g registered
+t+6    first compare requested
+t+7    reserved issue, address registered into the banks
+t+8    window read and rotation registered
+t+9    compare and count registered, within the bound of t+10
+=====  ==============================================================
+
+The hash unit asks for a beat only when at most two pixels wait in its
+buffer, so no backlog of positions builds up ahead of 4g. A beat write that
+meets the reserved read on the same bank waits one cycle instead of the read.
+An assertion in the RTL checks the bound on every group of every run.
+
+8.3 Lookahead
+-------------
+
+The lookahead holds 16 groups, each with its pixels, its four link records
+and the first compare's count. A beat is accepted only when the hash unit
+asks for it and the lookahead has room. Groups below the decision position
+are freed. A string at p can wait for source words that arrive only if the
+lookahead has room, so groups that a running match of 16 pixels or more has
+covered are freed too. A string of 10 pixels or more is always taken by
+rate, and a lazy winner at p + 1 covers at least as far, so those positions
+are certain to be coded inside a string. The searches keep their own copies
+of the pixels at p and p + 1. When the lookahead has been full for 15 cycles
+while the lazy decision needs only the quarter-depth result at p + 1, that
+search restarts at quarter depth, so that its running match can free the
+lookahead.
+
 9. Memories
 ===========
 
