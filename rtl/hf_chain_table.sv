@@ -41,10 +41,15 @@ module hf_chain_table
     assign read_hit   = read_valid ? 4'b0001 << read_position[4:3] : 4'b0000;
     assign bank_write = buffer_full & ~read_hit;
 
+    // Each slot is written through a constant select. A variable part-select
+    // into a memory word comes out of synthesis as a negative-base select,
+    // which the simulator misreads in the netlist.
     always_ff @(posedge clk) begin
         for (int bank = 0; bank < 4; bank++) begin
-            if (write_select[bank]) begin
-                buffer_word[bank][16*write_slot +: 16] <= write_entry;
+            for (int slot = 0; slot < 8; slot++) begin
+                if (write_select[bank] && write_slot == 3'(slot)) begin
+                    buffer_word[bank][16*slot +: 16] <= write_entry;
+                end
             end
             if (write_select[bank] && write_slot == 3'd0) begin
                 buffer_address[bank] <= write_position[12:5];

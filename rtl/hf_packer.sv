@@ -208,7 +208,7 @@ module hf_packer
     // Masked by the reset in the cycle before the FIFO clears
     assign ec_valid = fifo_valid && !core_reset;
     assign ec_data  = fifo_data[63:0];
-    assign ec_last  = fifo_data[64];
+    assign ec_last  = fifo_data[64] && fifo_valid;
 
     // Every element in flight and the one that may be taken next can each
     // add a word, and one remainder can follow the last of them. A remainder
