@@ -100,6 +100,7 @@ module hawfinch_tb;
     int unsigned source_random;
     int unsigned recon_random;
     int unsigned ec_random;
+    int unsigned apb_random;
 
     // ========================================================================
     // Vectors
@@ -1309,7 +1310,19 @@ module hawfinch_tb;
         @(negedge pclk);
         apb_psel    = 1'b0;
         apb_penable = 1'b0;
+        idle_bus();
         apb_busy    = 1'b0;
+    endtask
+
+    // APB leaves the other lines undefined while apb_psel is low. The idle
+    // bus therefore shows a write of random data to a random register, which
+    // the block must ignore.
+    task automatic idle_bus();
+        apb_random = random_step(apb_random);
+        apb_pwrite = 1'b1;
+        apb_paddr  = 12'(4 * (apb_random % 12));
+        apb_random = random_step(apb_random);
+        apb_pwdata = apb_random;
     endtask
 
     task automatic apb_read(input logic [11:0] address, output logic [31:0] value);
@@ -1778,6 +1791,7 @@ module hawfinch_tb;
         source_random  = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
         recon_random   = 32'h8765_4321 ^ (seed * 32'h85EB_CA6B);
         ec_random      = 32'h0F1E_2D3C ^ (seed * 32'hC2B2_AE35);
+        apb_random     = 32'h5A5A_0F0F ^ (seed * 32'h27D4_EB2F);
 
         set_profile();
         load_vectors();
@@ -1863,9 +1877,7 @@ module hawfinch_tb;
         ec_ready      = 1'b0;
         apb_psel      = 1'b0;
         apb_penable   = 1'b0;
-        apb_pwrite    = 1'b0;
-        apb_paddr     = '0;
-        apb_pwdata    = '0;
+        idle_bus();
         scan_en       = 1'b0;
         scan_in       = '0;
 
