@@ -40,9 +40,9 @@ the testbench (``test=NAME``) and of the records in runs/.
      - high
      - ``src_ready`` is low from a CTU's last beat to its last decision, and
        the slot, generation, palette, left flag and settings change together.
-     - ``test=frontier`` with back-to-back CTUs ending in text, against the
-       model. An RTL assertion checks that no beat is accepted in that
-       interval.
+     - ``test=ends`` with back-to-back CTUs ending in text, against the
+       model. The testbench checks that ``src_ready`` falls after each
+       CTU's last beat.
    * - R3
      - In a photographic region a group waits about 35 cycles for its first
        compare, against the 10-cycle bound of the lookahead.
@@ -122,14 +122,14 @@ the testbench (``test=NAME``) and of the records in runs/.
      - medium
      - The partial chain word is written with invalid links, and searches
        there return no candidate.
-     - ``test=frontier`` includes a CTU that ends in a repeated pattern.
+     - ``test=ends`` includes CTUs that end in a repeated pattern.
    * - R13
      - At C = 16 an operand spans five source words and four banks give
        four.
      - medium
      - The first operand is read over two cycles into a shared register.
-     - Applies only if C = 16 is chosen. The first synthesis kept C = 8
-       (runs/).
+     - Applies only if C = 16 is chosen. C stays at 8, as the record of the
+       first synthesis explains.
    * - R14
      - 54 mW of macros draw about 86 mA per rail against 15.75 mV, and a
        grid fed along whole straps hides the drop.
@@ -165,7 +165,7 @@ the testbench (``test=NAME``) and of the records in runs/.
      - high
      - Lookahead groups that a running match of 16 pixels or more has
        covered are freed, because such a string is always coded.
-     - ``test=frontier`` codes strings longer than 64 pixels under source
+     - ``test=ends`` codes strings of up to 3,897 pixels under source
        gaps.
    * - R19
      - Two different error flags rising within one ``pclk`` period flip a
@@ -191,8 +191,8 @@ the testbench (``test=NAME``) and of the records in runs/.
      - Each domain synchronizes the other's reset, suppresses events and
        reloads its history while the peer is in reset, and detects events
        one stage later than the suppression.
-     - ``test=core_reset`` with an odd and an even number of completed CTUs
-       before the reset.
+     - ``test=core_reset``, with three completed CTUs before the reset,
+       checks that the reset raises no ``CTU_DONE``.
    * - R22
      - A group's first compare needs the next beat's pixels, which the
        committed-word check holds back, so no result comes within 10 cycles
