@@ -14,39 +14,39 @@ register file on ``pclk`` at 100 MHz, asynchronous to each other. Every port
 is registered right at the block's edge, and every ready or valid output comes
 from a flop. The ports are listed in the table below.
 
-==================  =====  =====  ======  ==========================================
-Port                Dir    Width  Clock   Function
-==================  =====  =====  ======  ==========================================
-``clk``             in     1      .       core clock
-``rst_n``           in     1      async   core reset, active low
-``src_valid``       in     1      clk     source beat valid
-``src_ready``       out    1      clk     source beat ready
-``src_data``        in     96     clk     four source pixels
-``src_last``        in     1      clk     last beat of a CTU
-``src_row_start``   in     1      clk     CTU starts a CTU row (first beat only)
-``recon_valid``     in     1      clk     reconstructed beat valid
-``recon_ready``     out    1      clk     reconstructed beat ready
-``recon_data``      in     96     clk     four reconstructed pixels
-``recon_last``      in     1      clk     last beat of a reconstruction
-``ec_valid``        out    1      clk     syntax word valid
-``ec_ready``        in     1      clk     entropy coder ready
-``ec_data``         out    64     clk     syntax word
-``ec_last``         out    1      clk     last word of a CTU
-``pclk``            in     1      .       register clock
-``presetn``         in     1      async   register file reset, active low
-``apb_psel``        in     1      pclk    APB select
-``apb_penable``     in     1      pclk    APB enable
-``apb_pwrite``      in     1      pclk    APB write
-``apb_paddr``       in     12     pclk    APB byte address
-``apb_pwdata``      in     32     pclk    APB write data
-``apb_prdata``      out    32     pclk    APB read data
-``apb_pready``      out    1      pclk    APB ready
-``apb_pslverr``     out    1      pclk    APB error
-``irq``             out    1      pclk    interrupt, level, active high
-``scan_en``         in     1      .       scan shift enable, 0 in functional mode
-``scan_in``         in     16     .       scan chain inputs
-``scan_out``        out    16     .       scan chain outputs
-==================  =====  =====  ======  ==========================================
+=================  ===  =====  =====  ==========================================
+Port               Dir  Width  Clock  Function
+=================  ===  =====  =====  ==========================================
+``clk``            in   1      .      core clock
+``rst_n``          in   1      async  core reset, active low
+``src_valid``      in   1      clk    source beat valid
+``src_ready``      out  1      clk    source beat ready
+``src_data``       in   96     clk    four source pixels
+``src_last``       in   1      clk    last beat of a CTU
+``src_row_start``  in   1      clk    CTU starts a CTU row (first beat only)
+``recon_valid``    in   1      clk    reconstructed beat valid
+``recon_ready``    out  1      clk    reconstructed beat ready
+``recon_data``     in   96     clk    four reconstructed pixels
+``recon_last``     in   1      clk    last beat of a reconstruction
+``ec_valid``       out  1      clk    syntax word valid
+``ec_ready``       in   1      clk    entropy coder ready
+``ec_data``        out  64     clk    syntax word
+``ec_last``        out  1      clk    last word of a CTU
+``pclk``           in   1      .      register clock
+``presetn``        in   1      async  register file reset, active low
+``apb_psel``       in   1      pclk   APB select
+``apb_penable``    in   1      pclk   APB enable
+``apb_pwrite``     in   1      pclk   APB write
+``apb_paddr``      in   12     pclk   APB byte address
+``apb_pwdata``     in   32     pclk   APB write data
+``apb_prdata``     out  32     pclk   APB read data
+``apb_pready``     out  1      pclk   APB ready
+``apb_pslverr``    out  1      pclk   APB error
+``irq``            out  1      pclk   interrupt, level, active high
+``scan_en``        in   1      .      scan shift enable, 0 in functional mode
+``scan_in``        in   16     .      scan chain inputs
+``scan_out``       out  16     .      scan chain outputs
+=================  ===  =====  =====  ==========================================
 
 ``scan_en`` must be held at 0 in functional operation. In shift mode the
 tester drives ``clk`` and ``pclk`` at 100 MHz in phase. The scan outputs carry
@@ -80,7 +80,9 @@ a CTU's last beat until its last element is decided. A source beat is
 otherwise accepted when the hash unit can take it, about one beat every four
 cycles. The first beat of a CTU is also held back until the reconstruction of
 the CTU two before it has arrived in full, when that CTU was coded with
-``RECON_EN`` set.
+``RECON_EN`` set, and until the CTU two before it has sent its last
+entropy-coder word, which matters only when the entropy coder stalls for
+about a CTU.
 
 2.3 Reconstructed stream
 ------------------------
@@ -110,56 +112,58 @@ The registers are 32 bits wide at the byte offsets below, decoded on
 ``apb_paddr[11:2]``. A read of an undefined field returns 0. An access to an
 offset that is not listed completes with ``apb_pslverr`` high and reads 0.
 Writes to read-only registers are ignored without an error. ``apb_pready`` is
-low while the register file is in reset and high otherwise, so a transfer
-takes two ``pclk`` cycles (setup and access).
+low while the register file is in reset and until the first copy of the
+core's state has arrived after it (about 9 ``pclk`` cycles), so that no read
+returns a stale copy. Otherwise it is high, and a transfer takes two ``pclk``
+cycles (setup and access).
 
 The register map is given in the table below.
 
-======  ================  ======  ==================================================
-Offset  Register          Access  Contents
-======  ================  ======  ==================================================
-0x000   ``ID``            R       design identifier and revision, 0x48460100
-0x004   ``CTRL``          RW      CTU coding options
-0x008   ``SEARCH``        RW      search settings
-0x00C   ``STATUS``        R       core state
-0x010   ``ERROR_STATUS``  R/W1C   sticky error flags of the core
-0x014   ``IRQ_STATUS``    R/W1C   interrupt causes
-0x018   ``IRQ_ENABLE``    RW      interrupt enables
-0x01C   ``CTU_COUNT``     R       CTUs completed since the last core reset
-0x020   ``CTU_CYCLES``    R       cycles of the last completed CTU
-0x024   ``STRING_COUNT``  R       strings in the last completed CTU
-0x028   ``PALETTE_COUNT`` R       palette indices in the last completed CTU
-0x02C   ``PIXEL_COUNT``   R       unmatched pixels in the last completed CTU
-======  ================  ======  ==================================================
+======  ===================  =========================================  ==================================================
+Offset  Register             Access                                     Contents
+======  ===================  =========================================  ==================================================
+0x000   ``ID``               R                                          design identifier and revision, 0x48460100
+0x004   ``CTRL``             RW                                         CTU coding options
+0x008   ``SEARCH``           RW                                         search settings
+0x00C   ``STATUS``           R                                          core state
+0x010   ``ERROR_STATUS``     R/W1C                                      sticky error flags of the core
+0x014   ``IRQ_STATUS``       R/W1C                                      interrupt causes
+0x018   ``IRQ_ENABLE``       RW                                         interrupt enables
+0x01C   ``CTU_COUNT``        R                                          CTUs completed since the last core reset
+0x020   ``CTU_CYCLES``       R                                          cycles of the last completed CTU
+0x024   ``STRING_COUNT``     R                                          strings in the last completed CTU
+0x028   ``PALETTE_COUNT`` R  palette indices in the last completed CTU
+0x02C   ``PIXEL_COUNT``      R                                          unmatched pixels in the last completed CTU
+======  ===================  =========================================  ==================================================
 
 The fields are listed in the next table. Reset values are those after an APB
 reset for the read-write fields, and after a core reset for the core's state.
 
-================  ======  =================  =====  =================================
-Register          Bits    Field              Reset  Meaning
-================  ======  =================  =====  =================================
-``CTRL``          0       ``RECON_EN``       1      write reconstructions into the
-                                                    window
-``CTRL``          1       ``LAZY_EN``        1      lazy choice on
-``SEARCH``        4:0     ``CHAIN_DEPTH``    8      candidates, clamped to 1 to 16
-``SEARCH``        15:8    ``NICE_LENGTH``    16     length that ends a search
-``SEARCH``        23:16   ``GOOD_LENGTH``    4      length for the quarter-depth
-                                                    lazy search
-``SEARCH``        31:24   ``LAZY_LIMIT``     16     length that skips the lazy search
-``STATUS``        0       ``BUSY``           0      a CTU is being coded
-``STATUS``        1       ``SLOT``           0      slot of the current or last CTU
-``STATUS``        3:2     ``GENERATION``     0      generation of that CTU
-``STATUS``        4       ``LEFT``           0      that CTU has a left CTU
-``STATUS``        5       ``READY``          0      heads cleared and configuration
-                                                    loaded since the core reset
-``ERROR_STATUS``  0       ``SRC_FRAME``      0      source framing error
-``ERROR_STATUS``  1       ``RECON_FRAME``    0      reconstructed framing error
-``ERROR_STATUS``  2       reserved           0      window check, reads 0
-``IRQ_STATUS``    0       ``CTU_DONE``       0      a CTU was completed
-``IRQ_STATUS``    1       ``ERROR``          0      an ``ERROR_STATUS`` bit is set
-``IRQ_ENABLE``    0       ``CTU_DONE``       0      enable of ``CTU_DONE``
-``IRQ_ENABLE``    1       ``ERROR``          0      enable of ``ERROR``
-================  ======  =================  =====  =================================
+================  =====  ===============  =====  =================================
+Register          Bits   Field            Reset  Meaning
+================  =====  ===============  =====  =================================
+``CTRL``          0      ``RECON_EN``     1      write reconstructions into the
+                                                 window
+``CTRL``          1      ``LAZY_EN``      1      lazy choice on
+``SEARCH``        4:0    ``CHAIN_DEPTH``  8      candidates, clamped to 1 to 16
+``SEARCH``        15:8   ``NICE_LENGTH``  16     length that ends a search
+``SEARCH``        23:16  ``GOOD_LENGTH``  4      length for the quarter-depth
+                                                 lazy search
+``SEARCH``        31:24  ``LAZY_LIMIT``   16     length that skips the lazy search
+``STATUS``        0      ``BUSY``         0      a CTU is being coded
+``STATUS``        1      ``SLOT``         0      slot of the current or last CTU
+``STATUS``        3:2    ``GENERATION``   0      generation of that CTU
+``STATUS``        4      ``LEFT``         0      that CTU has a left CTU
+``STATUS``        5      ``READY``        0      heads cleared and configuration
+                                                 loaded since the core reset
+``ERROR_STATUS``  0      ``SRC_FRAME``    0      source framing error
+``ERROR_STATUS``  1      ``RECON_FRAME``  0      reconstructed framing error
+``ERROR_STATUS``  2      reserved         0      window check, reads 0
+``IRQ_STATUS``    0      ``CTU_DONE``     0      a CTU was completed
+``IRQ_STATUS``    1      ``ERROR``        0      an ``ERROR_STATUS`` bit is set
+``IRQ_ENABLE``    0      ``CTU_DONE``     0      enable of ``CTU_DONE``
+``IRQ_ENABLE``    1      ``ERROR``        0      enable of ``ERROR``
+================  =====  ===============  =====  =================================
 
 A CTU is completed when its last entropy-coder word is transferred.
 ``CTU_CYCLES`` counts from the cycle in which its first source beat is
@@ -177,17 +181,17 @@ effect, so an error interrupt is cleared through ``ERROR_STATUS``.
 The register file keeps ``CTRL`` and ``SEARCH`` and sends a copy to the core
 after every write and after either reset. The core loads the copy that it
 holds when a CTU's first source beat is accepted, so a write never changes a
-CTU that has started. A write reaches the core within 8 ``pclk`` periods of
+CTU that has started. A write reaches the core within 10 ``pclk`` periods of
 its access phase and applies from the first CTU that starts after that.
 
 The core's state, counters and error flags are copied to the register file
-continuously. A read returns a copy at most 8 ``pclk`` periods old, and each
-register is read whole. Two registers read one after the other can come from
+continuously. A read returns a copy at most 10 ``pclk`` periods old (about 7.3 periods
+without metastability in a synchronizer), and each register is read whole. Two registers read one after the other can come from
 different copies.
 
 The error flags are set in the core and stay set until cleared. Writing 1 to
 a flag of ``ERROR_STATUS`` sends a clear request to the core. The flag then
-reads 0 within 8 ``pclk`` periods, unless the same error occurs again, which
+reads 0 within 10 ``pclk`` periods, unless the same error occurs again, which
 keeps it set. Errors in any number and at any spacing are never lost.
 
 5. Resets
@@ -197,31 +201,34 @@ Each reset is asserted and released asynchronously at the port and is
 synchronized in its own domain. It must be held low for at least four periods
 of its clock. The behaviour of each reset alone is given in the table below.
 
-=================  ==========================================  ==================================
-Item               Core reset (``rst_n``) alone                APB reset (``presetn``) alone
-=================  ==========================================  ==================================
-CTU in progress    aborted, its words not yet sent dropped     continues with its configuration
-Streams            ``src_ready``, ``recon_ready`` and          unchanged
-                   ``ec_valid`` low
-Head table         cleared after release, ``src_ready`` low    unchanged
-                   meanwhile
-Generation, slot   first CTU after release has generation 0    unchanged
-                   and no left CTU
-``CTRL``,          unchanged, sent to the core again after     reset values, sent to the core
-``SEARCH``         release                                     after release, applied from the
-                                                               next CTU
-``STATUS``,        read as the core's reset values             copied again from the core
+================  ========================================  ==================================
+Item              Core reset (``rst_n``) alone              APB reset (``presetn``) alone
+================  ========================================  ==================================
+CTU in progress   aborted, its words not yet sent dropped   continues with its configuration
+Streams           ``src_ready``, ``recon_ready`` and        unchanged
+                  ``ec_valid`` low
+Head table        cleared after release, ``src_ready`` low  unchanged
+                  meanwhile
+Generation, slot  first CTU after release has generation 0  unchanged
+                  and no left CTU
+``CTRL``,         unchanged, sent to the core again after   reset values, sent to the core
+``SEARCH``        release                                   after release, applied from the
+                                                            next CTU
+``STATUS``,       read as the core's reset values           copied again from the core
 counters
-``ERROR_STATUS``   flags cleared                               flags kept in the core, read
-                                                               again after release
-``IRQ_STATUS``     unchanged, no bit set by the reset          cleared
-``IRQ_ENABLE``     unchanged                                   cleared
-``apb_pready``     unchanged                                   low until the register file is
-                                                               out of reset
-=================  ==========================================  ==================================
+``ERROR_STATUS``  flags cleared                             flags kept in the core, read
+                                                            again after release
+``IRQ_STATUS``    unchanged, no bit set by the reset        cleared
+``IRQ_ENABLE``    unchanged                                 cleared
+``apb_pready``    unchanged                                 low until the register file is
+                                                            out of reset
+================  ========================================  ==================================
 
 A reset of one domain never sets an interrupt cause in the other. A CTU that a
-core reset aborts is not completed and raises no ``CTU_DONE``. The first
+core reset aborts is not completed and raises no ``CTU_DONE``. A CTU that
+completes less than about 40 ns before a core reset may raise no
+``CTU_DONE`` either, because its event is still crossing when the reset
+reaches the register side. The first
 source beat can be accepted 132 ``clk`` cycles after ``rst_n`` rises at the
 earliest. An APB transfer that starts in the first ``pclk`` cycle after
 ``presetn`` rises is held by ``apb_pready`` until the register file is out of
@@ -233,36 +240,37 @@ reset, and then completes normally.
 The outcome wherever two requests can meet on one address or resource is
 given in the table below.
 
-================================  =================================================
-Requests                          Outcome
-================================  =================================================
-Source write and candidate read   The write takes the bank. A read that needs a
-on one window or source word      source word not yet written waits for it, so a
-                                  compare always sees the CTU's own pixels.
-Reconstructed write and           The read returns the word from before or from
-candidate read on one window      after the write, and the order is free. The
-word                              syntax is exact when the reconstruction equals
-                                  the source or arrived before the next CTU.
-Head read and head write of one   The read for position p returns the write made
-index                             for p - 1.
-Chain read of an entry still in   The read returns the buffered entry.
+==================================  ==================================================
+Requests                            Outcome
+==================================  ==================================================
+Source write and candidate read     The write takes the bank. A read that needs a
+on one window or source word        source word not yet written waits for it, so a
+                                    compare always sees the CTU's own pixels.
+Reconstructed write and             The read returns the word from before or from
+candidate read on one window        after the write, and the order is free. The
+word                                syntax is exact when the reconstruction equals
+                                    the source or arrived before the next CTU.
+Head read and head write of one     The read for position p returns the write made
+index                               for p - 1.
+Chain read of an entry still in     The read returns the buffered entry.
 the chain word buffer
-APB write during a CTU            Applies from the next CTU, section 4.
-APB read during a copy from the   Returns the old or the new copy of the whole
-core                              register.
+APB write during a CTU              Applies from the next CTU that starts at least 10
+                                    ``pclk`` periods later, section 4.
+APB read during a copy from the     Returns the old or the new copy of the whole
+core                                register.
 Write 1 to ``IRQ_STATUS.CTU_DONE``  The bit stays set.
 as a CTU completes
-Clear of an error flag as the     The flag stays set.
+Clear of an error flag as the       The flag stays set.
 same error occurs
-Two errors within one ``pclk``    Both flags are set and ``IRQ_STATUS.ERROR``
-period                            reads 1 until both are cleared.
-``RECON_EN`` changed between      Each CTU uses the value that it loaded, for its
-CTUs                              own reconstruction.
-Source framing error              ``SRC_FRAME`` is set, and the CTUs are formed by
-                                  the framing rule.
-Reconstructed framing error       ``RECON_FRAME`` is set, and the reconstructions
-                                  are formed by the same rule.
-================================  =================================================
+Two errors within one ``pclk``      Both flags are set and ``IRQ_STATUS.ERROR``
+period                              reads 1 until both are cleared.
+``RECON_EN`` changed between        Each CTU uses the value that it loaded, for its
+CTUs                                own reconstruction.
+Source framing error                ``SRC_FRAME`` is set, and the CTUs are formed by
+                                    the framing rule.
+Reconstructed framing error         ``RECON_FRAME`` is set, and the reconstructions
+                                    are formed by the same rule.
+==================================  ==================================================
 
 7. Integration
 ==============
