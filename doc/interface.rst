@@ -119,22 +119,22 @@ cycles (setup and access).
 
 The register map is given in the table below.
 
-======  ===================  =========================================  ==================================================
-Offset  Register             Access                                     Contents
-======  ===================  =========================================  ==================================================
-0x000   ``ID``               R                                          design identifier and revision, 0x48460100
-0x004   ``CTRL``             RW                                         CTU coding options
-0x008   ``SEARCH``           RW                                         search settings
-0x00C   ``STATUS``           R                                          core state
-0x010   ``ERROR_STATUS``     R/W1C                                      sticky error flags of the core
-0x014   ``IRQ_STATUS``       R/W1C                                      interrupt causes
-0x018   ``IRQ_ENABLE``       RW                                         interrupt enables
-0x01C   ``CTU_COUNT``        R                                          CTUs completed since the last core reset
-0x020   ``CTU_CYCLES``       R                                          cycles of the last completed CTU
-0x024   ``STRING_COUNT``     R                                          strings in the last completed CTU
-0x028   ``PALETTE_COUNT`` R  palette indices in the last completed CTU
-0x02C   ``PIXEL_COUNT``      R                                          unmatched pixels in the last completed CTU
-======  ===================  =========================================  ==================================================
+======  ===================  ======  ==========================================
+Offset  Register             Access  Contents
+======  ===================  ======  ==========================================
+0x000   ``ID``               R       design identifier and revision, 0x48460100
+0x004   ``CTRL``             RW      CTU coding options
+0x008   ``SEARCH``           RW      search settings
+0x00C   ``STATUS``           R       core state
+0x010   ``ERROR_STATUS``     R/W1C   sticky error flags of the core
+0x014   ``IRQ_STATUS``       R/W1C   interrupt causes
+0x018   ``IRQ_ENABLE``       RW      interrupt enables
+0x01C   ``CTU_COUNT``        R       CTUs completed since the last core reset
+0x020   ``CTU_CYCLES``       R       cycles of the last completed CTU
+0x024   ``STRING_COUNT``     R       strings in the last completed CTU
+0x028   ``PALETTE_COUNT``    R       palette indices in the last completed CTU
+0x02C   ``PIXEL_COUNT``      R       unmatched pixels in the last completed CTU
+======  ===================  ======  ==========================================
 
 The fields are listed in the next table. Reset values are those after an APB
 reset for the read-write fields, and after a core reset for the core's state.

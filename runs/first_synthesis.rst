@@ -27,9 +27,9 @@ synthesized.
 The compare width therefore stays at 8, and the planned size is corrected to
 about 30,000 cells in the specification. Nothing was added to reach a size.
 
-=============  ================================  ==================
-Compare width  Cells                             Source
-=============  ================================  ==================
-8              28,304                            synthesis, run 1
-16             about 33,000 estimate, not built
-=============  ================================  ==================
+=============  ============  ====================
+Compare width  Cells         Source
+=============  ============  ====================
+8              28,304        synthesis, run 1
+16             about 33,000  estimate, not built
+=============  ============  ====================
