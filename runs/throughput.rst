@@ -1,0 +1,57 @@
+.. ============================================================================
+.. throughput.rst : record of the cycle budget on the desktop workload
+.. ============================================================================
+
+============================
+Throughput of the first RTL
+============================
+
+The first integrated RTL coded the workload bit-exact at 11,085 cycles per
+CTU, against the budget of 7,800 and the model's estimate of 7,012. The
+photographic CTUs took up to 22,405 cycles. Two hangs were found on the way:
+the engine capped its lower bound at ``NICE_LENGTH``, so the lookahead never
+freed a group during a string longer than about 80 pixels, and the hash unit's
+beat request and the lookahead's room pulsed out of step, so ``src_ready``
+never rose.
+
+The cycle count was reduced in the steps below, each checked bit-exact on
+every run of the testbench.
+
+=========================================================  ===============
+Change                                                     Cycles per CTU
+=========================================================  ===============
+First passing run                                          11,085
+Lazy choice on the quarter-depth result as soon as folded  10,113
+Restart of a full-depth lazy search only after 15 cycles   9,926
+Chain entry to the walker in the read cycle                8,643
+Next search loaded in the cycle of the string decision     8,502
+=========================================================  ===============
+
+The per-CTU figures against the model are given in the table below.
+
+======  =========  =======  =======
+CTU     Content    Model    RTL
+======  =========  =======  =======
+0       gradient   6,970    8,770
+1       text       4,783    5,594
+2       text       5,285    6,558
+3       text       5,184    6,399
+4       widgets    5,188    6,283
+5       widgets    5,776    7,552
+6       widgets    4,860    6,452
+7       photo      10,938   13,007
+8       photo      15,341   18,189
+9       photo      11,137   13,085
+10      text       4,583    5,893
+11      widgets    4,096    4,249
+Mean               7,012    8,502
+======  =========  =======  =======
+
+The remaining excess has three causes. The model charges the lazy search at
+a quarter of the depth, but the hardware starts it before the length at p is
+known and runs it at full depth, which the model puts at 7,682 when charged
+so. Text and widget CTUs are limited by the single compare port, 67 to 73%
+busy, of which the reserved first compares take about 17%. Photographic CTUs
+are limited by having two searches in flight, each taking about 8 cycles
+with a 5-cycle tail of compare and result after the walk. A 32-group
+lookahead saved 155 cycles for 22% more cell area and was not taken.
