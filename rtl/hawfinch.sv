@@ -244,6 +244,7 @@ module hawfinch
     // Search engine
     // ------------------------------------------------------------------------
 
+    logic        first_coming;
     logic        first_valid;
     logic [9:0]  first_group;
     logic [12:0] first_head;
@@ -296,6 +297,7 @@ module hawfinch
         .chain_read_position     (chain_read_position),
         .chain_read_data         (chain_read_data),
         .chain_read_data_valid   (chain_read_data_valid),
+        .first_coming            (first_coming),
         .first_valid             (first_valid),
         .first_group             (first_group),
         .first_head              (first_head),
@@ -360,6 +362,7 @@ module hawfinch
         .link_head               (link_head),
         .link_usable             (link_usable),
         .link_tag                (link_tag),
+        .first_coming            (first_coming),
         .first_valid             (first_valid),
         .first_group             (first_group),
         .first_head              (first_head),

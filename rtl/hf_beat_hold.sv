@@ -23,7 +23,7 @@ module hf_beat_hold (
 
     assign beat_written = beat_valid & ~beat_defer;
 
-    // Beat held for one cycle behind a first compare
+    // Beat held for one cycle behind a read
     always_ff @(posedge clk) begin
         if (core_reset) begin
             held_valid <= 1'b0;
@@ -32,8 +32,9 @@ module hf_beat_hold (
         end
     end
 
+    // Every beat is captured, so that the late defer drives held_valid alone
     always_ff @(posedge clk) begin
-        if (beat_defer) begin
+        if (beat_valid) begin
             held_slot   <= ctu_slot;
             held_group  <= beat_group;
             held_pixels <= beat_pixels;

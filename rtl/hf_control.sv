@@ -26,6 +26,7 @@ module hf_control
     input  logic [1:0]    link_tag,
 
     // First compares
+    output logic          first_coming,
     output logic          first_valid,
     output logic [9:0]    first_group,
     output logic [12:0]   first_head,
@@ -108,6 +109,7 @@ module hf_control
         .link_head          (link_head),
         .link_usable        (link_usable),
         .link_tag           (link_tag),
+        .first_coming       (first_coming),
         .first_valid        (first_valid),
         .first_group        (first_group),
         .first_head         (first_head),

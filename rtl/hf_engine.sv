@@ -31,6 +31,7 @@ module hf_engine
     input  logic         chain_read_data_valid,
 
     // First compares
+    input  logic         first_coming,
     input  logic         first_valid,
     input  logic [9:0]   first_group,
     input  logic [12:0]  first_head,
@@ -78,6 +79,7 @@ module hf_engine
     logic [1:0] cancel;
     logic [1:0] kill;
     logic       older_job;
+    logic [1:0] slot_free;
 
     logic [1:0]        fold_active;
     logic [1:0]        fold_busy;
@@ -105,22 +107,27 @@ module hf_engine
     always_ff @(posedge clk) begin
         if (core_reset) begin
             older_job <= 1'b0;
-            job_ready <= 1'b0;
+            slot_free <= 2'b00;
         end else begin
             if (start && fold_busy[~job_id]) begin
                 older_job <= ~job_id;
             end else if (start) begin
                 older_job <= job_id;
             end
-            job_ready <= ~(fold_busy_next[0] & fold_busy_next[1]);
+            slot_free <= ~fold_busy_next;
         end
     end
+
+    // A job waits for its own slot, so a search can be queued behind a
+    // running one and start in the cycle that its result leaves.
+    assign job_ready = slot_free[job_id];
 
     // =========================================================================
     // Writes and banks
     // =========================================================================
 
     logic             beat_defer;
+    logic             beat_fixed;
     logic             held_valid;
     logic             held_slot;
     logic [9:0]       held_group;
@@ -134,6 +141,10 @@ module hf_engine
     logic [3:0]       source_read_enable;
     logic [3:0][7:0]  source_read_address;
     logic [3:0][95:0] source_read_data;
+
+    // A beat can wait a cycle for its bank unless a held beat or a first
+    // compare needs the next cycle, because neither of those ever waits.
+    assign beat_fixed = held_valid | first_coming;
 
     hf_beat_hold u_beat_hold (
         .clk             (clk),
@@ -156,6 +167,7 @@ module hf_engine
         .core_reset        (core_reset),
         .ctu_slot          (ctu_slot),
         .beat_valid        (beat_valid),
+        .beat_fixed        (beat_fixed),
         .beat_defer        (beat_defer),
         .beat_group        (beat_group),
         .beat_pixels       (beat_pixels),
@@ -179,6 +191,7 @@ module hf_engine
         .clk          (clk),
         .core_reset   (core_reset),
         .beat_valid   (beat_valid),
+        .beat_fixed   (beat_fixed),
         .beat_defer   (beat_defer),
         .beat_group   (beat_group),
         .beat_pixels  (beat_pixels),

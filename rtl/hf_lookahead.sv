@@ -21,6 +21,7 @@ module hf_lookahead
     input  logic [1:0]  link_tag,
 
     // First compares
+    output logic        first_coming,
     output logic        first_valid,
     output logic [9:0]  first_group,
     output logic [12:0] first_head,
@@ -111,11 +112,13 @@ module hf_lookahead
     // First compares
     // ------------------------------------------------------------------------
 
+    assign first_coming = link_valid && link_first && link_usable;
+
     always_ff @(posedge clk) begin
         if (reset) begin
             first_valid <= 1'b0;
         end else begin
-            first_valid <= link_valid && link_first && link_usable;
+            first_valid <= first_coming;
         end
     end
 

@@ -393,10 +393,9 @@ module hf_match
         end
     end
 
-    // A beat that meets the first compare on a bank is held for one cycle, so
-    // that the first compare never waits behind a beat write.
-    assign beat_defer = issue_first & beat_valid
-                      & (first_window_mask[beat_bank] | first_source_mask[beat_bank[1:0]]);
+    // A beat that meets a read on one of its banks is held for one cycle. A
+    // beat that cannot wait has blocked every read but a first compare.
+    assign beat_defer = beat_valid & (window_read_enable[beat_bank] | source_read_enable[beat_bank[1:0]]);
 
     // =========================================================================
     // Thread update

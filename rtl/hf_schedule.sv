@@ -133,6 +133,7 @@ module hf_schedule
 
     search_t     current;
     search_t     next;
+    search_t     after;
     logic        forced;
     logic [12:0] position;
     logic [12:0] position_next;
@@ -283,12 +284,14 @@ module hf_schedule
     search_t current_tracked;
     search_t next_job_tracked;
     search_t next_tracked;
+    search_t after_tracked;
 
     assign job_accept       = job_valid && job_ready;
     assign current_tracked  = track_job(current, job_accept, job_id, result_valid, result_id, arriving);
     assign next_job_tracked = track_job(next, job_accept, job_id, result_valid, result_id, arriving);
     assign next_tracked     = track_quarter(next_job_tracked, quarter_event, event_length, event_distance,
                                             event_cheap);
+    assign after_tracked    = track_job(after, job_accept, job_id, result_valid, result_id, arriving);
 
     // ------------------------------------------------------------------------
     // Early ends of the search at p + 1
@@ -359,6 +362,10 @@ module hf_schedule
     logic free_id;
     logic read_string;
     logic load_string;
+    logic load_early;
+    logic load_queued;
+    logic alone_run;
+    logic retarget;
 
     assign job_free = !job_valid || job_ready;
 
@@ -398,20 +405,39 @@ module hf_schedule
     assign load_current  = !position[12] && (current.state == SEARCH_NONE) && read_ready;
     assign load_next     = !position[12] && !next_blocked && (current.state != SEARCH_NONE) &&
                            (next.state == SEARCH_NONE) && (read_ready || read_outside);
-    assign load_after    = quick_alone && (current.state != SEARCH_NONE) && (next.state != SEARCH_NONE) &&
+    assign load_after    = quick_alone && (after.state == SEARCH_NONE) &&
+                           (current.state != SEARCH_NONE) && (next.state != SEARCH_NONE) &&
                            (next.state != SEARCH_SKIPPED) && (read_ready || read_outside);
     assign load_string   = decide_string && read_string && read_ready && !read_outside;
-    assign start_load    = (load_current || load_next || (load_after && !promoted_waits) || load_string) &&
+    // A search at p + 1 that ended without a string frees its job slot while
+    // the search at p still runs, so p + 2 starts early in that slot.
+    assign load_early    = !position[12] && (current_tracked.state == SEARCH_RUNNING) &&
+                           (next.state == SEARCH_DONE) && !next.quarter_only && !next.result.string_found &&
+                           (after.state == SEARCH_NONE) && !skip_next && read_ready && !read_outside &&
+                           job_free && !issue_current;
+    // In a run of pixels coded alone, p + 2 is queued on the slot of the
+    // search at p while both searches run, and starts as that result leaves.
+    assign load_queued   = !position[12] && alone_run && (current_tracked.state == SEARCH_RUNNING) &&
+                           (next_tracked.state == SEARCH_RUNNING) && (after.state == SEARCH_NONE) &&
+                           !skip_next && read_ready && !read_outside && !job_valid;
+    // A queued search moves to the slot at p + 1 when that search ends first
+    assign retarget      = (after.state == SEARCH_PENDING) && job_valid && !job_ready && (next.state == SEARCH_DONE) &&
+                           !decision_ready && !skip_next;
+    assign start_load    = (load_current || load_next || (load_after && !promoted_waits) || load_string ||
+                            load_early || load_queued) &&
                            read_usable && !read_outside && job_free && !issue_current;
     assign issue_next    = !position[12] && !next_blocked && job_free && (next.state == SEARCH_LOADED) &&
                            !issue_current && !start_load;
 
     logic current_busy;
     logic next_busy;
+    logic after_busy;
 
     assign current_busy = (current.state == SEARCH_PENDING || current.state == SEARCH_RUNNING) && !current_empty;
     assign next_busy    = (next.state == SEARCH_PENDING || next.state == SEARCH_RUNNING);
-    assign free_id      = current_busy ? !current.id : next_busy ? !next.id : 1'b0;
+    assign after_busy   = (after.state == SEARCH_PENDING || after.state == SEARCH_RUNNING);
+    assign free_id      = (current_busy && next_busy) ? current.id :
+                          current_busy ? !current.id : next_busy ? !next.id : after_busy ? !after.id : 1'b0;
 
     entry_t ring_view;
 
@@ -445,11 +471,13 @@ module hf_schedule
 
     search_t     current_new;
     search_t     next_new;
+    search_t     after_new;
     logic        forced_new;
     logic [12:0] position_new;
     logic [12:0] position_next_new;
     logic [12:0] position_after_new;
     logic        drop_next;
+    logic        drop_after;
     logic        cancel_new;
     logic        cancel_id_new;
     logic        withdraw;
@@ -457,6 +485,8 @@ module hf_schedule
     always_comb begin
         current_new        = current_tracked;
         next_new           = next_tracked;
+        after_new          = after_tracked;
+        drop_after         = 1'b0;
         forced_new         = forced;
         position_new       = position;
         position_next_new  = position_next;
@@ -466,6 +496,8 @@ module hf_schedule
         if (decide_string) begin
             current_new.state  = SEARCH_NONE;
             next_new.state     = SEARCH_NONE;
+            after_new.state    = SEARCH_NONE;
+            drop_after         = 1'b1;
             if (load_string) begin
                 current_new = load_search(current_tracked, string_position, ring_view, read_usable, read_outside,
                                           start_load, free_id);
@@ -483,6 +515,12 @@ module hf_schedule
             position_new       = position_next;
             position_next_new  = position_after;
             position_after_new = position_after + 13'd1;
+            after_new.state    = SEARCH_NONE;
+            if (decide_lazy) begin
+                drop_after = 1'b1;
+            end else if (after.state != SEARCH_NONE) begin
+                next_new = after_tracked;
+            end
             if (load_after) begin
                 next_new = load_search(next_tracked, position_after, ring_view, read_usable, read_outside,
                                        start_load, free_id);
@@ -501,8 +539,10 @@ module hf_schedule
                 current_new.quarter_only = 1'b0;
             end
         end else if (skip_next) begin
-            next_new.state = SEARCH_SKIPPED;
-            drop_next      = 1'b1;
+            next_new.state  = SEARCH_SKIPPED;
+            after_new.state = SEARCH_NONE;
+            drop_next       = 1'b1;
+            drop_after      = 1'b1;
         end else if (shorten_next) begin
             next_new.state         = SEARCH_LOADED;
             next_new.quarter_only  = 1'b1;
@@ -513,6 +553,9 @@ module hf_schedule
         end else if (load_next) begin
             next_new = load_search(next_tracked, position_next, ring_view, read_usable, read_outside, start_load,
                                    free_id);
+        end else if (load_early || load_queued) begin
+            after_new = load_search(after_tracked, position_after, ring_view, read_usable, 1'b0, start_load,
+                                    free_id);
         end
 
         if (issue_current) begin
@@ -536,18 +579,61 @@ module hf_schedule
         end else begin
             current_new.entry = current.entry;
         end
-        if (quick_alone || next.state == SEARCH_NONE) begin
+        if (decide_alone && after.state != SEARCH_NONE) begin
+            next_new.entry = after.entry;
+        end else if (quick_alone || next.state == SEARCH_NONE) begin
             next_new.entry = ring_view;
         end else begin
             next_new.entry = next.entry;
         end
+        if (after.state == SEARCH_NONE) begin
+            after_new.entry = ring_view;
+        end else begin
+            after_new.entry = after.entry;
+        end
+        if (retarget) begin
+            after_new.id = next.id;
+        end
     end
 
     // A search dropped while its job waits for the engine is withdrawn, one
-    // already taken is cancelled.
-    assign cancel_new    = drop_next && (next_tracked.state == SEARCH_RUNNING);
-    assign cancel_id_new = next_tracked.id;
-    assign withdraw      = drop_next && (next_tracked.state == SEARCH_PENDING);
+    // already taken is cancelled. One search is cancelled per cycle, so when
+    // the searches at p + 1 and p + 2 are both dropped, the one at p + 2 is
+    // cancelled a cycle later, unless it has ended or its slot has taken a
+    // new job by then.
+    logic cancel_next;
+    logic cancel_after;
+    logic cancel_held;
+    logic cancel_held_id;
+    logic cancel_late;
+
+    assign cancel_next   = drop_next && (next_tracked.state == SEARCH_RUNNING);
+    assign cancel_after  = drop_after && (after_tracked.state == SEARCH_RUNNING);
+    assign cancel_late   = cancel_held && !(job_accept && job_id == cancel_held_id) &&
+                           !(result_valid && result_id == cancel_held_id);
+    assign cancel_new    = cancel_next || cancel_after || cancel_late;
+    assign cancel_id_new = cancel_held ? cancel_held_id :
+                           (next_tracked.state == SEARCH_RUNNING) ? next_tracked.id : after_tracked.id;
+    assign withdraw      = (drop_next && next_tracked.state == SEARCH_PENDING) ||
+                           (drop_after && after_tracked.state == SEARCH_PENDING);
+
+    always_ff @(posedge clk) begin
+        cancel_held_id <= after_tracked.id;
+        if (reset || ctu_clear) begin
+            cancel_held <= 1'b0;
+        end else begin
+            cancel_held <= cancel_next && cancel_after;
+        end
+    end
+
+    // Run of pixels coded alone
+    always_ff @(posedge clk) begin
+        if (reset || ctu_clear || decide_string || decide_lazy) begin
+            alone_run <= 1'b0;
+        end else if (decide_alone && !current_string) begin
+            alone_run <= 1'b1;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset || ctu_clear) begin
@@ -559,6 +645,10 @@ module hf_schedule
             next.id               <= 1'b0;
             next.quarter_only     <= 1'b0;
             next.quarter_known    <= 1'b0;
+            after.state           <= SEARCH_NONE;
+            after.id              <= 1'b0;
+            after.quarter_only    <= 1'b0;
+            after.quarter_known   <= 1'b0;
             forced                <= 1'b0;
             position              <= '0;
             position_next         <= 13'd1;
@@ -566,6 +656,7 @@ module hf_schedule
         end else begin
             current        <= current_new;
             next           <= next_new;
+            after          <= after_new;
             forced         <= forced_new;
             position       <= position_new;
             position_next  <= position_next_new;
@@ -617,6 +708,9 @@ module hf_schedule
     always_ff @(posedge clk) begin
         if (cancel_new) begin
             job_cancel_id <= cancel_id_new;
+        end
+        if (retarget) begin
+            job_id <= next.id;
         end
         if (job_free) begin
             job_id            <= free_id;
@@ -714,6 +808,7 @@ module hf_schedule
             assert (!(decide_alone && next_tracked.state != SEARCH_NONE && next_tracked.quarter_only &&
                       next_tracked.state != SEARCH_DONE));
             assert (!(job_accept && withdraw));
+            assert (!(cancel_held && (cancel_next || cancel_after)));
             assert (!(quick_alone && !decide_alone));
             assert (!(current.state == SEARCH_NONE && next.state != SEARCH_NONE));
             assert (!(start_load && !take_read));

@@ -8,6 +8,7 @@ module hf_source_buffer (
 
     // Beat writes
     input  logic             beat_valid,
+    input  logic             beat_fixed,
     input  logic             beat_defer,
     input  logic [9:0]       beat_group,
     input  logic [95:0]      beat_pixels,
@@ -38,7 +39,7 @@ module hf_source_buffer (
         for (int b = 0; b < 4; b++) begin
             held_here[b]    = held_valid & (held_group[1:0] == 2'(b));
             beat_here[b]    = beat_valid & ~beat_defer & (beat_group[1:0] == 2'(b));
-            read_blocked[b] = held_here[b] | (beat_valid & (beat_group[1:0] == 2'(b)));
+            read_blocked[b] = held_here[b] | (beat_valid & beat_fixed & (beat_group[1:0] == 2'(b)));
 
             bank_write[b]  = ~read_enable[b] & (held_here[b] | beat_here[b]);
             bank_enable[b] = read_enable[b] | bank_write[b];

@@ -9,6 +9,7 @@ module hf_window (
 
     // Beat writes
     input  logic             beat_valid,
+    input  logic             beat_fixed,
     input  logic             beat_defer,
     input  logic [9:0]       beat_group,
     input  logic [95:0]      beat_pixels,
@@ -101,8 +102,10 @@ module hf_window (
     // Bank arbitration
     // =========================================================================
 
-    // Writes take their bank ahead of candidate reads. A recon word that has
-    // waited four cycles blocks reads too, but still yields to a first compare.
+    // A held beat, and a beat that cannot wait, take their bank ahead of
+    // candidate reads. Any other beat yields to a read and is held a cycle. A
+    // recon word that has waited four cycles blocks reads too, but still
+    // yields to a first compare.
     logic [7:0]        held_here;
     logic [7:0]        beat_here;
     logic [7:0]        recon_here;
@@ -118,7 +121,7 @@ module hf_window (
             beat_here[b]  = beat_valid & ~beat_defer & (beat_group[2:0] == 3'(b));
             recon_here[b] = head_valid & (head_bank == 3'(b)) & ~held_here[b] & ~beat_here[b] & ~read_enable[b];
 
-            read_blocked[b] = held_here[b] | (beat_valid & (beat_group[2:0] == 3'(b))) | forced_mask[b];
+            read_blocked[b] = held_here[b] | (beat_valid & beat_fixed & (beat_group[2:0] == 3'(b))) | forced_mask[b];
 
             bank_write[b]  = ~read_enable[b] & (held_here[b] | beat_here[b] | recon_here[b]);
             bank_enable[b] = read_enable[b] | bank_write[b];
