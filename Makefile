@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : hawfinch synthesis and layout through global placement
+# Makefile : hawfinch synthesis, layout and sign-off
 # ============================================================================
 
 BUILD     ?= build
@@ -8,14 +8,24 @@ export NUM_CORES
 
 RTL_FILES ?= rtl/hf_pkg.sv $(filter-out rtl/hf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC  := constraints/hawfinch_func.sdc
+SDC_SHIFT := constraints/hawfinch_shift.sdc
 
 SYNTH_DIR     = $(BUILD)/synth
 FLOORPLAN_DIR = $(BUILD)/floorplan
 PLACE_DIR     = $(BUILD)/place
 PICTURE_DIR   = $(BUILD)/picture
+CTS_DIR       = $(BUILD)/cts
+ROUTE_DIR     = $(BUILD)/route
+FINAL_DIR     = $(BUILD)/final
 
 # Slow-corner Liberty of the kit, as the layout settings list it
 KIT_LIBS := $(shell echo 'source flow/config.tcl; puts [concat $$LIB_SLOW $$ADDITIONAL_LIBS]' | tclsh)
+
+# Views of the kit for the stream-out
+KIT_LEFS        := $(shell echo 'source flow/config.tcl; puts [concat $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS]' | tclsh)
+KIT_GDS         := $(shell echo 'source flow/config.tcl; puts $$GDS_FILES' | tclsh)
+KIT_LAYER_TECH  := $(shell echo 'source flow/config.tcl; puts $$KLAYOUT_TECH' | tclsh)
+GDS_ALLOW_EMPTY := $(shell echo 'source flow/config.tcl; puts $$GDS_ALLOW_EMPTY' | tclsh)
 
 include tools/tools.mk
 
@@ -29,10 +39,13 @@ LAYOUT_SCRIPTS := flow/config.tcl flow/load.tcl flow/checks.tcl
 STAMP = python3 scripts/stamp.py
 
 .PHONY: flow synth floorplan place picture check-floorplan ir-drop eqcheck FORCE
+.PHONY: layout cts route final gds clock-report
 .DELETE_ON_ERROR:
 FORCE:
 
 flow: place
+
+layout: gds
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -90,6 +103,80 @@ $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha
 	@grep -E '^Placed:' $(PLACE_DIR)/place.log
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+cts: $(CTS_DIR)/cts.odb
+
+LATE_SCRIPTS := $(LAYOUT_SCRIPTS) flow/modes.tcl flow/late_checks.tcl
+CTS_INPUTS   := $(LATE_SCRIPTS) flow/cts.tcl
+
+$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/place.odb FORCE
+	@$(STAMP) $@ $(PLACE_DIR)/place.odb $(SDC_FUNC) $(SDC_SHIFT) $(CTS_INPUTS) \
+	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
+
+$(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha
+	INPUT_DB=$(PLACE_DIR)/place.odb SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
+	    STAGE_DIR=$(CTS_DIR) $(RUN_LAYOUT) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
+	    || (tail -20 $(CTS_DIR)/cts.log; exit 1)
+	@python3 scripts/check_log.py $(CTS_DIR)/cts.log $(LAYOUT_LOG_ERRORS)
+	@grep -E '^Clock tree:' $(CTS_DIR)/cts.log
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+route: $(ROUTE_DIR)/route.odb
+
+ROUTE_INPUTS := $(LATE_SCRIPTS) flow/route.tcl
+
+$(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/cts.odb FORCE
+	@$(STAMP) $@ $(CTS_DIR)/cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(ROUTE_INPUTS) \
+	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
+
+$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha
+	INPUT_DB=$(CTS_DIR)/cts.odb SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
+	    STAGE_DIR=$(ROUTE_DIR) $(RUN_LAYOUT) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 \
+	    || (tail -20 $(ROUTE_DIR)/route.log; exit 1)
+	@python3 scripts/check_log.py $(ROUTE_DIR)/route.log $(LAYOUT_LOG_ERRORS)
+	@grep -E '^(Global route|Repaired|Routed):' $(ROUTE_DIR)/route.log
+
+# The clock report reads the routed design with extracted wires.
+clock-report: $(ROUTE_DIR)/clock_report.txt
+
+$(ROUTE_DIR)/clock_report.txt: $(ROUTE_DIR)/route.odb scripts/clock_report.tcl
+	INPUT_DB=$(ROUTE_DIR)/route.odb SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(ROUTE_DIR) \
+	    $(RUN_LAYOUT) scripts/clock_report.tcl > $(ROUTE_DIR)/clock_report.log 2>&1 \
+	    || (grep -E '^(Error|Clock report)' $(ROUTE_DIR)/clock_report.log; rm -f $@; exit 1)
+	@grep -E '^Clock report:' $(ROUTE_DIR)/clock_report.log
+
+# ----------------------------------------------------------------------------
+# Final views and stream-out
+# ----------------------------------------------------------------------------
+
+final: $(FINAL_DIR)/hawfinch.def
+
+$(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/route.odb FORCE
+	@$(STAMP) $@ $(ROUTE_DIR)/route.odb $(SDC_FUNC) $(SDC_SHIFT) $(LATE_SCRIPTS) flow/finish.tcl \
+	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
+
+$(FINAL_DIR)/hawfinch.def: $(FINAL_DIR)/inputs.sha
+	INPUT_DB=$(ROUTE_DIR)/route.odb SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
+	    STAGE_DIR=$(FINAL_DIR) $(RUN_LAYOUT) flow/finish.tcl > $(FINAL_DIR)/finish.log 2>&1 \
+	    || (tail -20 $(FINAL_DIR)/finish.log; exit 1)
+	@python3 scripts/check_log.py $(FINAL_DIR)/finish.log $(LAYOUT_LOG_ERRORS)
+	@grep -E '^Finished:' $(FINAL_DIR)/finish.log
+
+gds: $(FINAL_DIR)/hawfinch.gds
+
+$(FINAL_DIR)/hawfinch.gds: $(FINAL_DIR)/hawfinch.def scripts/stream_gds.py flow/config.tcl
+	python3 scripts/stream_gds.py $< $@ --tech $(KIT_LAYER_TECH) \
+	    $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --cells ,$(KIT_GDS)) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' > $(FINAL_DIR)/stream.log 2>&1 \
+	    || (tail -20 $(FINAL_DIR)/stream.log; rm -f $@; exit 1)
+	@grep -E '^Stream:' $(FINAL_DIR)/stream.log
+
+# ----------------------------------------------------------------------------
 # Checks and picture
 # ----------------------------------------------------------------------------
 
@@ -129,7 +216,7 @@ $(EQ_DIR)/inputs.sha: $(PLACE_DIR)/place.odb FORCE
 # ----------------------------------------------------------------------------
 
 SIGNOFF_CONFIG := signoff/hawfinch.toml
-CI_CHECKS      ?= lock,design,bench
+CI_CHECKS      ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci check-model signoff-function signoff-early
 
@@ -145,3 +232,50 @@ signoff-function:
 signoff-early: $(PLACE_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/place.def -j $(NUM_CORES) \
 	    --out $(BUILD)/signoff/ci-early
+
+# ----------------------------------------------------------------------------
+# Sign-off of the routed layout
+# ----------------------------------------------------------------------------
+
+TIMING_CHECKS ?= slack,electrical,clocks,parasitics,corners,sdc,constrained
+
+.PHONY: signoff signoff-timing
+
+# The timing groups alone take minutes, the whole run over 20 and up to
+# 36 GB, so only one whole run goes at a time.
+signoff-timing: gds
+	signoff run $(SIGNOFF_CONFIG) --only $(TIMING_CHECKS) -j $(NUM_CORES) \
+	    --out $(BUILD)/signoff/route-timing
+
+signoff: gds check-floorplan clock-report
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(BUILD)/signoff/full
+
+# ----------------------------------------------------------------------------
+# Scan shift and four-state checks
+# ----------------------------------------------------------------------------
+
+VERIF_DIR    = $(BUILD)/verif
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_MODELS  := sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv
+
+SCAN_NETLIST   ?= $(PLACE_DIR)/place.v
+XCHECK_NETLIST ?= $(SYNTH_DIR)/hawfinch.v
+
+.PHONY: scan-shift xcheck xcheck-rtl xcheck-netlist
+
+# The placement stage writes its netlist beside the database
+$(PLACE_DIR)/place.v: $(PLACE_DIR)/place.odb ;
+
+scan-shift: $(SCAN_NETLIST)
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --bench tests/scan/scan_shift_tb.sv \
+	    --kit-models $(CELL_MODELS) --models $(SIM_MODELS) $(SIM_ARGS) --out $(VERIF_DIR)/scan
+
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	python3 scripts/xcheck.py --rtl $(RTL_FILES) --models $(SIM_MODELS) --bench tests/xcheck/xcheck_tb.sv \
+	    $(SIM_ARGS) --out $(VERIF_DIR)/xcheck/rtl
+
+xcheck-netlist: $(XCHECK_NETLIST)
+	python3 scripts/xcheck.py --netlist $(XCHECK_NETLIST) --kit-models $(CELL_MODELS) --models $(SIM_MODELS) \
+	    --bench tests/xcheck/xcheck_tb.sv $(SIM_ARGS) --out $(VERIF_DIR)/xcheck/netlist

@@ -114,3 +114,71 @@ set PLACE_DENSITY           0.62
 set SCAN_CHAINS             16
 set SCAN_LOCKUP_CELL        DLLx1_ASAP7_75t_R
 set SCAN_GATE_CELL          AND2x2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set CTS_BUFFERS             {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set CTS_ROOT_BUFFER         BUFx16f_ASAP7_75t_L
+set CTS_WIRE_LAYER          M5
+set CTS_MAX_SKEW            30
+set CTS_SMALL_CLOCK_BUFFER  BUFx4_ASAP7_75t_L
+set CTS_SMALL_CLOCK_SINKS   10
+set CTS_BALANCE_BUFFER      BUFx2_ASAP7_75t_R
+set CTS_BALANCE_TOLERANCE   15
+set CTS_BALANCE_LIMIT       16
+
+# scan_en reaches every flop and is held by case analysis in both modes, so
+# no limit of the constraints makes repair build it a tree. This one does.
+set REPAIR_MAX_FANOUT       32
+
+# Estimates before detailed routing read slews up to 7% under extraction, so
+# repair keeps a fifth of each limit in hand.
+set REPAIR_SLEW_MARGIN      20
+
+# The SRAM clock pins hang on the register tree this far ahead of the
+# registers that drive their inputs, at SS.
+set MACRO_CLOCK_LEAD        40
+set MACRO_CLOCK_PINS        {clk rclk wclk}
+set MACRO_CLOCK_BUFFER      BUFx4_ASAP7_75t_L
+set MACRO_CLOCK_LEVELS      5
+
+set SETUP_MARGIN            5
+set HOLD_MARGIN             10
+
+# Global routes read hold about 15 ps worse than extraction and sign-off.
+# With the margin of the clock stage there, routing added 1,600 hold buffers
+# that the extracted design did not need, so only worse misses are repaired.
+set ROUTE_HOLD_MARGIN       -10
+
+# Limits of the clock report. Sign-off holds registers on port paths within
+# 5% of the period or 30 ps of the mean arrival, whichever is larger.
+set CLOCK_SKEW_LIMIT        60
+set PORT_SKEW_SHARE         0.05
+set PORT_SKEW_FLOOR         30
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Each threshold implant has fillers of its own, and rows take them by
+# their neighbours' implant.
+set FILL_CELLS              {}
+foreach vt $VT_LIST {
+    lappend FILL_CELLS FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+set ROUTE_RC_RULES          $PLATFORM_DIR/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Stream out
+# ----------------------------------------------------------------------------
+
+set KLAYOUT_TECH            $PLATFORM_DIR/KLayout/asap7.lyt
+set GDS_FILES               {}
+foreach vt $VT_LIST {
+    lappend GDS_FILES $PLATFORM_DIR/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+
+# The SRAM macros of the kit have LEF views alone.
+set GDS_ALLOW_EMPTY         {^fake(ram|regfile)_}

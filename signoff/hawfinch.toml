@@ -105,3 +105,23 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 what = "latch"
 names = ["*lockup*"]
 reason = "lockup latches where a scan chain passes between the clk and pclk trees"
+
+# Crossings between clk and pclk
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_hold.hold", "u_core_hold.hold", "u_clear_cdc.acknowledge", "u_clear_cdc.request", "u_config_cdc.acknowledge", "u_config_cdc.request", "u_status_cdc.acknowledge", "u_status_cdc.request", "u_core_status.error_flags", "u_ctu_done_cdc.toggle"]
+reason = "handshake requests and acknowledges, the peer-reset holds, the sticky error flags and the CTU-done toggle, each a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_cdc.held_data", "u_config_cdc.held_data", "u_clear_cdc.held_data"]
+to = ["u_status_cdc.receive_data", "u_config_cdc.receive_data", "u_clear_cdc.receive_data"]
+reason = "words held stable by the sender while its request is pending, and loaded on the synchronized request"
+
+# Inputs that the function does not read
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]"]
+reason = "registers are decoded on apb_paddr[11:2], and bits 7 to 5 of SEARCH are undefined"
