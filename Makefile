@@ -38,7 +38,7 @@ EQ_LIBS      = $(subst $(space),$(comma)$(space),$(foreach lib,$(KIT_LIBS),'$(li
 LAYOUT_SCRIPTS := flow/config.tcl flow/load.tcl flow/checks.tcl
 STAMP = python3 scripts/stamp.py
 
-.PHONY: flow synth floorplan place picture check-floorplan ir-drop eqcheck FORCE
+.PHONY: flow synth floorplan place picture picture-final check-floorplan ir-drop eqcheck FORCE
 .PHONY: layout cts route final gds clock-report
 .DELETE_ON_ERROR:
 FORCE:
@@ -192,6 +192,14 @@ $(PICTURE_DIR)/place.png: $(PLACE_DIR)/place.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DIR)/place.def PICTURE_PNG=$@ \
 	    openroad -exit scripts/picture.tcl > $(PICTURE_DIR)/picture.log 2>&1
 
+# The README's picture: the routed layout at half a micron a pixel
+picture-final: $(PICTURE_DIR)/final.png
+
+$(PICTURE_DIR)/final.png: $(FINAL_DIR)/hawfinch.def scripts/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/hawfinch.def PICTURE_PNG=$@ \
+	    PICTURE_RESOLUTION=0.5 openroad -exit scripts/picture.tcl > $(PICTURE_DIR)/final.log 2>&1
+
 IR_DIR = $(BUILD)/ir
 
 ir-drop: $(PLACE_DIR)/place.odb
@@ -239,7 +247,7 @@ signoff-early: $(PLACE_DIR)/place.odb
 
 TIMING_CHECKS ?= slack,electrical,clocks,parasitics,corners,sdc,constrained
 
-.PHONY: signoff signoff-timing
+.PHONY: signoff signoff-timing feed-points
 
 # The timing groups alone take minutes, the whole run over 20 and up to
 # 36 GB, so only one whole run goes at a time.
@@ -247,7 +255,18 @@ signoff-timing: gds
 	signoff run $(SIGNOFF_CONFIG) --only $(TIMING_CHECKS) -j $(NUM_CORES) \
 	    --out $(BUILD)/signoff/route-timing
 
-signoff: gds check-floorplan clock-report
+# The feed points follow the M9 straps of the routed layout, so they are
+# written again from its DEF before the run. The own checks of the scan
+# chains and of unknown outputs run on the final netlist.
+FEED_PITCH_UM := 30
+
+feed-points: gds
+	python3 scripts/feed_points.py --def $(FINAL_DIR)/hawfinch.def --pitch $(FEED_PITCH_UM) \
+	    --out signoff/hawfinch_feeds.toml
+
+signoff: gds check-floorplan clock-report feed-points
+	$(MAKE) --no-print-directory scan-shift xcheck-rtl xcheck-netlist \
+	    SCAN_NETLIST=$(FINAL_DIR)/hawfinch.v XCHECK_NETLIST=$(FINAL_DIR)/hawfinch.v
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(BUILD)/signoff/full
 
 # ----------------------------------------------------------------------------
@@ -265,6 +284,7 @@ XCHECK_NETLIST ?= $(SYNTH_DIR)/hawfinch.v
 
 # The placement stage writes its netlist beside the database
 $(PLACE_DIR)/place.v: $(PLACE_DIR)/place.odb ;
+$(FINAL_DIR)/hawfinch.v: $(FINAL_DIR)/hawfinch.def ;
 
 scan-shift: $(SCAN_NETLIST)
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --bench tests/scan/scan_shift_tb.sv \

@@ -17,4 +17,8 @@ foreach setting {{Nets/Power false} {Nets/Ground false} {Layers/M1 false} {Layer
                  {Layers/M3 false} {Tracks/Pref false} {Tracks/Non\ Pref false}} {
     lappend options -display_option $setting
 }
-save_image -resolution 0.25 {*}$options $::env(PICTURE_PNG)
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)

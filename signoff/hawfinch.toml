@@ -1,5 +1,5 @@
 # Hawfinch-SME sign-off configuration, following the implementation
-include = "signoff/hawfinch.limits.toml"
+include = ["signoff/hawfinch.limits.toml", "signoff/hawfinch_feeds.toml"]
 design = "design.json"
 patience = 3
 
