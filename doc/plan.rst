@@ -525,8 +525,14 @@ NICE, GOOD, LAZY_LIMIT   Mean cycles per CTU   Mean bits per CTU     Margin on 7
 A ``GOOD_LENGTH`` of 4 is the largest lever, because most desktop strings are
 4 to 15 pixels long and their lazy searches then run at a quarter of the
 depth. ``LAZY_LIMIT`` moves the figure little. The bit count rises by 0.1%.
-The estimate is the model's and is compared with the testbench's figure on
-the RTL in runs/.
+The estimate is the model's. It charges the lazy search at its final depth,
+while the hardware starts that search before the length at p is known and
+runs it at full depth, which the model puts at 7,682 cycles per CTU. The RTL
+takes 8,157 cycles per CTU on the workload (seed 1), with the photographic
+CTUs at 12,000 to 16,400, so the budget is not met yet. The record of the
+throughput runs gives the causes: the single compare port on text, of which
+the reserved first compares take about a fifth, and the number of searches
+in flight on photographs.
 
 12. Timing budgets
 ==================

@@ -25,6 +25,8 @@ Lazy choice on the quarter-depth result as soon as folded  10,113
 Restart of a full-depth lazy search only after 15 cycles   9,926
 Chain entry to the walker in the read cycle                8,643
 Next search loaded in the cycle of the string decision     8,502
+Beats yield their bank to reads, third search in a run     8,157
+of pixels coded alone
 =========================================================  ===============
 
 The per-CTU figures against the model are given in the table below.
@@ -55,3 +57,17 @@ busy, of which the reserved first compares take about 17%. Photographic CTUs
 are limited by having two searches in flight, each taking about 8 cycles
 with a 5-cycle tail of compare and result after the walk. A 32-group
 lookahead saved 155 cycles for 22% more cell area and was not taken.
+
+The last step keeps a third search going in a run of pixels coded alone: when
+the search at p + 1 ends without a string while p still runs, the search at
+p + 2 starts in its slot, and otherwise p + 2 is queued on p's slot and starts
+in the cycle p's result leaves. A beat write that meets a read on its bank
+now waits one cycle unless a beat is already held. The photographic CTUs
+became 8 to 10% faster (CTU 8 from 18,185 to 16,406 cycles) and the others
+changed by less than 1%. The engine's slot still stands idle 38% of the time
+on CTU 8, so a third job slot in the engine, with its own fold, walk and
+compare queue, is the next step, estimated at about 700 cycles per CTU.
+About 1,000 first compares per text CTU are issued and only 120 to 190 are
+used by a search, which is a fifth of the compare port. The placed WNS at SS
+moved between -26 and -199 ps for small netlist changes, so placement noise
+decides each step's timing more than its logic.
