@@ -7,8 +7,10 @@ Hawfinch-SME runs
 ====================
 
 Each run of the flow that decided something is listed below, with the stage
-that it reached and its figures. Slack is at SS for setup and at FF for hold,
-in ps. Area is the standard-cell area in um2, macros excluded. A dash marks a
+that it reached and its figures. Setup slack is at SS and hold slack is the worst over the
+corners and modes, in ps. Area is the standard-cell area in um2, macros
+excluded, after synthesis for runs 1 to 4 and after routing for runs 5 and
+6. A dash marks a
 figure that the stage does not give. The records named in the last column
 give the cause and the fix.
 
@@ -61,3 +63,21 @@ give the cause and the fix.
      - -
      - 4,950
      - Throughput of the first RTL
+   * - 5
+     - whole sign-off, first throughput RTL
+     - +46.4
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 6,761
+     - Clock tree, routing and sign-off; Whole sign-off runs
+   * - 6
+     - whole sign-off, current RTL
+     - +59.6
+     - 0
+     - -9.9
+     - 0
+     - 0
+     - 6,947
+     - Whole sign-off runs

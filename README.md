@@ -7,15 +7,56 @@ unmatched pixels, and sends the packed syntax to the entropy coder. It is
 built flat in ASAP7 at a 1.0 GHz core clock around 20 SRAM macros, with an
 APB register file on its own clock.
 
-![Placed layout](doc/layout.png)
+![Routed layout, with the sensor keep-out left of centre](doc/layout.png)
 
 ## Targets and results
 
-FIGURES_TABLE
+The figures below come from run 6 of [runs/runs.rst](runs/runs.rst), a
+whole `signoff run` of the routed layout built from commit 156f073, and from
+the project's own checks on the same layout. The design is not signed off:
+three targets are missed, as the status says.
+
+| Target | Specification | Result | Verdict |
+|---|---|---|---|
+| Core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz, slack >= 0 | +59.6 ps (func and shift, SS, TT, FF) | met |
+| Hold at SS, TT and FF with 8 ps | slack >= 0 | -9.9 ps, 2 endpoints on a scan input in shift mode | missed |
+| Port budgets, drivers, loads, uncertainty, derates | as specified | sdc, constrained and clocks checks pass | met |
+| Cycles per CTU, desktop workload at depth 8 | at most 7,800 | 8,157 (slowest CTU 16,410) | missed |
+| Static IR drop per rail at SS | at most 2.5% | 3.92% VDD, 4.02% VSS with feeds at 30 um | missed |
+| Die | 1.5:1 at 52% | 302.13 x 201.42 um, 52.0% sized, 53.2% placed | met |
+| Sensor keep-out, pin sides, macro orientation | as specified | floorplan check clean | met |
+| Signal routing | M1 to M7 | routing check passes, 0 router violations | met |
+| SLVT share | at most 25% | 2.9% | met |
+| Full scan | 16 chains within 10% | 16 chains of 575 or 576 flops, all shift | met |
+| Clock gating | every register group with an enable | 1,396 integrated clock gates, test enable on `scan_en` | met |
+| Size | about 50,000 cells planned | 30,387 cells, compare width 8 (planned size corrected) | recorded |
+| DRC, LVS, equivalence, gate-level runs, crossings | clean | pass | met |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.3% and 98.7%; 27 of 30 and 17 of 20 | met |
+| Power at SS on the workload | not specified | 131.4 mW | recorded |
 
 ## Status
 
-STATUS_TEXT
+Closed: the specification, the reference model and workload, the full RTL,
+the testbench with eleven runs, coverage and mutants, constraints for the
+`func` and `shift` modes, synthesis, floorplan, power grid, scan, placement,
+clock tree, routing, GDS and the whole sign-off run, with scan shift and
+four-state checks of the final netlist.
+
+Open, each in [signoff/pending](signoff/pending) with its figure:
+
+- Throughput: 8,157 cycles per CTU against 7,800. A third job slot in the
+  search engine is the next step.
+- Hold in shift mode: 9.9 ps on one scan input path, to be fixed on the
+  routed database.
+- Static IR drop: 3.92% and 4.02% with point feeds at 30 um, so the feed pitch
+  and the grid of the west strip must be derived again.
+- The RTL is not frozen yet, because the throughput fix changes it, so the
+  outline has not joined the limits, and the parity ECO has not started.
+
+Known weaknesses: five mutants survive the testbench (two change only the
+cycle count, one shows only in four-state simulation, two are equivalent),
+and the bench cannot see the 10-cycle first-compare bound, which an RTL
+assertion checks instead.
 
 ## Using the repository
 
