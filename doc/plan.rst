@@ -597,7 +597,10 @@ square of the feed pitch and dominates the sum, so the feed pitch is derived
 first, and sign-off feeds the grid at points of that pitch, never along whole
 straps. The die, the macro columns and channels, the grid's layers and
 pitches and the drop estimate are derived in the layout notes (Hawfinch-SME
-layout, sections 1 and 2), which give a feed pitch of 30 um.
+layout, sections 1 and 2), which give a feed pitch of 30 um. Sign-off with
+point feeds at that pitch measured 3.9% on VDD and 4.0% on VSS, worst at the
+head banks on the west edge, against an estimate of about 1%, so the pitch
+and the grid of the west strip are being derived again.
 
 14. Size
 ========
