@@ -52,3 +52,23 @@ uniform sheet. The worst points lie at the head banks on the west edge, where
 the feed grid's first column of points falls on the straps beside the die
 edge. The feed pitch and the west strip's straps must be derived again. The
 throughput miss is the subject of its own record. Neither run was signed off.
+
+A trial with the same layout and feeds at a 20 um pitch (power and ir alone)
+gave the figures below, so the drop is not set by the feed pitch alone.
+
+.. code-block:: text
+
+   fail drop/VDD: 3.1048 % (at most 2.5), 19.6 mV at u_hash.u_head_table.u_head_bank_3.u_macro
+   pass drop/VSS
+
+=========  ==========  ==========
+Feeds      VDD drop    VSS drop
+=========  ==========  ==========
+30 um      3.92%       4.02%
+20 um      3.10%       below 2.5%
+=========  ==========  ==========
+
+The worst point stays at a head bank on the west edge at either pitch, which
+points to the head banks' own connection to the grid (their M4 pins and the
+M5 straps over them) as the next change. That was not analysed further, and
+the feed pitch stays at 30 um until the drop is derived again.
