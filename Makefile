@@ -16,6 +16,7 @@ PLACE_DIR     = $(BUILD)/place
 PICTURE_DIR   = $(BUILD)/picture
 CTS_DIR       = $(BUILD)/cts
 ROUTE_DIR     = $(BUILD)/route
+ECO_DIR       = $(BUILD)/eco
 FINAL_DIR     = $(BUILD)/final
 
 # Slow-corner Liberty of the kit, as the layout settings list it
@@ -39,7 +40,7 @@ LAYOUT_SCRIPTS := flow/config.tcl flow/load.tcl flow/checks.tcl
 STAMP = python3 scripts/stamp.py
 
 .PHONY: flow synth floorplan place picture picture-final check-floorplan ir-drop eqcheck FORCE
-.PHONY: layout cts route final gds clock-report
+.PHONY: layout cts route eco final gds clock-report
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -151,17 +152,34 @@ $(ROUTE_DIR)/clock_report.txt: $(ROUTE_DIR)/route.odb scripts/clock_report.tcl
 	@grep -E '^Clock report:' $(ROUTE_DIR)/clock_report.log
 
 # ----------------------------------------------------------------------------
+# Hold repair on the routed design
+# ----------------------------------------------------------------------------
+
+eco: $(ECO_DIR)/eco.odb
+
+$(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/route.odb FORCE
+	@$(STAMP) $@ $(ROUTE_DIR)/route.odb $(SDC_FUNC) $(SDC_SHIFT) $(LATE_SCRIPTS) flow/eco.tcl \
+	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha
+	INPUT_DB=$(ROUTE_DIR)/route.odb SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
+	    STAGE_DIR=$(ECO_DIR) $(RUN_LAYOUT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	    || (tail -20 $(ECO_DIR)/eco.log; exit 1)
+	@python3 scripts/check_log.py $(ECO_DIR)/eco.log $(LAYOUT_LOG_ERRORS)
+	@grep -E '^(Extracted:|Hold buffer |Hold repaired:)' $(ECO_DIR)/eco.log
+
+# ----------------------------------------------------------------------------
 # Final views and stream-out
 # ----------------------------------------------------------------------------
 
 final: $(FINAL_DIR)/hawfinch.def
 
-$(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/route.odb FORCE
-	@$(STAMP) $@ $(ROUTE_DIR)/route.odb $(SDC_FUNC) $(SDC_SHIFT) $(LATE_SCRIPTS) flow/finish.tcl \
+$(FINAL_DIR)/inputs.sha: $(ECO_DIR)/eco.odb FORCE
+	@$(STAMP) $@ $(ECO_DIR)/eco.odb $(SDC_FUNC) $(SDC_SHIFT) $(LATE_SCRIPTS) flow/finish.tcl \
 	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
 
 $(FINAL_DIR)/hawfinch.def: $(FINAL_DIR)/inputs.sha
-	INPUT_DB=$(ROUTE_DIR)/route.odb SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
+	INPUT_DB=$(ECO_DIR)/eco.odb SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
 	    STAGE_DIR=$(FINAL_DIR) $(RUN_LAYOUT) flow/finish.tcl > $(FINAL_DIR)/finish.log 2>&1 \
 	    || (tail -20 $(FINAL_DIR)/finish.log; exit 1)
 	@python3 scripts/check_log.py $(FINAL_DIR)/finish.log $(LAYOUT_LOG_ERRORS)

@@ -171,6 +171,16 @@ foreach vt $VT_LIST {
 set ROUTE_RC_RULES          $PLATFORM_DIR/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
+# Hold repair on routes
+# ----------------------------------------------------------------------------
+
+# Extraction reads some scan inputs up to 10 ps short after the routing
+# stage's margin, and sign-off reads them up to 1.3 ps worse again.
+set ECO_HOLD_MARGIN         4
+set ECO_HOLD_BUFFER         BUFx2_ASAP7_75t_R
+set ECO_HOLD_ROUNDS         3
+
+# ----------------------------------------------------------------------------
 # Stream out
 # ----------------------------------------------------------------------------
 
