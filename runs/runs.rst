@@ -9,8 +9,8 @@ Hawfinch-SME runs
 Each run of the flow that decided something is listed below, with the stage
 that it reached and its figures. Setup slack is at SS and hold slack is the worst over the
 corners and modes, in ps. Area is the standard-cell area in um2, macros
-excluded, after synthesis for runs 1 to 4 and after routing for runs 5 and
-6. A dash marks a
+excluded, after synthesis for runs 1 to 4 and after routing for runs 5 to
+7. A dash marks a
 figure that the stage does not give. The records named in the last column
 give the cause and the fix.
 
@@ -77,6 +77,15 @@ give the cause and the fix.
      - +59.6
      - 0
      - -9.9
+     - 0
+     - 0
+     - 6,947
+     - Whole sign-off runs
+   * - 7
+     - whole sign-off after the hold fix
+     - +59.6
+     - 0
+     - +4.1
      - 0
      - 0
      - 6,947

@@ -6,7 +6,7 @@
 Whole sign-off runs
 =======================
 
-Two whole sign-off runs were made of the routed layout. The first (run 5),
+Three whole sign-off runs were made of the routed layout. The first (run 5),
 on the RTL before the throughput change, failed four checks.
 
 .. code-block:: text
@@ -72,3 +72,18 @@ The worst point stays at a head bank on the west edge at either pitch, which
 points to the head banks' own connection to the grid (their M4 pins and the
 M5 straps over them) as the next change. That was not analysed further, and
 the feed pitch stays at 30 um until the drop is derived again.
+
+The hold miss was then fixed by a stage on the routed database, which put a
+buffer in front of each endpoint below 4 ps of hold (five buffers), legalized
+only those and rerouted their nets. The third run (run 7) gave SIGNOFF OPEN,
+with 26 checks passed and only ir and goals open, both listed with their
+figures.
+
+============================  ============  ============
+Figure                        Run 6         Run 7
+============================  ============  ============
+Setup slack at SS             +59.6 ps      +59.6 ps
+Hold slack, worst mode        -9.9 ps       +4.1 ps
+Router violations             0             0
+Checks passed                 25            26
+============================  ============  ============

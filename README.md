@@ -11,15 +11,16 @@ APB register file on its own clock.
 
 ## Targets and results
 
-The figures below come from run 6 of [runs/runs.rst](runs/runs.rst), a
-whole `signoff run` of the routed layout built from commit 156f073, and from
-the project's own checks on the same layout. The design is not signed off:
-three targets are missed, as the status says.
+The figures below come from run 7 of [runs/runs.rst](runs/runs.rst), a
+whole `signoff run` of the routed layout built from commit c134ef1 (verdict
+SIGNOFF OPEN, 26 checks passed), and from the project's own checks on the
+same layout. The design is not signed off: two targets are missed, as the
+status says.
 
 | Target | Specification | Result | Verdict |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz, slack >= 0 | +59.6 ps (func and shift, SS, TT, FF) | met |
-| Hold at SS, TT and FF with 8 ps | slack >= 0 | -9.9 ps, 2 endpoints on a scan input in shift mode | missed |
+| Hold at SS, TT and FF with 8 ps | slack >= 0 | +4.1 ps (func and shift) | met |
 | Port budgets, drivers, loads, uncertainty, derates | as specified | sdc, constrained and clocks checks pass | met |
 | Cycles per CTU, desktop workload at depth 8 | at most 7,800 | 8,157 (slowest CTU 16,410) | missed |
 | Static IR drop per rail at SS | at most 2.5% | 3.92% VDD, 4.02% VSS with feeds at 30 um | missed |
@@ -39,15 +40,13 @@ three targets are missed, as the status says.
 Closed: the specification, the reference model and workload, the full RTL,
 the testbench with eleven runs, coverage and mutants, constraints for the
 `func` and `shift` modes, synthesis, floorplan, power grid, scan, placement,
-clock tree, routing, GDS and the whole sign-off run, with scan shift and
-four-state checks of the final netlist.
+clock tree, routing, a hold fix on the routed database, GDS and the whole
+sign-off run, with scan shift and four-state checks of the final netlist.
 
 Open, each in [signoff/pending](signoff/pending) with its figure:
 
 - Throughput: 8,157 cycles per CTU against 7,800. A third job slot in the
   search engine is the next step.
-- Hold in shift mode: 9.9 ps on one scan input path, to be fixed on the
-  routed database.
 - Static IR drop: 3.92% and 4.02% with point feeds at 30 um, so the feed pitch
   and the grid of the west strip must be derived again.
 - The RTL is not frozen yet, because the throughput fix changes it, so the
