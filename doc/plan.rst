@@ -597,10 +597,14 @@ square of the feed pitch and dominates the sum, so the feed pitch is derived
 first, and sign-off feeds the grid at points of that pitch, never along whole
 straps. The die, the macro columns and channels, the grid's layers and
 pitches and the drop estimate are derived in the layout notes (Hawfinch-SME
-layout, sections 1 and 2), which give a feed pitch of 30 um. Sign-off with
-point feeds at that pitch measured 3.9% on VDD and 4.0% on VSS, worst at the
-head banks on the west edge, against an estimate of about 1%, so the pitch
-and the grid of the west strip are being derived again.
+layout, sections 1 and 2), which give a feed pitch of 30 um. A head bank is
+narrow, so it gets M5 straps at a fifth of the RAMs' pitch to spread its
+current over many vias, and the M8 and M9 feed mesh runs at a 5.4 um pitch.
+Sign-off with point feeds at the 30 um pitch measured 1.74% on VDD and 1.82%
+on VSS (run 8). Note that sign-off adds the stated macro power to the power
+that each macro's Liberty gives, 5.8 mW for a 256x128 and 7.0 mW for a
+128x64, so the drop is computed at more than twice the macro power stated
+above.
 
 14. Size
 ========

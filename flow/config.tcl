@@ -97,9 +97,12 @@ set PDN_M5_PITCH            2.7
 set PDN_M6_WIDTH            0.288
 set PDN_M6_PITCH            5.4
 set PDN_SRAM_M5_PITCH       5.4
+set PDN_REGFILE_M5_WIDTH    0.216
+set PDN_REGFILE_M5_PITCH    1.08
 set PDN_M7_WIDTH            0.544
+set PDN_M7_PITCH            10.8
 set PDN_TOP_WIDTH           1.6
-set PDN_TOP_PITCH           10.8
+set PDN_TOP_PITCH           5.4
 set PDN_M6_M7_CUT_PITCH     0.078
 set PDN_M8_M9_CUT_PITCH     0.114
 set PDN_FEED_PITCH          30

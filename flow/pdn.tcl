@@ -21,8 +21,8 @@ add_pdn_stripe -grid core -layer M5 -width $PDN_M5_WIDTH -pitch $PDN_M5_PITCH \
     -offset [expr {$PDN_M5_PITCH / 2}] -snap_to_grid
 add_pdn_stripe -grid core -layer M6 -width $PDN_M6_WIDTH -pitch $PDN_M6_PITCH \
     -offset [expr {$PDN_M6_PITCH / 2}] -snap_to_grid
-add_pdn_stripe -grid core -layer M7 -width $PDN_M7_WIDTH -pitch $PDN_TOP_PITCH \
-    -offset [expr {$PDN_TOP_PITCH / 2}] -snap_to_grid
+add_pdn_stripe -grid core -layer M7 -width $PDN_M7_WIDTH -pitch $PDN_M7_PITCH \
+    -offset [expr {$PDN_M7_PITCH / 2}] -snap_to_grid
 add_pdn_stripe -grid core -layer M8 -width $PDN_TOP_WIDTH -pitch $PDN_TOP_PITCH \
     -offset [expr {$PDN_TOP_PITCH / 2}]
 add_pdn_stripe -grid core -layer M9 -width $PDN_TOP_WIDTH -pitch $PDN_TOP_PITCH \
@@ -44,10 +44,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $PDN_M8_M9_CUT_PITCH
 # The grid keeps no halo, so that core straps reach the rails next to the
 # macros, which the row halo already holds apart.
 define_pdn_grid -name sram -macro -voltage_domains CORE \
-    -cells {fakeram_256x128 fakeregfile_128x64} -halo 0
+    -cells {fakeram_256x128} -halo 0
 add_pdn_stripe -grid sram -layer M5 -width $PDN_M5_WIDTH -pitch $PDN_SRAM_M5_PITCH \
     -offset [expr {$PDN_SRAM_M5_PITCH / 2}] -snap_to_grid
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# A head bank draws its current through an area a quarter of a RAM's, and
+# one M5 strap over it left 25 mV of drop in the M5 to M6 vias. Wider M5
+# straps at a fifth of the pitch spread that current over many more vias.
+define_pdn_grid -name regfile -macro -voltage_domains CORE \
+    -cells {fakeregfile_128x64} -halo 0
+add_pdn_stripe -grid regfile -layer M5 -width $PDN_REGFILE_M5_WIDTH -pitch $PDN_REGFILE_M5_PITCH \
+    -offset [expr {$PDN_REGFILE_M5_PITCH / 2}] -snap_to_grid
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
 
 pdngen

@@ -90,3 +90,12 @@ give the cause and the fix.
      - 0
      - 6,947
      - Whole sign-off runs
+   * - 8
+     - power and IR, head-bank straps and 5.4 um top straps
+     - +51.3 (flow)
+     - 0
+     - +4.8 (flow)
+     - 0
+     - 0
+     - -
+     - Power grid at the head banks

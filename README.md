@@ -14,8 +14,9 @@ APB register file on its own clock.
 The figures below come from run 7 of [runs/runs.rst](runs/runs.rst), a
 whole `signoff run` of the routed layout built from commit c134ef1 (verdict
 SIGNOFF OPEN, 26 checks passed), and from the project's own checks on the
-same layout. The design is not signed off: two targets are missed, as the
-status says.
+same layout, except for the drop, which comes from run 8 (power and ir alone
+on the layout with the strengthened grid). The design is not signed off: the
+cycle budget is missed, as the status says.
 
 | Target | Specification | Result | Verdict |
 |---|---|---|---|
@@ -23,7 +24,7 @@ status says.
 | Hold at SS, TT and FF with 8 ps | slack >= 0 | +4.1 ps (func and shift) | met |
 | Port budgets, drivers, loads, uncertainty, derates | as specified | sdc, constrained and clocks checks pass | met |
 | Cycles per CTU, desktop workload at depth 8 | at most 7,800 | 8,157 (slowest CTU 16,410) | missed |
-| Static IR drop per rail at SS | at most 2.5% | 3.92% VDD, 4.02% VSS with feeds at 30 um | missed |
+| Static IR drop per rail at SS | at most 2.5% | 1.74% VDD, 1.82% VSS with feeds at 30 um (run 8, power and ir alone, on the layout of this commit's grid) | met |
 | Die | 1.5:1 at 52% | 302.13 x 201.42 um, 52.0% sized, 53.2% placed | met |
 | Sensor keep-out, pin sides, macro orientation | as specified | floorplan check clean | met |
 | Signal routing | M1 to M7 | routing check passes, 0 router violations | met |
@@ -47,8 +48,6 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
 
 - Throughput: 8,157 cycles per CTU against 7,800. A third job slot in the
   search engine is the next step.
-- Static IR drop: 3.92% and 4.02% with point feeds at 30 um, so the feed pitch
-  and the grid of the west strip must be derived again.
 - The RTL is not frozen yet, because the throughput fix changes it, so the
   outline has not joined the limits, and the parity ECO has not started.
 
