@@ -253,7 +253,7 @@ module hawfinch
     logic [2:0]  first_result_count;
     logic        job_valid;
     logic        job_ready;
-    logic        job_id;
+    logic [1:0]  job_id;
     logic [11:0] job_position;
     logic [12:0] job_head;
     logic        job_usable;
@@ -262,20 +262,20 @@ module hawfinch
     logic [4:0]  job_quarter_depth;
     logic        job_head_count_valid;
     logic [2:0]  job_head_count;
-    logic        job_cancel;
-    logic        job_cancel_id;
+    logic [2:0]  job_cancel;
     logic        result_valid;
-    logic        result_id;
+    logic [1:0]  result_id;
     logic [12:0] result_length;
     logic [12:0] result_distance;
     logic [12:0] result_end;
     logic [12:0] result_quarter_length;
     logic [12:0] result_quarter_distance;
-    logic [1:0]  quarter_valid;
-    logic [1:0][12:0] quarter_length;
-    logic [1:0][12:0] quarter_distance;
-    logic [12:0] job_lower_bound_0;
-    logic [12:0] job_lower_bound_1;
+    logic [12:0] result_quarter_end;
+    logic [2:0]  quarter_valid;
+    logic [2:0][12:0] quarter_length;
+    logic [2:0][12:0] quarter_distance;
+    logic [2:0][12:0] quarter_end;
+    logic [2:0][12:0] job_lower_bound;
     logic        engine_idle;
 
     hf_engine u_engine (
@@ -316,7 +316,6 @@ module hawfinch
         .job_head_count_valid    (job_head_count_valid),
         .job_head_count          (job_head_count),
         .job_cancel              (job_cancel),
-        .job_cancel_id           (job_cancel_id),
         .result_valid            (result_valid),
         .result_id               (result_id),
         .result_length           (result_length),
@@ -324,11 +323,12 @@ module hawfinch
         .result_end              (result_end),
         .result_quarter_length   (result_quarter_length),
         .result_quarter_distance (result_quarter_distance),
+        .result_quarter_end      (result_quarter_end),
         .quarter_valid           (quarter_valid),
         .quarter_length          (quarter_length),
         .quarter_distance        (quarter_distance),
-        .job_lower_bound_0       (job_lower_bound_0),
-        .job_lower_bound_1       (job_lower_bound_1),
+        .quarter_end             (quarter_end),
+        .job_lower_bound         (job_lower_bound),
         .engine_idle             (engine_idle)
     );
 
@@ -381,7 +381,6 @@ module hawfinch
         .job_head_count_valid    (job_head_count_valid),
         .job_head_count          (job_head_count),
         .job_cancel              (job_cancel),
-        .job_cancel_id           (job_cancel_id),
         .result_valid            (result_valid),
         .result_id               (result_id),
         .result_length           (result_length),
@@ -389,11 +388,12 @@ module hawfinch
         .result_end              (result_end),
         .result_quarter_length   (result_quarter_length),
         .result_quarter_distance (result_quarter_distance),
+        .result_quarter_end      (result_quarter_end),
         .quarter_valid           (quarter_valid),
         .quarter_length          (quarter_length),
         .quarter_distance        (quarter_distance),
-        .job_lower_bound_0       (job_lower_bound_0),
-        .job_lower_bound_1       (job_lower_bound_1),
+        .quarter_end             (quarter_end),
+        .job_lower_bound         (job_lower_bound),
         .engine_idle             (engine_idle),
         .element_valid           (element_valid),
         .element_ready           (element_ready),

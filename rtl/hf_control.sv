@@ -37,7 +37,7 @@ module hf_control
     // Jobs
     output logic          job_valid,
     input  logic          job_ready,
-    output logic          job_id,
+    output logic [1:0]    job_id,
     output logic [11:0]   job_position,
     output logic [12:0]   job_head,
     output logic          job_usable,
@@ -46,20 +46,20 @@ module hf_control
     output logic [4:0]    job_quarter_depth,
     output logic          job_head_count_valid,
     output logic [2:0]    job_head_count,
-    output logic          job_cancel,
-    output logic          job_cancel_id,
+    output logic [2:0]    job_cancel,
     input  logic          result_valid,
-    input  logic          result_id,
+    input  logic [1:0]    result_id,
     input  logic [12:0]   result_length,
     input  logic [12:0]   result_distance,
     input  logic [12:0]   result_end,
     input  logic [12:0]   result_quarter_length,
     input  logic [12:0]   result_quarter_distance,
-    input  logic [1:0]    quarter_valid,
-    input  logic [1:0][12:0] quarter_length,
-    input  logic [1:0][12:0] quarter_distance,
-    input  logic [12:0]   job_lower_bound_0,
-    input  logic [12:0]   job_lower_bound_1,
+    input  logic [12:0]   result_quarter_end,
+    input  logic [2:0]    quarter_valid,
+    input  logic [2:0][12:0] quarter_length,
+    input  logic [2:0][12:0] quarter_distance,
+    input  logic [2:0][12:0] quarter_end,
+    input  logic [2:0][12:0] job_lower_bound,
     input  logic          engine_idle,
 
     // Elements
@@ -198,7 +198,6 @@ module hf_control
         .job_head_count_valid    (job_head_count_valid),
         .job_head_count          (job_head_count),
         .job_cancel              (job_cancel),
-        .job_cancel_id           (job_cancel_id),
         .result_valid            (result_valid),
         .result_id               (result_id),
         .result_length           (result_length),
@@ -206,11 +205,12 @@ module hf_control
         .result_end              (result_end),
         .result_quarter_length   (result_quarter_length),
         .result_quarter_distance (result_quarter_distance),
+        .result_quarter_end      (result_quarter_end),
         .quarter_valid           (quarter_valid),
         .quarter_length          (quarter_length),
         .quarter_distance        (quarter_distance),
-        .job_lower_bound_0       (job_lower_bound_0),
-        .job_lower_bound_1       (job_lower_bound_1),
+        .quarter_end             (quarter_end),
+        .job_lower_bound         (job_lower_bound),
         .current_done            (current_done),
         .current_forced          (current_forced),
         .current_length          (current_length),
@@ -312,7 +312,7 @@ module hf_control
     logic engine_requested;
     logic ctu_finished;
 
-    assign engine_requests = first_valid || job_valid || job_cancel;
+    assign engine_requests = first_valid || job_valid || (job_cancel != 3'd0);
     assign ctu_finished    = decided_all && links_complete && engine_idle &&
                              !engine_requests && !engine_requested;
     assign ctu_clear       = ctu_finished;

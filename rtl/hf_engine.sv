@@ -42,7 +42,7 @@ module hf_engine
     // Jobs
     input  logic         job_valid,
     output logic         job_ready,
-    input  logic         job_id,
+    input  logic [1:0]   job_id,
     input  logic [11:0]  job_position,
     input  logic [12:0]  job_head,
     input  logic         job_usable,
@@ -51,22 +51,22 @@ module hf_engine
     input  logic [4:0]   job_quarter_depth,
     input  logic         job_head_count_valid,
     input  logic [2:0]   job_head_count,
-    input  logic         job_cancel,
-    input  logic         job_cancel_id,
+    input  logic [2:0]   job_cancel,
 
     // Results
     output logic         result_valid,
-    output logic         result_id,
+    output logic [1:0]   result_id,
     output logic [12:0]  result_length,
     output logic [12:0]  result_distance,
     output logic [12:0]  result_end,
     output logic [12:0]  result_quarter_length,
     output logic [12:0]  result_quarter_distance,
-    output logic [1:0]   quarter_valid,
-    output logic [1:0][12:0] quarter_length,
-    output logic [1:0][12:0] quarter_distance,
-    output logic [12:0]  job_lower_bound_0,
-    output logic [12:0]  job_lower_bound_1,
+    output logic [12:0]  result_quarter_end,
+    output logic [2:0]   quarter_valid,
+    output logic [2:0][12:0] quarter_length,
+    output logic [2:0][12:0] quarter_distance,
+    output logic [2:0][12:0] quarter_end,
+    output logic [2:0][12:0] job_lower_bound,
 
     output logic         engine_idle
 );
@@ -75,44 +75,56 @@ module hf_engine
     // Job slots
     // =========================================================================
 
-    logic       start;
-    logic [1:0] cancel;
-    logic [1:0] kill;
-    logic       older_job;
-    logic [1:0] slot_free;
+    localparam int JOBS = 3;
 
-    logic [1:0]        fold_active;
-    logic [1:0]        fold_busy;
-    logic [1:0]        fold_busy_next;
-    logic [1:0]        fold_waiting;
-    logic [1:0]        fold_ready;
-    logic [1:0]        fold_quarter_ready;
-    logic [1:0][12:0]  fold_length;
-    logic [1:0][12:0]  fold_distance;
-    logic [1:0][12:0]  fold_end;
-    logic [1:0][12:0]  fold_quarter_length;
-    logic [1:0][12:0]  fold_quarter_distance;
-    logic [1:0][12:0]  lower_bound;
+    logic            start;
+    logic [2:0]      start_slot;
+    logic [2:0]      cancel;
+    logic [2:0]      kill;
+    logic [2:0][2:0] older;
+    logic [2:0]      slot_free;
+
+    logic [2:0]        fold_active;
+    logic [2:0]        fold_busy;
+    logic [2:0]        fold_busy_next;
+    logic [2:0]        fold_ready;
+    logic [2:0]        fold_quarter_ready;
+    logic [2:0][12:0]  fold_length;
+    logic [2:0][12:0]  fold_distance;
+    logic [2:0][12:0]  fold_end;
+    logic [2:0][12:0]  fold_quarter_length;
+    logic [2:0][12:0]  fold_quarter_distance;
+    logic [2:0][12:0]  fold_quarter_end;
 
     assign start = job_valid & job_ready;
 
     // Anything left of a job that is not folding is dropped
     always_comb begin
-        for (int j = 0; j < 2; j++) begin
-            cancel[j] = job_cancel & (job_cancel_id == 1'(j));
-            kill[j]   = ~fold_active[j] | cancel[j];
+        for (int j = 0; j < JOBS; j++) begin
+            start_slot[j] = start & (job_id == 2'(j));
+            cancel[j]     = job_cancel[j];
+            kill[j]       = ~fold_active[j] | cancel[j];
         end
     end
 
+    // Age order of the jobs, older[j][k] set when job j started before job k.
+    // A new job is younger than every busy one and older than every free one.
     always_ff @(posedge clk) begin
         if (core_reset) begin
-            older_job <= 1'b0;
-            slot_free <= 2'b00;
+            for (int j = 0; j < JOBS; j++) begin
+                for (int k = 0; k < JOBS; k++) begin
+                    older[j][k] <= j < k;
+                end
+            end
+            slot_free <= '0;
         end else begin
-            if (start && fold_busy[~job_id]) begin
-                older_job <= ~job_id;
-            end else if (start) begin
-                older_job <= job_id;
+            for (int j = 0; j < JOBS; j++) begin
+                for (int k = 0; k < JOBS; k++) begin
+                    if (start_slot[k] && j != k) begin
+                        older[j][k] <= fold_busy[j];
+                        older[k][j] <= ~fold_busy[j];
+                    end
+                end
             end
             slot_free <= ~fold_busy_next;
         end
@@ -208,24 +220,24 @@ module hf_engine
     // Walker and match unit
     // =========================================================================
 
-    logic [1:0][1:0]  queue_count;
-    logic [1:0]       push_valid;
-    logic [1:0][3:0]  push_index;
-    logic [1:0][12:0] push_distance;
-    logic [1:0][12:0] push_window_position;
-    logic [1:0][12:0] push_source_position;
-    logic [1:0]       push_offset;
-    logic [1:0]       push_committed;
-    logic [1:0]       known_valid;
-    logic [1:0][3:0]  known_index;
-    logic [1:0][12:0] known_length;
-    logic [1:0][12:0] known_distance;
-    logic [1:0]       walk_end;
-    logic [1:0][4:0]  walk_last;
+    logic [2:0][1:0]  queue_count;
+    logic [2:0]       push_valid;
+    logic [2:0][3:0]  push_index;
+    logic [2:0][12:0] push_distance;
+    logic [2:0][12:0] push_window_position;
+    logic [2:0][12:0] push_source_position;
+    logic [2:0]       push_offset;
+    logic [2:0]       push_committed;
+    logic [2:0]       known_valid;
+    logic [2:0][3:0]  known_index;
+    logic [2:0][12:0] known_length;
+    logic [2:0][12:0] known_distance;
+    logic [2:0]       walk_end;
+    logic [2:0][4:0]  walk_last;
     logic             walker_busy;
     logic             step_valid;
     logic             step_final;
-    logic             step_job;
+    logic [1:0]       step_job;
     logic [3:0]       step_index;
     logic [12:0]      step_length;
     logic [12:0]      step_distance;
@@ -245,7 +257,7 @@ module hf_engine
         .start_count_valid     (job_head_count_valid),
         .start_count           (job_head_count),
         .kill                  (kill),
-        .older_job             (older_job),
+        .older                 (older),
         .committed_words       (committed_words),
         .chain_read_valid      (chain_read_valid),
         .chain_read_position   (chain_read_position),
@@ -286,7 +298,7 @@ module hf_engine
         .push_offset          (push_offset),
         .push_committed       (push_committed),
         .queue_count          (queue_count),
-        .older_job            (older_job),
+        .older                (older),
         .kill                 (kill),
         .committed_words      (committed_words),
         .beat_valid           (beat_valid),
@@ -315,14 +327,14 @@ module hf_engine
     // Folds
     // =========================================================================
 
-    logic [1:0] emit;
+    logic [2:0] emit;
 
-    for (genvar j = 0; j < 2; j++) begin : gen_fold
+    for (genvar j = 0; j < JOBS; j++) begin : gen_fold
         hf_fold u_fold (
             .clk                     (clk),
             .core_reset              (core_reset),
             .nice_length             (nice_length),
-            .start                   (start & (job_id == 1'(j))),
+            .start                   (start_slot[j]),
             .start_position          (job_position),
             .start_depth             (job_depth),
             .start_quarter_depth     (job_quarter_depth),
@@ -331,7 +343,7 @@ module hf_engine
             .known_index             (known_index[j]),
             .known_length            (known_length[j]),
             .known_distance          (known_distance[j]),
-            .step_valid              (step_valid & (step_job == 1'(j))),
+            .step_valid              (step_valid & (step_job == 2'(j))),
             .step_final              (step_final),
             .step_index              (step_index),
             .step_length             (step_length),
@@ -342,7 +354,6 @@ module hf_engine
             .active                  (fold_active[j]),
             .busy                    (fold_busy[j]),
             .busy_next               (fold_busy_next[j]),
-            .waiting                 (fold_waiting[j]),
             .result_ready            (fold_ready[j]),
             .quarter_ready           (fold_quarter_ready[j]),
             .result_length           (fold_length[j]),
@@ -350,47 +361,65 @@ module hf_engine
             .result_end              (fold_end[j]),
             .result_quarter_length   (fold_quarter_length[j]),
             .result_quarter_distance (fold_quarter_distance[j]),
-            .lower_bound             (lower_bound[j])
+            .result_quarter_end      (fold_quarter_end[j]),
+            .lower_bound             (job_lower_bound[j])
         );
     end
-
-    assign job_lower_bound_0 = lower_bound[0];
-    assign job_lower_bound_1 = lower_bound[1];
 
     // =========================================================================
     // Result port
     // =========================================================================
 
-    // A waiting result goes first, so at most one job waits
-    logic emit_id;
+    // The oldest result goes first
+    logic [2:0] emit_select;
 
-    assign emit_id = fold_ready[1] & (~fold_ready[0] | (fold_waiting[1] & ~fold_waiting[0]));
-    assign emit[0] = fold_ready[0] & ~emit_id & ~cancel[0];
-    assign emit[1] = fold_ready[1] & emit_id & ~cancel[1];
+    always_comb begin
+        for (int j = 0; j < JOBS; j++) begin
+            emit_select[j] = fold_ready[j];
+            for (int k = 0; k < JOBS; k++) begin
+                if (k != j) begin
+                    emit_select[j] = emit_select[j] & (~fold_ready[k] | older[j][k]);
+                end
+            end
+            emit[j] = emit_select[j] & ~cancel[j];
+        end
+    end
 
     always_ff @(posedge clk) begin
-        result_id               <= emit_id;
-        result_length           <= fold_length[emit_id];
-        result_distance         <= fold_distance[emit_id];
-        result_end              <= fold_end[emit_id];
-        result_quarter_length   <= fold_quarter_length[emit_id];
-        result_quarter_distance <= fold_quarter_distance[emit_id];
+        result_id               <= {emit_select[2], emit_select[1]};
+        result_length           <= '0;
+        result_distance         <= '0;
+        result_end              <= '0;
+        result_quarter_length   <= '0;
+        result_quarter_distance <= '0;
+        result_quarter_end      <= '0;
+        for (int j = 0; j < JOBS; j++) begin
+            if (emit_select[j]) begin
+                result_length           <= fold_length[j];
+                result_distance         <= fold_distance[j];
+                result_end              <= fold_end[j];
+                result_quarter_length   <= fold_quarter_length[j];
+                result_quarter_distance <= fold_quarter_distance[j];
+                result_quarter_end      <= fold_quarter_end[j];
+            end
+        end
         if (core_reset) begin
             result_valid <= 1'b0;
         end else begin
-            result_valid <= emit != 2'b00;
+            result_valid <= emit != '0;
         end
     end
 
     // Quarter-depth results ahead of the full result, one port per job slot
     always_ff @(posedge clk) begin
-        for (int j = 0; j < 2; j++) begin
+        for (int j = 0; j < JOBS; j++) begin
             quarter_length[j]   <= fold_quarter_length[j];
             quarter_distance[j] <= fold_quarter_distance[j];
+            quarter_end[j]      <= fold_quarter_end[j];
             if (core_reset) begin
                 quarter_valid[j] <= 1'b0;
             end else begin
-                quarter_valid[j] <= fold_quarter_ready[j] & ~cancel[j] & ~(start & (job_id == 1'(j)));
+                quarter_valid[j] <= fold_quarter_ready[j] & ~cancel[j] & ~start_slot[j];
             end
         end
     end
@@ -403,15 +432,18 @@ module hf_engine
         if (core_reset) begin
             engine_idle <= 1'b0;
         end else begin
-            engine_idle <= (fold_busy == 2'b00) & ~job_valid & ~first_valid & ~walker_busy & ~match_busy
+            engine_idle <= (fold_busy == '0) & ~job_valid & ~first_valid & ~walker_busy & ~match_busy
                          & ~held_valid & recon_write_idle & ~recon_write_valid;
         end
     end
 
-    // Two searches at most, each on a free id
+    // Three searches at most, each on a free id, and one result at a time
     always_ff @(posedge clk) begin
         if (!core_reset && start) begin
             assert (!fold_busy[job_id] || cancel[job_id]);
+        end
+        if (!core_reset) begin
+            assert ($onehot0(emit_select));
         end
     end
 

@@ -36,7 +36,6 @@ module hf_fold (
     output logic        active,
     output logic        busy,
     output logic        busy_next,
-    output logic        waiting,
     output logic        result_ready,
     output logic        quarter_ready,
     output logic [12:0] result_length,
@@ -44,6 +43,7 @@ module hf_fold (
     output logic [12:0] result_end,
     output logic [12:0] result_quarter_length,
     output logic [12:0] result_quarter_distance,
+    output logic [12:0] result_quarter_end,
     output logic [12:0] lower_bound
 );
 
@@ -62,13 +62,33 @@ module hf_fold (
     logic [3:0]              pointer;
     logic [12:0]             best_length;
     logic [12:0]             best_distance;
+    logic [12:0]             best_end;
     logic [12:0]             quarter_length;
     logic [12:0]             quarter_distance;
+    logic [12:0]             quarter_end;
+    logic                    waiting;
 
     // Candidate lengths, entry k - 1 for rank k
     logic [RANKS-1:0]        done;
     logic [RANKS-1:0][12:0]  length;
     logic [RANKS-1:0][12:0]  distance;
+
+    // Each compare step, registered
+    logic                    seen_valid;
+    logic [3:0]              seen_index;
+    logic [12:0]             seen_length;
+    logic [12:0]             seen_distance;
+
+    always_ff @(posedge clk) begin
+        seen_index    <= step_index;
+        seen_length   <= step_length;
+        seen_distance <= step_distance;
+        if (core_reset) begin
+            seen_valid <= 1'b0;
+        end else begin
+            seen_valid <= step_valid & ~start;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (start) begin
@@ -77,13 +97,17 @@ module hf_fold (
             depth         <= start_depth;
             quarter_depth <= start_quarter_depth;
         end
+        // Steps are written a cycle late, to keep the compare result off the
+        // table, and the entry takes a late write at the pointer directly. A
+        // running length is written as well and stays unread until its final
+        // step marks it done.
+        if (seen_valid && !start) begin
+            length[seen_index]   <= seen_length;
+            distance[seen_index] <= seen_distance;
+        end
         if (known_valid) begin
             length[known_index]   <= known_length;
             distance[known_index] <= known_distance;
-        end
-        if (step_valid && step_final) begin
-            length[step_index]   <= step_length;
-            distance[step_index] <= step_distance;
         end
     end
 
@@ -108,7 +132,7 @@ module hf_fold (
     logic        entry_done;
     logic [12:0] entry_length;
     logic [12:0] entry_distance;
-    logic [3:0]  pointer_next;
+    logic [3:0]  pointer_run;
     logic [4:0]  rank;
     logic        take;
     logic        better;
@@ -116,34 +140,46 @@ module hf_fold (
     logic        stop;
     logic [12:0] fold_length;
     logic [12:0] fold_distance;
+    logic [12:0] entry_end;
     logic        in_quarter;
 
     assign rank = {1'b0, pointer} + 5'd1;
     assign take = active & entry_done;
 
-    // The entry at the pointer is registered to keep the table mux off the compare
-    assign pointer_next = start ? 4'd0 : pointer + {3'd0, take};
+    // The entry at the pointer is registered to keep the table mux off the
+    // compare. A start can only bring the head's known length, so it is
+    // chosen last, to keep it off the index compares.
+    assign pointer_run = pointer + {3'd0, take};
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
             pointer    <= 4'd0;
             entry_done <= 1'b0;
+        end else if (start) begin
+            pointer    <= 4'd0;
+            entry_done <= known_valid;
         end else begin
-            pointer    <= pointer_next;
-            entry_done <= (known_valid & (known_index == pointer_next))
-                        | (step_valid & step_final & (step_index == pointer_next))
-                        | (done[pointer_next] & ~start);
+            pointer    <= pointer_run;
+            entry_done <= (known_valid & (known_index == pointer_run))
+                        | (step_valid & step_final & (step_index == pointer_run))
+                        | done[pointer_run];
         end
 
-        if (known_valid && known_index == pointer_next) begin
+        if (start) begin
             entry_length   <= known_length;
             entry_distance <= known_distance;
-        end else if (step_valid && step_final && step_index == pointer_next) begin
+        end else if (known_valid && known_index == pointer_run) begin
+            entry_length   <= known_length;
+            entry_distance <= known_distance;
+        end else if (step_valid && step_index == pointer_run) begin
             entry_length   <= step_length;
             entry_distance <= step_distance;
+        end else if (seen_valid && seen_index == pointer_run) begin
+            entry_length   <= seen_length;
+            entry_distance <= seen_distance;
         end else begin
-            entry_length   <= length[pointer_next];
-            entry_distance <= distance[pointer_next];
+            entry_length   <= length[pointer_run];
+            entry_distance <= distance[pointer_run];
         end
     end
 
@@ -156,6 +192,8 @@ module hf_fold (
                       | (walk_ended & (rank == last_rank));
     assign stop = active & (entry_done ? stop_after : (walk_ended & (rank > last_rank)));
 
+    // The end is added beside the compare, so only a select follows it
+    assign entry_end     = {1'b0, search_position} + entry_length;
     assign fold_length   = (take & better) ? entry_length : best_length;
     assign fold_distance = (take & better) ? entry_distance : best_distance;
     assign in_quarter    = take & (rank <= quarter_depth);
@@ -176,8 +214,10 @@ module hf_fold (
             last_rank        <= walk_last;
             best_length      <= 13'd0;
             best_distance    <= 13'd0;
+            best_end         <= {1'b0, start_position};
             quarter_length   <= 13'd0;
             quarter_distance <= 13'd0;
+            quarter_end      <= {1'b0, start_position};
         end else if (cancel) begin
             active  <= 1'b0;
             waiting <= 1'b0;
@@ -189,10 +229,12 @@ module hf_fold (
             if (take) begin
                 best_length   <= fold_length;
                 best_distance <= fold_distance;
+                best_end      <= result_end;
             end
             if (in_quarter) begin
                 quarter_length   <= fold_length;
                 quarter_distance <= fold_distance;
+                quarter_end      <= result_end;
             end
             if (stop) begin
                 active  <= 1'b0;
@@ -213,11 +255,11 @@ module hf_fold (
     assign result_ready            = stop | waiting;
     assign result_length           = fold_length;
     assign result_distance         = fold_distance;
-    assign result_end              = (take & better) ? {1'b0, search_position} + entry_length
-                                                     : {1'b0, search_position} + best_length;
+    assign result_end              = (take & better) ? entry_end : best_end;
     assign quarter_ready           = take & (rank == quarter_depth);
     assign result_quarter_length   = in_quarter ? fold_length : quarter_length;
     assign result_quarter_distance = in_quarter ? fold_distance : quarter_distance;
+    assign result_quarter_end      = in_quarter ? result_end : quarter_end;
 
     // =========================================================================
     // Lower bound
@@ -227,23 +269,10 @@ module hf_fold (
     // because a candidate after the stopping one exists only past a nice length.
     // The candidate at the fold pointer will be folded, so its length needs no
     // cap. Without that, a string much longer than the lookahead never frees it.
-    logic        seen_valid;
-    logic [3:0]  seen_index;
-    logic [12:0] seen_length;
     logic [12:0] seen_bound;
     logic        seen_whole;
     logic        seen_raises;
     logic        nice_raises;
-
-    always_ff @(posedge clk) begin
-        seen_index  <= step_index;
-        seen_length <= step_length;
-        if (core_reset) begin
-            seen_valid <= 1'b0;
-        end else begin
-            seen_valid <= step_valid & ~start;
-        end
-    end
 
     // Both bounds are compared with the held one beside the cap choice
     assign seen_whole  = (seen_index <= pointer) || (seen_length <= {5'd0, nice_length});

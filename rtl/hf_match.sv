@@ -18,16 +18,16 @@ module hf_match
     output logic [2:0]       first_result_count,
 
     // Candidates from the walker
-    input  logic [1:0]       push_valid,
-    input  logic [1:0][3:0]  push_index,
-    input  logic [1:0][12:0] push_distance,
-    input  logic [1:0][12:0] push_window_position,
-    input  logic [1:0][12:0] push_source_position,
-    input  logic [1:0]       push_offset,
-    input  logic [1:0]       push_committed,
-    output logic [1:0][1:0]  queue_count,
-    input  logic             older_job,
-    input  logic [1:0]       kill,
+    input  logic [2:0]       push_valid,
+    input  logic [2:0][3:0]  push_index,
+    input  logic [2:0][12:0] push_distance,
+    input  logic [2:0][12:0] push_window_position,
+    input  logic [2:0][12:0] push_source_position,
+    input  logic [2:0]       push_offset,
+    input  logic [2:0]       push_committed,
+    output logic [2:0][1:0]  queue_count,
+    input  logic [2:0][2:0]  older,
+    input  logic [2:0]       kill,
 
     // Write side
     input  logic [10:0]      committed_words,
@@ -50,7 +50,7 @@ module hf_match
     // Compare steps
     output logic             step_valid,
     output logic             step_final,
-    output logic             step_job,
+    output logic [1:0]       step_job,
     output logic [3:0]       step_index,
     output logic [12:0]      step_length,
     output logic [12:0]      step_distance,
@@ -58,6 +58,7 @@ module hf_match
     output logic             match_busy
 );
 
+    localparam int JOBS          = 3;
     localparam int THREADS       = 3;
     localparam int QUEUE_ENTRIES = 2;
     localparam int PIXELS        = COMPARE_PIXELS;
@@ -82,16 +83,16 @@ module hf_match
     // Candidate queues, one per job
     // =========================================================================
 
-    candidate_t [1:0]                         pushed;
-    candidate_t [1:0][QUEUE_ENTRIES-1:0]      queue;
-    candidate_t [1:0][QUEUE_ENTRIES-1:0]      queue_next;
-    logic       [1:0][QUEUE_ENTRIES-1:0]      queue_committed;
-    logic       [1:0][QUEUE_ENTRIES-1:0]      committed_next;
-    logic       [1:0][QUEUE_ENTRIES-1:0]      entry_committed;
-    logic       [1:0][1:0]                    count_next;
-    logic       [1:0]                         pop;
+    candidate_t [JOBS-1:0]                    pushed;
+    candidate_t [JOBS-1:0][QUEUE_ENTRIES-1:0] queue;
+    candidate_t [JOBS-1:0][QUEUE_ENTRIES-1:0] queue_next;
+    logic       [JOBS-1:0][QUEUE_ENTRIES-1:0] queue_committed;
+    logic       [JOBS-1:0][QUEUE_ENTRIES-1:0] committed_next;
+    logic       [JOBS-1:0][QUEUE_ENTRIES-1:0] entry_committed;
+    logic       [JOBS-1:0][1:0]               count_next;
+    logic       [JOBS-1:0]                    pop;
 
-    for (genvar j = 0; j < 2; j++) begin : gen_push
+    for (genvar j = 0; j < JOBS; j++) begin : gen_push
         hf_window_span u_window_span (
             .slot      (ctu_slot),
             .narrow    (1'b0),
@@ -120,7 +121,7 @@ module hf_match
     // Committed checks are made before the shift, to keep them off the issue
     // path. The walker checks a pushed candidate ahead of its source select.
     always_comb begin
-        for (int j = 0; j < 2; j++) begin
+        for (int j = 0; j < JOBS; j++) begin
             for (int e = 0; e < QUEUE_ENTRIES; e++) begin
                 entry_committed[j][e] = ({1'b0, queue[j][e].last_word} < committed_words);
             end
@@ -131,7 +132,7 @@ module hf_match
     always_comb begin
         queue_next     = queue;
         committed_next = entry_committed;
-        for (int j = 0; j < 2; j++) begin
+        for (int j = 0; j < JOBS; j++) begin
             if (kill[j]) begin
                 count_next[j] = 2'd0;
             end else if (pop[j]) begin
@@ -165,7 +166,7 @@ module hf_match
 
     logic [THREADS-1:0]        thread_busy;
     logic [THREADS-1:0]        thread_pending;
-    logic [THREADS-1:0]        thread_job;
+    logic [THREADS-1:0][1:0]   thread_job;
     logic [THREADS-1:0][3:0]   thread_index;
     logic [THREADS-1:0][12:0]  thread_distance;
     logic [THREADS-1:0][12:0]  thread_length;
@@ -248,7 +249,11 @@ module hf_match
 
     // Eligible candidates
     logic [THREADS-1:0] thread_eligible;
-    logic [1:0]         queue_eligible;
+    logic [JOBS-1:0]    queue_eligible;
+    logic [JOBS-1:0]    queue_oldest;
+    logic [JOBS-1:0]    job_oldest;
+    logic               oldest_holds;
+    logic               threads_spare;
     logic               thread_free;
     logic [1:0]         free_index;
 
@@ -262,15 +267,45 @@ module hf_match
             end
         end
 
+        // The last free thread goes to a younger job only while the oldest
+        // live job holds a thread. Younger searches could otherwise hold
+        // every thread with compares that wait for beats, which a full
+        // lookahead takes only once the oldest has ended.
+        for (int j = 0; j < JOBS; j++) begin
+            job_oldest[j] = ~kill[j];
+            for (int k = 0; k < JOBS; k++) begin
+                if (k != j) begin
+                    job_oldest[j] = job_oldest[j] & (kill[k] | older[j][k]);
+                end
+            end
+        end
+        oldest_holds = 1'b0;
+        for (int t = 0; t < THREADS; t++) begin
+            oldest_holds = oldest_holds | (thread_busy[t] & job_oldest[thread_job[t]]);
+        end
+        threads_spare = ~((thread_busy[0] & thread_busy[1]) | (thread_busy[0] & thread_busy[2])
+                        | (thread_busy[1] & thread_busy[2])) | oldest_holds;
+
         for (int t = 0; t < THREADS; t++) begin
             thread_eligible[t] = thread_busy[t] & thread_pending[t] & thread_committed[t]
                                & ((thread_window_mask[t] & window_blocked) == 8'd0)
                                & ((thread_source_mask[t] & source_blocked) == 4'd0);
         end
-        for (int j = 0; j < 2; j++) begin
+        for (int j = 0; j < JOBS; j++) begin
             queue_eligible[j] = (queue_count[j] != 2'd0) & queue_committed[j][0] & thread_free
+                              & (threads_spare | job_oldest[j])
                               & ((queue[j][0].window_mask & window_blocked) == 8'd0)
                               & ((queue[j][0].source_mask & source_blocked) == 4'd0);
+        end
+
+        // Oldest eligible job
+        for (int j = 0; j < JOBS; j++) begin
+            queue_oldest[j] = queue_eligible[j];
+            for (int k = 0; k < JOBS; k++) begin
+                if (k != j) begin
+                    queue_oldest[j] = queue_oldest[j] & (~queue_eligible[k] | older[j][k]);
+                end
+            end
         end
 
     end
@@ -279,16 +314,16 @@ module hf_match
     logic                issue_first;
     logic [THREADS-1:0]  issue_thread;
     logic                issue_queue;
-    logic                queue_job;
-    logic                issue_job;
+    logic [1:0]          queue_job;
+    logic [1:0]          issue_job;
     logic [1:0]          issue_index;
 
     always_comb begin
         issue_first  = first_valid;
         issue_thread = '0;
         issue_queue  = 1'b0;
-        queue_job    = older_job;
-        issue_job    = 1'b0;
+        queue_job    = {queue_oldest[2], queue_oldest[1]};
+        issue_job    = 2'd0;
         issue_index  = 2'd0;
 
         if (!first_valid) begin
@@ -299,12 +334,7 @@ module hf_match
                 end
             end
             if (issue_thread == '0) begin
-                if (queue_eligible[older_job]) begin
-                    issue_queue = 1'b1;
-                end else if (queue_eligible[~older_job]) begin
-                    issue_queue = 1'b1;
-                    queue_job   = ~older_job;
-                end
+                issue_queue = queue_eligible != '0;
                 issue_index = free_index;
             end
         end
@@ -404,8 +434,12 @@ module hf_match
     // Compare stage signals used below
     logic                    compare_valid;
     logic                    compare_first;
+    logic [2:0]              compare_length_low;
+    logic [9:0]              compare_length_high;
+    logic [9:0]              compare_length_carry;
+    logic [3:0]              low_sum;
     logic [1:0]              compare_thread;
-    logic                    compare_job;
+    logic [1:0]              compare_job;
     logic [9:0]              compare_group;
     logic [7:0]              compare_limit;
     logic [PIXELS-1:0][23:0] compare_window;
@@ -462,7 +496,7 @@ module hf_match
     logic        read_valid;
     logic        read_first;
     logic [1:0]  read_thread;
-    logic        read_job;
+    logic [1:0]  read_job;
     logic [9:0]  read_group;
     logic [4:0]  read_window_start;
     logic [3:0]  read_source_start;
@@ -508,6 +542,9 @@ module hf_match
 
     always_ff @(posedge clk) begin
         compare_first  <= read_first;
+        compare_length_low   <= thread_length[read_thread][2:0];
+        compare_length_high  <= thread_length[read_thread][12:3];
+        compare_length_carry <= thread_length[read_thread][12:3] + 10'd1;
         compare_thread <= read_thread;
         compare_job    <= read_job;
         compare_group  <= read_group;
@@ -545,7 +582,10 @@ module hf_match
     assign step_final    = ~keep_going;
     assign step_job      = compare_job;
     assign step_index    = thread_index[compare_thread];
-    assign step_length   = thread_length[compare_thread] + {9'd0, match_count};
+    // The count reaches at most one carry past the low three bits, so the
+    // upper bits are chosen between two values formed a cycle earlier.
+    assign low_sum       = {1'b0, compare_length_low} + match_count;
+    assign step_length   = {low_sum[3] ? compare_length_carry : compare_length_high, low_sum[2:0]};
     assign step_distance = thread_distance[compare_thread];
 
     always_ff @(posedge clk) begin
@@ -558,8 +598,7 @@ module hf_match
         end
     end
 
-    assign match_busy = (thread_busy != '0) | (queue_count[0] != 2'd0) | (queue_count[1] != 2'd0)
-                      | read_valid | compare_valid;
+    assign match_busy = (thread_busy != '0) | (queue_count != '0) | read_valid | compare_valid;
 
     // A first compare never meets the held beat, which belongs to the previous one
     always_ff @(posedge clk) begin

@@ -1,5 +1,5 @@
 // ============================================================================
-// hf_schedule.sv : searches at the decision position and the next
+// hf_schedule.sv : searches from the decision position onward
 // ============================================================================
 
 module hf_schedule
@@ -27,7 +27,7 @@ module hf_schedule
     // Jobs
     output logic        job_valid,
     input  logic        job_ready,
-    output logic        job_id,
+    output logic [1:0]  job_id,
     output logic [11:0] job_position,
     output logic [12:0] job_head,
     output logic [1:0]  job_tag,
@@ -35,20 +35,20 @@ module hf_schedule
     output logic [4:0]  job_quarter_depth,
     output logic        job_head_count_valid,
     output logic [2:0]  job_head_count,
-    output logic        job_cancel,
-    output logic        job_cancel_id,
+    output logic [2:0]  job_cancel,
     input  logic        result_valid,
-    input  logic        result_id,
+    input  logic [1:0]  result_id,
     input  logic [12:0] result_length,
     input  logic [12:0] result_distance,
     input  logic [12:0] result_end,
     input  logic [12:0] result_quarter_length,
     input  logic [12:0] result_quarter_distance,
-    input  logic [1:0]  quarter_valid,
-    input  logic [1:0][12:0] quarter_length,
-    input  logic [1:0][12:0] quarter_distance,
-    input  logic [12:0] job_lower_bound_0,
-    input  logic [12:0] job_lower_bound_1,
+    input  logic [12:0] result_quarter_end,
+    input  logic [2:0]  quarter_valid,
+    input  logic [2:0][12:0] quarter_length,
+    input  logic [2:0][12:0] quarter_distance,
+    input  logic [2:0][12:0] quarter_end,
+    input  logic [2:0][12:0] job_lower_bound,
 
     // Decision
     output logic        current_done,
@@ -114,12 +114,13 @@ module hf_schedule
         logic [12:0] quarter_distance;
         logic        quarter_string;
         logic        quarter_cheap;
+        logic [12:0] quarter_end;
         logic [12:0] end_position;
     } result_t;
 
     typedef struct packed {
         search_state_t state;
-        logic          id;
+        logic [1:0]    id;
         logic          bound_ok;
         logic          quarter_only;
         logic          quarter_known;
@@ -135,9 +136,12 @@ module hf_schedule
     search_t     next;
     search_t     after;
     logic        forced;
+    logic        lazy_due;
     logic [12:0] position;
     logic [12:0] position_next;
     logic [12:0] position_after;
+    logic [12:0] position_beyond;
+    logic [12:0] position_far;
 
     // ------------------------------------------------------------------------
     // Settings
@@ -154,17 +158,16 @@ module hf_schedule
     logic [12:0] string_position;
     logic [12:0] string_position_next;
     logic [12:0] string_position_after;
+    logic [12:0] string_position_beyond;
     logic        current_empty;
 
-    // A finished search keeps the position after its string, which the
-    // engine returns with the length, so that no add lies on the read port.
-    // Only the quarter-depth result of a lazy step needs its own add.
-    logic [12:0] lazy_quarter_end;
-
-    assign lazy_quarter_end      = position_next + next.result.quarter_length;
+    // A finished search keeps the position after its string, and after its
+    // quarter-depth string, which the engine returns with the lengths, so
+    // that no add lies on the read port or the lazy step.
     assign string_position       = current.result.end_position;
     assign string_position_next  = current.result.end_position + 13'd1;
     assign string_position_after = current.result.end_position + 13'd2;
+    assign string_position_beyond = current.result.end_position + 13'd3;
 
     // A result too short for a string is decided in the cycle it arrives,
     // because the choice needs neither its length nor its rate.
@@ -225,6 +228,7 @@ module hf_schedule
                         quarter_distance: result_quarter_distance,
                         quarter_string:   (result_quarter_length >= 13'(MIN_LENGTH)),
                         quarter_cheap:    result_quarter_cheap,
+                        quarter_end:      result_quarter_end,
                         end_position:     result_end};
 
     // The lazy step can take the quarter-depth result at p + 1 before the
@@ -232,11 +236,13 @@ module hf_schedule
     logic        quarter_event;
     logic [12:0] event_length;
     logic [12:0] event_distance;
+    logic [12:0] event_end;
     logic        event_cheap;
 
     assign quarter_event  = quarter_valid[next.id];
     assign event_length   = quarter_length[next.id];
     assign event_distance = quarter_distance[next.id];
+    assign event_end      = quarter_end[next.id];
 
     hf_string_rate u_event_rate (
         .length      (event_length),
@@ -244,8 +250,8 @@ module hf_schedule
         .beats_index (event_cheap)
     );
 
-    function automatic search_t track_job(search_t search, logic accept, logic accept_id,
-                                          logic finish, logic finish_id, result_t result);
+    function automatic search_t track_job(search_t search, logic accept, logic [1:0] accept_id,
+                                          logic finish, logic [1:0] finish_id, result_t result);
         search_t updated;
 
         updated = search;
@@ -266,7 +272,7 @@ module hf_schedule
 
     // A quarter-only job gives both results at once and takes no early one
     function automatic search_t track_quarter(search_t search, logic arrive, logic [12:0] length,
-                                              logic [12:0] distance, logic cheap);
+                                              logic [12:0] distance, logic [12:0] end_position, logic cheap);
         search_t updated;
 
         updated = search;
@@ -276,6 +282,7 @@ module hf_schedule
             updated.result.quarter_distance = distance;
             updated.result.quarter_string   = (length >= 13'(MIN_LENGTH));
             updated.result.quarter_cheap    = cheap;
+            updated.result.quarter_end      = end_position;
         end
         return updated;
     endfunction
@@ -290,7 +297,7 @@ module hf_schedule
     assign current_tracked  = track_job(current, job_accept, job_id, result_valid, result_id, arriving);
     assign next_job_tracked = track_job(next, job_accept, job_id, result_valid, result_id, arriving);
     assign next_tracked     = track_quarter(next_job_tracked, quarter_event, event_length, event_distance,
-                                            event_cheap);
+                                            event_end, event_cheap);
     assign after_tracked    = track_job(after, job_accept, job_id, result_valid, result_id, arriving);
 
     // ------------------------------------------------------------------------
@@ -308,8 +315,8 @@ module hf_schedule
     logic        shorten_next;
     logic        restart_due;
 
-    assign current_bound    = current.id ? job_lower_bound_1 : job_lower_bound_0;
-    assign next_bound       = next.id ? job_lower_bound_1 : job_lower_bound_0;
+    assign current_bound    = job_lower_bound[current.id];
+    assign next_bound       = job_lower_bound[next.id];
     assign current_bound_ok = (current.state == SEARCH_RUNNING) && current.bound_ok;
     assign next_bound_ok    = (next.state == SEARCH_RUNNING) && next.bound_ok;
 
@@ -359,11 +366,12 @@ module hf_schedule
     logic start_load;
     logic issue_current;
     logic issue_next;
-    logic free_id;
+    logic [1:0] free_id;
     logic read_string;
     logic load_string;
     logic load_early;
-    logic load_queued;
+    logic load_third;
+    logic load_beyond;
     logic alone_run;
     logic retarget;
 
@@ -377,9 +385,10 @@ module hf_schedule
     // The port reads p + 2 once both searches hold their position, so that
     // the search at p + 2 starts in the cycle that p is coded alone. Behind a
     // string result it reads the end of the string instead, where the next
-    // search starts in the cycle that the string is coded.
+    // search starts in the cycle that the string is coded. Whether a string
+    // result takes a lazy step is registered a cycle ahead for this choice.
     assign read_string = (current.state == SEARCH_DONE) && current.result.string_found &&
-                         ((next.state != SEARCH_NONE) || !lazy_search);
+                         ((next.state != SEARCH_NONE) || !lazy_due);
 
     always_comb begin
         if (current.state == SEARCH_NONE) begin
@@ -392,8 +401,8 @@ module hf_schedule
             read_position = position_next[11:0];
             read_outside  = position_next[12];
         end else begin
-            read_position = position_after[11:0];
-            read_outside  = position_after[12];
+            read_position = position_far[11:0];
+            read_outside  = position_far[12];
         end
     end
 
@@ -415,16 +424,19 @@ module hf_schedule
                            (next.state == SEARCH_DONE) && !next.quarter_only && !next.result.string_found &&
                            (after.state == SEARCH_NONE) && !skip_next && read_ready && !read_outside &&
                            job_free && !issue_current;
-    // In a run of pixels coded alone, p + 2 is queued on the slot of the
-    // search at p while both searches run, and starts as that result leaves.
-    assign load_queued   = !position[12] && alone_run && (current_tracked.state == SEARCH_RUNNING) &&
+    // In a run of pixels coded alone, p + 2 starts in the third job slot
+    // while both searches run.
+    assign load_third    = !position[12] && alone_run && (current_tracked.state == SEARCH_RUNNING) &&
                            (next_tracked.state == SEARCH_RUNNING) && (after.state == SEARCH_NONE) &&
-                           !skip_next && read_ready && !read_outside && !job_valid;
+                           !skip_next && read_ready && !read_outside && job_free;
     // A queued search moves to the slot at p + 1 when that search ends first
     assign retarget      = (after.state == SEARCH_PENDING) && job_valid && !job_ready && (next.state == SEARCH_DONE) &&
                            !decision_ready && !skip_next;
+    // A pixel coded alone while all three searches run frees its slot for
+    // the search at p + 3, which the port reads while the three are held.
+    assign load_beyond   = quick_alone && (after.state != SEARCH_NONE) && (read_ready || read_outside);
     assign start_load    = (load_current || load_next || (load_after && !promoted_waits) || load_string ||
-                            load_early || load_queued) &&
+                            load_early || load_third || load_beyond) &&
                            read_usable && !read_outside && job_free && !issue_current;
     assign issue_next    = !position[12] && !next_blocked && job_free && (next.state == SEARCH_LOADED) &&
                            !issue_current && !start_load;
@@ -436,15 +448,38 @@ module hf_schedule
     assign current_busy = (current.state == SEARCH_PENDING || current.state == SEARCH_RUNNING) && !current_empty;
     assign next_busy    = (next.state == SEARCH_PENDING || next.state == SEARCH_RUNNING);
     assign after_busy   = (after.state == SEARCH_PENDING || after.state == SEARCH_RUNNING);
-    assign free_id      = (current_busy && next_busy) ? current.id :
-                          current_busy ? !current.id : next_busy ? !next.id : after_busy ? !after.id : 1'b0;
+
+    // A slot whose cancel is on its way to the engine frees a cycle later,
+    // so it is taken only when no slot is free yet.
+    logic [2:0] slot_held;
+    logic [2:0] slot_taken;
+
+    always_comb begin
+        slot_held = '0;
+        if (current_busy) begin
+            slot_held[current.id] = 1'b1;
+        end
+        if (next_busy) begin
+            slot_held[next.id] = 1'b1;
+        end
+        if (after_busy) begin
+            slot_held[after.id] = 1'b1;
+        end
+        slot_taken = slot_held | job_cancel;
+    end
+
+    assign free_id = !slot_taken[0] ? 2'd0 :
+                     !slot_taken[1] ? 2'd1 :
+                     !slot_taken[2] ? 2'd2 :
+                     !slot_held[0]  ? 2'd0 :
+                     !slot_held[1]  ? 2'd1 : 2'd2;
 
     entry_t ring_view;
 
     assign ring_view = '{head: read_head, tag: read_tag, count: read_count, pixel: read_pixel};
 
     function automatic search_t load_search(search_t search, logic [12:0] search_position, entry_t view,
-                                            logic usable, logic outside, logic start, logic start_id);
+                                            logic usable, logic outside, logic start, logic [1:0] start_id);
         search_t loaded;
 
         loaded               = search;
@@ -458,6 +493,7 @@ module hf_schedule
             loaded.result.string_found   = 1'b0;
             loaded.result.quarter_length = '0;
             loaded.result.quarter_string = 1'b0;
+            loaded.result.quarter_end    = search_position;
             loaded.result.end_position   = search_position;
         end else begin
             loaded.state = start ? SEARCH_PENDING : SEARCH_LOADED;
@@ -476,10 +512,10 @@ module hf_schedule
     logic [12:0] position_new;
     logic [12:0] position_next_new;
     logic [12:0] position_after_new;
+    logic [12:0] position_beyond_new;
     logic        drop_next;
     logic        drop_after;
-    logic        cancel_new;
-    logic        cancel_id_new;
+    logic [2:0]  cancel_new;
     logic        withdraw;
 
     always_comb begin
@@ -491,6 +527,7 @@ module hf_schedule
         position_new       = position;
         position_next_new  = position_next;
         position_after_new = position_after;
+        position_beyond_new = position_beyond;
         drop_next          = 1'b0;
 
         if (decide_string) begin
@@ -506,6 +543,7 @@ module hf_schedule
             position_new       = string_position;
             position_next_new  = string_position_next;
             position_after_new = string_position_after;
+            position_beyond_new = string_position_beyond;
             drop_next          = 1'b1;
         end else if (decide_alone || decide_lazy) begin
             current_new        = next_tracked;
@@ -515,6 +553,7 @@ module hf_schedule
             position_new       = position_next;
             position_next_new  = position_after;
             position_after_new = position_after + 13'd1;
+            position_beyond_new = position_beyond + 13'd1;
             after_new.state    = SEARCH_NONE;
             if (decide_lazy) begin
                 drop_after = 1'b1;
@@ -525,13 +564,17 @@ module hf_schedule
                 next_new = load_search(next_tracked, position_after, ring_view, read_usable, read_outside,
                                        start_load, free_id);
             end
+            if (load_beyond) begin
+                after_new = load_search(after_tracked, position_beyond, ring_view, read_usable, read_outside,
+                                        start_load, free_id);
+            end
             if (decide_lazy) begin
                 current_new.state               = SEARCH_DONE;
                 current_new.result.length       = lazy_length;
                 current_new.result.distance     = lazy_distance;
                 current_new.result.string_found = lazy_string;
                 current_new.result.cheap        = lazy_cheap;
-                current_new.result.end_position = use_quarter ? lazy_quarter_end : next.result.end_position;
+                current_new.result.end_position = use_quarter ? next.result.quarter_end : next.result.end_position;
             end else if (next_tracked.state == SEARCH_SKIPPED) begin
                 current_new.state = SEARCH_NONE;
             end else if (next_tracked.state == SEARCH_DONE && next_tracked.quarter_only) begin
@@ -553,7 +596,7 @@ module hf_schedule
         end else if (load_next) begin
             next_new = load_search(next_tracked, position_next, ring_view, read_usable, read_outside, start_load,
                                    free_id);
-        end else if (load_early || load_queued) begin
+        end else if (load_early || load_third) begin
             after_new = load_search(after_tracked, position_after, ring_view, read_usable, 1'b0, start_load,
                                     free_id);
         end
@@ -586,7 +629,7 @@ module hf_schedule
         end else begin
             next_new.entry = next.entry;
         end
-        if (after.state == SEARCH_NONE) begin
+        if (after.state == SEARCH_NONE || decide_alone) begin
             after_new.entry = ring_view;
         end else begin
             after_new.entry = after.entry;
@@ -597,34 +640,19 @@ module hf_schedule
     end
 
     // A search dropped while its job waits for the engine is withdrawn, one
-    // already taken is cancelled. One search is cancelled per cycle, so when
-    // the searches at p + 1 and p + 2 are both dropped, the one at p + 2 is
-    // cancelled a cycle later, unless it has ended or its slot has taken a
-    // new job by then.
-    logic cancel_next;
-    logic cancel_after;
-    logic cancel_held;
-    logic cancel_held_id;
-    logic cancel_late;
-
-    assign cancel_next   = drop_next && (next_tracked.state == SEARCH_RUNNING);
-    assign cancel_after  = drop_after && (after_tracked.state == SEARCH_RUNNING);
-    assign cancel_late   = cancel_held && !(job_accept && job_id == cancel_held_id) &&
-                           !(result_valid && result_id == cancel_held_id);
-    assign cancel_new    = cancel_next || cancel_after || cancel_late;
-    assign cancel_id_new = cancel_held ? cancel_held_id :
-                           (next_tracked.state == SEARCH_RUNNING) ? next_tracked.id : after_tracked.id;
-    assign withdraw      = (drop_next && next_tracked.state == SEARCH_PENDING) ||
-                           (drop_after && after_tracked.state == SEARCH_PENDING);
-
-    always_ff @(posedge clk) begin
-        cancel_held_id <= after_tracked.id;
-        if (reset || ctu_clear) begin
-            cancel_held <= 1'b0;
-        end else begin
-            cancel_held <= cancel_next && cancel_after;
+    // already taken is cancelled in its slot.
+    always_comb begin
+        cancel_new = '0;
+        if (drop_next && next_tracked.state == SEARCH_RUNNING) begin
+            cancel_new[next_tracked.id] = 1'b1;
+        end
+        if (drop_after && after_tracked.state == SEARCH_RUNNING) begin
+            cancel_new[after_tracked.id] = 1'b1;
         end
     end
+
+    assign withdraw = (drop_next && next_tracked.state == SEARCH_PENDING) ||
+                      (drop_after && after_tracked.state == SEARCH_PENDING);
 
     // Run of pixels coded alone
     always_ff @(posedge clk) begin
@@ -638,29 +666,35 @@ module hf_schedule
     always_ff @(posedge clk) begin
         if (reset || ctu_clear) begin
             current.state         <= SEARCH_NONE;
-            current.id            <= 1'b0;
+            current.id            <= 2'd0;
             current.quarter_only  <= 1'b0;
             current.quarter_known <= 1'b0;
             next.state            <= SEARCH_NONE;
-            next.id               <= 1'b0;
+            next.id               <= 2'd0;
             next.quarter_only     <= 1'b0;
             next.quarter_known    <= 1'b0;
             after.state           <= SEARCH_NONE;
-            after.id              <= 1'b0;
+            after.id              <= 2'd0;
             after.quarter_only    <= 1'b0;
             after.quarter_known   <= 1'b0;
             forced                <= 1'b0;
+            lazy_due              <= 1'b0;
             position              <= '0;
             position_next         <= 13'd1;
             position_after        <= 13'd2;
+            position_beyond       <= 13'd3;
+            position_far          <= 13'd2;
         end else begin
             current        <= current_new;
             next           <= next_new;
             after          <= after_new;
             forced         <= forced_new;
+            lazy_due       <= !forced_new && lazy_enable && current_new.result.below_limit && !position_next_new[12];
             position       <= position_new;
             position_next  <= position_next_new;
             position_after <= position_after_new;
+            position_beyond <= position_beyond_new;
+            position_far    <= (after_new.state == SEARCH_NONE) ? position_after_new : position_beyond_new;
         end
     end
 
@@ -685,7 +719,7 @@ module hf_schedule
     always_ff @(posedge clk) begin
         if (reset || ctu_clear) begin
             job_valid  <= 1'b0;
-            job_cancel <= 1'b0;
+            job_cancel <= '0;
         end else begin
             if (start_load || start_copy) begin
                 job_valid <= 1'b1;
@@ -706,9 +740,6 @@ module hf_schedule
                        ((next.state != SEARCH_LOADED) || quick_alone || (read_string && !lazy_search));
 
     always_ff @(posedge clk) begin
-        if (cancel_new) begin
-            job_cancel_id <= cancel_id_new;
-        end
         if (retarget) begin
             job_id <= next.id;
         end
@@ -808,15 +839,19 @@ module hf_schedule
             assert (!(decide_alone && next_tracked.state != SEARCH_NONE && next_tracked.quarter_only &&
                       next_tracked.state != SEARCH_DONE));
             assert (!(job_accept && withdraw));
-            assert (!(cancel_held && (cancel_next || cancel_after)));
             assert (!(quick_alone && !decide_alone));
             assert (!(current.state == SEARCH_NONE && next.state != SEARCH_NONE));
+            assert (!((start_load || start_copy) && slot_held == 3'b111));
             assert (!(start_load && !take_read));
+            assert (!((current.state == SEARCH_DONE) && current.result.string_found && (lazy_due != lazy_search)));
+            assert (position_far == ((after.state == SEARCH_NONE) ? position_after : position_beyond));
             assert (!(start_copy && take_read));
             assert (decision_ready == (decide_string || decide_alone || decide_lazy));
             assert (!decision_ready || alone_chosen == (decide_alone || decide_lazy));
             assert (!(current.state == SEARCH_DONE && string_position != position + current.result.length));
             assert (!(next.state == SEARCH_DONE && next.result.end_position != position_next + next.result.length));
+            assert (!((next.state == SEARCH_DONE || next_quarter_done) &&
+                      next.result.quarter_end != position_next + next.result.quarter_length));
         end
     end
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// hf_walker.sv : chain walks of the two searches
+// hf_walker.sv : chain walks of the three searches
 // ============================================================================
 
 module hf_walker
@@ -11,7 +11,7 @@ module hf_walker
 
     // Job start
     input  logic             start,
-    input  logic             start_id,
+    input  logic [1:0]       start_id,
     input  logic [11:0]      start_position,
     input  logic [12:0]      start_head,
     input  logic             start_usable,
@@ -19,8 +19,8 @@ module hf_walker
     input  logic [4:0]       start_depth,
     input  logic             start_count_valid,
     input  logic [2:0]       start_count,
-    input  logic [1:0]       kill,
-    input  logic             older_job,
+    input  logic [2:0]       kill,
+    input  logic [2:0][2:0]  older,
     input  logic [10:0]      committed_words,
 
     // Chain read port
@@ -30,24 +30,24 @@ module hf_walker
     input  logic             chain_read_data_valid,
 
     // Candidates to compare
-    input  logic [1:0][1:0]  queue_count,
-    output logic [1:0]       push_valid,
-    output logic [1:0][3:0]  push_index,
-    output logic [1:0][12:0] push_distance,
-    output logic [1:0][12:0] push_window_position,
-    output logic [1:0][12:0] push_source_position,
-    output logic [1:0]       push_offset,
-    output logic [1:0]       push_committed,
+    input  logic [2:0][1:0]  queue_count,
+    output logic [2:0]       push_valid,
+    output logic [2:0][3:0]  push_index,
+    output logic [2:0][12:0] push_distance,
+    output logic [2:0][12:0] push_window_position,
+    output logic [2:0][12:0] push_source_position,
+    output logic [2:0]       push_offset,
+    output logic [2:0]       push_committed,
 
     // Lengths known without a compare
-    output logic [1:0]       known_valid,
-    output logic [1:0][3:0]  known_index,
-    output logic [1:0][12:0] known_length,
-    output logic [1:0][12:0] known_distance,
+    output logic [2:0]       known_valid,
+    output logic [2:0][3:0]  known_index,
+    output logic [2:0][12:0] known_length,
+    output logic [2:0][12:0] known_distance,
 
     // Walk end
-    output logic [1:0]       walk_end,
-    output logic [1:0][4:0]  walk_last,
+    output logic [2:0]       walk_end,
+    output logic [2:0][4:0]  walk_last,
 
     output logic             walker_busy
 );
@@ -56,16 +56,18 @@ module hf_walker
     // Job and walk state
     // =========================================================================
 
-    logic [1:0][11:0] job_position;
-    logic [1:0][1:0]  job_tag;
-    logic [1:0][4:0]  job_depth;
-    logic [1:0][9:0]  job_last_word;
-    logic [1:0]       want;
-    logic [1:0][12:0] walk_position;
-    logic [1:0][3:0]  walk_index;
-    logic [1:0]       depth_left;
+    localparam int JOBS = 3;
+
+    logic [2:0][11:0] job_position;
+    logic [2:0][1:0]  job_tag;
+    logic [2:0][4:0]  job_depth;
+    logic [2:0][9:0]  job_last_word;
+    logic [2:0]       want;
+    logic [2:0][12:0] walk_position;
+    logic [2:0][3:0]  walk_index;
+    logic [2:0]       depth_left;
     logic             read_valid;
-    logic             read_job;
+    logic [1:0]       read_job;
 
     // =========================================================================
     // Candidates, skips and next links
@@ -74,21 +76,27 @@ module hf_walker
     logic             head_known;
     logic             head_walk;
     logic [2:0]       head_offset;
-    logic [1:0]       arrive;
-    logic [1:0]       response;
-    logic [1:0]       has_next;
-    logic [1:0]       tag_match;
-    logic [1:0][12:0] candidate;
-    logic [1:0][11:0] base_position;
-    logic [1:0][12:0] virtual_position;
-    logic [1:0][2:0]  offset;
-    logic [1:0]       request;
-    logic [1:0][12:0] request_position;
-    logic [1:0][3:0]  request_index;
-    logic [1:0]       room;
-    logic [1:0]       ready;
-    logic             owner;
-    logic [1:0]       grant;
+    logic [2:0]       arrive;
+    logic [2:0]       response;
+    logic [2:0]       has_next;
+    logic [2:0]       tag_match;
+    logic [2:0][12:0] candidate;
+    logic [2:0][11:0] base_position;
+    logic [2:0][12:0] virtual_position;
+    logic [2:0][2:0]  offset;
+    logic [2:0]       request;
+    logic [2:0][12:0] request_position;
+    logic [2:0][3:0]  request_index;
+    logic [2:0]       room;
+    logic [2:0]       grant;
+    logic [2:0]       quiet_request;
+    logic [2:0]       quiet_wish;
+    logic [2:0]       quiet_ready;
+    logic [2:0]       quiet_grant;
+    logic [12:0]      quiet_position;
+    logic [2:0]       link_ready;
+    logic [2:0]       first;
+    logic             take_link;
 
     // A head whose first four pixels were already compared either has its
     // final length or goes on at offset 4 (ending at once at the CTU end).
@@ -108,20 +116,20 @@ module hf_walker
     endfunction
 
     logic       head_committed;
-    logic [1:0] walk_committed;
+    logic [2:0] walk_committed;
 
     assign head_committed = {1'b0, last_word({1'b0, start_position} + {10'd0, head_offset})} < committed_words;
 
     always_comb begin
-        for (int j = 0; j < 2; j++) begin
+        for (int j = 0; j < JOBS; j++) begin
             walk_committed[j] = {1'b0, job_last_word[j]} < committed_words;
         end
     end
 
     always_comb begin
-        for (int j = 0; j < 2; j++) begin
-            arrive[j]    = start & (start_id == 1'(j));
-            response[j]  = chain_read_data_valid & read_valid & (read_job == 1'(j)) & ~kill[j];
+        for (int j = 0; j < JOBS; j++) begin
+            arrive[j]    = start & (start_id == 2'(j));
+            response[j]  = chain_read_data_valid & read_valid & (read_job == 2'(j)) & ~kill[j];
             tag_match[j] = (chain_read_data.tag == job_tag[j]);
 
             // Stop at an invalid link, a left candidate linking into the current slot, or the depth
@@ -171,7 +179,15 @@ module hf_walker
 
             // The response of a read pushes at most one entry, so leave room for it
             room[j]  = ({1'b0, arrive[j] ? 2'd0 : queue_count[j]} + {2'd0, push_valid[j]}) <= 3'd1;
-            ready[j] = request[j] & room[j];
+
+            // The same apart from the link just read, which only one job has.
+            // The order is taken before the kill, which can cost a killed
+            // request's younger rival one cycle.
+            quiet_request[j] = (arrive[j] & head_walk) | (want[j] & ~kill[j] & ~arrive[j]);
+            quiet_wish[j]    = ((arrive[j] & head_walk) | (want[j] & ~arrive[j]))
+                             & (arrive[j] | (queue_count[j] <= 2'd1));
+            quiet_ready[j]   = quiet_request[j] & (arrive[j] | (queue_count[j] <= 2'd1));
+            link_ready[j]    = response[j] & has_next[j] & room[j];
         end
     end
 
@@ -182,16 +198,30 @@ module hf_walker
     // The chain entry comes straight from the banks late in the cycle, and its
     // link goes back to them as the next address in the same cycle, so the
     // walker follows one link per cycle. Keep logic off this path. The older
-    // search goes first, because it sets the decision time.
-    assign owner    = ready[older_job] ? older_job : ~older_job;
-    assign grant[0] = ready[0] & ~owner;
-    assign grant[1] = ready[1] & owner;
+    // search goes first, because it sets the decision time, so the order is
+    // settled early among the other requests and the link only picks the
+    // last mux.
+    always_comb begin
+        quiet_position = 13'd0;
+        for (int j = 0; j < JOBS; j++) begin
+            first[j] = 1'b1;
+            for (int k = 0; k < JOBS; k++) begin
+                if (k != j) begin
+                    first[j] = first[j] & (~quiet_wish[k] | older[j][k]);
+                end
+            end
+            quiet_grant[j] = quiet_ready[j] & first[j];
+            quiet_position = quiet_position | ({13{quiet_grant[j]}} & (arrive[j] ? start_head : walk_position[j]));
+        end
+    end
 
-    assign chain_read_valid    = |grant;
-    assign chain_read_position = grant[1] ? request_position[1] : request_position[0];
+    assign take_link           = (link_ready & first) != '0;
+    assign grant               = take_link ? (link_ready & first) : quiet_grant;
+    assign chain_read_valid    = take_link | (quiet_grant != '0);
+    assign chain_read_position = take_link ? chain_read_data.link : quiet_position;
 
     always_ff @(posedge clk) begin
-        for (int j = 0; j < 2; j++) begin
+        for (int j = 0; j < JOBS; j++) begin
             if (arrive[j]) begin
                 job_position[j]  <= start_position;
                 job_tag[j]       <= start_tag;
@@ -214,23 +244,24 @@ module hf_walker
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
-            want       <= 2'b00;
+            want       <= '0;
             read_valid <= 1'b0;
-            read_job   <= 1'b0;
+            read_job   <= 2'd0;
         end else begin
-            for (int j = 0; j < 2; j++) begin
+            for (int j = 0; j < JOBS; j++) begin
                 want[j] <= request[j] & ~grant[j];
             end
-            read_valid <= grant != 2'b00;
-            read_job   <= grant[1];
+            read_valid <= grant != '0;
+            read_job   <= {grant[2], grant[1]};
         end
     end
 
-    assign walker_busy = (want != 2'b00) | read_valid;
+    assign walker_busy = (want != '0) | read_valid;
 
     always_ff @(posedge clk) begin
         if (!core_reset) begin
-            for (int j = 0; j < 2; j++) begin
+            for (int j = 0; j < JOBS; j++) begin
+                assert (!(response[j] && quiet_request[j]));
                 assert (!response[j] || depth_left[j] == (({1'b0, walk_index[j]} + 5'd1) < job_depth[j]));
             end
         end
