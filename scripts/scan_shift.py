@@ -168,17 +168,21 @@ class Graph:
             return name[1:]
         return self.netlist.pins[name][pin][0]
 
+    # Nets that carry a net's own value, through buffers and pairs of
+    # inverters, which timing repair puts into long nets
     def buffered(self, net):
-        nets = {net}
+        parity = {net: 0}
         queue = [net]
         while queue:
-            for name, pin in self.readers[queue.pop()]:
-                if self.kind(name) in ("buffer", "assign"):
+            current = queue.pop()
+            for name, pin in self.readers[current]:
+                kind = self.kind(name)
+                if kind in ("buffer", "assign", "inverter"):
                     output = self.output_net(name, "Y")
-                    if output not in nets:
-                        nets.add(output)
+                    if output not in parity:
+                        parity[output] = parity[current] ^ (kind == "inverter")
                         queue.append(output)
-        return nets
+        return {name for name, odd in parity.items() if not odd}
 
     # Next scan element behind a net, through buffers, inverters and the scan_en gate
     def next_elements(self, net):
