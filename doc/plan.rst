@@ -332,10 +332,23 @@ extension address is the previous address plus C, formed a cycle early, and
 only the registered all-match result reaches the issue select. A read whose
 source operand reaches a word not yet written is held, by a check made a
 cycle ahead. The fold takes each search's candidate lengths in candidate
-order and gives the full-depth and the quarter-depth result. The searches at
-p and p + 1 are in flight together, and a search that a decision makes
-unnecessary is cancelled. Results are functions of the position alone, so
-the order in which searches run never changes the syntax.
+order and gives the full-depth and the quarter-depth result.
+
+The engine has three job slots, each with its own walk state, fold and
+two-entry compare queue. An age order records which slot started first. The
+oldest request wins the chain read port and the compare issue, and the oldest
+ready result leaves first. The searches at p and p + 1 are in flight
+together. In a run of pixels coded alone the search at p + 2 starts in the
+third slot, and when p is coded alone while all three run, the search at
+p + 3 takes the freed slot in the same cycle. A search that a decision makes
+unnecessary is cancelled, and one decision can cancel two searches at once.
+Results are functions of the position alone, so the order in which searches
+run never changes the syntax.
+
+A compare waiting for a beat holds its thread. Younger searches could then
+hold all three threads while the lookahead is full and accepts no beat until
+the oldest search ends, which needs a thread. So the last free thread goes to
+a younger search only while the oldest live search holds a thread.
 
 8.2 First compare
 -----------------
@@ -479,10 +492,9 @@ The hash unit links one position per cycle, which sets a floor of 4,096
 cycles per CTU, and the searches run beside it. A search costs one issue per
 candidate compare, one per further eight pixels of a matching candidate, and
 one reserved issue per beat for the group's first compare. The chain walker
-follows one link per cycle, and the searches at p and p + 1 are in flight
-together. Photographic content has about four links per head and almost no
-strings, so every position is searched and such a CTU costs 11,000 to 15,000
-cycles. Desktop content is mostly long strings, which skip the positions that
+follows one link per cycle, and up to three searches are in flight.
+Photographic content has about four links per head and almost no strings, so
+every position is searched and such a CTU costs 10,000 to 14,000 cycles. Desktop content is mostly long strings, which skip the positions that
 they cover.
 
 11.2 Workload

@@ -71,3 +71,69 @@ About 1,000 first compares per text CTU are issued and only 120 to 190 are
 used by a search, which is a fifth of the compare port. The placed WNS at SS
 moved between -26 and -199 ps for small netlist changes, so placement noise
 decides each step's timing more than its logic.
+
+Third job slot
+==============
+
+The engine then got a third job slot, with its own walk state, fold and
+compare queue, two-bit job ids, an age order on the chain read port and the
+compare issue, and a cancel for each slot. In a run of pixels coded alone the
+search at p + 2 starts in the third slot, and the search at p + 3 takes the
+slot that p frees. The steps are given in the table below, each passing every
+run of the testbench, with the placed WNS at SS from the flow through global
+placement.
+
+===========================================================  ======  =========  ======
+Change                                                       Cycles  WNS ps     Cells
+===========================================================  ======  =========  ======
+Two slots (run 7)                                            8,157   -43.3      30,387
+Third slot, p + 2 started in it                              7,858   -144.8     33,100
+Chain port grant split, link only in the last select         7,847   -104.5     33,202
+p + 3 loaded in the cycle that p is coded alone              7,665   -66.9      33,656
+Oldest result first, fold and compare length regrouped       7,650   -119.6     34,433
+Compare-thread guard for the oldest search                   7,660   -101.1     34,166
+===========================================================  ======  =========  ======
+
+While a variant that started a search at the end of a string was tried, the
+workload hung. Younger searches held all three compare threads with compares
+waiting for beats, and the full lookahead took no beat until the oldest
+search ended, which needed a thread. The two-slot engine had the same
+exposure with its two jobs. The last step gives the last free thread to a
+younger search only while the oldest live search holds a thread, for 10
+cycles per CTU. No run of the testbench reaches the hang without the guard in
+the final design, so no test shows it.
+
+The placed WNS moved by up to 65 ps between runs of the same schedule logic,
+and the worst paths at placement were the schedule's entry registers behind
+the lookahead ring select, the chain buffer word and the engine's result
+select. The layout flow closed all of them: the clock tree and the repair
+after global routing took the final netlist from -106.6 ps placed to +60.9 ps
+extracted, with 34,166 cells (12% more cell area) and no router violation.
+
+The per-CTU figures are given in the table below (slowest CTU 8).
+
+======  =========  =======  ==========  ===========
+CTU     Content    Model    Two slots   Three slots
+======  =========  =======  ==========  ===========
+0       gradient   6,970    8,731       8,586
+1       text       4,783    5,570       5,555
+2       text       5,285    6,489       6,366
+3       text       5,184    6,363       6,240
+4       widgets    5,188    6,263       6,154
+5       widgets    5,776    7,537       7,441
+6       widgets    4,860    6,422       6,347
+7       photo      10,938   11,965      10,711
+8       photo      15,341   16,410      13,997
+9       photo      11,137   12,017      10,510
+10      text       4,583    5,854       5,770
+11      widgets    4,096    4,270       4,261
+Mean               7,012    8,157       7,660
+======  =========  =======  ==========  ===========
+
+The photographic CTUs now run below the model's estimate, with the chain
+port 83% busy on CTU 8. The rest of the excess lies in the other CTUs, which
+are limited by the single compare port (about 70% busy) and by waits for the
+lazy search at p + 1. Measured and not taken: p + 2 in the third slot outside
+runs coded alone (7,925), an early search at the end of a string (about 12
+cycles), a fourth compare thread (no change). The margin on the budget is
+1.8%.
