@@ -282,10 +282,14 @@ feed-points: gds
 	python3 scripts/feed_points.py --def $(FINAL_DIR)/hawfinch.def --pitch $(FEED_PITCH_UM) \
 	    --out signoff/hawfinch_feeds.toml
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_FLAGS ?=
+
 signoff: gds check-floorplan clock-report feed-points
 	$(MAKE) --no-print-directory scan-shift xcheck-rtl xcheck-netlist \
 	    SCAN_NETLIST=$(FINAL_DIR)/hawfinch.v XCHECK_NETLIST=$(FINAL_DIR)/hawfinch.v
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(BUILD)/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 
 # ----------------------------------------------------------------------------
 # Scan shift and four-state checks
