@@ -10,8 +10,9 @@ Hawfinch-SME plan review
 ===========
 
 The plan was read against the customer's requirements by working concrete
-cases through it. Each finding below was shown with a failing case and led to
-a change of the plan or the specification. The table gives the case, its
+cases through it, and the change to three job slots was reviewed the same
+way. Each finding below was shown with a failing case and led to a change of
+the plan or the specification. The table gives the case, its
 severity, the fix, and the test or run that covers it. Run names are those of
 the testbench (``test=NAME``) and of the records in runs/.
 
@@ -203,3 +204,74 @@ the testbench (``test=NAME``) and of the records in runs/.
        skipping a pixel.
      - RTL assertion on every group, and ``test=frontier`` with source
        gaps.
+   * - R23
+     - With three slots, a match of 20 at p + 2 during a run coded alone
+       frees groups that the walk needs after a string at p + 1 of only
+       five, and a match at p + 1 frees groups past a string at p that
+       skips the lazy step.
+     - high
+     - Only the search at p, and the search at p + 1 once its lazy step is
+       certain and its running match is longer than L0, free groups
+       (section 8.3). A search at p + 2 or p + 3 never frees one.
+     - Only those two searches reach the release logic in the RTL. Every
+       run is bit-exact, including ``test=workload`` and ``test=ends``.
+   * - R24
+     - After the quarter-depth restart at p + 1, the string at p fails the
+       rate test, p is coded alone, and the decision at p + 1 needs the
+       full-depth result that the restart dropped.
+     - high
+     - The search at p + 1 runs again at full depth (section 8.3).
+     - RTL assertion that no decision at p uses an unfinished quarter-depth
+       search, and every run bit-exact.
+   * - R25
+     - A chain read or compare of a cancelled search still in the pipeline
+       reaches a new search that takes the same slot.
+     - high
+     - Every chain read, compare and result of an idle or cancelled slot is
+       dropped at each stage (section 8.1).
+     - RTL assertion that a job starts only in a slot that is free or
+       cancelled, and every run bit-exact.
+   * - R26
+     - A search at p + 3 starts although the lazy winner at p + 1 covers
+       it, and as the oldest search it delays the searches that the next
+       decision needs.
+     - medium
+     - A coded string and a lazy winner cancel every search beyond the new
+       decision position, and p + 3 starts only when p is coded alone with
+       no string at p + 1.
+     - ``test=workload`` cycle figure (throughput record).
+   * - R27
+     - The chain read port serves one link per cycle, so photographic CTUs
+       may stay near 12,000 to 16,000 cycles whatever the number of slots.
+     - medium
+     - Section 11.1 names the chain port as the limit of such CTUs, with
+       the measured figures.
+     - Throughput record: 83% of the chain port busy on CTU 8, which fell
+       from 16,410 to 13,997 cycles.
+   * - R28
+     - The age order has no rule for searches that start together, results
+       may leave out of position order, and "slot", "thread" and "live" are
+       undefined.
+     - low
+     - One start per cycle, results carry their slot and are taken by
+       position, and the terms are defined (section 8.1).
+     - RTL assertion that at most one result leaves per cycle.
+   * - R29
+     - Younger searches hold all three compare threads with compares that
+       wait for beats, while the full lookahead takes no beat until the
+       oldest search ends, which needs a thread. A trial schedule hung the
+       workload this way, and the two-slot engine had the same exposure.
+     - high
+     - The last free thread goes to a younger search only while the oldest
+       live search holds one (section 8.1).
+     - None: no run reaches the case with the final schedule, so the guard
+       is not shown to be needed by a test.
+   * - R30
+     - The order on a window bank of a source beat, a reconstructed word
+       that has waited four cycles and the reserved first compare was not
+       stated, and the text said that beats always go first.
+     - low
+     - Section 9 gives the order: a held beat, then the reserved first
+       compare, then a waiting reconstructed word, then search reads.
+     - ``test=frontier`` and ``test=recon`` under source and
+       reconstruction gaps.

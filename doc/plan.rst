@@ -334,21 +334,32 @@ source operand reaches a word not yet written is held, by a check made a
 cycle ahead. The fold takes each search's candidate lengths in candidate
 order and gives the full-depth and the quarter-depth result.
 
-The engine has three job slots, each with its own walk state, fold and
-two-entry compare queue. An age order records which slot started first. The
-oldest request wins the chain read port and the compare issue, and the oldest
-ready result leaves first. The searches at p and p + 1 are in flight
-together. In a run of pixels coded alone the search at p + 2 starts in the
-third slot, and when p is coded alone while all three run, the search at
-p + 3 takes the freed slot in the same cycle. A search that a decision makes
-unnecessary is cancelled, and one decision can cancel two searches at once.
-Results are functions of the position alone, so the order in which searches
-run never changes the syntax.
+The engine has three job slots, each holding one search with its own walk
+state, fold and two-entry compare queue. The match unit's barrel holds three
+compare threads, each carrying one candidate of one search. At most one
+search starts per cycle, and an age order records the order of the starts. A
+search is live from its start until its result leaves or it is cancelled.
+The oldest request wins the chain read port and the compare issue, and the
+oldest ready result leaves first. Each result carries its slot, and the
+decision takes the results of p and p + 1 from their slots in any order.
+
+The searches at p and p + 1 are in flight together. In a run of pixels coded
+alone the search at p + 2 starts in the third slot, and when p is coded alone
+with no string at p + 1 while all three run, the search at p + 3 takes the
+freed slot in the same cycle. A search that a decision makes unnecessary is
+cancelled, and one decision can cancel two searches at once. A coded string,
+and a lazy winner at p + 1, cancel every search beyond the new decision
+position. Every chain read, compare and result of a slot that is idle or
+cancelled is dropped at each stage of the pipeline, so a search that takes
+the slot in a later cycle never sees the old one's data. No search starts at
+position 4,096 or beyond. Results are functions of the position alone, so
+the order in which searches run never changes the syntax.
 
 A compare waiting for a beat holds its thread. Younger searches could then
 hold all three threads while the lookahead is full and accepts no beat until
 the oldest search ends, which needs a thread. So the last free thread goes to
-a younger search only while the oldest live search holds a thread.
+a younger search only while the oldest live search holds a thread. The
+reserved first compare needs no thread.
 
 8.2 First compare
 -----------------
@@ -389,14 +400,18 @@ The lookahead holds 16 groups, each with its pixels, its four link records
 and the first compare's count. A beat is accepted only when the hash unit
 asks for it and the lookahead has room. Groups below the decision position
 are freed. A string at p can wait for source words that arrive only if the
-lookahead has room, so groups that a running match of 16 pixels or more has
-covered are freed too. A string of 10 pixels or more is always taken by
-rate, and a lazy winner at p + 1 covers at least as far, so those positions
-are certain to be coded inside a string. The searches keep their own copies
+lookahead has room, so groups covered by a match of 16 pixels or more are
+freed too, for two searches only: the search at p, and the search at p + 1
+once the lazy step is certain to be taken (L0 final and below
+``LAZY_LIMIT``) and its running match is longer than L0. A string of 10
+pixels or more is always taken by rate, and a lazy winner at p + 1 covers at
+least as far, so those positions are certain to be coded inside a string. A
+search at p + 2 or p + 3 never frees a group. The searches keep their own copies
 of the pixels at p and p + 1. When the lookahead has been full for 15 cycles
 while the lazy decision needs only the quarter-depth result at p + 1, that
 search restarts at quarter depth, so that its running match can free the
-lookahead.
+lookahead. If p is then coded alone, the search at p + 1 runs again at full
+depth, because the decision at p + 1 needs the full-depth result.
 
 9. Memories
 ===========
@@ -439,17 +454,20 @@ buffer. A read that runs past the last word of the left slot continues with
 the first word of the current slot.
 
 Source beats are written into the current slot and the source buffer as they
-arrive, one word per beat, and take their bank ahead of any read in that
-cycle. Reconstructed words wait in a buffer of four words and take their bank
-when no read needs it, or ahead of reads once they have waited four cycles.
-The head table is a 1R1W register file, so the head read of position p and
-the head write of p - 1 happen in the same cycle, and a bypass returns the
-written entry when the indexes are equal. Chain entries are collected eight
-at a time in a word buffer and written as one word, and a chain read of an
-entry still in the buffer is served from it. The fake memories' shipped
-models OR the write data into the word, and the register file's model has the
-wrong ports, so the project simulates them with behavioural models of its own
-that have the pins of the abstracts.
+arrive, one word per beat. A beat that meets a read on its bank waits one
+cycle in a holding register, unless a beat is already held, and a held beat
+takes its bank ahead of every read. Reconstructed words wait in a buffer of
+four words and take their bank when no read needs it, or ahead of search reads
+once they have waited four cycles. The reserved first compare goes ahead of a
+waiting reconstructed word and of every search read, and never meets a held
+beat. The head table is a 1R1W register file, so the head read of position p
+and the head write of p - 1 happen in the same cycle, and a bypass returns the
+written entry when the indexes are equal. Chain entries are collected eight at
+a time in a word buffer and written as one word, and a chain read of an entry
+still in the buffer is served from it. The fake memories' shipped models OR
+the write data into the word, and the register file's model has the wrong
+ports, so the project simulates them with behavioural models of its own that
+have the pins of the abstracts.
 
 10. Clocks, resets and modes
 ============================
@@ -494,7 +512,10 @@ candidate compare, one per further eight pixels of a matching candidate, and
 one reserved issue per beat for the group's first compare. The chain walker
 follows one link per cycle, and up to three searches are in flight.
 Photographic content has about four links per head and almost no strings, so
-every position is searched and such a CTU costs 10,000 to 14,000 cycles. Desktop content is mostly long strings, which skip the positions that
+every position is searched. Such a CTU is then limited by the chain read
+port, which serves one link per cycle for all searches, and costs 10,000 to
+14,000 cycles (the throughput record gives 83% of the port busy on the
+slowest CTU). Desktop content is mostly long strings, which skip the positions that
 they cover.
 
 11.2 Workload
