@@ -11,50 +11,57 @@ APB register file on its own clock.
 
 ## Targets and results
 
-The figures below come from run 7 of [runs/runs.rst](runs/runs.rst), a
-whole `signoff run` of the routed layout built from commit c134ef1 (verdict
-SIGNOFF OPEN, 26 checks passed), and from the project's own checks on the
-same layout, except for the drop, which comes from run 8 (power and ir alone
-on the layout with the strengthened grid). The design is not signed off: the
-cycle budget is missed, as the status says.
+The figures below come from run 9 of [runs/runs.rst](runs/runs.rst), a
+whole `signoff run` of the routed layout built from commit 0465fc3, which
+gave SIGNOFF PASS (28 checks passed, six not applicable), and from the
+project's own checks on the same layout.
 
 | Target | Specification | Result | Verdict |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz, slack >= 0 | +59.6 ps (func and shift, SS, TT, FF) | met |
-| Hold at SS, TT and FF with 8 ps | slack >= 0 | +4.1 ps (func and shift) | met |
-| Port budgets, drivers, loads, uncertainty, derates | as specified | sdc, constrained and clocks checks pass | met |
-| Cycles per CTU, desktop workload at depth 8 | at most 7,800 | 8,157 (slowest CTU 16,410) | missed |
-| Static IR drop per rail at SS | at most 2.5% | 1.74% VDD, 1.82% VSS with feeds at 30 um (run 8, power and ir alone, on the layout of this commit's grid) | met |
-| Die | 1.5:1 at 52% | 302.13 x 201.42 um, 52.0% sized, 53.2% placed | met |
+| Core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz, slack >= 0 | +65.6 ps (func and shift, SS, TT, FF) | met |
+| Hold at SS, TT and FF with 8 ps | slack >= 0 | +4.2 ps (func and shift) | met |
+| Port budgets, drivers, loads, uncertainty, derates | as specified | sdc, constrained and clocks checks pass, port skew 13.3 ps at SS | met |
+| Cycles per CTU, desktop workload at depth 8 | at most 7,800 | 7,660 (slowest CTU 13,997) | met |
+| Static IR drop per rail at SS | at most 2.5% | 2.07% VDD, 2.06% VSS with point feeds at 30 um | met |
+| Die | 1.5:1 at 52% | 305.37 x 203.58 um, core 296.73 x 194.94 um, 52.1% sized, 53.4% placed | met |
 | Sensor keep-out, pin sides, macro orientation | as specified | floorplan check clean | met |
 | Signal routing | M1 to M7 | routing check passes, 0 router violations | met |
-| SLVT share | at most 25% | 2.9% | met |
-| Full scan | 16 chains within 10% | 16 chains of 575 or 576 flops, all shift | met |
-| Clock gating | every register group with an enable | 1,396 integrated clock gates, test enable on `scan_en` | met |
-| Size | about 50,000 cells planned | 30,387 cells, compare width 8 (planned size corrected) | recorded |
+| SLVT share | at most 25% | 4.8% of the final netlist's 45,541 cells | met |
+| Full scan | 16 chains within 10% | 16 chains of 646 or 647 flops, all shift | met |
+| Clock gating | every register group with an enable | 1,557 integrated clock gates, test enable on `scan_en` | met |
+| Clock tree | skew and insertion recorded | `clk` 311 ps mean insertion, 30.1 ps skew at SS; SRAM clock lead 14 to 28 ps | recorded |
+| Size | about 50,000 cells planned | 34,166 cells, compare width 8 (planned size corrected) | recorded |
 | DRC, LVS, equivalence, gate-level runs, crossings | clean | pass | met |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.3% and 98.7%; 27 of 30 and 17 of 20 | met |
-| Power at SS on the workload | not specified | 131.4 mW | recorded |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.1% and 98.0%; 26 of 30 and 16 of 20 | met |
+| Power at SS on the workload | not specified | 132.9 mW | recorded |
 
 ## Status
 
-Closed: the specification, the reference model and workload, the full RTL,
-the testbench with eleven runs, coverage and mutants, constraints for the
-`func` and `shift` modes, synthesis, floorplan, power grid, scan, placement,
-clock tree, routing, a hold fix on the routed database, GDS and the whole
-sign-off run, with scan shift and four-state checks of the final netlist.
+The RTL is frozen at commit 0465fc3. Later RTL changes need a reason from a
+report, a review finding or a failing test. The outline for the limits is
+the die of 305.37 x 203.58 um with the core at (4.32, 4.32) to (301.05,
+199.26) um.
 
-Open, each in [signoff/pending](signoff/pending) with its figure:
+Closed: the specification, the reference model and workload, the full RTL
+with three search slots, the testbench with eleven runs, coverage and
+mutants, constraints for the `func` and `shift` modes, synthesis, floorplan,
+power grid, scan, placement, clock tree, routing, a hold fix on the routed
+database, GDS and the whole sign-off run, with scan shift and four-state
+checks of the final netlist. [signoff/pending](signoff/pending) is empty.
 
-- Throughput: 8,157 cycles per CTU against 7,800. A third job slot in the
-  search engine is the next step.
-- The RTL is not frozen yet, because the throughput fix changes it, so the
-  outline has not joined the limits, and the parity ECO has not started.
+Open: the parity ECO has not started.
 
-Known weaknesses: five mutants survive the testbench (two change only the
-cycle count, one shows only in four-state simulation, two are equivalent),
-and the bench cannot see the 10-cycle first-compare bound, which an RTL
-assertion checks instead.
+Known weaknesses: eight mutants survive the testbench. Three cannot change
+the syntax, one shows only in four-state simulation, and four point to gaps
+in the testbench (the packer's fill after a flush, a full entropy-coder
+FIFO, a core reset with three searches in flight, and the reset value of
+the clear handshake). The bench cannot see the 10-cycle first-compare bound
+or the compare-thread guard, which RTL assertions check instead, and no run
+reaches the hang that the guard prevents. A reconstruction that differs
+from the source and arrives after the next CTU starts (order free) is not
+tested. Sign-off charges each macro at its Liberty power plus the power
+stated for it, more than twice the stated macro power, so the drop figure
+is conservative.
 
 ## Using the repository
 
