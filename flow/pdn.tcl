@@ -43,21 +43,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $PDN_M8_M9_CUT_PITCH
 # over each macro take them up to the M6 straps of the core grid.
 # The grid keeps no halo, so that core straps reach the rails next to the
 # macros, which the row halo already holds apart.
-define_pdn_grid -name sram -macro -voltage_domains CORE \
-    -cells {fakeram_256x128} -halo 0
-add_pdn_stripe -grid sram -layer M5 -width $PDN_M5_WIDTH -pitch $PDN_SRAM_M5_PITCH \
-    -offset [expr {$PDN_SRAM_M5_PITCH / 2}] -snap_to_grid
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+proc macro_grid {name master width pitch} {
+    define_pdn_grid -name $name -macro -voltage_domains CORE -cells $master -halo 0
+    add_pdn_stripe -grid $name -layer M5 -width $width -pitch $pitch \
+        -offset [expr {$pitch / 2}] -snap_to_grid
+    add_pdn_connect -grid $name -layers {M4 M5}
+    add_pdn_connect -grid $name -layers {M5 M6}
+}
+
+macro_grid sram fakeram_256x128 $PDN_M5_WIDTH $PDN_SRAM_M5_PITCH
 
 # A head bank draws its current through an area a quarter of a RAM's, and
 # one M5 strap over it left 25 mV of drop in the M5 to M6 vias. Wider M5
 # straps at a fifth of the pitch spread that current over many more vias.
-define_pdn_grid -name regfile -macro -voltage_domains CORE \
-    -cells {fakeregfile_128x64} -halo 0
-add_pdn_stripe -grid regfile -layer M5 -width $PDN_REGFILE_M5_WIDTH -pitch $PDN_REGFILE_M5_PITCH \
-    -offset [expr {$PDN_REGFILE_M5_PITCH / 2}] -snap_to_grid
-add_pdn_connect -grid regfile -layers {M4 M5}
-add_pdn_connect -grid regfile -layers {M5 M6}
+macro_grid regfile fakeregfile_128x64 $PDN_REGFILE_M5_WIDTH $PDN_REGFILE_M5_PITCH
 
 pdngen
