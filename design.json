@@ -82,7 +82,8 @@
       "+test=apb_reset",
       "+test=config",
       "+test=frontier +seed=3",
-      "+test=ends +seed=4"
+      "+test=ends +seed=4",
+      "+test=stalls +seed=5 +ec_drain=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -93,6 +93,7 @@ module hawfinch_tb;
     int          recon_gap_max;
     int          ec_stall_percent;
     int          ec_stall_max;
+    bit          ec_drain;
     bit          poll_registers;
     bit          service_errors;
     bit          service_done;
@@ -178,6 +179,13 @@ module hawfinch_tb;
     bit          word_mismatch_seen;
     int          ec_run;
     int          ctus_completed;
+    int          ctus_sent;
+
+    // Slow entropy coder across a CTU end
+    typedef enum int {DRAIN_IDLE, DRAIN_TRICKLE, DRAIN_HOLD, DRAIN_FREE} drain_phase_t;
+    drain_phase_t drain_phase;
+    int          drain_ctu;
+    int          drain_cycles;
 
     // Resets
     int          core_epoch;
@@ -647,8 +655,52 @@ module hawfinch_tb;
     // Entropy-coder stream
     // ========================================================================
 
+    // With +ec_drain=1 the coder takes one word in 64 cycles over the end of
+    // every CTU and stops until the next CTU has run 200 cycles. The last
+    // element of a CTU then waits in the block while the next CTU's first
+    // elements are decided, and both reach the packer back to back.
+    task automatic drain_step();
+        case (drain_phase)
+            DRAIN_IDLE: begin
+                if (drain_ctu + 1 < ctus_sent
+                    && (source_done > drain_ctu || (source_ctu == drain_ctu && source_beats >= CTU_BEATS - 64))) begin
+                    drain_phase  = DRAIN_TRICKLE;
+                    drain_cycles = 0;
+                end
+            end
+            DRAIN_TRICKLE: begin
+                if (ctu_started[drain_ctu + 1]) begin
+                    drain_phase  = DRAIN_HOLD;
+                    drain_cycles = 0;
+                end
+            end
+            DRAIN_HOLD: begin
+                if (drain_cycles >= 200) begin
+                    drain_phase  = DRAIN_FREE;
+                    drain_cycles = 0;
+                end
+            end
+            default: begin
+                if (drain_cycles >= 64) begin
+                    drain_phase = DRAIN_IDLE;
+                    drain_ctu++;
+                end
+            end
+        endcase
+        drain_cycles++;
+    endtask
+
     always @(negedge clk) begin
-        if (ec_stall_percent == 0) begin
+        if (ec_drain) begin
+            drain_step();
+        end
+        if (ec_drain && drain_phase == DRAIN_TRICKLE) begin
+            ec_ready = drain_cycles % 64 == 0;
+        end else if (ec_drain && drain_phase == DRAIN_HOLD) begin
+            ec_ready = 1'b0;
+        end else if (ec_drain && drain_phase == DRAIN_FREE) begin
+            ec_ready = 1'b1;
+        end else if (ec_stall_percent == 0) begin
             ec_ready = 1'b1;
         end else if (ec_run > 0) begin
             ec_run = ec_run - 1;
@@ -1782,6 +1834,9 @@ module hawfinch_tb;
         if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
             clk_period_ns = 1.0;
         end
+        if (!$value$plusargs("ec_drain=%d", ec_drain)) begin
+            ec_drain = 1'b0;
+        end
         if (!$value$plusargs("cases=%s", case_directory)) begin
             case_directory = "tests/cases";
         end
@@ -1816,6 +1871,9 @@ module hawfinch_tb;
         ec_hold        = 1'b0;
         ec_done        = 1'b0;
         ec_run         = 0;
+        drain_phase    = DRAIN_IDLE;
+        drain_ctu      = 0;
+        drain_cycles   = 0;
         ctu_word_count = 0;
         ctus_completed = 0;
         first_after_reset = 1'b1;
@@ -1860,7 +1918,8 @@ module hawfinch_tb;
         config_next         = 0;
         config_ready        = -1;
         config_settle_time  = 0.0;
-        max_cycles          = 30000 + 26000 * count_ctus();
+        ctus_sent           = count_ctus();
+        max_cycles          = 30000 + 26000 * ctus_sent;
 
         // Ports at rest, both resets asserted
         clk           = 1'b0;

@@ -427,7 +427,14 @@ def case_core_reset():
     case.add(shifted, epoch=1)
     case.add(ctus[4], epoch=1)
     case.add(ctus[1], epoch=1)
-    case.configs = [config] * 7
+
+    # A second reset inside noise, where every pixel is coded alone and three
+    # searches run, then noise again from an empty head table
+    rng = random.Random(7)
+    case.add([rng.randrange(1 << 24) for _ in range(CTU_PIXELS)], epoch=1)
+    case.source[7 * CTU_BEATS + 699].core_reset = True
+    case.add([rng.randrange(1 << 24) for _ in range(CTU_PIXELS)], epoch=2)
+    case.configs = [config] * 9
     return case
 
 
