@@ -10,7 +10,7 @@ Each run of the flow that decided something is listed below, with the stage
 that it reached and its figures. Setup slack is at SS and hold slack is the
 worst over the corners and modes, in ps. Area is the standard-cell area in
 um2, macros excluded, after synthesis for runs 1 to 4 and after routing for
-runs 5 to 9. A dash marks a figure that the stage does not give. The records
+runs 5 to 10. A dash marks a figure that the stage does not give. The records
 named in the last column give the cause and the fix.
 
 .. list-table::
@@ -100,6 +100,15 @@ named in the last column give the cause and the fix.
      - Power grid at the head banks
    * - 9
      - whole sign-off of the frozen RTL, SIGNOFF PASS
+     - +65.6
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 7,805
+     - Sign-off of the frozen RTL
+   * - 10
+     - whole sign-off, twelve testbench runs, SIGNOFF PASS
      - +65.6
      - 0
      - +4.2

@@ -71,8 +71,55 @@ search already covers) cannot change the syntax, and 7 sets a quarter-depth
 end that a folded candidate always replaces before use. Survivor 25 shows
 only in four-state simulation. Survivors 30 (the packer's fill after a
 flush), 98 (the entropy-coder FIFO's write pointer), 107 (the reset of the
-third search record at a CTU end or core reset) and 108 (the reset value of
-the clear handshake's request) point to gaps in the testbench, which are
-listed as open. The 10-cycle bound and the thread guard of the compare
-issue are checked by RTL assertions on every run, and no run reaches the
-hang that the guard prevents.
+third search record) and 108 (the reset value of the clear handshake's
+request) were taken as gaps in the testbench.
+
+Testbench gaps
+==============
+
+The testbench then got a twelfth run, ``test=stalls`` with seed 5 and a
+slow entropy coder across every CTU end (``ec_ready`` high one cycle in 64
+over the last 64 beats, then low until the next CTU has run 200 cycles), so
+that the last code of one CTU and the first codes of the next reach the
+packer back to back after the flush. The ``core_reset`` run got a CTU of
+random pixels, where every pixel is coded alone and three searches run, with
+a core reset at its 700th beat and a further random CTU after it. Mutant 30
+fails the new run (``ec_data: CTU 3 word 0 is 000000000adca32a..., expected
+0adca32a16394605``), and a hand-made mutant that leaves the whole third
+search record unreset fails the extended ``core_reset`` run.
+
+The other survivors could not be caught at the ports, for the reasons below.
+
+* 98: bit 2 of the FIFO's write pointer is set only at the value 4, where
+  the wrap select returns 0 anyway, so the adder's bit is never used. The
+  hand-made mutant passes all twelve runs, including the FIFO-filling run.
+* 107: the sign-off's mutant touches only the search record's bound flag,
+  and the only way into a running search writes that flag before it is read.
+* 108 and 25: the clear and hold handshakes work by toggling, so the
+  reset value of the request has no meaning at the ports, and 25 shows only
+  as an unknown from power-up in four-state simulation.
+* 7, 23 and 90: as above. Survivor 23 moves the workload figure to 7,665
+  cycles, which a check against the budget of 7,800 cannot see.
+
+The whole sign-off was then run again without renewing the figures (run 10),
+and gave SIGNOFF PASS with 29 checks, the record check included.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 93 s
+   PASS  mutants      2 of 2 items passed, 1858 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS hawfinch: 29 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults
+
+=========================  ==========  ==========
+Figure                     Run 9       Run 10
+=========================  ==========  ==========
+Testbench runs             11          12
+Mutants caught, all        26 of 30    27 of 30
+Mutants caught, control    16 of 20    16 of 20
+Checks passed              28          29
+=========================  ==========  ==========
+
+The reasons given for the seven survivors rest on reading the RTL and on
+hand-made mutants, not on a proof of equivalence.

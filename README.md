@@ -11,10 +11,10 @@ APB register file on its own clock.
 
 ## Targets and results
 
-The figures below come from run 9 of [runs/runs.rst](runs/runs.rst), a
-whole `signoff run` of the routed layout built from commit 0465fc3, which
-gave SIGNOFF PASS (28 checks passed, six not applicable), and from the
-project's own checks on the same layout.
+The figures below come from run 10 of [runs/runs.rst](runs/runs.rst), a
+whole `signoff run` at commit 9fd60b8 of the routed layout built from the
+RTL of commit 0465fc3, which gave SIGNOFF PASS (29 checks passed, five not
+applicable), and from the project's own checks on the same layout.
 
 | Target | Specification | Result | Verdict |
 |---|---|---|---|
@@ -32,7 +32,7 @@ project's own checks on the same layout.
 | Clock tree | skew and insertion recorded | `clk` 311 ps mean insertion, 30.1 ps skew at SS; SRAM clock lead 14 to 28 ps | recorded |
 | Size | about 50,000 cells planned | 34,166 cells, compare width 8 (planned size corrected) | recorded |
 | DRC, LVS, equivalence, gate-level runs, crossings | clean | pass | met |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.1% and 98.0%; 26 of 30 and 16 of 20 | met |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.1% and 98.0%; 27 of 30 and 16 of 20 | met |
 | Power at SS on the workload | not specified | 132.9 mW | recorded |
 
 ## Status
@@ -43,7 +43,7 @@ the die of 305.37 x 203.58 um with the core at (4.32, 4.32) to (301.05,
 199.26) um.
 
 Closed: the specification, the reference model and workload, the full RTL
-with three search slots, the testbench with eleven runs, coverage and
+with three search slots, the testbench with twelve runs, coverage and
 mutants, constraints for the `func` and `shift` modes, synthesis, floorplan,
 power grid, scan, placement, clock tree, routing, a hold fix on the routed
 database, GDS and the whole sign-off run, with scan shift and four-state
@@ -51,17 +51,17 @@ checks of the final netlist. [signoff/pending](signoff/pending) is empty.
 
 Open: the parity ECO has not started.
 
-Known weaknesses: eight mutants survive the testbench. Three cannot change
-the syntax, one shows only in four-state simulation, and four point to gaps
-in the testbench (the packer's fill after a flush, a full entropy-coder
-FIFO, a core reset with three searches in flight, and the reset value of
-the clear handshake). The bench cannot see the 10-cycle first-compare bound
-or the compare-thread guard, which RTL assertions check instead, and no run
-reaches the hang that the guard prevents. A reconstruction that differs
-from the source and arrives after the next CTU starts (order free) is not
-tested. Sign-off charges each macro at its Liberty power plus the power
-stated for it, more than twice the stated macro power, so the drop figure
-is conservative.
+Known weaknesses: seven mutants survive the testbench. By reading the RTL
+and trying hand-made copies, three cannot change the syntax, one shows only
+in four-state simulation, and three change no value at the ports (a FIFO
+pointer bit that is never used, a flag that is written before it is read,
+and the reset value of a toggling handshake). None of this is proved. The
+bench cannot see the 10-cycle first-compare bound or the compare-thread
+guard, which RTL assertions check instead, and no run reaches the hang that
+the guard prevents. A reconstruction that differs from the source and
+arrives after the next CTU starts (order free) is not tested. Sign-off
+charges each macro at its Liberty power plus the power stated for it, more
+than twice the stated macro power, so the drop figure is conservative.
 
 ## Using the repository
 
@@ -75,8 +75,8 @@ The test command, which CI runs from a clean checkout, is:
 
     bash .ci/run
 
-It runs the model's self-test, `signoff run` on the lock, design, bench and
-mutants, the flow through global placement, the equivalence proofs of the
+It runs the model's self-test, `signoff run` on the lock, design, bench,
+coverage and mutants, the flow through global placement, the equivalence proofs of the
 placed netlist, the floorplan check and an early sign-off run on the placed
 design. The main targets of the Makefile are listed below.
 
