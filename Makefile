@@ -40,7 +40,7 @@ LAYOUT_SCRIPTS := flow/config.tcl flow/load.tcl flow/checks.tcl
 STAMP = python3 scripts/stamp.py
 
 .PHONY: flow synth floorplan place picture picture-final check-floorplan ir-drop eqcheck FORCE
-.PHONY: layout cts route eco final gds clock-report
+.PHONY: layout cts route eco final gds clock-report views
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -195,6 +195,29 @@ $(FINAL_DIR)/hawfinch.gds: $(FINAL_DIR)/hawfinch.def scripts/stream_gds.py flow/
 	@grep -E '^Stream:' $(FINAL_DIR)/stream.log
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR    = $(BUILD)/views
+VIEW_CORNERS := slow fast
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/hawfinch_$(corner).lib) gds
+	cp $(FINAL_DIR)/hawfinch.v $(FINAL_DIR)/hawfinch.gds $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS_DIR)/
+	python3 scripts/check_views.py $(VIEWS_DIR) --def $(FINAL_DIR)/hawfinch.def --corners $(VIEW_CORNERS)
+
+$(VIEWS_DIR)/inputs.sha: $(ECO_DIR)/eco.odb FORCE
+	@$(STAMP) $@ $(ECO_DIR)/eco.odb $(SDC_FUNC) flow/config.tcl flow/views.tcl \
+	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
+
+# One session a corner, so that the models keep their own delays
+$(VIEWS_DIR)/hawfinch_%.lib: $(VIEWS_DIR)/inputs.sha
+	INPUT_DB=$(ECO_DIR)/eco.odb SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(VIEWS_DIR) VIEW_CORNER=$* \
+	    $(RUN_LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	    || (tail -20 $(VIEWS_DIR)/views_$*.log; exit 1)
+	@python3 scripts/check_log.py $(VIEWS_DIR)/views_$*.log $(LAYOUT_LOG_ERRORS)
+	@grep -E '^Views:' $(VIEWS_DIR)/views_$*.log
+
+# ----------------------------------------------------------------------------
 # Checks and picture
 # ----------------------------------------------------------------------------
 
@@ -286,7 +309,7 @@ feed-points: gds
 # the main figures.
 SIGNOFF_FLAGS ?=
 
-signoff: gds check-floorplan clock-report feed-points
+signoff: gds views check-floorplan clock-report feed-points
 	$(MAKE) --no-print-directory scan-shift xcheck-rtl xcheck-netlist \
 	    SCAN_NETLIST=$(FINAL_DIR)/hawfinch.v XCHECK_NETLIST=$(FINAL_DIR)/hawfinch.v
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full

@@ -9,6 +9,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_files import keepout_box, read_settings  # noqa: E402
+
 ROUTING_LAYERS = [f"M{index}" for index in range(1, 8)]
 ORIENTATIONS = {"R0", "MY", "MX", "R180"}
 
@@ -20,25 +23,6 @@ PIN_SIDES = [
     (r"^(apb_|irq$|pclk$|presetn$)", "south", "east_half"),
     (r"^scan_", "south", "west_half"),
 ]
-
-
-def read_settings(path):
-    settings = {}
-    pattern = re.compile(r"^set\s+(\w+)\s+(.+?)\s*$")
-    for line in open(path):
-        match = pattern.match(line)
-        if not match:
-            continue
-        name, value = match.groups()
-        expression = re.fullmatch(r"\[expr \{([0-9.+\-*/ ()]+)\}\]", value)
-        if expression:
-            value = eval(expression.group(1), {"__builtins__": {}})
-        elif re.fullmatch(r"-?[0-9.]+", value):
-            value = float(value)
-        elif value.startswith("{") and value.endswith("}"):
-            value = value[1:-1].split()
-        settings[name] = value
-    return settings
 
 
 def overlaps(box, other):
@@ -94,11 +78,7 @@ def main():
         faults.append(f"utilization {100 * utilization:.1f}% is outside {100 * target:.0f} +- {100 * tolerance:.0f}%")
 
     # Keep-out
-    half = settings["KEEPOUT_SIZE"] / 2
-    centre_x = settings["KEEPOUT_X_SHARE"] * width
-    centre_y = settings["KEEPOUT_Y_SHARE"] * height
-    keepout = tuple(round(value * dbu) for value in
-                    (centre_x - half, centre_y - half, centre_x + half, centre_y + half))
+    keepout = tuple(round(value * dbu) for value in keepout_box(settings, width, height))
     if not any(rect(blockage.getBBox()) == keepout and not blockage.isSoft()
                for blockage in block.getBlockages()):
         faults.append("keep-out has no hard placement blockage")

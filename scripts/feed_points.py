@@ -10,38 +10,29 @@ M9 strap of its net, since the feeds must lie on the net's own wires.
 """
 
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_files import read_def_section  # noqa: E402
 
 STRIPE = re.compile(r"NEW M9 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)")
 
 
 def read_straps(path):
-    units = 1000.0
-    die = None
+    units, die, lines = read_def_section(path, "SPECIALNETS")
     straps = {"VDD": [], "VSS": []}
     net = None
-    in_special = False
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = float(line.split()[3])
-            elif line.startswith("DIEAREA"):
-                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
-                die = [value / units for value in numbers[:4]]
-            elif line.startswith("SPECIALNETS"):
-                in_special = True
-            elif line.startswith("END SPECIALNETS"):
-                break
-            elif in_special:
-                match = re.match(r"\s*- (\S+)", line)
-                if match:
-                    net = match.group(1)
-                stripe = STRIPE.search(line)
-                if stripe and net in straps:
-                    x1, y1, x2, y2 = (int(stripe.group(i)) / units for i in range(2, 6))
-                    if x1 == x2:
-                        straps[net].append((x1, min(y1, y2), max(y1, y2)))
+    for line in lines:
+        match = re.match(r"\s*- (\S+)", line)
+        if match:
+            net = match.group(1)
+        stripe = STRIPE.search(line)
+        if stripe and net in straps:
+            x1, y1, x2, y2 = (int(stripe.group(i)) / units for i in range(2, 6))
+            if x1 == x2:
+                straps[net].append((x1, min(y1, y2), max(y1, y2)))
     if die is None or not straps["VDD"] or not straps["VSS"]:
         sys.exit(f"feed_points: no die area or no vertical M9 straps of VDD and VSS in {path}")
     return die, straps

@@ -46,8 +46,8 @@ Closed: the specification, the reference model and workload, the full RTL
 with three search slots, the testbench with twelve runs, coverage and
 mutants, constraints for the `func` and `shift` modes, synthesis, floorplan,
 power grid, scan, placement, clock tree, routing, a hold fix on the routed
-database, GDS and the whole sign-off run, with scan shift and four-state
-checks of the final netlist. [signoff/pending](signoff/pending) is empty.
+database, GDS, the hand-off views and the whole sign-off run, with scan
+shift and four-state checks of the final netlist. [signoff/pending](signoff/pending) is empty.
 
 Open: the parity ECO has not started.
 
@@ -84,6 +84,7 @@ design. The main targets of the Makefile are listed below.
 |---|---|
 | `make flow` | synthesis, floorplan, placement with scan (`build/place`) |
 | `make layout` | clock tree, routing, final netlist and GDS (`build/final`) |
+| `make views` | hand-off abstract, timing models, parasitics, netlist, GDS and constraints (`build/views`) |
 | `make signoff` | the layout, then the whole sign-off and the project's own checks |
 | `make scan-shift` | a pattern shifted through every scan chain of the netlist |
 | `make xcheck` | four-state check that no control output is unknown after reset |
