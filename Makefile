@@ -344,3 +344,30 @@ xcheck-rtl:
 xcheck-netlist: $(XCHECK_NETLIST)
 	python3 scripts/xcheck.py --netlist $(XCHECK_NETLIST) --kit-models $(CELL_MODELS) --models $(SIM_MODELS) \
 	    --bench tests/xcheck/xcheck_tb.sv $(SIM_ARGS) --out $(VERIF_DIR)/xcheck/netlist
+
+# ----------------------------------------------------------------------------
+# Window parity ECO: sources
+# ----------------------------------------------------------------------------
+
+# The frozen sources stay as they are. The ECO's RTL and testbench changes
+# are patches in eco/, applied to a copy under the build folder.
+PARITY_DIR     = $(BUILD)/parity
+PARITY_SRC     = $(PARITY_DIR)/src
+PARITY_PATCHES := $(sort $(wildcard eco/*.patch))
+PARITY_RTL      = $(addprefix $(PARITY_SRC)/,$(RTL_FILES))
+
+.PHONY: parity-src
+
+parity-src: $(PARITY_SRC)/design.json
+
+$(PARITY_DIR)/src.sha: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(sort $(wildcard tb/*.sv sim/*.sv)) design.json \
+	    $(PARITY_PATCHES) scripts/eco_design.py
+
+$(PARITY_SRC)/design.json: $(PARITY_DIR)/src.sha
+	rm -rf $(PARITY_SRC) && mkdir -p $(PARITY_SRC)
+	cp -r rtl tb sim design.json $(PARITY_SRC)/
+	@test -n "$(PARITY_PATCHES)" || (echo "no patch in eco/"; exit 1)
+	for patch in $(PARITY_PATCHES); do \
+	    patch -d $(PARITY_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
+	python3 scripts/eco_design.py $@ --prefix $(PARITY_SRC)

@@ -158,7 +158,9 @@ Register          Bits   Field            Reset  Meaning
                                                  loaded since the core reset
 ``ERROR_STATUS``  0      ``SRC_FRAME``    0      source framing error
 ``ERROR_STATUS``  1      ``RECON_FRAME``  0      reconstructed framing error
-``ERROR_STATUS``  2      reserved         0      window check, reads 0
+``ERROR_STATUS``  2      ``PARITY``       0      window parity error, reads 0
+                                                 without the parity ECO
+                                                 (specification, section 15)
 ``IRQ_STATUS``    0      ``CTU_DONE``     0      a CTU was completed
 ``IRQ_STATUS``    1      ``ERROR``        0      an ``ERROR_STATUS`` bit is set
 ``IRQ_ENABLE``    0      ``CTU_DONE``     0      enable of ``CTU_DONE``

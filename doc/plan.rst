@@ -655,17 +655,94 @@ compare loop at 1.0 GHz, and avoids the two-cycle first operand that C = 16
 needs. Nothing is added to reach a size. SLVT cells are limited to 25% of the
 total.
 
-15. ECO provisions
-==================
+15. Window parity ECO
+=====================
 
-After closure an ECO adds even parity for each pixel in the window's spare
-bits, checked on every candidate read, with errors reported by a new bit in
-``ERROR_STATUS`` and the existing error interrupt. The window wrapper already
-carries all 128 bits to and from each macro, and the spare write bits are
-driven low. ``ERROR_STATUS`` bit 2 is reserved for the check. The parity
-check sits one stage after the rotator and outside the compare loop, covers
-only the pixels that the compare counts, and the placement leaves room for it
-beside the window banks. The error interrupt is the level OR of the error
-flags, so the ECO adds one flag and its bit and nothing else in that path.
-The frozen RTL holds no logic for it. The ECO keeps the outline, pins and
-macro placement.
+After closure an ECO adds even parity for each pixel of the reconstructed
+window, checked on every candidate read, with errors reported by bit 2 of
+``ERROR_STATUS`` and the existing error interrupt. The closed design was built
+for it. The window wrapper carries all 128 bits to and from each macro, the
+spare write bits are driven low, ``ERROR_STATUS`` bit 2 is reserved, and the
+placement leaves free rows beside the window banks and the rotator. The frozen
+RTL holds no logic for the check. The ECO adds no port, register address or
+cycle, and keeps the outline, the pins and the macro placement.
+
+15.1 Parity bits
+----------------
+
+Bit 96 + j of a window word is the even parity of pixel j, the exclusive OR
+of bits 24j + 23 to 24j, so each pixel and its parity bit hold an even number
+of ones. Bits 127 to 100 stay 0 and are never checked. The window is written
+from three places, and parity is formed from each of them ahead of the bank
+multiplexer, so every bank write carries four parity bits with its pixels:
+
+* a source beat written in its own cycle,
+* a source beat held for one cycle in the holding register,
+* the reconstructed word at the head of the reconstructed write buffer.
+
+The source buffer, the chain table and the head table get no parity.
+
+15.2 Check
+----------
+
+The rotator takes each operand pixel's parity bit with the pixel, so the
+compare stage registers eight parity bits beside the eight window pixels, one
+stage after the rotator. In the compare stage, pixel i of a valid read (a
+search compare or a first compare, killed or not) is checked when its limit
+bit is set. These are exactly the pixels that the compare counts. A pixel
+with its limit bit set lies before the source pixel that it is compared with,
+and that source pixel has been committed, so the window pixel has been
+written. Pixels outside the limit can lie in words that were never written,
+for example past the last word of a slot, and are not checked. The OR of the
+eight checks is registered a cycle later and sets the parity flag in the
+core the cycle after that. The check feeds nothing in the compare loop, so
+the loop and the cycle count are unchanged.
+
+A parity error does not change the coding. The compare uses the pixels as
+read, so a string may copy a corrupted pixel, and software should treat the
+CTUs coded since the flag was last cleared as suspect.
+
+15.3 Flag and interrupt
+-----------------------
+
+``ERROR_STATUS.PARITY`` (bit 2) is a sticky flag in the core like the two
+framing flags. It crosses to the register file as a level through a two-flop
+synchronizer, is cleared by writing 1 through the same clear request, which
+gains one bit, and stays set when an error occurs in the cycle of its clear.
+``IRQ_STATUS.ERROR`` reads 1 while any of the three flags is set, so
+``irq`` rises when ``IRQ_ENABLE.ERROR`` is set. A core reset clears the flag.
+An APB reset leaves it set in the core, and it reads 1 again after the reset
+ends, with ``IRQ_ENABLE`` cleared. Parity detects any odd number of flipped
+bits in one pixel and its parity bit, and misses an even number, for example
+two flips in one pixel.
+
+15.4 Cost and tests
+-------------------
+
+The change adds 12 trees of 24 inputs on the write side, the rotator's eight
+parity selections, 8 trees of 25 inputs in the compare stage, about a dozen
+registers and one synchronizer, about 700 cells after synthesis. The write
+trees lengthen the macro input paths by about 60 ps, and the check trees sit
+between two registers, off the compare loop. The new registers are scan flops,
+each joined into the nearest chain of its clock, so the chains stay within
+one flop of each other's length plus the added ones.
+
+The cases below are tested by the ECO's testbench, with faults planted by the
+window macro's behavioural model as a word is written.
+
+=====================================================  ==============================
+Case                                                   Expected
+=====================================================  ==============================
+Every run of the closed design, no fault planted       syntax unchanged, flag never
+                                                       set
+A read touching a word never written since power-up    flag not set
+One data or parity bit flipped in a pixel that a       flag set, ``irq`` when enabled
+later read compares
+One bit flipped in a pixel that no read compares       flag not set
+Two bits flipped in one compared pixel                 flag not set (limit of parity)
+Parity error in the cycle of a framing error           both flags set, one interrupt
+New error after software has cleared the flag          flag and interrupt again
+Core reset alone with the flag set                     flag cleared, no interrupt
+APB reset alone with the flag set                      flag reads 1 after release,
+                                                       ``irq`` low until re-enabled
+=====================================================  ==============================

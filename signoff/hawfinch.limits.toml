@@ -88,3 +88,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_ctu_cycles"
 max = 7800
+
+# Outline at RTL freeze: 305.37 x 203.58 um, 1.5:1 at 52% utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 62170
