@@ -560,12 +560,13 @@ A ``GOOD_LENGTH`` of 4 is the largest lever, because most desktop strings are
 depth. ``LAZY_LIMIT`` moves the figure little. The bit count rises by 0.1%.
 The estimate is the model's. It charges the lazy search at its final depth,
 while the hardware starts that search before the length at p is known and
-runs it at full depth, which the model puts at 7,682 cycles per CTU. The RTL
-takes 8,157 cycles per CTU on the workload (seed 1), with the photographic
-CTUs at 12,000 to 16,400, so the budget is not met yet. The record of the
-throughput runs gives the causes: the single compare port on text, of which
-the reserved first compares take about a fifth, and the number of searches
-in flight on photographs.
+runs it at full depth, which the model puts at 7,682 cycles per CTU. The
+frozen RTL, with three search slots, takes 7,660 cycles per CTU on the
+workload (seed 1), 1.8% inside the budget, and the slowest CTU, a
+photographic one, takes 13,997 (run 10 of the run table). The throughput
+record gives the steps from the two-slot engine's 8,157 cycles: the third
+slot, the chain port grant, the early load of the lookahead and the
+compare-thread guard. The chain read port is 83% busy on the slowest CTU.
 
 12. Timing budgets
 ==================
@@ -606,8 +607,9 @@ to the read path, which has the margin.
 13. Floorplan and power
 =======================
 
-The die is a 1.5:1 rectangle sized from the synthesized netlist so that the
-standard cells and the twenty macros fill 52% of the core. The sensor
+The die is a 1.5:1 rectangle of 305.37 x 203.58 um, sized from the netlist of
+the RTL freeze so that the standard cells and the twenty macros fill 52% of
+the core, and fixed from then on. The sensor
 keep-out is a 25 by 25 um square centred a third of the way in from the west
 edge at mid-height, with no cell and no signal, clock or power shape on M1 to
 M7. Only the M8 and M9 straps cross it, and the hand-off abstract leaves it
@@ -633,8 +635,8 @@ pitches and the drop estimate are derived in the layout notes (Hawfinch-SME
 layout, sections 1 and 2), which give a feed pitch of 30 um. A head bank is
 narrow, so it gets M5 straps at a fifth of the RAMs' pitch to spread its
 current over many vias, and the M8 and M9 feed mesh runs at a 5.4 um pitch.
-Sign-off with point feeds at the 30 um pitch measured 1.74% on VDD and 1.82%
-on VSS (run 8). Note that sign-off adds the stated macro power to the power
+Sign-off with point feeds at the 30 um pitch measured 2.07% on VDD and 2.06%
+on VSS (run 10). Note that sign-off adds the stated macro power to the power
 that each macro's Liberty gives, 5.8 mW for a 256x128 and 7.0 mW for a
 128x64, so the drop is computed at more than twice the macro power stated
 above.

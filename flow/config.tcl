@@ -57,7 +57,11 @@ set CORE_UTILIZATION        0.52
 set UTILIZATION_TOLERANCE   0.02
 set DIE_ASPECT              1.5
 set CORE_MARGIN             4.32
-set DIE_GRID_Y              0.54
+
+# The outline was sized from the netlist of the RTL freeze and is now fixed,
+# so that a later synthesis, the parity ECO's among them, cannot move it.
+set DIE_WIDTH               305.37
+set DIE_HEIGHT              203.58
 
 # Macros sit on both the row grid and the M4 and M5 track grids
 set MACRO_GRID_X            0.432

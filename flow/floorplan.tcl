@@ -30,14 +30,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core area (a h - 2 m)(h - 2 m) solved for the die height h
-set core_target [expr {($cell_area + $macro_area) / $CORE_UTILIZATION}]
 set margin $CORE_MARGIN
-set aspect $DIE_ASPECT
-set height [expr {($margin * ($aspect + 1)
-                   + sqrt(pow($margin * ($aspect - 1), 2) + $aspect * $core_target)) / $aspect}]
-set height [expr {round($height / $DIE_GRID_Y) * $DIE_GRID_Y}]
-set width [expr {$aspect * $height}]
+set width $DIE_WIDTH
+set height $DIE_HEIGHT
 
 initialize_floorplan -site $PLACE_SITE \
     -die_area [list 0 0 $width $height] \

@@ -58,6 +58,10 @@ def main():
     aspect = width / height
     if abs(aspect - settings["DIE_ASPECT"]) > 0.005:
         faults.append(f"die is {width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
+    if (round(width * dbu), round(height * dbu)) != (round(settings["DIE_WIDTH"] * dbu),
+                                                     round(settings["DIE_HEIGHT"] * dbu)):
+        faults.append(f"die is {width:.2f} x {height:.2f} um, not the frozen "
+                      f"{settings['DIE_WIDTH']:.2f} x {settings['DIE_HEIGHT']:.2f} um")
     margin = settings["CORE_MARGIN"]
     core_area = (width - 2 * margin) * (height - 2 * margin)
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl : PNG of a placed layout read from DEF
+# picture.tcl : PNG of a layout read from DEF
 # ============================================================================
 
 source flow/config.tcl
@@ -10,13 +10,16 @@ foreach lef [concat $SC_LEF $ADDITIONAL_LEFS] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells are drawn only from about 0.25 um a pixel down, and the grid and
-# tracks would hide them.
+# Wires, grid, fill, taps and tracks are hidden, so that the macros, the
+# keep-out, the placed cells and the pins stay readable.
+set hidden {Nets/Signal Nets/Clock Nets/Reset Nets/Tie\ off Nets/Scan Nets/Analog
+            Nets/Power Nets/Ground Instances/Physical/Fill\ cell Instances/Physical/Welltap
+            Tracks/Pref Tracks/Non\ Pref}
 set options {}
-foreach setting {{Nets/Power false} {Nets/Ground false} {Layers/M1 false} {Layers/M2 false}
-                 {Layers/M3 false} {Tracks/Pref false} {Tracks/Non\ Pref false}} {
-    lappend options -display_option $setting
+foreach control $hidden {
+    lappend options -display_option [list $control false]
 }
+
 set resolution 0.25
 if {[info exists ::env(PICTURE_RESOLUTION)]} {
     set resolution $::env(PICTURE_RESOLUTION)
