@@ -199,7 +199,7 @@ $(FINAL_DIR)/hawfinch.gds: $(FINAL_DIR)/hawfinch.def scripts/stream_gds.py flow/
 # ----------------------------------------------------------------------------
 
 VIEWS_DIR    = $(BUILD)/views
-VIEW_CORNERS := slow fast
+VIEW_CORNERS := slow typical fast
 
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/hawfinch_$(corner).lib) gds
 	cp $(FINAL_DIR)/hawfinch.v $(FINAL_DIR)/hawfinch.gds $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS_DIR)/

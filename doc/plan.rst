@@ -691,13 +691,16 @@ The rotator takes each operand pixel's parity bit with the pixel, so the
 compare stage registers eight parity bits beside the eight window pixels, one
 stage after the rotator. In the compare stage, pixel i of a valid read (a
 search compare or a first compare, killed or not) is checked when its limit
-bit is set. These are exactly the pixels that the compare counts. A pixel
-with its limit bit set lies before the source pixel that it is compared with,
-and that source pixel has been committed, so the window pixel has been
-written. Pixels outside the limit can lie in words that were never written,
-for example past the last word of a slot, and are not checked. The OR of the
-eight checks is registered a cycle later and sets the parity flag in the
-core the cycle after that. The check feeds nothing in the compare loop, so
+bit is set. These are exactly the pixels that the compare counts. A read is
+issued only once the source words that it compares have been committed, and
+a window pixel lies before the source pixel that it is compared with, so a
+pixel inside the limit that lies in the current slot has been written before
+the read. The left slot is read only when the CTU has a left CTU, all of
+whose words have been written. An RTL assertion checks the current slot's
+case on every issue. Pixels outside the limit can lie in words that were
+never written, for example past the last word of a slot, and are not
+checked. The eight checks are formed in the compare stage, their OR is
+registered, and the parity flag in the core is set the cycle after that. The check feeds nothing in the compare loop, so
 the loop and the cycle count are unchanged.
 
 A parity error does not change the coding. The compare uses the pixels as
@@ -722,12 +725,15 @@ two flips in one pixel.
 -------------------
 
 The change adds 12 trees of 24 inputs on the write side, the rotator's eight
-parity selections, 8 trees of 25 inputs in the compare stage, about a dozen
-registers and one synchronizer, about 700 cells after synthesis. The write
-trees lengthen the macro input paths by about 60 ps, and the check trees sit
-between two registers, off the compare loop. The new registers are scan flops,
-each joined into the nearest chain of its clock, so the chains stay within
-one flop of each other's length plus the added ones.
+parity selections, 8 trees of 25 inputs in the compare stage and 15
+registers: eight parity bits in the compare stage, the registered check, the
+flag, its two-flop synchronizer and one bit in each of the three registers of
+the clear request. Synthesis gives 512 cells more than the frozen netlist
+(34,678 against 34,166). The write
+trees lie on the macros' data inputs beside the bank select, and the check
+trees sit between two registers, off the compare loop. The cost of parity in
+timing, area and power is given in the parity cost note. The new registers
+are scan flops, each joined into the nearest chain of its clock.
 
 The cases below are tested by the ECO's testbench, with faults planted by the
 window macro's behavioural model as a word is written.

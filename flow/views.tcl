@@ -18,7 +18,8 @@ read_lef $TECH_LEF
 foreach lef [concat $SC_LEF $ADDITIONAL_LEFS] {
     read_lef $lef
 }
-set corner_libs [expr {$corner eq "slow" ? $LIB_SLOW : $LIB_FAST}]
+array set libs_of [list slow $LIB_SLOW typical [corner_libs TT] fast $LIB_FAST]
+set corner_libs $libs_of($corner)
 foreach lib [concat $corner_libs $ADDITIONAL_LIBS] {
     read_liberty $lib
 }

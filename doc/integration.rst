@@ -1,0 +1,196 @@
+.. ============================================================================
+.. integration.rst : Hawfinch-SME notes for chip integration
+.. ============================================================================
+
+==================================
+Hawfinch-SME integration notes
+==================================
+
+1. Block
+========
+
+Hawfinch-SME is a hardened, flat ASAP7 block named ``hawfinch`` with a
+1.0 GHz core clock, a 100 MHz APB clock and twenty SRAM macros inside. The
+layout handed over is the one with the window parity ECO. The closed design
+without it is rebuilt by the same scripts and has the same outline, pins,
+macros and clocks. The ports and registers are specified in the Hawfinch-SME
+interface specification, and the function in the Hawfinch-SME specification.
+
+2. Outline and pins
+===================
+
+The outline is given in the table below. It was fixed at the RTL freeze and
+the ECO did not move it.
+
+====================  ============================================
+Item                  Value
+====================  ============================================
+Die                   305.37 x 203.58 um, origin at the lower left
+Core                  (4.32, 4.32) to (301.05, 199.26) um
+Rows                  ASAP7 7.5-track site, 0.27 um high
+Routing               M1 to M7 for signals, M8 and M9 for supply
+Supply pins           ``VDD`` and ``VSS`` straps on M9
+====================  ============================================
+
+The pins are placed by interface, on M4 on the west and east edges and on M5
+on the south edge. The pin sides are given in the table below. Each pin's
+exact shape and place is in the abstract (``hawfinch.lef``), which is the
+pin table of record. The north edge has no pin.
+
+=========================================  =========================================
+Ports                                      Edge
+=========================================  =========================================
+``src_*``, ``recon_*``                     west
+``ec_*``                                   east
+``clk``, ``rst_n``                         south, within 5 um of the middle
+``apb_*``, ``irq``, ``pclk``, ``presetn``  south, east half
+``scan_*``                                 south, west half
+=========================================  =========================================
+
+3. Sensor keep-out
+==================
+
+A square of 25 x 25 um, centred a third of the way in from the west edge at
+mid-height, from (89.29, 89.29) to (114.29, 114.29) um, is reserved for the
+chip's thermal sensor. The block has no cell, no signal or clock wire and no
+supply shape on M1 to M7 inside it, and the abstract has no obstruction
+there on those layers. The chip may place its sensor there and route the
+sensor's own wires to it on M1 to M7. Only the block's M8 and M9 supply
+straps cross the square, so the sensor must not use M8 or M9 inside it.
+
+4. Macros
+=========
+
+The block holds the twenty macros listed in the table below. They are the
+platform's fake memories, with timing views at the typical corner only, so
+every timing figure that rests on them is an estimate. Sign-off derates them
+by 10% at every corner.
+
+======================  =====  ============================================
+Macro                   Count  Use
+======================  =====  ============================================
+``fakeram_256x128``     8      reconstructed window, with parity after the ECO
+``fakeram_256x128``     4      current-CTU source buffer
+``fakeram_256x128``     4      chain table
+``fakeregfile_128x64``  4      hash heads
+======================  =====  ============================================
+
+5. Clocks and resets
+====================
+
+``clk`` (1.0 GHz) and ``pclk`` (100 MHz) are asynchronous to each other, and
+all crossings between them are inside the block. The insertion delays of the
+block's trees at SS (run 10 of the run table) are 310 ps for ``clk`` and 324 ps
+for ``pclk``, with 31 ps of skew. The chip balances its clock to the port
+registers with these latencies, which the timing models carry.
+
+``rst_n`` and ``presetn`` are asynchronous, active low, and must each be held
+low for at least four periods of its clock. They can be asserted and released
+in any order. What each reset does alone at the ports is given in the table
+below (interface specification, section 5).
+
+==================  ===========================================  ================================
+Port                Core reset (``rst_n``) alone                 APB reset (``presetn``) alone
+==================  ===========================================  ================================
+``src_ready``       low, and low until the head table is         unchanged
+                    cleared, 132 ``clk`` cycles after release
+``recon_ready``     low                                          unchanged
+``ec_valid``        low, the aborted CTU's words not sent        unchanged
+``apb_pready``      unchanged                                    low until the register file is
+                                                                 out of reset
+``irq``             no cause set by the reset, error flags        low, enables cleared
+                    cleared
+==================  ===========================================  ================================
+
+The chip's capture DMA, the sender of the reconstructed stream and the
+entropy coder's input must be reset with the core and restart at a CTU
+boundary, because the block drops a CTU in progress and numbers
+reconstructions from the first CTU after the reset (interface specification,
+sections 2.3 and 7).
+
+6. Port budgets
+===============
+
+Every port is registered at the block's edge. The block was closed with the
+external delays of the table below, counted from the mean clock arrival at
+the port registers, with a ``BUFx2_ASAP7_75t_R`` driving each input and
+4 fF on each output, at SS with 5% on-chip variation, 30 ps of setup and 8 ps
+of hold uncertainty. The chip must meet the same delays on its side.
+
+=====================  ==========  ==============  ==========================
+Interface              Clock       Input, output   Modes
+=====================  ==========  ==============  ==========================
+Source stream          ``clk``     450 ps          ``func``
+Reconstructed stream   ``clk``     350 ps          ``func``
+Entropy-coder stream   ``clk``     400 ps          ``func``
+APB and ``irq``        ``pclk``    5 ns            ``func``
+Scan ports             10 ns       4 ns            ``shift``
+=====================  ==========  ==============  ==========================
+
+The port registers lie within 13.3 ps of the mean arrival of their clock at
+SS (run 10).
+
+7. Scan and test mode
+=====================
+
+The block has full scan in 16 chains of 646 or 647 flops between
+``scan_in[15:0]`` and ``scan_out[15:0]``. With ``scan_en`` high the tester
+drives ``clk`` and ``pclk`` at 100 MHz in phase. Each chain passes between the
+two clock trees through a lockup latch. The scan flops have an inverting
+output, so a chain may invert its data, and the scan shift check of the
+final netlist gives each chain's polarity. ``scan_out`` is gated by
+``scan_en`` and stays low in functional mode. ``scan_en`` must be held low in
+functional operation. It also drives the test enable of every clock gate.
+
+8. Power
+========
+
+The block draws 132.9 mW at SS on the workload (run 10), of which the macros
+take 121 mW with the power that the limits add to each macro. Its grid ends
+in ``VDD`` and ``VSS`` straps on M9, 1.6 um wide at a 5.4 um pitch. The chip
+must feed each rail at points no more than 30 um apart on those straps,
+alternating ``VDD`` and ``VSS``, as sign-off did. The static drop inside the
+block at those feeds is 2.07% on ``VDD`` and 2.06% on ``VSS`` at SS (run 10),
+of the 2.5% that the specification allows, so the chip's own grid up to the
+feed points must stay within the remaining 0.43% (2.7 mV). Note that this
+drop was computed at more than twice the macro power stated in the
+specification, so it is conservative.
+
+9. Views
+========
+
+``make views`` builds the views of both layouts, each from its routed
+database: ``build/views`` for the closed design and ``build/parity/views``
+for the ECO layout, which is the one handed over. They are listed in the
+table below.
+
+===========================  ================================================
+View                         Content
+===========================  ================================================
+``hawfinch.gds``             merged layout
+``hawfinch.lef``             abstract, keep-out open on M1 to M7
+``hawfinch_slow.lib``        timing model at SS
+``hawfinch_typical.lib``     timing model at TT
+``hawfinch_fast.lib``        timing model at FF
+``hawfinch_*.spef``          parasitics of each corner's session
+``hawfinch.v``               final netlist without fill cells
+``hawfinch_func.sdc``        constraints of the functional mode
+``hawfinch_shift.sdc``       constraints of the shift mode
+===========================  ================================================
+
+The views have these limits. Every timing figure rests on the macros'
+typical-only views and is an estimate. The kit has one set of extraction
+rules, so the three parasitic files hold the same values. The timing models
+leave out the exceptions that use ``-through`` or ``-to``, which makes them
+tighter than the block. The ports' driving cells are left out of the models,
+because the model writer adds a driver's delay to every arc. Each corner is
+written in a session of its own, so that the fast model keeps its own
+clock-to-output delays.
+
+10. Rebuilding
+==============
+
+``make signoff`` rebuilds both layouts from a clean checkout with the
+installed tools and runs the sign-off and the project's own checks on both.
+``make views`` then writes the views. The tools and their versions are listed
+in the README of the tools folder.
