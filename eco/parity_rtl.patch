@@ -162,7 +162,15 @@ diff -ruN a/rtl/hf_match.sv b/rtl/hf_match.sv
      output logic             match_busy
  );
  
-@@ -443,6 +444,7 @@
+@@ -433,6 +434,7 @@
+ 
+     // Compare stage signals used below
+     logic                    compare_valid;
++    logic                    compare_checked;
+     logic                    compare_first;
+     logic [2:0]              compare_length_low;
+     logic [9:0]              compare_length_high;
+@@ -443,6 +445,7 @@
      logic [9:0]              compare_group;
      logic [7:0]              compare_limit;
      logic [PIXELS-1:0][23:0] compare_window;
@@ -170,7 +178,26 @@ diff -ruN a/rtl/hf_match.sv b/rtl/hf_match.sv
      logic [PIXELS-1:0][23:0] compare_source;
      logic [PIXELS-1:0]       pixel_match;
      logic [3:0]              match_count;
-@@ -518,11 +520,13 @@
+@@ -494,6 +497,7 @@
+     // =========================================================================
+ 
+     logic        read_valid;
++    logic        read_checked;
+     logic        read_first;
+     logic [1:0]  read_thread;
+     logic [1:0]  read_job;
+@@ -511,18 +515,22 @@
+         read_source_start <= select_source_start;
+         read_limit        <= select_limit;
+         if (core_reset) begin
+-            read_valid <= 1'b0;
++            read_valid   <= 1'b0;
++            read_checked <= 1'b0;
+         end else begin
+-            read_valid <= issue_first | (((issue_thread != '0) | issue_queue) & ~kill[issue_job]);
++            read_valid   <= issue_first | (((issue_thread != '0) | issue_queue) & ~kill[issue_job]);
++            read_checked <= issue_first | (issue_thread != '0) | issue_queue;
+         end
      end
  
      // Rotator, three words from the first word's bank on, then the pixel offset
@@ -185,7 +212,7 @@ diff -ruN a/rtl/hf_match.sv b/rtl/hf_match.sv
      logic [PIXELS-1:0][23:0]  source_operand;
  
      always_comb begin
-@@ -530,13 +534,15 @@
+@@ -530,13 +538,15 @@
              window_words[j] = window_read_data[3'(read_window_start[4:2] + 3'(j))];
              source_words[j] = source_read_data[2'(read_source_start[3:2] + 2'(j))];
              for (int i = 0; i < 4; i++) begin
@@ -205,15 +232,24 @@ diff -ruN a/rtl/hf_match.sv b/rtl/hf_match.sv
          end
      end
  
-@@ -550,6 +556,7 @@
+@@ -550,11 +560,14 @@
          compare_group  <= read_group;
          compare_limit  <= read_limit;
          compare_window <= window_operand;
 +        compare_parity <= window_operand_parity;
          compare_source <= source_operand;
          if (core_reset) begin
-             compare_valid <= 1'b0;
-@@ -600,6 +607,29 @@
+-            compare_valid <= 1'b0;
++            compare_valid   <= 1'b0;
++            compare_checked <= 1'b0;
+         end else begin
+-            compare_valid <= read_valid & (read_first | ~kill[read_job]);
++            compare_valid   <= read_valid & (read_first | ~kill[read_job]);
++            compare_checked <= read_checked;
+         end
+     end
+ 
+@@ -600,6 +613,30 @@
  
      assign match_busy = (thread_busy != '0) | (queue_count != '0) | read_valid | compare_valid;
  
@@ -221,14 +257,15 @@ diff -ruN a/rtl/hf_match.sv b/rtl/hf_match.sv
 +    // Window parity check
 +    // =========================================================================
 +
-+    // Only the pixels inside the limit are checked, because the others can
-+    // lie in words that were never written. The result is registered off the
-+    // compare loop.
++    // Every read is checked, also one whose search was cancelled after its
++    // issue. Only the pixels inside the limit are checked, because the others
++    // can lie in words that were never written. The result is registered off
++    // the compare loop.
 +    logic [PIXELS-1:0] pixel_parity_error;
 +
 +    always_comb begin
 +        for (int i = 0; i < PIXELS; i++) begin
-+            pixel_parity_error[i] = compare_valid & compare_limit[i] & (^{compare_parity[i], compare_window[i]});
++            pixel_parity_error[i] = compare_checked & compare_limit[i] & (^{compare_parity[i], compare_window[i]});
 +        end
 +    end
 +
@@ -243,7 +280,7 @@ diff -ruN a/rtl/hf_match.sv b/rtl/hf_match.sv
      // A first compare never meets the held beat, which belongs to the previous one
      always_ff @(posedge clk) begin
          if (!core_reset && first_valid && held_valid) begin
-@@ -607,4 +637,32 @@
+@@ -607,4 +644,32 @@
          end
      end
  
