@@ -193,8 +193,12 @@ different copies.
 
 The error flags are set in the core and stay set until cleared. Writing 1 to
 a flag of ``ERROR_STATUS`` sends a clear request to the core. The flag then
-reads 0 within 10 ``pclk`` periods, unless the same error occurs again, which
-keeps it set. Errors in any number and at any spacing are never lost.
+reads 0 within 10 ``pclk`` periods, unless the same error occurs again in the
+cycle in which the clear arrives, which keeps it set. A clear covers every
+error of its flag up to its arrival in the core, so an error that occurs
+after software has read the flag and before the clear arrives is cleared
+with it. Errors of different flags, and errors after a clear has arrived, are
+never lost.
 
 5. Resets
 =========

@@ -672,10 +672,10 @@ cycle, and keeps the outline, the pins and the macro placement.
 15.1 Parity bits
 ----------------
 
-Bit 96 + j of a window word is the even parity of pixel j, the exclusive OR
-of bits 24j + 23 to 24j, so each pixel and its parity bit hold an even number
-of ones. Bits 127 to 100 stay 0 and are never checked. The window is written
-from three places, and parity is formed from each of them ahead of the bank
+Bit 96 + j of a window word is the even parity of pixel j, the exclusive OR of
+bits 24j + 23 to 24j, so each pixel and its parity bit hold an even number of
+ones. Bits 127 to 100 stay 0 and are never checked. The window is written from
+three places, and parity is formed from each of them ahead of the bank
 multiplexer, so every bank write carries four parity bits with its pixels:
 
 * a source beat written in its own cycle,
@@ -689,19 +689,20 @@ The source buffer, the chain table and the head table get no parity.
 
 The rotator takes each operand pixel's parity bit with the pixel, so the
 compare stage registers eight parity bits beside the eight window pixels, one
-stage after the rotator. In the compare stage, pixel i of a valid read (a
-search compare or a first compare, killed or not) is checked when its limit
-bit is set. These are exactly the pixels that the compare counts. A read is
-issued only once the source words that it compares have been committed, and
-a window pixel lies before the source pixel that it is compared with, so a
-pixel inside the limit that lies in the current slot has been written before
-the read. The left slot is read only when the CTU has a left CTU, all of
-whose words have been written. An RTL assertion checks the current slot's
-case on every issue. Pixels outside the limit can lie in words that were
-never written, for example past the last word of a slot, and are not
-checked. The eight checks are formed in the compare stage, their OR is
-registered, and the parity flag in the core is set the cycle after that. The check feeds nothing in the compare loop, so
-the loop and the cycle count are unchanged.
+stage after the rotator. In the compare stage, pixel i of every issued read (a
+search compare or a first compare, also one whose search was cancelled after
+its issue) is checked when its limit bit is set. These are exactly the pixels
+that the compare counts. A read is issued only once the source words that it
+compares have been committed, and a window pixel lies before the source pixel
+that it is compared with, so a pixel inside the limit that lies in the current
+slot has been written before the read. The left slot is read only when the CTU
+has a left CTU, all of whose words have been written. An RTL assertion checks
+the current slot's case on every issue. Pixels outside the limit can lie in
+words that were never written, for example past the last word of a slot, and
+are not checked. The eight checks are formed in the compare stage, their OR is
+registered, and the parity flag in the core is set the cycle after that. The
+check feeds nothing in the compare loop, so the loop and the cycle count are
+unchanged.
 
 A parity error does not change the coding. The compare uses the pixels as
 read, so a string may copy a corrupted pixel, and software should treat the
@@ -714,26 +715,28 @@ CTUs coded since the flag was last cleared as suspect.
 framing flags. It crosses to the register file as a level through a two-flop
 synchronizer, is cleared by writing 1 through the same clear request, which
 gains one bit, and stays set when an error occurs in the cycle of its clear.
-``IRQ_STATUS.ERROR`` reads 1 while any of the three flags is set, so
-``irq`` rises when ``IRQ_ENABLE.ERROR`` is set. A core reset clears the flag.
-An APB reset leaves it set in the core, and it reads 1 again after the reset
-ends, with ``IRQ_ENABLE`` cleared. Parity detects any odd number of flipped
-bits in one pixel and its parity bit, and misses an even number, for example
-two flips in one pixel.
+``IRQ_STATUS.ERROR`` reads 1 while any of the three flags is set, so ``irq``
+rises when ``IRQ_ENABLE.ERROR`` is set. A clear covers every error of its flag
+up to the clear's arrival in the core, at most 10 ``pclk`` periods after the
+write, so software treats as suspect the CTUs not completed when it wrote the
+clear as well. A core reset clears the flag. An APB reset leaves it set in the
+core, and it reads 1 again after the reset ends, with ``IRQ_ENABLE`` cleared.
+Parity detects any odd number of flipped bits in one pixel and its parity bit,
+and misses an even number, for example two flips in one pixel.
 
 15.4 Cost and tests
 -------------------
 
 The change adds 12 trees of 24 inputs on the write side, the rotator's eight
-parity selections, 8 trees of 25 inputs in the compare stage and 15
-registers: eight parity bits in the compare stage, the registered check, the
-flag, its two-flop synchronizer and one bit in each of the three registers of
-the clear request. Synthesis gives 512 cells more than the frozen netlist
-(34,678 against 34,166). The write
+parity selections, 8 trees of 25 inputs in the compare stage and 17 registers:
+eight parity bits in the compare stage, a check valid bit in the read and
+compare stages, the registered check, the flag, its two-flop synchronizer and
+one bit in each of the three registers of the clear request. Synthesis gives
+512 cells more than the frozen netlist (34,678 against 34,166). The write
 trees lie on the macros' data inputs beside the bank select, and the check
 trees sit between two registers, off the compare loop. The cost of parity in
-timing, area and power is given in the parity cost note. The new registers
-are scan flops, each joined into the nearest chain of its clock.
+timing, area and power is given in the parity cost note. The new registers are
+scan flops, each joined into the nearest chain of its clock.
 
 The cases below are tested by the ECO's testbench, with faults planted by the
 window macro's behavioural model as a word is written.
