@@ -116,3 +116,6 @@ SIM_NETLIST_OPT = -nospecify
 SIM_LIBRARY_OPT = -v {path}
 SIM_ARGS        = --simulator "$(SIM_RUN)" --netlist-options="$(SIM_NETLIST_OPT)" \
                   --library-option="$(SIM_LIBRARY_OPT)"
+
+# Builds a testbench binary. The options that follow are Verilator's.
+SIM_BUILD       = $(SIM) verilate
