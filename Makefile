@@ -269,7 +269,7 @@ CI_CHECKS      ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci check-model signoff-function signoff-early
 
-ci: check-model signoff-function flow eqcheck check-floorplan signoff-early
+ci: check-model guard-check signoff-function flow eqcheck check-floorplan signoff-early
 
 check-model:
 	python3 -m model.selftest
@@ -344,3 +344,36 @@ xcheck-rtl:
 xcheck-netlist: $(XCHECK_NETLIST)
 	python3 scripts/xcheck.py --netlist $(XCHECK_NETLIST) --kit-models $(CELL_MODELS) --models $(SIM_MODELS) \
 	    --bench tests/xcheck/xcheck_tb.sv $(SIM_ARGS) --out $(VERIF_DIR)/xcheck/netlist
+
+# ----------------------------------------------------------------------------
+# Compare-thread guard
+# ----------------------------------------------------------------------------
+
+# The bench runs inside a top that counts the cycles in which the guard
+# refuses a younger search, and once more with the guard forced off, when the
+# same vectors must stall.
+GUARD_DIR   = $(BUILD)/guard
+GUARD_BIN   = $(GUARD_DIR)/obj/hawfinch_guard_tb
+GUARD_RUN  ?= +test=frontier +seed=3
+GUARD_CASES ?= tests/cases
+BENCH_FILES := tb/hawfinch_tb_pkg.sv tb/hawfinch_tb.sv
+
+.PHONY: guard-check
+
+$(GUARD_BIN): $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tests/guard/hawfinch_guard_tb.sv
+	@mkdir -p $(GUARD_DIR)
+	$(SIM_BUILD) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module hawfinch_guard_tb \
+	    -Mdir $(GUARD_DIR)/obj -o hawfinch_guard_tb $^ > $(GUARD_DIR)/build.log 2>&1 \
+	    || (tail -20 $(GUARD_DIR)/build.log; exit 1)
+
+guard-check: $(GUARD_BIN)
+	@timeout 300 $(GUARD_BIN) $(GUARD_RUN) +cases=$(GUARD_CASES) +period_ns=1.0 > $(GUARD_DIR)/guard.log 2>&1; \
+	    grep -E '^(guard engaged|BENCH FAIL)' $(GUARD_DIR)/guard.log; \
+	    grep -q '^BENCH PASS' $(GUARD_DIR)/guard.log && ! grep -q 'BENCH FAIL' $(GUARD_DIR)/guard.log \
+	    && grep -q '^GUARD PASS' $(GUARD_DIR)/guard.log \
+	    || { echo "guard-check: FAIL, see $(GUARD_DIR)/guard.log"; exit 1; }
+	@timeout 300 $(GUARD_BIN) $(GUARD_RUN) +cases=$(GUARD_CASES) +guard_off +period_ns=1.0 \
+	    > $(GUARD_DIR)/guard_off.log 2>&1; \
+	    grep -o 'watchdog: no transfer since cycle [0-9]*' $(GUARD_DIR)/guard_off.log \
+	    || { echo "guard-check: FAIL, the vectors pass with the guard removed"; exit 1; }
+	@echo "guard-check: PASS"

@@ -178,6 +178,8 @@ module hawfinch_tb;
     bit          ec_done;
     bit          word_mismatch_seen;
     int          ec_run;
+    int          ec_pause_cycles;
+    int          ec_paused_word;
     int          ctus_completed;
     int          ctus_sent;
 
@@ -694,7 +696,15 @@ module hawfinch_tb;
         if (ec_drain) begin
             drain_step();
         end
-        if (ec_drain && drain_phase == DRAIN_TRICKLE) begin
+        if (ec_pause_cycles > 0) begin
+            ec_ready = 1'b0;
+            ec_pause_cycles--;
+        end else if (ec_valid === 1'b1 && word_index != ec_paused_word
+                     && word_lines[word_index][LINE_HOLD +: HOLD_BITS] != 0) begin
+            ec_ready        = 1'b0;
+            ec_paused_word  = word_index;
+            ec_pause_cycles = int'(word_lines[word_index][LINE_HOLD +: HOLD_BITS]) - 1;
+        end else if (ec_drain && drain_phase == DRAIN_TRICKLE) begin
             ec_ready = drain_cycles % 64 == 0;
         end else if (ec_drain && drain_phase == DRAIN_HOLD) begin
             ec_ready = 1'b0;
@@ -1871,6 +1881,8 @@ module hawfinch_tb;
         ec_hold        = 1'b0;
         ec_done        = 1'b0;
         ec_run         = 0;
+        ec_pause_cycles = 0;
+        ec_paused_word  = -1;
         drain_phase    = DRAIN_IDLE;
         drain_ctu      = 0;
         drain_cycles   = 0;

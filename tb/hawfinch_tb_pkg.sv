@@ -47,10 +47,14 @@ package hawfinch_tb_pkg;
     localparam int BEAT_APB_RESET  = 100;
     localparam int LINE_CTU        = 104;
     localparam int LINE_EPOCH      = 112;
+    localparam int LINE_HOLD       = 116;
     localparam int LINE_VALID      = 127;
 
     // Expected word lines, numbered like the beats
     localparam int WORD_LAST       = 64;
+
+    // Held words: ec_ready stays low this many cycles once the word is offered
+    localparam int HOLD_BITS       = 10;
 
     // Configuration lines, one for each coded CTU
     localparam int CONFIG_CTRL     = 32;
