@@ -592,6 +592,14 @@ module hawfinch_tb;
                 recon_valid = 1'b0;
                 repeat (gap) @(negedge clk);
             end
+
+            // A late reconstruction waits until the next CTU is being searched
+            if (line[LINE_HOLD +: HOLD_BITS] != 0) begin
+                while (epoch == core_epoch && !source_reached(line_ctu(line) + 1, int'(line[LINE_HOLD +: HOLD_BITS]))) begin
+                    recon_valid = 1'b0;
+                    @(negedge clk);
+                end
+            end
             if (epoch != core_epoch) begin
                 continue;
             end
@@ -612,6 +620,10 @@ module hawfinch_tb;
             index++;
         end
     endtask
+
+    function automatic bit source_reached(int ctu, int beats);
+        return source_done > ctu || (source_ctu == ctu && source_beats >= beats);
+    endfunction
 
     task automatic recon_accept(int index);
         logic [127:0] line;
@@ -647,6 +659,10 @@ module hawfinch_tb;
                 recon_pixels[ctu][p] = line[95:72];
             end
             ctu_recon_cycle[ctu] = int'(cycle);
+            if (ctu + 1 < MAX_CTUS && ctu_started[ctu + 1]) begin
+                $display("reconstruction of CTU %0d complete %0d cycles after the first beat of CTU %0d",
+                         ctu, int'(cycle) - ctu_first_cycle[ctu + 1], ctu + 1);
+            end
             recon_beats = 0;
             recon_ctu   = ctu + 1;
             recon_done  = ctu + 1;

@@ -53,7 +53,9 @@ package hawfinch_tb_pkg;
     // Expected word lines, numbered like the beats
     localparam int WORD_LAST       = 64;
 
-    // Held words: ec_ready stays low this many cycles once the word is offered
+    // Held beats and words. A reconstructed beat waits until the next CTU
+    // has this many source beats accepted, and ec_ready stays low this many
+    // cycles once the word is offered.
     localparam int HOLD_BITS       = 10;
 
     // Configuration lines, one for each coded CTU

@@ -3,6 +3,7 @@
 # make_cases.py : testbench vectors from the reference model
 # ============================================================================
 
+import copy
 import random
 import sys
 from dataclasses import dataclass, replace
@@ -66,6 +67,7 @@ class Case:
         self.configs = []
         self.held = set()
         self.checks = {}
+        self.late = {}
         self.word_holds = {}
 
     def add(self, pixels, row_start=False, epoch=0, recon=None):
@@ -81,6 +83,12 @@ class Case:
 
     def first_beat(self, ctu):
         return next(beat for beat in self.source if beat.ctu == ctu)
+
+    def arrive_late(self, ctu, beats):
+        """The reconstruction of this CTU waits until the next CTU has this many source beats."""
+        framed_ctus(self.recon)
+        next(beat for beat in self.recon if beat.ctu == ctu).hold = beats
+        self.late[ctu] = beats
 
     def hold_word(self, ctu, position, cycles):
         """The entropy coder stops for these cycles at the word holding this position's element."""
@@ -104,7 +112,10 @@ class Case:
                 index = offset + number
                 if index > offset:
                     self.place_reconstruction(encoder, index, sources, recons, offset)
-                result = encoder.encode(ctu, self.configs[index])
+                if index - 1 in self.late:
+                    result = self.encode_either_way(encoder, index, ctu, recons[index - 1 - offset].pixels)
+                else:
+                    result = encoder.encode(ctu, self.configs[index])
                 if index in self.checks:
                     self.checks[index](result, encoder)
                 hold = self.word_hold(result)
@@ -113,6 +124,22 @@ class Case:
                                   hold[1] if position == hold[0] else 0))
             offset += len(sources)
         return words
+
+    def encode_either_way(self, encoder, index, ctu, recon):
+        """Code a CTU whose left reconstruction arrives while it is searched.
+
+        Only pixels whose source and reconstructed values both miss every
+        compare of the CTU may differ, so the syntax must come out the same
+        with the left slot before and after the write.
+        """
+        written = copy.deepcopy(encoder)
+        written.write_reconstruction(index - 1, recon)
+        expected = written.encode(ctu, self.configs[index]).words
+        result = encoder.encode(ctu, self.configs[index])
+        if result.words != expected:
+            raise ValueError(f"{self.name}: CTU {index} depends on when its left reconstruction arrives")
+        encoder.write_reconstruction(index - 1, recon)
+        return result
 
     def word_hold(self, result):
         """Word number and cycles of the entropy-coder stop in this CTU."""
@@ -132,7 +159,7 @@ class Case:
         if previous >= len(recons) or not self.configs[index - 1].recon_enable:
             return
         pixels = recons[previous].pixels
-        if pixels == sources[previous].pixels:
+        if pixels == sources[previous].pixels or index - 1 in self.late:
             return
         has_left = not sources[previous + 1].row_start
         if has_left and not self.first_beat(index).wait_recon:
@@ -379,6 +406,18 @@ def check_guarded(guarded):
     return check
 
 
+def late_pair(seed, spacing=61):
+    """A CTU, a reconstruction that differs from it, and the CTU coded after it."""
+    rng = random.Random(seed)
+    pixels = workload(seed, [2])[0]
+    used = set(pixels)
+    recon = list(pixels)
+    following = list(pixels)
+    for q in range(17, CTU_PIXELS, spacing):
+        pixels[q], recon[q], following[q] = fresh_pixels(rng, used, 3)
+    return pixels, recon, following
+
+
 def lossy(pixels, seed):
     """A reconstruction with small errors, as a lossy loop would return."""
     rng = random.Random(seed)
@@ -480,8 +519,17 @@ def case_recon():
     case.add(planted.next_source, recon=lossy(planted.next_source, len(ctus)))
     case.checks = {len(ctus): check_tie(planted), len(ctus) + 1: check_hidden(planted)}
     enables += [1, 1]
-
     case.wait_for_reconstructions(range(1, len(enables)))
+
+    # A reconstruction that differs and lands while the next CTU is searched.
+    # The next CTU repeats the source with a third colour in those places, so
+    # its compares stop there whichever colour the left slot holds.
+    late = len(enables)
+    pixels, recon, following = late_pair(16)
+    case.add(pixels, row_start=True, recon=recon)
+    case.add(following)
+    case.arrive_late(late, 128)
+    enables += [1, 1]
     case.configs = [replace(DEFAULT, recon_enable=enable) for enable in enables]
     return case
 
