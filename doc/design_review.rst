@@ -264,8 +264,15 @@ the testbench (``test=NAME``) and of the records in runs/.
      - high
      - The last free thread goes to a younger search only while the oldest
        live search holds one (section 8.1).
-     - None: no run reaches the case with the final schedule, so the guard
-       is not shown to be needed by a test.
+     - ``test=frontier``: its last CTU sets a depth of 16 by register and
+       stops the entropy coder before a position whose search walks twelve
+       entries that it skips, while the searches at p + 1 and p + 2 compare
+       long copies. The guard check (``make guard-check``) counts the cycles
+       in which the guard refuses a younger search (133 in that run, 40 with
+       the lookahead full, and every other run engages it too) and shows the
+       same vectors stalling with the guard forced off, three younger
+       compares waiting at the full lookahead. The run checks the syntax
+       against the model.
    * - R30
      - The order on a window bank of a source beat, a reconstructed word
        that has waited four cycles and the reserved first compare was not
@@ -275,3 +282,20 @@ the testbench (``test=NAME``) and of the records in runs/.
        compare, then a waiting reconstructed word, then search reads.
      - ``test=frontier`` and ``test=recon`` under source and
        reconstruction gaps.
+   * - R31
+     - No run sent a reconstruction that differs from the source after the
+       next CTU's first beat, so the free order of reconstructed writes and
+       compare reads was never run, and the specification did not say when
+       such a case stays exact.
+     - low
+     - Section 7.3 gives the case that stays exact: every pixel that differs
+       holds, in the source and in the reconstruction, values that the next
+       CTU does not contain.
+     - ``test=recon``: in its last two CTUs the reconstruction of the first
+       differs at 67 pixels and completes about 3,600 cycles after the
+       second starts, while it is searched. The second CTU repeats the first
+       with a third value at those pixels, 15 of its strings from the left
+       slot stop at one of them, and its syntax equals the model's, which is
+       the same with the write before and after. Left out: which words a
+       compare read before their write, and differing pixels whose values
+       the next CTU contains, for which the bench has no expected syntax.

@@ -285,6 +285,12 @@ reconstruction equals the source, or has arrived in full before the next
 CTU's first source beat. Otherwise a compare can read some words of the left
 slot before and some after their reconstruction is written.
 
+A reconstruction that arrives later still leaves the syntax exact when
+every pixel in which it differs from the source holds, in the source and in
+the reconstruction, values that the next CTU does not contain. Every compare
+then stops at such a pixel whichever value it reads, and the link tables do
+not depend on the window.
+
 8. Units and pipeline
 =====================
 

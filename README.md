@@ -56,12 +56,15 @@ and trying hand-made copies, three cannot change the syntax, one shows only
 in four-state simulation, and three change no value at the ports (a FIFO
 pointer bit that is never used, a flag that is written before it is read,
 and the reset value of a toggling handshake). None of this is proved. The
-bench cannot see the 10-cycle first-compare bound or the compare-thread
-guard, which RTL assertions check instead, and no run reaches the hang that
-the guard prevents. A reconstruction that differs from the source and
-arrives after the next CTU starts (order free) is not tested. Sign-off
-charges each macro at its Liberty power plus the power stated for it, more
-than twice the stated macro power, so the drop figure is conservative.
+bench cannot see the 10-cycle first-compare bound, which an RTL assertion
+checks. The compare-thread guard is seen only by `make guard-check`, which
+counts its cycles from outside the bench and shows the `test=frontier`
+vectors stalling without it. A reconstruction that differs from the source
+and arrives after the next CTU starts is tested only where the differing
+values miss every compare of that CTU, so that the specification defines
+the syntax. Sign-off charges each macro at its Liberty power plus the power
+stated for it, more than twice the stated macro power, so the drop figure
+is conservative.
 
 ## Using the repository
 
@@ -75,10 +78,10 @@ The test command, which CI runs from a clean checkout, is:
 
     bash .ci/run
 
-It runs the model's self-test, `signoff run` on the lock, design, bench,
-coverage and mutants, the flow through global placement, the equivalence proofs of the
-placed netlist, the floorplan check and an early sign-off run on the placed
-design. The main targets of the Makefile are listed below.
+It runs the model's self-test, the guard check, `signoff run` on the lock,
+design, bench, coverage and mutants, the flow through global placement, the
+equivalence proofs of the placed netlist, the floorplan check and an early
+sign-off run on the placed design. The main targets of the Makefile are listed below.
 
 | Target | Result |
 |---|---|
@@ -88,6 +91,7 @@ design. The main targets of the Makefile are listed below.
 | `make signoff` | the layout, then the whole sign-off and the project's own checks |
 | `make scan-shift` | a pattern shifted through every scan chain of the netlist |
 | `make xcheck` | four-state check that no control output is unknown after reset |
+| `make guard-check` | cycles in which the compare-thread guard refuses a younger search, and a stall with the guard removed |
 | `make check-floorplan` | the placed design held to the floorplan targets |
 
 `build/` holds every result and is never committed. The specification is in
