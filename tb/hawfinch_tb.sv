@@ -178,6 +178,8 @@ module hawfinch_tb;
     bit          ec_done;
     bit          word_mismatch_seen;
     int          ec_run;
+    int          ec_pause_cycles;
+    int          ec_paused_word;
     int          ctus_completed;
     int          ctus_sent;
 
@@ -590,6 +592,14 @@ module hawfinch_tb;
                 recon_valid = 1'b0;
                 repeat (gap) @(negedge clk);
             end
+
+            // A late reconstruction waits until the next CTU is being searched
+            if (line[LINE_HOLD +: HOLD_BITS] != 0) begin
+                while (epoch == core_epoch && !source_reached(line_ctu(line) + 1, int'(line[LINE_HOLD +: HOLD_BITS]))) begin
+                    recon_valid = 1'b0;
+                    @(negedge clk);
+                end
+            end
             if (epoch != core_epoch) begin
                 continue;
             end
@@ -610,6 +620,10 @@ module hawfinch_tb;
             index++;
         end
     endtask
+
+    function automatic bit source_reached(int ctu, int beats);
+        return source_done > ctu || (source_ctu == ctu && source_beats >= beats);
+    endfunction
 
     task automatic recon_accept(int index);
         logic [127:0] line;
@@ -645,6 +659,10 @@ module hawfinch_tb;
                 recon_pixels[ctu][p] = line[95:72];
             end
             ctu_recon_cycle[ctu] = int'(cycle);
+            if (ctu + 1 < MAX_CTUS && ctu_started[ctu + 1]) begin
+                $display("reconstruction of CTU %0d complete %0d cycles after the first beat of CTU %0d",
+                         ctu, int'(cycle) - ctu_first_cycle[ctu + 1], ctu + 1);
+            end
             recon_beats = 0;
             recon_ctu   = ctu + 1;
             recon_done  = ctu + 1;
@@ -694,7 +712,15 @@ module hawfinch_tb;
         if (ec_drain) begin
             drain_step();
         end
-        if (ec_drain && drain_phase == DRAIN_TRICKLE) begin
+        if (ec_pause_cycles > 0) begin
+            ec_ready = 1'b0;
+            ec_pause_cycles--;
+        end else if (ec_valid === 1'b1 && word_index != ec_paused_word
+                     && word_lines[word_index][LINE_HOLD +: HOLD_BITS] != 0) begin
+            ec_ready        = 1'b0;
+            ec_paused_word  = word_index;
+            ec_pause_cycles = int'(word_lines[word_index][LINE_HOLD +: HOLD_BITS]) - 1;
+        end else if (ec_drain && drain_phase == DRAIN_TRICKLE) begin
             ec_ready = drain_cycles % 64 == 0;
         end else if (ec_drain && drain_phase == DRAIN_HOLD) begin
             ec_ready = 1'b0;
@@ -1871,6 +1897,8 @@ module hawfinch_tb;
         ec_hold        = 1'b0;
         ec_done        = 1'b0;
         ec_run         = 0;
+        ec_pause_cycles = 0;
+        ec_paused_word  = -1;
         drain_phase    = DRAIN_IDLE;
         drain_ctu      = 0;
         drain_cycles   = 0;
