@@ -116,3 +116,13 @@ named in the last column give the cause and the fix.
      - 0
      - 7,805
      - Sign-off of the frozen RTL
+   * - 11
+     - whole sign-off from a clean checkout, outline goal in the limits,
+       SIGNOFF PASS
+     - +65.6
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 7,805
+     - Sign-off with the frozen outline
