@@ -663,6 +663,26 @@ compare loop at 1.0 GHz, and avoids the two-cycle first operand that C = 16
 needs. Nothing is added to reach a size. SLVT cells are limited to 25% of the
 total.
 
+The corrected size counts the cells after synthesis. The frozen RTL gives
+34,166 cells there, of which 10,342 are flip-flops and 1,557 clock gates. The
+layout adds scan, the clock trees and repair, and its final netlist holds
+45,541 cells (run 11), made up as given in the table below, with 13,000 taps
+besides.
+
+=====================  =======
+Kind                   Cells
+=====================  =======
+Logic                  22,429
+Scan flip-flops        10,342
+Clock gates            1,557
+Lockup latch           1
+Clock tree buffers     2,548
+Hold buffers           2,423
+Repair buffers         5,864
+Port buffers           377
+Total                  45,541
+=====================  =======
+
 15. Window parity ECO
 =====================
 
