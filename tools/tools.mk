@@ -116,3 +116,11 @@ SIM_NETLIST_OPT = -nospecify
 SIM_LIBRARY_OPT = -v {path}
 SIM_ARGS        = --simulator "$(SIM_RUN)" --netlist-options="$(SIM_NETLIST_OPT)" \
                   --library-option="$(SIM_LIBRARY_OPT)"
+
+# ----------------------------------------------------------------------------
+# Hold buffer counts in the stage logs
+# ----------------------------------------------------------------------------
+
+# Lines of the clock, routing and routed-design logs that count the hold
+# buffers added, each with the count as its one group.
+HOLD_LOG_PATTERNS := {Inserted ([0-9]+) hold buffers} {^Hold repaired: ([0-9]+) buffers}
