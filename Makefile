@@ -315,6 +315,29 @@ signoff: gds views check-floorplan clock-report feed-points
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 
 # ----------------------------------------------------------------------------
+# Hold buffers by class
+# ----------------------------------------------------------------------------
+
+# The final database timed at SS and FF with the sign-off's extracted parasitics.
+# HOLD_BUILD can name another build folder, which is only read.
+HOLD_BUILD      ?= $(BUILD)
+HOLD_DB         ?= $(HOLD_BUILD)/eco/eco.odb
+HOLD_PARASITICS ?= $(HOLD_BUILD)/signoff/full/parasitics
+HOLD_LOGS       ?= $(HOLD_BUILD)/cts/cts.log $(HOLD_BUILD)/route/route.log $(HOLD_BUILD)/eco/eco.log
+HOLD_DIR         = $(BUILD)/hold
+
+.PHONY: hold-classes
+
+hold-classes:
+	@mkdir -p $(HOLD_DIR)
+	INPUT_DB=$(HOLD_DB) PARASITICS_DIR=$(HOLD_PARASITICS) SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
+	    HOLD_LOGS="$(HOLD_LOGS)" HOLD_LOG_PATTERNS='$(HOLD_LOG_PATTERNS)' STAGE_DIR=$(HOLD_DIR) \
+	    $(RUN_LAYOUT) scripts/hold_classes.tcl > $(HOLD_DIR)/hold_classes.log 2>&1 \
+	    || (grep -E '^(Error|\[ERROR)' $(HOLD_DIR)/hold_classes.log; exit 1)
+	@grep -A8 -E '^Class ' $(HOLD_DIR)/hold_classes.log
+	@grep -E '^Hold classes:' $(HOLD_DIR)/hold_classes.log
+
+# ----------------------------------------------------------------------------
 # Scan shift and four-state checks
 # ----------------------------------------------------------------------------
 
