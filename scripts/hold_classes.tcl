@@ -103,7 +103,9 @@ foreach log $::env(HOLD_LOGS) {
         }
     }
 }
-if {$logged != [llength $buffers]} {
+# Setup repair of a later stage can take out a few hold buffers, but a
+# database can hold no more of them than the logs count.
+if {[llength $buffers] > $logged} {
     error "[llength $buffers] hold buffers in the database, $logged in the logs"
 }
 
