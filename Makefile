@@ -110,7 +110,7 @@ $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha
 cts: $(CTS_DIR)/cts.odb
 
 LATE_SCRIPTS := $(LAYOUT_SCRIPTS) flow/modes.tcl flow/late_checks.tcl
-CTS_INPUTS   := $(LATE_SCRIPTS) flow/cts.tcl
+CTS_INPUTS   := $(LATE_SCRIPTS) flow/cts.tcl flow/scan_order.tcl
 
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/place.odb FORCE
 	@$(STAMP) $@ $(PLACE_DIR)/place.odb $(SDC_FUNC) $(SDC_SHIFT) $(CTS_INPUTS) \

@@ -264,6 +264,15 @@ foreach entry $macro_clocks {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains in leaf order
+# ----------------------------------------------------------------------------
+
+# The chains were stitched by placement before the tree existed, and 80% of
+# their links joined two leaves. A scan link has about 23 ps at FF against
+# skew, so two fifths of the hold buffers served such links.
+source flow/scan_order.tcl
+
+# ----------------------------------------------------------------------------
 # Timing repair against the tree
 # ----------------------------------------------------------------------------
 
