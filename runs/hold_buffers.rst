@@ -31,7 +31,10 @@ Routed design        1                1
 Total                2,423            2,423
 ===================  ===============  ===============
 
-The script fails on a bad input. The runs below gave these errors.
+A database may hold fewer buffers than its logs count, since setup repair on
+routes can remove a few (three in the leaf-order trial of section 4.2), but
+never more. The script fails on a bad input. The runs below gave these
+errors.
 
 .. code-block:: text
 
@@ -179,63 +182,106 @@ The estimates read the scan links and SRAM inputs, which hold 70% of the
 buffers, within about 1 ps of extraction. The 15 ps by which global routes
 read hold worse holds only for the shift-only crossings (40 endpoints).
 
-4. Clock-stage margin
-=====================
+4. Trials
+=========
+
+4.1 Clock-stage margin
+----------------------
 
 Since most scan buffers serve links with 0 to 10 ps of bare slack, the
-clock-tree stage's hold margin was cut from 10 to 5 ps, the routed-design
-stage's margin of 4 ps staying in place. The placed database of run 10 was
-copied and the clock-tree, routing and routed-design stages were run on it
-with 4 threads. The change in ``flow/config.tcl`` was the one below.
+clock-tree stage's hold margin was cut from 10 to 5 ps first (``set
+HOLD_MARGIN 5`` in ``flow/config.tcl``), the routed-design stage's margin of
+4 ps staying in place. The placed database of run 10 was copied and the
+clock-tree, routing and routed-design stages were run on it with 4 threads.
+The clock-tree stage with the margin of 10 ps and 4 threads repeated run 10's
+figures exactly, so run 10 serves as the reference.
+
+The margin removed 130 buffers (5%), far fewer than the 686 scan buffers on
+links with 0 to 10 ps of bare slack, and the extracted setup slack fell by
+9.6 ps. The bare slack takes off only the buffers' cell delay, while hold
+repair inserts whole buffers of about 11 ps, so the count that a margin
+saves cannot be read from the table of section 2.2. The change was not kept.
+
+4.2 Scan chains in leaf order
+-----------------------------
+
+The cause of the scan class lies in the order of the chains, which are
+stitched before the tree is built. The clock-tree stage now reorders them
+once the tree exists (``flow/scan_order.tcl``, sourced by
+``flow/cts.tcl``). Between lockup latches, the flops of each chain are
+grouped by the net on their clock pin, and the groups follow one another in
+the order of their mean place in the old chain. The last flop of each run
+keeps its place, so the lockup latches keep their clocks and no chain ends
+on a synchronizer's first stage. The stage log gives the links between
+leaves.
 
 .. code-block:: text
 
-   -set HOLD_MARGIN             10
-   +set HOLD_MARGIN             5
+   Scan order: 10342 flops reordered, links between leaves 8304 before, 2936 after
 
-The same stages with the margin of 10 ps and 4 threads repeated run 10's
-clock-tree figures exactly, so run 10 serves as the reference. The flow's
-own figures are given below (hold in both modes, setup at SS).
+The same stages were run as in section 4.1, and then the finishing stage,
+the scan shift check and the sign-off's slack check (``--only slack``) on the
+result. Every chain shifted (``scan_shift: PASS, 16 of 16 chains shift
+correctly``), and the slack check passed. The figures of the three runs are
+given below, with hold in both modes and setup at SS. The flow's figures for
+the trials come from its own extraction.
 
-===============================  ==============  ==============
-Figure                           Run 10          Margin 5 ps
-===============================  ==============  ==============
-Hold buffers, clock tree         2,406           2,286
-Hold buffers, routing            16              5
-Hold buffers, routed design      1               2
-Hold buffers, all                2,423           2,293
-Setup WNS, clock tree            +52.3 ps        +59.4 ps
-Hold WNS, clock tree             +8.4 ps         +6.9 ps
-Setup WNS, global route          -51.6 ps        -27.2 ps
-Hold WNS, global route           -6.8 ps         -3.1 ps
-Setup WNS, routing repair        +17.5 ps        +17.9 ps
-Hold WNS, routing repair         -5.6 ps         -0.8 ps
-Setup WNS, extracted             +60.9 ps        +51.3 ps
-Hold WNS, extracted, final       +4.4 ps         +4.0 ps
-Cell area, routing repair        7,804.5 um2     7,794.3 um2
-Router, antenna violations       0, 0            0, 0
-===============================  ==============  ==============
+===============================  ============  ============  ============
+Figure                           Run 10        Margin 5 ps   Leaf order
+===============================  ============  ============  ============
+Hold buffers, clock tree         2,406         2,286         1,731
+Hold buffers, routing            16            5             11
+Hold buffers, routed design      1             2             1
+Hold buffers in the layout       2,423         2,293         1,740
+Setup WNS, clock tree            +52.3 ps      +59.4 ps      +43.6 ps
+Hold WNS, clock tree             +8.4 ps       +6.9 ps       +3.6 ps
+Setup WNS, global route          -51.6 ps      -27.2 ps      -43.1 ps
+Hold WNS, global route           -6.8 ps       -3.1 ps       -13.1 ps
+Setup WNS, routing repair        +17.5 ps      +17.9 ps      +24.8 ps
+Hold WNS, routing repair         -5.6 ps       -0.8 ps       -0.0 ps
+Setup WNS, extracted             +60.9 ps      +51.3 ps      +37.8 ps
+Hold WNS, extracted, final       +4.4 ps       +4.0 ps       +4.4 ps
+Setup slack, sign-off            +65.6 ps      not run       +44.2 ps
+Hold slack, sign-off             +4.2 ps       not run       +3.7 ps
+Cell area, routing repair        7,804.5 um2   7,794.3 um2   7,752.5 um2
+Router, antenna violations       0, 0          0, 0          0, 0
+===============================  ============  ============  ============
 
-Global route wrote no overflow in either run. The margin removed 130
-buffers (5%), far fewer than the 686 scan buffers on links with 0 to 10 ps
-of bare slack, and the extracted setup slack fell by 9.6 ps. The bare slack
-takes off only the buffers' cell delay, while hold repair inserts whole
-buffers of about 11 ps against its own view of the wires, so the count of
-buffers that a margin saves cannot be read from the table of section 2.2.
-The change was not kept.
+Global route wrote no overflow in any run. The hold buffers of the
+leaf-order layout by class, from ``make hold-classes`` with the trial's own
+parasitics, are given below against run 10.
 
-The cause that lies in the flow is the order of the chains. They are
-stitched before the tree is built, and every served link joins two leaves.
-Stitching them again after the tree, in leaf order within each stripe, would
-put most links on one leaf net, where both flops take the clock from one
-buffer.
+=============  ============  ============  ============  ============
+Class          Buffers       Buffers       Endpoints     Endpoints
+               run 10        leaf order    run 10        leaf order
+=============  ============  ============  ============  ============
+Scan links     986           280           955           274
+Functional     24            22            24            22
+Shift only     100           126           40            58
+SRAM inputs    727           712           501           497
+Other          586           600           229           229
+Total          2,423         1,740         1,749         1,080
+=============  ============  ============  ============  ============
+
+The scan buffers fell by 706 and the others moved by a few each, so the
+layout has 683 hold buffers (28%) and 52 um2 fewer. The worst setup path
+after the change is functional (``u_hash.link_valid`` to
+``u_engine.u_beat_hold.committed_words[10]``) and touches no scan link, so
+the loss of 21 ps of setup slack most likely comes from the other course
+that repair took, not from the chains. No second run confirmed that. The change
+was kept.
 
 5. Not checked
 ==============
 
-* The margin trial was not signed off. Its figures are the flow's, from its
-  own extraction.
+* The margin trial was not signed off. Its figures are the flow's.
+* Of the leaf-order layout only the slack check of sign-off was run, with
+  the scan shift check. The other sign-off checks, equivalence and the
+  four-state check were not.
 * The slack without buffers is an estimate. No buffer was removed and timed
   again.
-* Restitching the chains by leaf was not tried, and the share of all scan
-  links, served or not, that join two leaves was not counted.
+* Whether the setup loss of the leaf-order run repeats was not tried, for
+  example with a second placement.
+* The SRAM inputs (712 buffers) and input ports (588) are now most of the
+  buffers. Their causes lie in the SRAM views' hold time and the ports'
+  minimum input delay of 0, and neither was changed.

@@ -116,3 +116,12 @@ named in the last column give the cause and the fix.
      - 0
      - 7,805
      - Sign-off of the frozen RTL
+   * - 11
+     - sign-off slack check, scan chains in leaf order
+     - +44.2
+     - 0
+     - +3.7
+     - 0
+     - 0 (router)
+     - 7,752
+     - Hold buffers of the layout
