@@ -119,3 +119,11 @@ SIM_ARGS        = --simulator "$(SIM_RUN)" --netlist-options="$(SIM_NETLIST_OPT)
 
 # Builds a testbench binary. The options that follow are Verilator's.
 SIM_BUILD       = $(SIM) verilate
+
+# ----------------------------------------------------------------------------
+# Hold buffer counts in the stage logs
+# ----------------------------------------------------------------------------
+
+# Lines of the clock, routing and routed-design logs that count the hold
+# buffers added, each with the count as its one group.
+HOLD_LOG_PATTERNS := {Inserted ([0-9]+) hold buffers} {^Hold repaired: ([0-9]+) buffers}
