@@ -10,8 +10,8 @@ Hawfinch-SME plan review
 ===========
 
 The plan was read against the customer's requirements by working concrete
-cases through it, and the change to three job slots was reviewed the same
-way. Each finding below was shown with a failing case and led to a change of
+cases through it, and the change to three job slots and the window parity
+ECO (rows R32 to R35) were reviewed the same way. Each finding below was shown with a failing case and led to a change of
 the plan or the specification. The table gives the case, its
 severity, the fix, and the test or run that covers it. Run names are those of
 the testbench (``test=NAME``) and of the records in runs/.
@@ -299,3 +299,79 @@ the testbench (``test=NAME``) and of the records in runs/.
        the same with the write before and after. Left out: which words a
        compare read before their write, and differing pixels whose values
        the next CTU contains, for which the bench has no expected syntax.
+   * - R32
+     - The parity ECO changed only the RTL. The testbench treated
+       ``ERROR_STATUS`` bit 2 as undefined, the workload run never read it,
+       and the window model started at zero, which has even parity, so no
+       case of section 15.4 could fail.
+     - high
+     - The ECO's testbench patch reads bit 2 in every run, its window model
+       starts from random contents and plants faults by plusarg, and the
+       cases of section 15.4 are folded into the twelve runs.
+     - The ECO's testbench: ``test=errors``, ``test=core_reset``,
+       ``test=apb_reset`` and ``test=config`` plant faults, every run reads
+       the flag and prints ``FIGURE parity_false``, and the four fault runs
+       fail on the frozen RTL with ``parity_missed`` 1.
+   * - R33
+     - A read whose search is cancelled in the cycle after its issue was
+       dropped at the compare stage and its pixels were not checked, while
+       section 15.2 asked for every read, killed or not. The workload had
+       1,043 such reads.
+     - low
+     - The check runs on every issued read, with a valid bit of its own
+       through the read and compare stages that ignores cancels (two
+       registers).
+     - None beyond the runs of R32: no run plants a fault that only a
+       cancelled read reaches, so the added valid bit rests on the
+       review's count of such reads.
+   * - R34
+     - An error that occurs after software has read a flag and before its
+       clear reaches the core is cleared with it and raises nothing more,
+       while the interface said that errors are never lost.
+     - low
+     - The interface and section 15.3 state that a clear covers every
+       error of its flag up to its arrival in the core, at most 10
+       ``pclk`` periods after the write, and that software treats the CTUs
+       not completed when it wrote the clear as suspect too.
+     - None: a documentation fix. The same rule holds for the framing
+       flags, whose set and clear races ``test=errors`` covers.
+   * - R35
+     - The integration notes, the specification and the README described
+       ECO deliverables (the ECO layout, its views, its sign-off
+       configuration and the parity cost note) before they existed.
+     - medium
+     - They landed with the ECO, and the README lists what is open.
+     - The ECO's sign-off configuration, its whole run and ``make views``
+       of both layouts, recorded in the run table.
+
+2. Parity ECO cases without a fault
+===================================
+
+The review of the parity ECO also worked the cases below through the
+specification and the RTL patch and found no fault in them. Each was run in
+simulation with a window model that fills unwritten words with odd parity
+and flips chosen bits as a word is written.
+
+* Every window write (source beat, held beat, reconstructed word, padding
+  beats) carries the parity of the data it writes, and no other path writes
+  the window banks.
+* Parity bit 96 + j goes with pixel j through the rotator, and the check
+  covers the 24 bits of the pixel and its parity bit.
+* No checked pixel lies in a word never written since the last core reset:
+  in the current slot by the committed-word count, in the left slot because
+  it is read only after a whole CTU, and past a slot's end because those
+  pixels lie outside the limit. All twelve runs pass with odd-parity
+  unwritten words and the flag never set.
+* A reconstructed write racing a read leaves whole words with matching
+  parity either way.
+* Every pixel that feeds a compare result is checked.
+* One flipped data or parity bit in a pixel read later sets the flag, and a
+  flip in a word never read does not.
+* A flag set in the cycle of its clear stays set, the flag crosses to
+  ``pclk`` through one synchronizer, the clear request is widened in all
+  three of its registers, and the interrupt is a level OR of the three flags.
+* A core reset alone clears the flag and the check. An APB reset alone keeps
+  the flag, which reads 1 after the release with ``IRQ_ENABLE`` cleared.
+* The check sits between the compare register and its own register, off
+  the compare loop, and the syntax and the cycle count of every run are
+  unchanged.
