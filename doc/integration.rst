@@ -80,8 +80,8 @@ Macro                   Count  Use
 
 ``clk`` (1.0 GHz) and ``pclk`` (100 MHz) are asynchronous to each other, and
 all crossings between them are inside the block. The insertion delays of the
-block's trees at SS (run 10 of the run table) are 310 ps for ``clk`` and 324 ps
-for ``pclk``, with 31 ps of skew. The chip balances its clock to the port
+block's trees at SS (run 13 of the run table) are 311 ps for ``clk`` and 320 ps
+for ``pclk``, with 32 ps of skew. The chip balances its clock to the port
 registers with these latencies, which the timing models carry.
 
 ``rst_n`` and ``presetn`` are asynchronous, active low, and must each be held
@@ -127,8 +127,8 @@ APB and ``irq``        ``pclk``    5 ns            ``func``
 Scan ports             10 ns       4 ns            ``shift``
 =====================  ==========  ==============  ==========================
 
-The port registers lie within 13.3 ps of the mean arrival of their clock at
-SS (run 10).
+The port registers lie within 13.9 ps of the mean arrival of their clock at
+SS (run 13).
 
 7. Scan and test mode
 =====================
@@ -145,12 +145,12 @@ functional operation. It also drives the test enable of every clock gate.
 8. Power
 ========
 
-The block draws 132.9 mW at SS on the workload (run 10), of which the macros
+The block draws 132.9 mW at SS on the workload (run 13), of which the macros
 take 121 mW with the power that the limits add to each macro. Its grid ends
 in ``VDD`` and ``VSS`` straps on M9, 1.6 um wide at a 5.4 um pitch. The chip
 must feed each rail at points no more than 30 um apart on those straps,
 alternating ``VDD`` and ``VSS``, as sign-off did. The static drop inside the
-block at those feeds is 2.07% on ``VDD`` and 2.06% on ``VSS`` at SS (run 10),
+block at those feeds is 2.07% on ``VDD`` and 2.06% on ``VSS`` at SS (run 13),
 of the 2.5% that the specification allows, so the chip's own grid up to the
 feed points must stay within the remaining 0.43% (2.7 mV). Note that this
 drop was computed at more than twice the macro power stated in the

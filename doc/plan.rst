@@ -666,21 +666,21 @@ total.
 The corrected size counts the cells after synthesis. The frozen RTL gives
 34,166 cells there, of which 10,342 are flip-flops and 1,557 clock gates. The
 layout adds scan, the clock trees and repair, and its final netlist holds
-45,541 cells (run 11), made up as given in the table below, with 13,000 taps
+44,786 cells (run 13), made up as given in the table below, with 13,000 taps
 besides.
 
 =====================  =======
 Kind                   Cells
 =====================  =======
-Logic                  22,429
+Logic                  22,437
 Scan flip-flops        10,342
 Clock gates            1,557
 Lockup latch           1
 Clock tree buffers     2,548
-Hold buffers           2,423
-Repair buffers         5,864
+Hold buffers           1,740
+Repair buffers         5,784
 Port buffers           377
-Total                  45,541
+Total                  44,786
 =====================  =======
 
 15. Window parity ECO

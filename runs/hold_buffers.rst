@@ -271,13 +271,40 @@ the loss of 21 ps of setup slack most likely comes from the other course
 that repair took, not from the chains. No second run confirmed that. The change
 was kept.
 
-5. Not checked
+5. Whole sign-off of the leaf order
+===================================
+
+``make signoff`` then ran from a clean checkout of commit c787111 with the
+chains in leaf order (run 13), with the figures record renewed. Every check
+passed, and so did the project's own checks (scan shift through all 16
+chains, four-state check of the RTL and the final netlist, floorplan, clock
+report and views). The main figures against run 11 are given below.
+
+=============================  ============  ============
+Figure                         Run 11        Run 13
+=============================  ============  ============
+Hold buffers                   2,423         1,740
+Cells, final layout            45,541        44,786
+Cell area                      7,804.5 um2   7,752.5 um2
+Setup slack at SS              +65.6 ps      +44.2 ps
+Hold slack                     +4.2 ps       +3.7 ps
+Power at SS, workload          132.94 mW     132.91 mW
+Static drop, VDD and VSS       2.07, 2.06%   2.07, 2.06%
+Verdict                        PASS          PASS
+=============================  ============  ============
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  goals        2 of 2 items passed
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hawfinch: 28 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults, record
+
+6. Not checked
 ==============
 
 * The margin trial was not signed off. Its figures are the flow's.
-* Of the leaf-order layout only the slack check of sign-off was run, with
-  the scan shift check. The other sign-off checks, equivalence and the
-  four-state check were not.
 * The slack without buffers is an estimate. No buffer was removed and timed
   again.
 * Whether the setup loss of the leaf-order run repeats was not tried, for

@@ -135,3 +135,13 @@ named in the last column give the cause and the fix.
      - 0 (router)
      - 7,752
      - Hold buffers of the layout
+   * - 13
+     - whole sign-off from a clean checkout, scan chains in leaf order,
+       record renewed, SIGNOFF PASS
+     - +44.2
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 7,752
+     - Hold buffers of the layout

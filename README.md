@@ -7,31 +7,32 @@ unmatched pixels, and sends the packed syntax to the entropy coder. It is
 built flat in ASAP7 at a 1.0 GHz core clock around 20 SRAM macros, with an
 APB register file on its own clock.
 
-![Final layout of run 11 without wiring: the twenty macros (head banks at the west edge, then the window, source and chain banks), the sensor keep-out left of centre and the placed cells in grey. The pins lie on the west, east and south edges and are too thin to show at this scale.](doc/layout.png)
+![Final layout of run 13 without wiring: the twenty macros (head banks at the west edge, then the window, source and chain banks), the sensor keep-out left of centre and the placed cells in grey. The pins lie on the west, east and south edges and are too thin to show at this scale.](doc/layout.png)
 
 ## Targets and results
 
-The figures below come from run 11 of [runs/runs.rst](runs/runs.rst), a
-`make signoff` from a clean checkout of commit ab6e97d, with the routed
-layout built from the RTL of commit 0465fc3, which gave SIGNOFF PASS (29
-checks passed, five not applicable), and from the project's own checks on
-the same layout.
+The figures below come from run 13 of [runs/runs.rst](runs/runs.rst), a
+`make signoff` from a clean checkout of commit c787111, with the routed
+layout built from the RTL of commit 0465fc3 and the scan chains in clock
+leaf order, which gave SIGNOFF PASS (28 checks passed, six not applicable,
+the figures record renewed), and from the project's own checks on the same
+layout.
 
 | Target | Specification | Result | Verdict |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz, slack >= 0 | +65.6 ps (func and shift, SS, TT, FF) | met |
-| Hold at SS, TT and FF with 8 ps | slack >= 0 | +4.2 ps (func and shift) | met |
-| Port budgets, drivers, loads, uncertainty, derates | as specified | sdc, constrained and clocks checks pass, port skew 13.3 ps at SS | met |
+| Core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz, slack >= 0 | +44.2 ps (func and shift, SS, TT, FF) | met |
+| Hold at SS, TT and FF with 8 ps | slack >= 0 | +3.7 ps (func and shift) | met |
+| Port budgets, drivers, loads, uncertainty, derates | as specified | sdc, constrained and clocks checks pass, port skew 13.9 ps at SS | met |
 | Cycles per CTU, desktop workload at depth 8 | at most 7,800 | 7,660 (slowest CTU 13,997) | met |
 | Static IR drop per rail at SS | at most 2.5% | 2.07% VDD, 2.06% VSS with point feeds at 30 um | met |
 | Die | 1.5:1 at 52%, at most 62,170 um2 from the RTL freeze | 305.37 x 203.58 um (62,167 um2), core 296.73 x 194.94 um, 52.1% sized, 53.4% placed | met |
 | Sensor keep-out, pin sides, macro orientation | as specified | floorplan check clean | met |
 | Signal routing | M1 to M7 | routing check passes, 0 router violations | met |
-| SLVT share | at most 25% | 4.8% of the final netlist's 45,541 cells | met |
+| SLVT share | at most 25% | 5.6% of the final netlist's 44,786 cells | met |
 | Full scan | 16 chains within 10% | 16 chains of 646 or 647 flops, all shift | met |
 | Clock gating | every register group with an enable | 1,557 integrated clock gates, test enable on `scan_en` | met |
-| Clock tree | skew and insertion recorded | `clk` 311 ps mean insertion, 30.1 ps skew at SS; SRAM clock lead 14 to 28 ps | recorded |
-| Size | about 50,000 cells planned, corrected to about 30,000 after synthesis | 34,166 cells after synthesis, which the corrected plan counts; 45,541 in the final layout: 22,429 logic, 10,342 scan flops, 1,557 clock gates, 1 lockup latch, 2,548 clock tree buffers, 2,423 hold buffers, 5,864 repair and 377 port buffers, with 13,000 taps besides | recorded |
+| Clock tree | skew and insertion recorded | `clk` 311 ps mean insertion, 31.6 ps skew at SS; SRAM clock lead 13 to 27 ps | recorded |
+| Size | about 50,000 cells planned, corrected to about 30,000 after synthesis | 34,166 cells after synthesis, which the corrected plan counts; 44,786 in the final layout: 22,437 logic, 10,342 scan flops, 1,557 clock gates, 1 lockup latch, 2,548 clock tree buffers, 1,740 hold buffers, 5,784 repair and 377 port buffers, with 13,000 taps besides | recorded |
 | DRC, LVS, equivalence, gate-level runs, crossings | clean | pass | met |
 | Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.1% and 98.0%; 27 of 30 and 16 of 20 | met |
 | Power at SS on the workload | not specified | 132.9 mW | recorded |
