@@ -5,13 +5,14 @@
 
 import random
 import sys
+from collections import Counter
 from dataclasses import dataclass, replace
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model.hawfinch_model import (CTU_BEATS, CTU_PIXELS, ELEMENT_PALETTE, Config,  # noqa: E402
+from model.hawfinch_model import (CTU_BEATS, CTU_PIXELS, ELEMENT_PALETTE, PIXEL_MASK, Config,  # noqa: E402
                                   Encoder, ctu_beats, frame_stream, hash_triple)
 from model.workload import desktop_workload                        # noqa: E402
 
@@ -34,6 +35,7 @@ class Beat:
     wait_recon: bool = False
     core_reset: bool = False
     apb_reset: bool = False
+    fault: bool = False
     ctu: int = 0
 
 
@@ -65,10 +67,17 @@ class Case:
         self.configs = []
         self.held = set()
         self.checks = {}
+        self.faults = []
 
-    def add(self, pixels, row_start=False, epoch=0, recon=None):
+    def add(self, pixels, row_start=False, epoch=0, recon=None, faults=()):
         """One CTU sent in full, with its reconstruction."""
-        self.source.extend(beats_of(pixels, row_start, epoch))
+        beats = beats_of(pixels, row_start, epoch)
+        for fault in faults:
+            if fault.detected:
+                beats[fault.position // 4].fault = True
+            fault.ctu = len(self.source) // CTU_BEATS
+            self.faults.append(fault)
+        self.source.extend(beats)
         self.recon.extend(beats_of(pixels if recon is None else recon, False, epoch))
 
     def wait_for_reconstructions(self, numbers):
@@ -80,7 +89,32 @@ class Case:
     def first_beat(self, ctu):
         return next(beat for beat in self.source if beat.ctu == ctu)
 
+    def fault_plusarg(self):
+        if not self.faults:
+            return ""
+        return "+window_faults=" + ",".join(f"{fault.pixel:06x}:{fault.flips:07x}" for fault in self.faults)
+
+    def check_faults(self):
+        """Each marker is sent once, and neither it nor its flipped value is sent elsewhere."""
+        sent = Counter(pixel for beat in self.source + self.recon for pixel in beat.pixels)
+        for fault in self.faults:
+            planted = fault.pixel ^ (fault.flips & PIXEL_MASK)
+            if planted != fault.pixel and sent[planted]:
+                raise ValueError(f"{self.name}: flipped marker {planted:06x} is sent")
+            beats = [beat for beat in self.source if fault.pixel in beat.pixels]
+            if len(beats) != 1 or beats[0].pixels.count(fault.pixel) != 1:
+                raise ValueError(f"{self.name}: marker {fault.pixel:06x} is not sent exactly once")
+            if fault.compared is None:
+                following = [beat for beat in self.source if beat.ctu == fault.ctu + 1]
+                if fault.position != CTU_PIXELS - 1 or (following and not following[0].row_start):
+                    raise ValueError(f"{self.name}: marker {fault.pixel:06x} may be compared")
+            elif fault.ctu in self.checks:
+                raise ValueError(f"{self.name}: two compared markers in CTU {fault.ctu}")
+            else:
+                self.checks[fault.ctu] = check_compared(fault)
+
     def build(self):
+        self.check_faults()
         encoder = Encoder()
         words = []
         offset = 0
@@ -130,7 +164,7 @@ class Case:
             path = OUTPUT / f"{self.name}_{suffix}.hex"
             path.write_text(HEADER + "".join(f"{line:032x}\n" for line in lines))
         ctus = len(self.configs)
-        print(f"{self.name:<11} {ctus:>3} CTUs {len(self.source):>6} beats {len(words):>6} words")
+        print(f"{self.name:<11} {ctus:>3} CTUs {len(self.source):>6} beats {len(words):>6} words {self.fault_plusarg()}")
 
 
 # ----------------------------------------------------------------------------
@@ -146,6 +180,7 @@ def beat_line(beat):
     value |= int(beat.wait_recon) << 98
     value |= int(beat.core_reset) << 99
     value |= int(beat.apb_reset) << 100
+    value |= int(beat.fault) << 101
     value |= beat.ctu << 104
     value |= beat.epoch << 112
     return value | 1 << 127
@@ -302,6 +337,74 @@ def check_hidden(planted):
     return check
 
 
+# ----------------------------------------------------------------------------
+# Window faults
+# ----------------------------------------------------------------------------
+
+# Flip masks of a marker: bits 23 to 0 of the pixel, bit 24 for its parity bit
+PARITY_FLIP = 1 << 24
+
+
+@dataclass
+class Fault:
+    pixel: int
+    flips: int
+    position: int
+    compared: int = None
+    run: int = 0
+    ctu: int = 0
+
+    @property
+    def detected(self):
+        return self.compared is not None and bin(self.flips).count("1") % 2 == 1
+
+
+def plant_compared(pixels, rng, used, flips, position, compared, run):
+    """A marker at position that the search at compared reaches after a run of matching pixels.
+
+    The run and the pixels around both copies are fresh, so the head candidate
+    of compared is the first copy, the search there is decided, and its read
+    covers the marker within the limit. Neither the marker nor its flipped
+    value matches any source pixel, so the flip leaves the syntax unchanged.
+    """
+    start = position - run
+    if start < 0 or position >= compared - 1 or compared + run >= CTU_PIXELS:
+        raise ValueError("marker and compare overlap")
+    colors = fresh_pixels(rng, used, run + 3)
+    pixel = colors[run]
+    flipped = pixel ^ (flips & PIXEL_MASK)
+    while flipped != pixel and flipped in used:
+        pixel = fresh_pixels(rng, used, 1)[0]
+        flipped = pixel ^ (flips & PIXEL_MASK)
+    used.add(flipped)
+    pixels[start:position + 1] = colors[:run] + [pixel]
+    pixels[compared - 1:compared + run + 1] = [colors[run + 1]] + colors[:run] + [colors[run + 2]]
+    return Fault(pixel, flips, position, compared, run)
+
+
+def plant_last(pixels, rng, used, flips):
+    """A marker in the last pixel of a CTU that no later CTU reads."""
+    pixel = fresh_pixels(rng, used, 1)[0]
+    while pixel ^ (flips & PIXEL_MASK) in used:
+        pixel = fresh_pixels(rng, used, 1)[0]
+    used.add(pixel ^ (flips & PIXEL_MASK))
+    pixels[CTU_PIXELS - 1] = pixel
+    return Fault(pixel, flips, CTU_PIXELS - 1)
+
+
+def check_compared(fault):
+    def check(result, encoder):
+        decision = decision_at(result, fault.compared)
+        distance = fault.compared - fault.position + fault.run
+        if (decision is None or decision.search.length != fault.run or decision.search.distance != distance):
+            raise ValueError(f"CTU {result.index}: marker at {fault.position} not compared from {fault.compared}")
+    return check
+
+
+def pixels_of(ctus):
+    return {pixel for pixels in ctus for pixel in pixels}
+
+
 def lossy(pixels, seed):
     """A reconstruction with small errors, as a lossy loop would return."""
     rng = random.Random(seed)
@@ -378,7 +481,11 @@ def case_errors():
     case = Case("errors")
     ctus = workload(4, [1, 2, 12, 3])
     case.add(ctus[0], row_start=True)
-    case.add(ctus[1])
+
+    # A parity error in the last pixels of CTU 1, next to both framing errors
+    rng = random.Random(41)
+    fault = plant_compared(ctus[1], rng, pixels_of(ctus), 0x000001, 3000, 4089, 5)
+    case.add(ctus[1], faults=[fault])
 
     # A one-beat CTU meets a short reconstruction of the CTU before it
     case.source += [Beat(tuple(ctus[2][:4]), True, True)]
@@ -414,16 +521,18 @@ def case_core_reset():
     ctus = workload(6, [12, 1, 4, 2, 13])
     config = Config(chain_depth=12, nice_length=24, good_length=6, lazy_limit=12)
 
-    # Traffic that fills the head table, then a reset in CTU 3
-    case.add(ctus[0], row_start=True)
+    # Traffic that fills the head table, with a parity error, then a reset in CTU 3
+    rng = random.Random(61)
+    shifted = ctus[0][64:] + ctus[0][:64]
+    fault = plant_compared(ctus[0], rng, pixels_of(ctus + [shifted]), 0x800000, 1201, 2400, 3)
+    case.add(ctus[0], row_start=True, faults=[fault])
     case.add(ctus[1])
     case.source[-1].last = False
     case.add(ctus[2])
     case.add(ctus[3])
     case.source[3 * CTU_BEATS + 599].core_reset = True
 
-    # The first CTU after the reset repeats CTU 0 shifted by one row
-    shifted = ctus[0][64:] + ctus[0][:64]
+    # The first CTU after the reset repeats CTU 0, without its marker, shifted by one row
     case.add(shifted, epoch=1)
     case.add(ctus[4], epoch=1)
     case.add(ctus[1], epoch=1)
@@ -441,7 +550,11 @@ def case_core_reset():
 def case_apb_reset():
     case = Case("apb_reset")
     ctus = workload(8, [1, 4, 2, 5])
-    case.add(ctus[0], row_start=True)
+
+    # The parity flag is set in CTU 0, ahead of the reset
+    rng = random.Random(81)
+    fault = plant_compared(ctus[0], rng, pixels_of(ctus), PARITY_FLIP, 1202, 2402, 7)
+    case.add(ctus[0], row_start=True, faults=[fault])
     case.source[-1].last = False
     case.add(ctus[1])
     case.source[CTU_BEATS + 499].apb_reset = True
@@ -459,6 +572,21 @@ def case_config():
     ctus = workload(9, [1, 2, 4, 3, 5, 10, 6, 12])
     for number, pixels in enumerate(ctus):
         case.add(pixels, number == 0)
+
+    # Window faults, each CTU followed by one without a left CTU. CTU 8 holds a
+    # double flip in a compared pixel and a single flip in its last pixel,
+    # neither of which may set the flag; CTUs 9 and 10 each set it once.
+    rng = random.Random(91)
+    extra = workload(9, [0, 7, 11])
+    used = pixels_of(ctus + extra)
+    faults = [
+        [plant_compared(extra[0], rng, used, 0x080004, 1201, 2402, 5), plant_last(extra[0], rng, used, 0x000080)],
+        [plant_compared(extra[1], rng, used, 0x002000, 2003, 3003, 6)],
+        [plant_compared(extra[2], rng, used, PARITY_FLIP, 2000, 3001, 4)],
+    ]
+    for number, pixels in enumerate(extra):
+        case.add(pixels, row_start=number > 0, faults=faults[number])
+
     case.configs = [
         DEFAULT,
         Config(chain_depth=0),
@@ -468,6 +596,9 @@ def case_config():
         Config(chain_depth=5, nice_length=12, good_length=4, lazy_limit=8),
         Config(chain_depth=16, nice_length=255, good_length=255, lazy_limit=255),
         Config(chain_depth=3, nice_length=0, good_length=0, lazy_limit=0),
+        DEFAULT,
+        DEFAULT,
+        DEFAULT,
     ]
     return case
 
