@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 7352070..eafb8ff 100644
+index 7352070..153f86e 100644
 --- a/design.json
 +++ b/design.json
 @@ -73,17 +73,17 @@
@@ -20,7 +20,7 @@ index 7352070..eafb8ff 100644
 +      "+test=stalls +seed=1 +window_fill=1",
 +      "+test=stalls +seed=2 +window_fill=1",
 +      "+test=framing +window_fill=1",
-+      "+test=errors +window_fill=1 +window_faults=91215f:0000001",
++      "+test=errors +window_fill=1 +window_faults=8db6ec:0000001",
 +      "+test=recon +window_fill=1",
 +      "+test=core_reset +window_fill=1 +window_faults=a427b9:0800000",
 +      "+test=apb_reset +window_fill=1 +window_faults=e692a8:1000000",
@@ -32,14 +32,14 @@ index 7352070..eafb8ff 100644
    },
    "spec": "doc/plan.rst",
 diff --git a/sim/fakeram_256x128.sv b/sim/fakeram_256x128.sv
-index 4590c81..fd5a5d1 100644
+index 4590c81..467d737 100644
 --- a/sim/fakeram_256x128.sv
 +++ b/sim/fakeram_256x128.sv
 @@ -11,16 +11,84 @@ module fakeram_256x128 (
      input  logic         ce_in
  );
  
-+    localparam int MAX_FAULTS = 8;
++    localparam int MAX_FAULTS = 16;
 +
      logic [127:0] mem [0:255];
  
@@ -597,7 +597,7 @@ index 59eaf4a..8c4a17e 100644
          endcase
  
 diff --git a/tb/hawfinch_tb_pkg.sv b/tb/hawfinch_tb_pkg.sv
-index 7d69571..e6a8338 100644
+index 7d69571..3b41786 100644
 --- a/tb/hawfinch_tb_pkg.sv
 +++ b/tb/hawfinch_tb_pkg.sv
 @@ -33,7 +33,8 @@ package hawfinch_tb_pkg;
@@ -622,7 +622,7 @@ index 7d69571..e6a8338 100644
      localparam int MAX_CTU_WORDS   = 2048;
      localparam int MAX_COMPLETIONS = 64;
      localparam int MAX_EVENTS      = 64;
-+    localparam int MAX_FAULTS      = 8;
++    localparam int MAX_FAULTS      = 16;
  
      // ------------------------------------------------------------------------
      // Helpers

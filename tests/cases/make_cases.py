@@ -484,7 +484,7 @@ def case_errors():
 
     # A parity error in the last pixels of CTU 1, next to both framing errors
     rng = random.Random(41)
-    fault = plant_compared(ctus[1], rng, pixels_of(ctus), 0x000001, 3000, 4089, 5)
+    fault = plant_compared(ctus[1], rng, pixels_of(ctus), 0x000001, 3000, 4088, 6)
     case.add(ctus[1], faults=[fault])
 
     # A one-beat CTU meets a short reconstruction of the CTU before it
