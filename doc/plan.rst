@@ -706,7 +706,10 @@ multiplexer, so every bank write carries four parity bits with its pixels:
 
 * a source beat written in its own cycle,
 * a source beat held for one cycle in the holding register,
-* the reconstructed word at the head of the reconstructed write buffer.
+* the reconstructed word at the head of the reconstructed write buffer, whose
+  parity is formed as the word enters the buffer and kept beside it, four
+  bits an entry, so that the parity trees stay off the path from the head
+  select to the banks.
 
 The source buffer, the chain table and the head table get no parity.
 
@@ -754,15 +757,16 @@ and misses an even number, for example two flips in one pixel.
 -------------------
 
 The change adds 12 trees of 24 inputs on the write side, the rotator's eight
-parity selections, 8 trees of 25 inputs in the compare stage and 17 registers:
-eight parity bits in the compare stage, a check valid bit in the read and
-compare stages, the registered check, the flag, its two-flop synchronizer and
-one bit in each of the three registers of the clear request. Synthesis gives
-512 cells more than the frozen netlist (34,678 against 34,166). The write
-trees lie on the macros' data inputs beside the bank select, and the check
-trees sit between two registers, off the compare loop. The cost of parity in
-timing, area and power is given in the parity cost note. The new registers are
-scan flops, each joined into the nearest chain of its clock.
+parity selections, 8 trees of 25 inputs in the compare stage and 33 registers:
+16 parity bits in the reconstructed write buffer, eight parity bits in the
+compare stage, a check valid bit in the read and compare stages, the
+registered check, the flag, its two-flop synchronizer and one bit in each of
+the three registers of the clear request. Synthesis gives 353 cells more than
+the frozen netlist (34,519 against 34,166). The write trees lie on the macros'
+data inputs beside the bank select, and the check trees sit between two
+registers, off the compare loop. The cost of parity in timing, area and power
+is given in the parity cost note. The new registers are scan flops, each
+joined into the nearest chain of its clock.
 
 The cases below are tested by the ECO's testbench, with faults planted by the
 window macro's behavioural model as a word is written.

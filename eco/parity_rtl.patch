@@ -394,7 +394,40 @@ diff -ruN a/rtl/hf_window.sv b/rtl/hf_window.sv
  );
  
      localparam int RECON_ENTRIES = 4;
-@@ -113,7 +113,19 @@
+@@ -42,6 +42,8 @@
+     logic [RECON_ENTRIES-1:0]       entry_slot;
+     logic [RECON_ENTRIES-1:0][9:0]  entry_word;
+     logic [RECON_ENTRIES-1:0][95:0] entry_data;
++    logic [RECON_ENTRIES-1:0][3:0]  entry_parity;
++    logic [3:0]                     recon_parity;
+     logic [1:0]                     head;
+     logic [1:0]                     tail;
+     logic [2:0]                     count;
+@@ -60,11 +62,20 @@
+     assign head_address = {entry_slot[head], entry_word[head][9:3]};
+     assign count_next   = count + {2'd0, recon_push} - {2'd0, recon_pop};
+ 
++    // A reconstructed word's parity is formed as it enters the buffer, which
++    // keeps the parity trees off the path from the head select to the banks.
++    always_comb begin
++        for (int j = 0; j < 4; j++) begin
++            recon_parity[j] = ^recon_write_data[24 * j +: 24];
++        end
++    end
++
+     always_ff @(posedge clk) begin
+         if (recon_push) begin
+-            entry_slot[tail] <= recon_write_slot;
+-            entry_word[tail] <= recon_write_word;
+-            entry_data[tail] <= recon_write_data;
++            entry_slot[tail]   <= recon_write_slot;
++            entry_word[tail]   <= recon_write_word;
++            entry_data[tail]   <= recon_write_data;
++            entry_parity[tail] <= recon_parity;
+         end
+     end
+ 
+@@ -113,7 +124,20 @@
      logic [7:0]        bank_write;
      logic [7:0][7:0]   bank_address;
      logic [7:0][127:0] bank_write_data;
@@ -405,17 +438,18 @@ diff -ruN a/rtl/hf_window.sv b/rtl/hf_window.sv
 +    logic [3:0]        head_parity;
 +
 +    // Pixel parity of each write source
++    assign head_parity = entry_parity[head];
++
 +    always_comb begin
 +        for (int j = 0; j < 4; j++) begin
 +            beat_parity[j] = ^beat_pixels[24 * j +: 24];
 +            held_parity[j] = ^held_pixels[24 * j +: 24];
-+            head_parity[j] = ^entry_data[head][24 * j +: 24];
 +        end
 +    end
  
      always_comb begin
          for (int b = 0; b < 8; b++) begin
-@@ -137,11 +149,11 @@
+@@ -137,11 +161,11 @@
              end
  
              if (held_here[b]) begin

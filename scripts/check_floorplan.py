@@ -37,6 +37,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("layout", help="DEF of the floorplan or the placed design")
     parser.add_argument("--settings", default="flow/config.tcl")
+    parser.add_argument("--final", action="store_true",
+                        help="a final layout, whose utilization the tree and repair have raised")
     arguments = parser.parse_args()
     settings = read_settings(arguments.settings)
 
@@ -78,7 +80,9 @@ def main():
     utilization = (cell_area + macro_area) / core_area
     target = settings["CORE_UTILIZATION"]
     tolerance = settings["UTILIZATION_TOLERANCE"]
-    if abs(utilization - target) > tolerance:
+    if arguments.final:
+        print(f"NOTE: utilization {100 * utilization:.1f}% of the final layout is not held to the target")
+    elif abs(utilization - target) > tolerance:
         faults.append(f"utilization {100 * utilization:.1f}% is outside {100 * target:.0f} +- {100 * tolerance:.0f}%")
 
     # Keep-out
@@ -98,6 +102,7 @@ def main():
     for row in block.getRows():
         if overlaps(rect(row.getBBox()), keepout):
             faults.append(f"row {row.getName()} crosses the keep-out")
+    routed_nets = 0
     for net in block.getNets():
         for swire in net.getSWires():
             for box in swire.getWires():
@@ -111,6 +116,7 @@ def main():
                     faults.append(f"{net.getName()} has a shape on {sorted(names)} in the keep-out")
         wire = net.getWire()
         if wire is not None:
+            routed_nets += 1
             for shape in wire_shapes(wire):
                 if shape[0] in ROUTING_LAYERS and overlaps(shape[1], keepout):
                     faults.append(f"net {net.getName()} is routed on {shape[0]} in the keep-out")
@@ -174,7 +180,8 @@ def main():
     if len(faults) > 50:
         print(f"FAIL: {len(faults) - 50} more")
     print(f"check_floorplan: die {width:.2f} x {height:.2f} um (aspect {aspect:.3f}), "
-          f"utilization {100 * utilization:.1f}%, {len(macros)} macros, {len(faults)} faults")
+          f"utilization {100 * utilization:.1f}%, {len(macros)} macros, {routed_nets} routed nets, "
+          f"{len(faults)} faults")
     sys.exit(1 if faults else 0)
 
 
@@ -183,16 +190,17 @@ def platform(settings):
 
 
 def wire_shapes(wire):
-    decoder = odb.dbWireShapeItr()
-    decoder.begin(wire)
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
     shapes = []
-    while True:
-        shape = odb.dbShape()
-        if not decoder.next(shape):
-            break
-        layer = shape.getTechLayer()
-        if layer is not None:
-            shapes.append((layer.getName(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            layer = shape.getTechLayer()
+            if layer is not None:
+                shapes.append((layer.getName(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
     return shapes
 
 

@@ -24,7 +24,7 @@ if {[llength $check_registers] > 0} {
 }
 
 foreach {group selection} $groups {
-    foreach {scene delay} {slow max fast min slow min} {
+    foreach {scene delay} {slow max fast max slow min fast min} {
         set paths [find_timing_paths -path_delay $delay -scene $scene {*}$selection -group_path_count 1]
         if {[llength $paths] == 0} {
             error "no $delay path in group $group at $scene"
