@@ -371,3 +371,93 @@ $(PARITY_SRC)/design.json: $(PARITY_DIR)/src.sha
 	for patch in $(PARITY_PATCHES); do \
 	    patch -d $(PARITY_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
 	python3 scripts/eco_design.py $@ --prefix $(PARITY_SRC)
+
+# ----------------------------------------------------------------------------
+# Window parity ECO: synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+
+PARITY_SYNTH_DIR = $(PARITY_DIR)/synth
+PARITY_FILES     = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                   $(PARITY_SRC)/design.json
+
+.PHONY: parity-synth
+
+parity-synth: $(PARITY_SYNTH_DIR)/hawfinch.v
+
+$(PARITY_SYNTH_DIR)/inputs.sha: $(PARITY_SRC)/design.json FORCE
+	@$(STAMP) $@ $(PARITY_SRC)/design.json $$($(PARITY_FILES)) $(SDC_FUNC) tools/synth.tcl \
+	    flow/config.tcl -- "$(SYNTH_VERSION)" "$(NUM_CORES)"
+
+# The same script and settings as the closed design, on the patched copy
+$(PARITY_SYNTH_DIR)/hawfinch.v: $(PARITY_SYNTH_DIR)/inputs.sha
+	SYNTH_DIR=$(PARITY_SYNTH_DIR) RTL_FILES="$$($(PARITY_FILES))" SDC_FILE=$(SDC_FUNC) \
+	    $(SYNTHESIZE) > $(PARITY_SYNTH_DIR)/synth.log 2>&1 \
+	    || (tail -20 $(PARITY_SYNTH_DIR)/synth.log; exit 1)
+	@python3 scripts/check_log.py $(PARITY_SYNTH_DIR)/synth.log $(SYNTH_LOG_ERRORS)
+	@cat $(PARITY_SYNTH_DIR)/summary.txt
+
+# ----------------------------------------------------------------------------
+# Window parity ECO on the closed routed design
+# ----------------------------------------------------------------------------
+
+# Each step saves its database, so a rerun starts from the step whose
+# inputs changed. The closed final netlist is the one of eco.odb.
+PARITY_PATCH_DIR  = $(PARITY_DIR)/patch
+PARITY_PLACE_DIR  = $(PARITY_DIR)/place
+PARITY_ROUTE_DIR  = $(PARITY_DIR)/route
+PARITY_REPAIR_DIR = $(PARITY_DIR)/repair
+PARITY_FINAL_DIR  = $(PARITY_DIR)/final
+PARITY_SCRIPTS   := $(LATE_SCRIPTS) flow/parity_procs.tcl
+PARITY_ENV        = SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
+                    CLOSED_PLACES=$(PARITY_PATCH_DIR)/closed_places.txt
+
+.PHONY: parity-patch parity-place parity-route parity-repair parity-eco
+
+parity-patch: $(PARITY_PATCH_DIR)/patch.odb
+
+$(PARITY_PATCH_DIR)/inputs.sha: $(PARITY_SYNTH_DIR)/hawfinch.v FORCE
+	@$(STAMP) $@ $(SYNTH_DIR)/hawfinch.v $(PARITY_SYNTH_DIR)/hawfinch.v $(ECO_DIR)/eco.odb \
+	    $(FINAL_DIR)/hawfinch.v scripts/eco_patch.py $(PARITY_SCRIPTS) flow/parity_patch.tcl \
+	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
+
+# The functional patch: cones of the endpoints that changed, by signature
+$(PARITY_PATCH_DIR)/patch.odb: $(PARITY_PATCH_DIR)/inputs.sha
+	python3 scripts/eco_patch.py --old $(SYNTH_DIR)/hawfinch.v --new $(PARITY_SYNTH_DIR)/hawfinch.v \
+	    --old-registers $(SYNTH_DIR)/registers.tsv --new-registers $(PARITY_SYNTH_DIR)/registers.tsv \
+	    --layout $(FINAL_DIR)/hawfinch.v $(addprefix --liberty ,$(KIT_LIBS)) \
+	    --out $(PARITY_PATCH_DIR)/patch.tcl --report $(PARITY_PATCH_DIR)/patch.txt
+	INPUT_DB=$(ECO_DIR)/eco.odb PATCH_FILE=$(PARITY_PATCH_DIR)/patch.tcl STAGE_DIR=$(PARITY_PATCH_DIR) \
+	    $(PARITY_ENV) $(RUN_LAYOUT) flow/parity_patch.tcl > $(PARITY_PATCH_DIR)/patch.log 2>&1 \
+	    || (tail -20 $(PARITY_PATCH_DIR)/patch.log; exit 1)
+	@python3 scripts/check_log.py $(PARITY_PATCH_DIR)/patch.log $(LAYOUT_LOG_ERRORS)
+	@grep -E '^Patch:' $(PARITY_PATCH_DIR)/patch.log
+
+parity-place: $(PARITY_PLACE_DIR)/place.odb
+
+$(PARITY_PLACE_DIR)/inputs.sha: $(PARITY_PATCH_DIR)/patch.odb FORCE
+	@$(STAMP) $@ $(PARITY_PATCH_DIR)/patch.odb $(PARITY_SCRIPTS) flow/parity_place.tcl \
+	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
+
+# New cells only, in free sites beside their pins; new registers join the
+# clock leaf and the scan chain of their nearest neighbour.
+$(PARITY_PLACE_DIR)/place.odb: $(PARITY_PLACE_DIR)/inputs.sha
+	INPUT_DB=$(PARITY_PATCH_DIR)/patch.odb PATCH_FILE=$(PARITY_PATCH_DIR)/patch.tcl \
+	    ADDED_FILE=$(PARITY_PATCH_DIR)/added.txt STAGE_DIR=$(PARITY_PLACE_DIR) $(PARITY_ENV) \
+	    $(RUN_LAYOUT) flow/parity_place.tcl > $(PARITY_PLACE_DIR)/place.log 2>&1 \
+	    || (tail -20 $(PARITY_PLACE_DIR)/place.log; exit 1)
+	@python3 scripts/check_log.py $(PARITY_PLACE_DIR)/place.log $(LAYOUT_LOG_ERRORS)
+	@grep -E '^Placed:' $(PARITY_PLACE_DIR)/place.log
+
+parity-route: $(PARITY_ROUTE_DIR)/route.odb
+
+$(PARITY_ROUTE_DIR)/inputs.sha: $(PARITY_PLACE_DIR)/place.odb FORCE
+	@$(STAMP) $@ $(PARITY_PLACE_DIR)/place.odb $(PARITY_SCRIPTS) flow/parity_route.tcl \
+	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
+
+$(PARITY_ROUTE_DIR)/route.odb: $(PARITY_ROUTE_DIR)/inputs.sha
+	INPUT_DB=$(PARITY_PLACE_DIR)/place.odb STAGE_DIR=$(PARITY_ROUTE_DIR) $(PARITY_ENV) \
+	    TOUCHED_FILES="$(PARITY_PATCH_DIR)/touched.txt $(PARITY_PLACE_DIR)/touched.txt" \
+	    $(RUN_LAYOUT) flow/parity_route.tcl > $(PARITY_ROUTE_DIR)/route.log 2>&1 \
+	    || (tail -20 $(PARITY_ROUTE_DIR)/route.log; exit 1)
+	@python3 scripts/check_log.py $(PARITY_ROUTE_DIR)/route.log $(LAYOUT_LOG_ERRORS)
+	@grep -E '^Routed:' $(PARITY_ROUTE_DIR)/route.log

@@ -1,0 +1,104 @@
+# ============================================================================
+# parity_procs.tcl : shared steps of the window parity ECO
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Placement of the closed design
+# ----------------------------------------------------------------------------
+
+# Every cell of the closed design that is still present sits where it sat.
+# The list is written once, by the patch step, before any edit.
+proc write_closed_places {path} {
+    set channel [open $path w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            continue
+        }
+        puts $channel [list [$inst getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    close $channel
+}
+
+proc count_moved_cells {path} {
+    set block [ord::get_db_block]
+    set moved 0
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        lassign $line name x y orient
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+            puts "Error: $name moved from ($x $y $orient) to ([$inst getLocation] [$inst getOrient])"
+            incr moved
+        }
+    }
+    close $channel
+    return $moved
+}
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+
+proc router_violations {path} {
+    set channel [open $path]
+    set count [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
+# Nets whose pins changed lose their wires and are routed again. A pin
+# without an access point (DRT-1231) can stop the router on a net that was
+# not touched: that net loses its wires too, and the router runs again.
+proc route_changed_nets {nets drc_file} {
+    global_route -end_incremental
+    set routed 0
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        if {![catch {detailed_route -output_drc $drc_file -verbose 1} message]} {
+            return [router_violations $drc_file]
+        }
+        set blocked [regexp -all -inline {DRT-1231[^\n]*?net (\S+)} $message]
+        if {![llength $blocked]} {
+            error $message
+        }
+        global_route -start_incremental
+        foreach {line name} $blocked {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts "Router: pin access on $name, its wires destroyed"
+        }
+        global_route -end_incremental
+    }
+    error "detailed route stopped three times on pin access"
+}
+
+proc destroy_wires {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+proc extracted_timing {} {
+    extract_parasitics -ext_model_file $::ROUTE_RC_RULES -for_timing
+    read_constraints_after_tree
+    return [list [worst_slack -max -scene slow] [total_negative_slack -max -scene slow] \
+                 [worst_slack -max -scene shift_slow] [worst_slack -min -scene fast] \
+                 [worst_slack -min -scene shift_fast] [worst_slack -min]]
+}
+
+proc timing_line {timing} {
+    lassign $timing setup tns shift_setup hold shift_hold any_hold
+    format "WNS %.1f ps, TNS %.1f ps at SS (shift %.1f ps), hold WNS %.1f ps at FF (shift %.1f ps, any scene %.1f ps)" \
+        $setup $tns $shift_setup $hold $shift_hold $any_hold
+}

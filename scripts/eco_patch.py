@@ -1,0 +1,660 @@
+# ============================================================================
+# eco_patch.py : functional patch between two synthesized netlists
+# ============================================================================
+
+import argparse
+import gzip
+import hashlib
+import random
+import re
+import sys
+from collections import defaultdict
+
+sys.setrecursionlimit(100000)
+
+WIDTH = 4096
+MASK = (1 << WIDTH) - 1
+
+
+# ----------------------------------------------------------------------------
+# Liberty
+# ----------------------------------------------------------------------------
+
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.directions = {}
+        self.functions = {}
+        self.sequential = False
+        self.clock_gate = False
+
+
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = None
+        pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                line = line.strip()
+                match = re.match(r"cell\s*\(\s*\"?([^\s\")]+)\"?\s*\)", line)
+                if match:
+                    cell = cells.setdefault(match.group(1), Cell(match.group(1)))
+                    pin = None
+                    continue
+                if cell is None:
+                    continue
+                match = re.match(r"(pin|bus)\s*\(\s*\"?([^\s\")]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(2)
+                    continue
+                match = re.match(r"direction\s*:\s*(\w+)", line)
+                if match and pin is not None:
+                    cell.directions.setdefault(pin, match.group(1))
+                    continue
+                match = re.match(r"function\s*:\s*\"([^\"]*)\"", line)
+                if match and pin is not None:
+                    cell.functions.setdefault(pin, match.group(1))
+                    continue
+                if re.match(r"(ff|latch|statetable)\s*\(", line):
+                    cell.sequential = True
+                if re.match(r"clock_gating_integrated_cell", line):
+                    cell.clock_gate = True
+                    cell.sequential = True
+    return cells
+
+
+# Liberty function to a Python expression over the input pins
+def compile_function(text, inputs):
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_\[\]]*|[01]|[!'*&+|^()]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def parse_or():
+        left = parse_xor()
+        while peek() in ("+", "|"):
+            take()
+            left = f"({left} | {parse_xor()})"
+        return left
+
+    def parse_xor():
+        left = parse_and()
+        while peek() == "^":
+            take()
+            left = f"({left} ^ {parse_and()})"
+        return left
+
+    def parse_and():
+        left = parse_unary()
+        while peek() is not None and peek() not in ("+", "|", "^", ")"):
+            if peek() in ("*", "&"):
+                take()
+            left = f"({left} & {parse_unary()})"
+        return left
+
+    def parse_unary():
+        token = take()
+        if token == "!":
+            value = f"(MASK ^ {parse_unary()})"
+        elif token == "(":
+            value = parse_or()
+            take()
+        elif token == "0":
+            value = "0"
+        elif token == "1":
+            value = "MASK"
+        else:
+            value = f"v{inputs.index(token)}"
+        while peek() == "'":
+            take()
+            value = f"(MASK ^ {value})"
+        return value
+
+    body = parse_or()
+    arguments = ", ".join(f"v{index}" for index in range(len(inputs)))
+    return eval(f"lambda {arguments}: {body}", {"MASK": MASK})
+
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bdhBDH][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;.:]")
+
+
+class Netlist:
+    def __init__(self):
+        self.ports = {}
+        self.vectors = {}
+        self.instances = {}
+        self.masters = {}
+
+
+def read_netlist(path):
+    text = open(path).read()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    tokens = TOKEN.findall(text)
+    netlist = Netlist()
+    index = 0
+
+    def name(token):
+        return token[1:] if token.startswith("\\") else token
+
+    def read_range():
+        nonlocal index
+        if tokens[index] != "[":
+            return None
+        high, low = int(tokens[index + 1]), int(tokens[index + 3])
+        index += 5
+        return high, low
+
+    def bits(base, span):
+        if span is None:
+            return [base]
+        high, low = span
+        step = -1 if high >= low else 1
+        return [f"{base}[{bit}]" for bit in range(high, low + step, step)]
+
+    def read_expression():
+        nonlocal index
+        if tokens[index] == "{":
+            index += 1
+            result = []
+            while tokens[index] != "}":
+                if tokens[index] == ",":
+                    index += 1
+                    continue
+                result.extend(read_expression())
+            index += 1
+            return result
+        token = tokens[index]
+        index += 1
+        if "'" in token:
+            size, value = token.split("'")
+            number = int(value[1:].replace("_", ""), {"b": 2, "h": 16, "d": 10}[value[0].lower()])
+            return [f"1'b{(number >> bit) & 1}" for bit in reversed(range(int(size)))]
+        base = name(token)
+        if index < len(tokens) and tokens[index] == "[":
+            if tokens[index + 2] == ":":
+                span = (int(tokens[index + 1]), int(tokens[index + 3]))
+                index += 5
+                return bits(base, span)
+            bit = tokens[index + 1]
+            index += 3
+            return [f"{base}[{bit}]"]
+        if base in netlist.vectors:
+            return bits(base, netlist.vectors[base])
+        return [base]
+
+    while tokens[index] != "module":
+        index += 1
+    while tokens[index] != ";":
+        index += 1
+    index += 1
+    while tokens[index] != "endmodule":
+        keyword = tokens[index]
+        if keyword in ("input", "output", "inout", "wire"):
+            index += 1
+            span = read_range()
+            while True:
+                base = name(tokens[index])
+                index += 1
+                if span is not None:
+                    netlist.vectors[base] = span
+                if keyword != "wire":
+                    for bit in bits(base, span):
+                        netlist.ports[bit] = keyword
+                if tokens[index] == ",":
+                    index += 1
+                    continue
+                break
+            index += 1
+            continue
+        if keyword == "assign":
+            sys.exit("eco_patch.py: assign statements are not handled")
+        master = keyword
+        instance = name(tokens[index + 1])
+        index += 3
+        connections = {}
+        while tokens[index] != ")":
+            if tokens[index] == ",":
+                index += 1
+                continue
+            pin = name(tokens[index + 1])
+            index += 3
+            if tokens[index] == ")":
+                connections[pin] = []
+            else:
+                connections[pin] = read_expression()
+            index += 1
+        index += 2
+        netlist.instances[instance] = connections
+        netlist.masters[instance] = master
+    return netlist
+
+
+# Bit pins of a connection, named as in the LEF (rd_out[127] first)
+def pin_bits(pin, nets):
+    if len(nets) == 1:
+        return [(pin, nets[0])]
+    return [(f"{pin}[{len(nets) - 1 - position}]", net) for position, net in enumerate(nets)]
+
+
+def read_registers(path):
+    registers = {}
+    for line in open(path):
+        if line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) >= 5 and fields[1] == "kept":
+            registers[fields[2]] = (fields[0], fields[3], fields[4])
+    return registers
+
+
+# ----------------------------------------------------------------------------
+# Design view with drivers, loads and signatures
+# ----------------------------------------------------------------------------
+
+def random_word(key):
+    seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
+    generator = random.Random(seed)
+    quarter = WIDTH // 4
+    uniform = generator.getrandbits(2 * quarter)
+    sparse = generator.getrandbits(quarter) & generator.getrandbits(quarter) & generator.getrandbits(quarter)
+    dense = generator.getrandbits(quarter) | generator.getrandbits(quarter) | generator.getrandbits(quarter)
+    return uniform | (sparse << (2 * quarter)) | (dense << (3 * quarter))
+
+
+class Design:
+    def __init__(self, netlist, cells, registers):
+        self.netlist = netlist
+        self.cells = cells
+        self.registers = registers
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.pins = {}
+        for instance, connections in netlist.instances.items():
+            cell = cells.get(netlist.masters[instance])
+            if cell is None:
+                sys.exit(f"eco_patch.py: no Liberty cell {netlist.masters[instance]}")
+            bit_pins = []
+            for pin, nets in connections.items():
+                direction = cell.directions.get(pin)
+                if direction is None:
+                    sys.exit(f"eco_patch.py: {cell.name} has no pin {pin}")
+                for bit_pin, net in pin_bits(pin, nets):
+                    bit_pins.append((bit_pin, net, direction))
+                    if direction == "output":
+                        self.driver[net] = (instance, bit_pin)
+                    else:
+                        self.loads[net].append((instance, bit_pin))
+            self.pins[instance] = bit_pins
+        for port, direction in netlist.ports.items():
+            if direction == "input":
+                self.driver[port] = ("", port)
+        self.signatures = {}
+        self.functions = {}
+
+    def master(self, instance):
+        return self.cells[self.netlist.masters[instance]]
+
+    def is_boundary(self, instance):
+        cell = self.master(instance)
+        return cell.sequential or not cell.functions
+
+    def start_key(self, net):
+        instance, pin = self.driver[net]
+        if instance == "":
+            return f"port:{pin}"
+        return f"pin:{instance}:{pin}"
+
+    def signature(self, net):
+        if net in self.signatures:
+            return self.signatures[net]
+        if net.startswith("1'b"):
+            value = MASK if net == "1'b1" else 0
+        elif net not in self.driver:
+            value = 0
+        else:
+            instance, pin = self.driver[net]
+            if instance in self.registers:
+                source, _, polarity = self.registers[instance]
+                value = random_word(f"register:{source}")
+                if polarity == "inverted":
+                    value ^= MASK
+            elif instance == "" or self.is_boundary(instance):
+                value = random_word(self.start_key(net))
+            else:
+                value = self.evaluate(instance, pin)
+        self.signatures[net] = value
+        return value
+
+    def evaluate(self, instance, pin):
+        cell = self.master(instance)
+        inputs = [name for name, direction in cell.directions.items() if direction == "input"]
+        key = (cell.name, pin)
+        if key not in self.functions:
+            self.functions[key] = compile_function(cell.functions[pin], inputs)
+        connections = self.netlist.instances[instance]
+        values = [self.signature(connections[name][0]) if connections.get(name) else 0 for name in inputs]
+        return self.functions[key](*values)
+
+    # Clock of a register: root port, enable signature of its clock gate
+    def clock(self, instance):
+        net = self.netlist.instances[instance]["CLK"][0]
+        driver, pin = self.driver.get(net, ("", net))
+        edge = "fall" if self.netlist.masters[instance].startswith("DFFL") else "rise"
+        if driver == "":
+            return (pin, edge, None, None)
+        if not self.master(driver).clock_gate:
+            sys.exit(f"eco_patch.py: clock of {instance} comes from {driver}")
+        root = self.driver.get(self.netlist.instances[driver]["CLK"][0], ("", "?"))
+        return (root[1], edge, driver, self.signature(self.netlist.instances[driver]["ENA"][0]))
+
+
+# ----------------------------------------------------------------------------
+# Endpoints
+# ----------------------------------------------------------------------------
+
+# Data endpoints by a name that both netlists share, with the driving net
+def endpoints(design):
+    result = {}
+    for instance, pins in design.pins.items():
+        cell = design.master(instance)
+        if not design.is_boundary(instance) or cell.clock_gate:
+            continue
+        if instance in design.registers:
+            key = f"register:{design.registers[instance][0]}"
+        else:
+            key = f"pin:{instance}"
+        for pin, net, direction in pins:
+            if direction == "input" and pin not in ("CLK", "clk", "rclk", "wclk"):
+                result[f"{key}/{pin}"] = (instance, pin, net)
+    for port, direction in design.netlist.ports.items():
+        if direction == "output":
+            result[f"port:{port}"] = ("", port, port)
+    return result
+
+
+# Drivers of the layout's nets by instance, for nets that kept their name
+def layout_drivers(path, cells):
+    netlist = read_netlist(path)
+    drivers = {}
+    for instance, connections in netlist.instances.items():
+        cell = cells.get(netlist.masters[instance])
+        if cell is None:
+            continue
+        for pin, nets in connections.items():
+            if cell.directions.get(pin) == "output":
+                for _, net in pin_bits(pin, nets):
+                    drivers[net] = instance
+    return drivers
+
+
+# Nets of the closed design that a copied cone can read instead of a copy.
+# Signatures that are nearly constant are left out, because a rare
+# difference would not show in them.
+def reusable_nets(old, drivers):
+    floor = WIDTH // 64
+    result = {}
+    for net, value in old.signatures.items():
+        if net not in old.driver or old.driver[net][0] in ("",) or net.startswith("1'b"):
+            continue
+        instance = old.driver[net][0]
+        if old.is_boundary(instance) or drivers.get(net) != instance:
+            continue
+        ones = bin(value).count("1")
+        if floor <= ones <= WIDTH - floor:
+            result.setdefault(value, net)
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True, help="synthesized netlist of the closed design")
+    parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
+    parser.add_argument("--old-registers", required=True)
+    parser.add_argument("--new-registers", required=True)
+    parser.add_argument("--liberty", action="append", default=[])
+    parser.add_argument("--layout", required=True, help="netlist of the closed layout")
+    parser.add_argument("--flop", default="SDFHx1", help="scan flop that new registers become")
+    parser.add_argument("--out", required=True, help="Tcl file of the patch")
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    cells = read_liberty(arguments.liberty)
+    old = Design(read_netlist(arguments.old), cells, read_registers(arguments.old_registers))
+    new = Design(read_netlist(arguments.new), cells, read_registers(arguments.new_registers))
+    old_by_source = {source: instance for instance, (source, _, _) in old.registers.items()}
+
+    # Endpoints by function
+    old_ends = endpoints(old)
+    new_ends = endpoints(new)
+    changed = []
+    for key, (instance, pin, net) in sorted(new_ends.items()):
+        if key in old_ends:
+            if old.signature(old_ends[key][2]) != new.signature(net):
+                changed.append(key)
+        elif not key.startswith("register:"):
+            sys.exit(f"eco_patch.py: endpoint {key} is not in the closed netlist")
+    removed = sorted(key for key in old_ends if key not in new_ends and not key.startswith("register:"))
+    if removed:
+        sys.exit(f"eco_patch.py: endpoints gone from the changed netlist: {removed[:5]}")
+
+    # Registers: new, gone, and moved to another clock or enable
+    new_registers = sorted(instance for instance, (source, _, _) in new.registers.items()
+                           if source not in old_by_source)
+    new_sources = {source for source, _, _ in new.registers.values()}
+    gone_registers = sorted(instance for instance, (source, _, _) in old.registers.items()
+                            if source not in new_sources)
+    reclocked = []
+    gate_changes = {}
+    for instance, (source, _, _) in new.registers.items():
+        if source not in old_by_source:
+            continue
+        old_instance = old_by_source[source]
+        old_clock = old.clock(old_instance)
+        new_clock = new.clock(instance)
+        if old_clock[:2] != new_clock[:2] or (old_clock[3] is None) != (new_clock[3] is None):
+            reclocked.append((old_instance, instance))
+        elif old_clock[3] is not None and old_clock[3] != new_clock[3]:
+            gate_changes.setdefault(old_clock[2], set()).add(new_clock[2])
+
+    # A clock gate whose whole group changed enable takes the new enable, so
+    # its registers keep their leaf of the tree.
+    gate_members = defaultdict(list)
+    for instance in old.registers:
+        gate = old.clock(instance)[2]
+        if gate is not None:
+            gate_members[gate].append(instance)
+    gate_endpoints = []
+    for gate, new_gates in sorted(gate_changes.items()):
+        if len(new_gates) != 1:
+            sys.exit(f"eco_patch.py: the registers of {gate} split between new clock gates")
+        members = gate_members[gate]
+        new_gate = next(iter(new_gates))
+        moved = [member for member in members
+                 if new.clock(new_by_old(member, old, new))[2] != new_gate]
+        if moved:
+            sys.exit(f"eco_patch.py: registers of {gate} split between clock gates: {moved[:3]}")
+        gate_endpoints.append((gate, new.netlist.instances[new_gate]["ENA"][0]))
+    if reclocked:
+        sys.exit(f"eco_patch.py: registers change their clock or gate: {reclocked[:5]}")
+
+    # ------------------------------------------------------------------------
+    # Cones to copy
+    # ------------------------------------------------------------------------
+
+    for key, (instance, pin, net) in old_ends.items():
+        old.signature(net)
+    reusable = reusable_nets(old, layout_drivers(arguments.layout, cells))
+    reused = set()
+
+    new_by_name = {instance: True for instance in new_registers}
+    copied = {}
+    references = {}
+    new_gates = {}
+
+    def reference(net):
+        if net in references:
+            return references[net]
+        if net.startswith("1'b"):
+            sys.exit(f"eco_patch.py: constant {net} in a cone")
+        instance, pin = new.driver[net]
+        if instance == "":
+            result = ("port", pin)
+        elif instance in new.registers:
+            source = new.registers[instance][0]
+            if source in old_by_source:
+                result = ("flop", old_by_source[source], pin)
+            else:
+                result = ("net", f"eco_net_{len(references)}")
+        elif new.is_boundary(instance):
+            if new.master(instance).clock_gate:
+                sys.exit(f"eco_patch.py: clock gate output {net} in a data cone")
+            result = ("pin", instance, pin)
+            if instance not in old.netlist.instances:
+                sys.exit(f"eco_patch.py: macro {instance} is not in the closed netlist")
+        elif new.signature(net) in reusable:
+            result = ("old", reusable[new.signature(net)])
+            reused.add(result[1])
+        else:
+            result = ("net", f"eco_net_{len(references)}")
+        references[net] = result
+        if result[0] == "net" and instance not in new_by_name:
+            copy_cell(instance)
+        return result
+
+    def copy_cell(instance):
+        if instance in copied:
+            return
+        copied[instance] = f"eco_cell_{len(copied)}"
+        for pin, net, direction in new.pins[instance]:
+            if direction != "output":
+                reference(net)
+
+    for key in changed:
+        reference(new_ends[key][2])
+    flops = []
+    for instance in new_registers:
+        source = new.registers[instance][0]
+        pins = {pin: net for pin, net, direction in new.pins[instance]}
+        data = reference(pins["D"])
+        output = reference(pins["QN"])
+        root, edge, gate, _ = new.clock(instance)
+        neighbours = []
+        if gate is None:
+            group = [other for other in new.registers if new.clock(other)[2] is None
+                     and new.clock(other)[0] == root and other not in new_by_name]
+        else:
+            group = [other for other in new.registers
+                     if new.clock(other)[2] == gate and other not in new_by_name]
+            if not group:
+                new_gates.setdefault(gate, None)
+        for other in group:
+            neighbours.append(old_by_source[new.registers[other][0]])
+        master = new.netlist.masters[instance]
+        match = re.match(r"DFF([HL])QNx\d+(_ASAP7_75t_\w+)", master)
+        if not match:
+            sys.exit(f"eco_patch.py: no scan flop for {master}")
+        flop_master = f"{arguments.flop.replace('SDFH', 'SDF' + match.group(1))}{match.group(2)}"
+        flops.append((instance, flop_master, data, output, root, gate, neighbours, source))
+
+    gates = []
+    for gate in new_gates:
+        pins = {pin: net for pin, net, direction in new.pins[gate]}
+        enable = reference(pins["ENA"])
+        output = ("net", f"eco_net_{len(references)}")
+        references[pins["GCLK"]] = output
+        root = new.driver.get(pins["CLK"], ("", "?"))[1]
+        neighbours = [other for other in old.netlist.instances if old.master(other).clock_gate
+                      and old.driver.get(old.netlist.instances[other]["CLK"][0], ("", ""))[1] == root]
+        gates.append((f"eco_gate_{len(gates)}", new.netlist.masters[gate], enable, output, neighbours))
+    gate_names = {gate: name for gate, (name, *_rest) in zip(new_gates, gates)}
+
+    ends = []
+    for key in changed:
+        instance, pin, net = new_ends[key]
+        if instance == "":
+            ends.append(("port", pin, references[net]))
+        else:
+            target = old_ends[key][0]
+            ends.append(("pin", target, pin, references[net]))
+    for gate, net in gate_endpoints:
+        ends.append(("pin", gate, "ENA", reference(net)))
+
+    # ------------------------------------------------------------------------
+    # Patch for the layout
+    # ------------------------------------------------------------------------
+
+    def tcl(item):
+        return "{" + " ".join("{" + str(part) + "}" for part in item) + "}"
+
+    def names(items):
+        return "{" + " ".join("{" + item + "}" for item in items) + "}"
+
+    with open(arguments.out, "w") as handle:
+        handle.write("set patch_cells {\n")
+        for instance, name in copied.items():
+            connections = []
+            for pin, net, direction in new.pins[instance]:
+                # An output whose net is read from the closed design, or
+                # read nowhere, stays open.
+                if net in references and (direction != "output" or references[net][0] == "net"):
+                    connections.append("{" + pin + "} " + tcl(references[net]))
+            handle.write(f"    {{{name} {new.netlist.masters[instance]} {{{' '.join(connections)}}}}}\n")
+        handle.write("}\n\nset patch_flops {\n")
+        for instance, master, data, output, root, gate, neighbours, source in flops:
+            clock = ("gate", gate_names[gate]) if gate in gate_names else ("leaf", root)
+            handle.write(f"    {{{{{instance}}} {master} {tcl(data)} {tcl(output)} {tcl(clock)} "
+                         f"{names(neighbours)}}}\n")
+        handle.write("}\n\nset patch_gates {\n")
+        for name, master, enable, output, neighbours in gates:
+            handle.write(f"    {{{name} {master} {tcl(enable)} {tcl(output)} {names(neighbours)}}}\n")
+        handle.write("}\n\nset patch_ends {\n")
+        for end in ends:
+            handle.write(f"    {{{names(end[:-1])} {tcl(end[-1])}}}\n")
+        handle.write("}\n\nset patch_gone {\n")
+        for instance in gone_registers:
+            handle.write(f"    {{{instance}}}\n")
+        handle.write("}\n")
+
+    kinds = defaultdict(int)
+    for key in changed:
+        kinds[key.split(":")[0]] += 1
+    with open(arguments.report, "w") as handle:
+        handle.write(f"endpoints compared {len(new_ends)}, changed {len(changed)} "
+                     f"({', '.join(f'{kind} {count}' for kind, count in sorted(kinds.items()))})\n")
+        handle.write(f"registers new {len(new_registers)}, gone {len(gone_registers)}, "
+                     f"clock gates new {len(gates)}, enables changed {len(gate_endpoints)}\n")
+        handle.write(f"cells copied {len(copied)}, nets of the closed design read {len(reused)}\n\n")
+        for key in changed:
+            handle.write(f"changed {key}\n")
+        for instance in new_registers:
+            handle.write(f"new register {instance}\n")
+        for instance in gone_registers:
+            handle.write(f"gone register {instance}\n")
+    print(f"Patch: {len(changed)} of {len(new_ends)} endpoints changed, {len(new_registers)} new registers, "
+          f"{len(gone_registers)} gone, {len(gates)} new clock gates, {len(copied)} cells to copy, "
+          f"{len(reused)} nets of the closed design read")
+
+
+def new_by_old(instance, old, new):
+    source = old.registers[instance][0]
+    for other, (name, _, _) in new.registers.items():
+        if name == source:
+            return other
+    return None
+
+
+if __name__ == "__main__":
+    main()
