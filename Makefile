@@ -461,3 +461,41 @@ $(PARITY_ROUTE_DIR)/route.odb: $(PARITY_ROUTE_DIR)/inputs.sha
 	    || (tail -20 $(PARITY_ROUTE_DIR)/route.log; exit 1)
 	@python3 scripts/check_log.py $(PARITY_ROUTE_DIR)/route.log $(LAYOUT_LOG_ERRORS)
 	@grep -E '^Routed:' $(PARITY_ROUTE_DIR)/route.log
+
+parity-repair: $(PARITY_REPAIR_DIR)/repair.odb
+
+$(PARITY_REPAIR_DIR)/inputs.sha: $(PARITY_ROUTE_DIR)/route.odb FORCE
+	@$(STAMP) $@ $(PARITY_ROUTE_DIR)/route.odb $(PARITY_SCRIPTS) flow/parity_repair.tcl \
+	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
+
+# Setup and hold at SS and FF in both modes, on extracted wires
+$(PARITY_REPAIR_DIR)/repair.odb: $(PARITY_REPAIR_DIR)/inputs.sha
+	rm -f $(PARITY_REPAIR_DIR)/drc.rpt
+	INPUT_DB=$(PARITY_ROUTE_DIR)/route.odb STAGE_DIR=$(PARITY_REPAIR_DIR) $(PARITY_ENV) \
+	    $(RUN_LAYOUT) flow/parity_repair.tcl > $(PARITY_REPAIR_DIR)/repair.log 2>&1 \
+	    || (tail -20 $(PARITY_REPAIR_DIR)/repair.log; exit 1)
+	@python3 scripts/check_log.py $(PARITY_REPAIR_DIR)/repair.log $(LAYOUT_LOG_ERRORS)
+	@grep -E '^(Extracted|Hold buffer|Round [0-9]|Repaired):' $(PARITY_REPAIR_DIR)/repair.log
+
+parity-eco: $(PARITY_FINAL_DIR)/hawfinch.gds
+
+$(PARITY_FINAL_DIR)/inputs.sha: $(PARITY_REPAIR_DIR)/repair.odb FORCE
+	@$(STAMP) $@ $(PARITY_REPAIR_DIR)/repair.odb $(PARITY_SCRIPTS) flow/checks.tcl flow/parity_finish.tcl \
+	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
+
+$(PARITY_FINAL_DIR)/hawfinch.def: $(PARITY_FINAL_DIR)/inputs.sha
+	INPUT_DB=$(PARITY_REPAIR_DIR)/repair.odb STAGE_DIR=$(PARITY_FINAL_DIR) $(PARITY_ENV) \
+	    DRC_FILES="$(PARITY_ROUTE_DIR)/drc.rpt $(PARITY_REPAIR_DIR)/drc.rpt" \
+	    $(RUN_LAYOUT) flow/parity_finish.tcl > $(PARITY_FINAL_DIR)/finish.log 2>&1 \
+	    || (tail -20 $(PARITY_FINAL_DIR)/finish.log; exit 1)
+	@python3 scripts/check_log.py $(PARITY_FINAL_DIR)/finish.log $(LAYOUT_LOG_ERRORS)
+	@grep -E '^Finished:' $(PARITY_FINAL_DIR)/finish.log
+
+$(PARITY_FINAL_DIR)/hawfinch.v: $(PARITY_FINAL_DIR)/hawfinch.def ;
+
+$(PARITY_FINAL_DIR)/hawfinch.gds: $(PARITY_FINAL_DIR)/hawfinch.def scripts/stream_gds.py flow/config.tcl
+	python3 scripts/stream_gds.py $< $@ --tech $(KIT_LAYER_TECH) \
+	    $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --cells ,$(KIT_GDS)) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' > $(PARITY_FINAL_DIR)/stream.log 2>&1 \
+	    || (tail -20 $(PARITY_FINAL_DIR)/stream.log; rm -f $@; exit 1)
+	@grep -E '^Stream:' $(PARITY_FINAL_DIR)/stream.log

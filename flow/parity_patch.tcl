@@ -117,6 +117,21 @@ foreach flop $patch_flops {
     incr flop_count
 }
 
+# Changed registers whose enable moved to another clock gate
+foreach move $patch_moves {
+    lassign $move name clock neighbours
+    set clock_pin [[find_inst $name] findITerm CLK]
+    lappend touched [[$clock_pin getNet] getName]
+    if {[lindex $clock 0] eq "gate"} {
+        set clock_net [[[$block findInst [lindex $clock 1]] findITerm GCLK] getNet]
+    } else {
+        set clock_net [[[find_inst [lindex $neighbours 0]] findITerm CLK] getNet]
+    }
+    $clock_pin disconnect
+    $clock_pin connect $clock_net
+    lappend touched [$clock_net getName]
+}
+
 # ----------------------------------------------------------------------------
 # Endpoints
 # ----------------------------------------------------------------------------
@@ -218,5 +233,6 @@ foreach name [lsort -unique $touched] {
 close $channel
 
 write_db $out_dir/patch.odb
-puts [format "Patch: %d cells added (%d registers, %d clock gates), %d removed, %d endpoints rewired, %d nets created" \
-          [llength $added] $flop_count $gate_count $removed [llength $patch_ends] [dict size $patch_nets]]
+puts [format "Patch: %d cells added (%d registers, %d clock gates), %d removed, %d endpoints rewired, %d registers to another clock gate, %d nets created" \
+          [llength $added] $flop_count $gate_count $removed [llength $patch_ends] [llength $patch_moves] \
+          [dict size $patch_nets]]

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/load.tcl
+source flow/modes.tcl
 source flow/parity_procs.tcl
 source $::env(PATCH_FILE)
 
@@ -183,6 +184,14 @@ foreach gate $patch_gates {
     move_pin [$inst findITerm SE] [[$neighbour findITerm SE] getNet]
 }
 
+foreach move $patch_moves {
+    lassign $move name clock neighbours
+    if {[lindex $clock 0] ne "gate"} {
+        set inst [$block findInst $name]
+        move_pin [$inst findITerm CLK] [[[nearest $inst $neighbours] findITerm CLK] getNet]
+    }
+}
+
 # A new register goes into its chain just ahead of its nearest neighbour,
 # which shares its clock, so the chain keeps its clock crossings, its
 # lockup latches and its last flop.
@@ -206,6 +215,89 @@ foreach flop $patch_flops {
     incr joined
 }
 
+# ----------------------------------------------------------------------------
+# Slew and load of the new nets
+# ----------------------------------------------------------------------------
+
+# Synthesis left the buffers of the new logic to layout. Cells of the closed
+# design are untouchable here, so repair sizes and buffers new cells and
+# splits off new loads of closed nets, and the legalizer moves only what
+# repair added or resized.
+set_max_fanout $REPAIR_MAX_FANOUT [current_design]
+set_wire_rc -clock -layer $CTS_WIRE_LAYER
+estimate_parasitics -placement
+read_constraints_after_tree
+
+set closed_insts {}
+foreach inst [$block getInsts] {
+    if {![info exists is_added([$inst getName])]} {
+        $inst setDoNotTouch 1
+        lappend closed_insts $inst
+    }
+}
+set masters_before {}
+foreach inst $added {
+    lappend masters_before [[$inst getMaster] getName]
+}
+repair_design -slew_margin $REPAIR_SLEW_MARGIN
+
+set locked {}
+foreach inst $closed_insts {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $closed_insts {
+    $inst setDoNotTouch 0
+}
+check_placement
+
+# Cells of the repair take the ECO prefix, and every net on a new or
+# resized cell is routed again.
+set closed_names [dict create]
+foreach inst $closed_insts {
+    dict set closed_names [$inst getName] 1
+}
+set repair_count 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $closed_names $name] || [info exists is_added($name)]} {
+        continue
+    }
+    $inst rename "eco_repair_$repair_count"
+    incr repair_count
+    lappend added $inst
+}
+foreach inst $added master_name $masters_before {
+    if {$master_name ne "" && [[$inst getMaster] getName] ne $master_name} {
+        incr resized
+    }
+}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend touched [$net getName]
+        }
+    }
+}
+set moved [count_moved_cells $::env(CLOSED_PLACES)]
+if {$moved} {
+    error "$moved cells of the closed design moved"
+}
+
+set channel [open $out_dir/added.txt w]
+foreach inst $added {
+    puts $channel [$inst getName]
+}
+close $channel
+
 set channel [open $out_dir/touched.txt w]
 foreach name [lsort -unique $touched] {
     puts $channel $name
@@ -213,5 +305,5 @@ foreach name [lsort -unique $touched] {
 close $channel
 
 write_db $out_dir/place.odb
-puts [format "Placed: %d new cells, %.1f um mean and %.1f um largest move from the start, %d registers joined to chains, %d cells of the closed design moved" \
-          [llength $added] [expr {$total / max(1, [llength $added])}] $largest $joined $moved]
+puts [format "Placed: %d new cells, %.1f um mean and %.1f um largest move from the start, %d registers joined to chains, %d repair cells added, %d new cells resized, %d cells of the closed design moved" \
+          [llength $added] [expr {$total / max(1, [llength $added])}] $largest $joined $repair_count $resized $moved]

@@ -14,7 +14,7 @@ proc write_closed_places {path} {
         if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
             continue
         }
-        puts $channel [list [$inst getName] {*}[$inst getLocation] [$inst getOrient]]
+        puts $channel [list [$inst getName] {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
     }
     close $channel
 }
@@ -36,6 +36,22 @@ proc count_moved_cells {path} {
     }
     close $channel
     return $moved
+}
+
+proc count_resized_cells {path} {
+    set block [ord::get_db_block]
+    set resized 0
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        lassign $line name x y orient master_name
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master_name} {
+            puts "Error: $name changed from $master_name to [[$inst getMaster] getName]"
+            incr resized
+        }
+    }
+    close $channel
+    return $resized
 }
 
 # ----------------------------------------------------------------------------
@@ -89,12 +105,17 @@ proc destroy_wires {nets} {
 # Extracted timing
 # ----------------------------------------------------------------------------
 
+# Setup at SS and hold at FF in both modes, and hold over every scene
 proc extracted_timing {} {
     extract_parasitics -ext_model_file $::ROUTE_RC_RULES -for_timing
     read_constraints_after_tree
+    set any_hold [worst_slack -min -scene fast]
+    foreach scene {shift_fast slow shift_slow} {
+        set any_hold [expr {min($any_hold, [worst_slack -min -scene $scene])}]
+    }
     return [list [worst_slack -max -scene slow] [total_negative_slack -max -scene slow] \
                  [worst_slack -max -scene shift_slow] [worst_slack -min -scene fast] \
-                 [worst_slack -min -scene shift_fast] [worst_slack -min]]
+                 [worst_slack -min -scene shift_fast] $any_hold]
 }
 
 proc timing_line {timing} {

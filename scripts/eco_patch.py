@@ -348,17 +348,31 @@ class Design:
         values = [self.signature(connections[name][0]) if connections.get(name) else 0 for name in inputs]
         return self.functions[key](*values)
 
-    # Clock of a register: root port, enable signature of its clock gate
+    # Next state of a register, with the enable of its clock gate
+    def next_state(self, instance):
+        data = self.signature(self.netlist.instances[instance]["D"][0])
+        gate = self.clock_gate(instance)
+        if gate is None:
+            return data
+        enable = self.signature(self.netlist.instances[gate]["ENA"][0])
+        state = random_word(f"register:{self.registers[instance][0]}")
+        return (enable & data) | ((MASK ^ enable) & state)
+
+    # Clock of a register: root port, edge, clock gate and its enable
     def clock(self, instance):
         net = self.netlist.instances[instance]["CLK"][0]
         driver, pin = self.driver.get(net, ("", net))
         edge = "fall" if self.netlist.masters[instance].startswith("DFFL") else "rise"
         if driver == "":
-            return (pin, edge, None, None)
+            return (pin, edge, None)
         if not self.master(driver).clock_gate:
             sys.exit(f"eco_patch.py: clock of {instance} comes from {driver}")
         root = self.driver.get(self.netlist.instances[driver]["CLK"][0], ("", "?"))
-        return (root[1], edge, driver, self.signature(self.netlist.instances[driver]["ENA"][0]))
+        return (root[1], edge, self.signature(self.netlist.instances[driver]["ENA"][0]))
+
+    def clock_gate(self, instance):
+        driver = self.driver.get(self.netlist.instances[instance]["CLK"][0], ("", ""))[0]
+        return driver or None
 
 
 # ----------------------------------------------------------------------------
@@ -441,54 +455,42 @@ def main():
     new_ends = endpoints(new)
     changed = []
     for key, (instance, pin, net) in sorted(new_ends.items()):
-        if key in old_ends:
-            if old.signature(old_ends[key][2]) != new.signature(net):
+        if key not in old_ends:
+            if not key.startswith("register:"):
+                sys.exit(f"eco_patch.py: endpoint {key} is not in the closed netlist")
+        elif key.startswith("register:") and pin == "D":
+            if old.next_state(old_ends[key][0]) != new.next_state(instance):
                 changed.append(key)
-        elif not key.startswith("register:"):
-            sys.exit(f"eco_patch.py: endpoint {key} is not in the closed netlist")
+        elif old.signature(old_ends[key][2]) != new.signature(net):
+            changed.append(key)
     removed = sorted(key for key in old_ends if key not in new_ends and not key.startswith("register:"))
     if removed:
         sys.exit(f"eco_patch.py: endpoints gone from the changed netlist: {removed[:5]}")
 
-    # Registers: new, gone, and moved to another clock or enable
+    # Registers: new and gone
     new_registers = sorted(instance for instance, (source, _, _) in new.registers.items()
                            if source not in old_by_source)
     new_sources = {source for source, _, _ in new.registers.values()}
     gone_registers = sorted(instance for instance, (source, _, _) in old.registers.items()
                             if source not in new_sources)
-    reclocked = []
-    gate_changes = {}
-    for instance, (source, _, _) in new.registers.items():
-        if source not in old_by_source:
-            continue
-        old_instance = old_by_source[source]
-        old_clock = old.clock(old_instance)
-        new_clock = new.clock(instance)
-        if old_clock[:2] != new_clock[:2] or (old_clock[3] is None) != (new_clock[3] is None):
-            reclocked.append((old_instance, instance))
-        elif old_clock[3] is not None and old_clock[3] != new_clock[3]:
-            gate_changes.setdefault(old_clock[2], set()).add(new_clock[2])
 
-    # A clock gate whose whole group changed enable takes the new enable, so
-    # its registers keep their leaf of the tree.
-    gate_members = defaultdict(list)
+    # Registers that synthesis gated in one netlist and not in the other are
+    # changed only if their next state differs. A changed register whose
+    # clock gate or enable changed too moves to its new group.
+    reclocked = []
+    for key in changed:
+        if key.startswith("register:"):
+            instance = new_ends[key][0]
+            old_clock = old.clock(old_ends[key][0])
+            new_clock = new.clock(instance)
+            if old_clock[:2] != new_clock[:2]:
+                sys.exit(f"eco_patch.py: {instance} changes its clock, which is not handled")
+            if old_clock != new_clock:
+                reclocked.append((old_ends[key][0], instance))
+
+    old_groups = defaultdict(list)
     for instance in old.registers:
-        gate = old.clock(instance)[2]
-        if gate is not None:
-            gate_members[gate].append(instance)
-    gate_endpoints = []
-    for gate, new_gates in sorted(gate_changes.items()):
-        if len(new_gates) != 1:
-            sys.exit(f"eco_patch.py: the registers of {gate} split between new clock gates")
-        members = gate_members[gate]
-        new_gate = next(iter(new_gates))
-        moved = [member for member in members
-                 if new.clock(new_by_old(member, old, new))[2] != new_gate]
-        if moved:
-            sys.exit(f"eco_patch.py: registers of {gate} split between clock gates: {moved[:3]}")
-        gate_endpoints.append((gate, new.netlist.instances[new_gate]["ENA"][0]))
-    if reclocked:
-        sys.exit(f"eco_patch.py: registers change their clock or gate: {reclocked[:5]}")
+        old_groups[old.clock(instance)].append(instance)
 
     # ------------------------------------------------------------------------
     # Cones to copy
@@ -542,32 +544,39 @@ def main():
             if direction != "output":
                 reference(net)
 
+    # A register joins a group of the closed design that has its clock and
+    # enable. Otherwise its clock gate is copied, and any register of its
+    # clock is a neighbour in the chain.
+    def clock_group(instance):
+        clock = new.clock(instance)
+        if clock in old_groups:
+            return None, old_groups[clock]
+        if clock[2] is None:
+            sys.exit(f"eco_patch.py: no register of the closed design has the clock of {instance}")
+        gate = new.clock_gate(instance)
+        new_gates.setdefault(gate, None)
+        return gate, [other for key, members in old_groups.items() if key[:2] == clock[:2]
+                      for other in members]
+
     for key in changed:
         reference(new_ends[key][2])
+    moves = []
+    for old_instance, instance in reclocked:
+        gate, neighbours = clock_group(instance)
+        moves.append((old_instance, gate, [other for other in neighbours if other != old_instance]))
     flops = []
     for instance in new_registers:
         source = new.registers[instance][0]
         pins = {pin: net for pin, net, direction in new.pins[instance]}
         data = reference(pins["D"])
         output = reference(pins["QN"])
-        root, edge, gate, _ = new.clock(instance)
-        neighbours = []
-        if gate is None:
-            group = [other for other in new.registers if new.clock(other)[2] is None
-                     and new.clock(other)[0] == root and other not in new_by_name]
-        else:
-            group = [other for other in new.registers
-                     if new.clock(other)[2] == gate and other not in new_by_name]
-            if not group:
-                new_gates.setdefault(gate, None)
-        for other in group:
-            neighbours.append(old_by_source[new.registers[other][0]])
+        gate, neighbours = clock_group(instance)
         master = new.netlist.masters[instance]
         match = re.match(r"DFF([HL])QNx\d+(_ASAP7_75t_\w+)", master)
         if not match:
             sys.exit(f"eco_patch.py: no scan flop for {master}")
         flop_master = f"{arguments.flop.replace('SDFH', 'SDF' + match.group(1))}{match.group(2)}"
-        flops.append((instance, flop_master, data, output, root, gate, neighbours, source))
+        flops.append((instance, flop_master, data, output, gate, neighbours))
 
     gates = []
     for gate in new_gates:
@@ -589,8 +598,6 @@ def main():
         else:
             target = old_ends[key][0]
             ends.append(("pin", target, pin, references[net]))
-    for gate, net in gate_endpoints:
-        ends.append(("pin", gate, "ENA", reference(net)))
 
     # ------------------------------------------------------------------------
     # Patch for the layout
@@ -613,10 +620,14 @@ def main():
                     connections.append("{" + pin + "} " + tcl(references[net]))
             handle.write(f"    {{{name} {new.netlist.masters[instance]} {{{' '.join(connections)}}}}}\n")
         handle.write("}\n\nset patch_flops {\n")
-        for instance, master, data, output, root, gate, neighbours, source in flops:
-            clock = ("gate", gate_names[gate]) if gate in gate_names else ("leaf", root)
+        for instance, master, data, output, gate, neighbours in flops:
+            clock = ("gate", gate_names[gate]) if gate is not None else ("leaf",)
             handle.write(f"    {{{{{instance}}} {master} {tcl(data)} {tcl(output)} {tcl(clock)} "
                          f"{names(neighbours)}}}\n")
+        handle.write("}\n\nset patch_moves {\n")
+        for instance, gate, neighbours in moves:
+            clock = ("gate", gate_names[gate]) if gate is not None else ("leaf",)
+            handle.write(f"    {{{{{instance}}} {tcl(clock)} {names(neighbours)}}}\n")
         handle.write("}\n\nset patch_gates {\n")
         for name, master, enable, output, neighbours in gates:
             handle.write(f"    {{{name} {master} {tcl(enable)} {tcl(output)} {names(neighbours)}}}\n")
@@ -635,7 +646,8 @@ def main():
         handle.write(f"endpoints compared {len(new_ends)}, changed {len(changed)} "
                      f"({', '.join(f'{kind} {count}' for kind, count in sorted(kinds.items()))})\n")
         handle.write(f"registers new {len(new_registers)}, gone {len(gone_registers)}, "
-                     f"clock gates new {len(gates)}, enables changed {len(gate_endpoints)}\n")
+                     f"moved to another clock group {len(moves)}, "
+                     f"clock gates new {len(gates)}\n")
         handle.write(f"cells copied {len(copied)}, nets of the closed design read {len(reused)}\n\n")
         for key in changed:
             handle.write(f"changed {key}\n")
@@ -643,17 +655,11 @@ def main():
             handle.write(f"new register {instance}\n")
         for instance in gone_registers:
             handle.write(f"gone register {instance}\n")
+        for instance, gate, _ in moves:
+            handle.write(f"register {instance} to clock gate {gate_names.get(gate, 'of the closed design')}\n")
     print(f"Patch: {len(changed)} of {len(new_ends)} endpoints changed, {len(new_registers)} new registers, "
           f"{len(gone_registers)} gone, {len(gates)} new clock gates, {len(copied)} cells to copy, "
           f"{len(reused)} nets of the closed design read")
-
-
-def new_by_old(instance, old, new):
-    source = old.registers[instance][0]
-    for other, (name, _, _) in new.registers.items():
-        if name == source:
-            return other
-    return None
 
 
 if __name__ == "__main__":
