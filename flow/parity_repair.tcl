@@ -105,7 +105,7 @@ for {set round 1} {$round <= $ECO_HOLD_ROUNDS} {incr round} {
     # cells are routed again.
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $closed_names $name] && ![string match eco_* $name]} {
+        if {![dict exists $closed_names $name] && ![dict exists $before $name] && ![string match eco_* $name]} {
             $inst rename "eco_setup_${round}_$setup_count"
             incr setup_count
         }

@@ -360,18 +360,25 @@ class Design:
 
     # Clock of a register: root port, edge, clock gate and its enable
     def clock(self, instance):
-        net = self.netlist.instances[instance]["CLK"][0]
-        driver, pin = self.driver.get(net, ("", net))
-        edge = "fall" if self.netlist.masters[instance].startswith("DFFL") else "rise"
-        if driver == "":
-            return (pin, edge, None)
-        if not self.master(driver).clock_gate:
-            sys.exit(f"eco_patch.py: clock of {instance} comes from {driver}")
-        root = self.driver.get(self.netlist.instances[driver]["CLK"][0], ("", "?"))
-        return (root[1], edge, self.signature(self.netlist.instances[driver]["ENA"][0]))
+        edge = "fall" if self.netlist.masters[instance][:4] in ("DFFL", "SDFL") else "rise"
+        gate = self.clock_gate(instance)
+        net = self.netlist.instances[gate or instance]["CLK"][0]
+        driver = self.driver.get(net, ("", net))
+        while driver[0] and self.netlist.masters[driver[0]].startswith("BUF"):
+            driver = self.driver.get(self.netlist.instances[driver[0]]["A"][0], ("", "?"))
+        if gate is None:
+            return (driver[1], edge, None)
+        return (driver[1], edge, self.signature(self.netlist.instances[gate]["ENA"][0]))
 
+    # Clock gate of a register, through the buffers of a clock tree
     def clock_gate(self, instance):
-        driver = self.driver.get(self.netlist.instances[instance]["CLK"][0], ("", ""))[0]
+        net = self.netlist.instances[instance]["CLK"][0]
+        driver = self.driver.get(net, ("", ""))[0]
+        while driver and self.netlist.masters[driver].startswith("BUF"):
+            net = self.netlist.instances[driver]["A"][0]
+            driver = self.driver.get(net, ("", ""))[0]
+        if driver and not self.master(driver).clock_gate:
+            sys.exit(f"eco_patch.py: clock of {instance} comes from {driver}")
         return driver or None
 
 
@@ -399,36 +406,30 @@ def endpoints(design):
     return result
 
 
-# Drivers of the layout's nets by instance, for nets that kept their name
-def layout_drivers(path, cells):
+# Nets of the closed layout that a copied cone can read instead of a copy,
+# by their function in the layout itself: repair may have rebuilt a cone
+# and kept its driver's name. Signatures that are nearly constant are left
+# out, because a rare difference would not show in them. Of equal nets the
+# one with the fewest loads is read.
+def reusable_nets(path, cells, registers):
     netlist = read_netlist(path)
-    drivers = {}
-    for instance, connections in netlist.instances.items():
-        cell = cells.get(netlist.masters[instance])
-        if cell is None:
-            continue
-        for pin, nets in connections.items():
-            if cell.directions.get(pin) == "output":
-                for _, net in pin_bits(pin, nets):
-                    drivers[net] = instance
-    return drivers
-
-
-# Nets of the closed design that a copied cone can read instead of a copy.
-# Signatures that are nearly constant are left out, because a rare
-# difference would not show in them.
-def reusable_nets(old, drivers):
+    for instance in list(netlist.instances):
+        if netlist.masters[instance] not in cells and not netlist.instances[instance]:
+            del netlist.instances[instance]
+            del netlist.masters[instance]
+    layout = Design(netlist, cells, registers)
+    layout.signatures["scan_en"] = 0
     floor = WIDTH // 64
     result = {}
-    for net, value in old.signatures.items():
-        if net not in old.driver or old.driver[net][0] in ("",) or net.startswith("1'b"):
+    for net, (instance, pin) in layout.driver.items():
+        if instance == "" or layout.is_boundary(instance):
             continue
-        instance = old.driver[net][0]
-        if old.is_boundary(instance) or drivers.get(net) != instance:
-            continue
+        value = layout.signature(net)
         ones = bin(value).count("1")
-        if floor <= ones <= WIDTH - floor:
-            result.setdefault(value, net)
+        if not floor <= ones <= WIDTH - floor:
+            continue
+        if value not in result or len(layout.loads[net]) < len(layout.loads[result[value]]):
+            result[value] = net
     return result
 
 
@@ -496,9 +497,7 @@ def main():
     # Cones to copy
     # ------------------------------------------------------------------------
 
-    for key, (instance, pin, net) in old_ends.items():
-        old.signature(net)
-    reusable = reusable_nets(old, layout_drivers(arguments.layout, cells))
+    reusable = reusable_nets(arguments.layout, cells, old.registers)
     reused = set()
 
     new_by_name = {instance: True for instance in new_registers}
