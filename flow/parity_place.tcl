@@ -229,12 +229,17 @@ estimate_parasitics -placement
 read_constraints_after_tree
 
 set closed_insts {}
+set added_names {}
 foreach inst [$block getInsts] {
     if {![info exists is_added([$inst getName])]} {
         $inst setDoNotTouch 1
         lappend closed_insts $inst
+    } else {
+        lappend added_names [$inst getName]
     }
 }
+set_dont_touch [get_cells *]
+unset_dont_touch [get_cells $added_names]
 set masters_before {}
 foreach inst $added {
     lappend masters_before [[$inst getMaster] getName]
@@ -255,6 +260,7 @@ foreach inst $locked {
 foreach inst $closed_insts {
     $inst setDoNotTouch 0
 }
+unset_dont_touch [get_cells *]
 check_placement
 
 # Cells of the repair take the ECO prefix, and every net on a new or

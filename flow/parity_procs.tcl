@@ -67,29 +67,39 @@ proc router_violations {path} {
 
 # Nets whose pins changed lose their wires and are routed again. A pin
 # without an access point (DRT-1231) can stop the router on a net that was
-# not touched: that net loses its wires too, and the router runs again.
-proc route_changed_nets {nets drc_file} {
+# not touched, and a crowded spot can leave violations between new and old
+# wires. Every net named there loses its wires too, and the router runs
+# again on the updated global routes.
+proc route_changed_nets {drc_file} {
     global_route -end_incremental
-    set routed 0
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        if {![catch {detailed_route -output_drc $drc_file -verbose 1} message]} {
-            return [router_violations $drc_file]
-        }
-        set blocked [regexp -all -inline {DRT-1231[^\n]*?net (\S+)} $message]
-        if {![llength $blocked]} {
-            error $message
+    set count -1
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        if {[catch {detailed_route -output_drc $drc_file -verbose 1} message]} {
+            set names [lmap {line name} [regexp -all -inline {DRT-1231[^\n]*?net (\S+)} $message] {set name}]
+            if {![llength $names]} {
+                error $message
+            }
+            puts "Router: pin access on [llength $names] nets"
+        } else {
+            set count [router_violations $drc_file]
+            if {!$count} {
+                break
+            }
+            set channel [open $drc_file]
+            set names [lmap {line name} [regexp -all -inline {net:(\S+)} [read $channel]] {set name}]
+            close $channel
+            puts "Router: $count violations after call $attempt, on [llength [lsort -unique $names]] nets"
         }
         global_route -start_incremental
-        foreach {line name} $blocked {
+        foreach name [lsort -unique $names] {
             set net [[ord::get_db_block] findNet $name]
             if {$net ne "NULL" && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
-            puts "Router: pin access on $name, its wires destroyed"
         }
         global_route -end_incremental
     }
-    error "detailed route stopped three times on pin access"
+    return $count
 }
 
 proc destroy_wires {nets} {

@@ -26,12 +26,10 @@ proc closed_insts {} {
     return $result
 }
 
-proc eco_masters {} {
+proc cell_masters {} {
     set result [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![dict exists $::closed_names [$inst getName]]} {
-            dict set result [$inst getName] [[$inst getMaster] getName]
-        }
+        dict set result [$inst getName] [[$inst getMaster] getName]
     }
     return $result
 }
@@ -44,9 +42,10 @@ puts "Extracted: [timing_line $timing]"
 # ----------------------------------------------------------------------------
 
 # Pins under the hold margin get a buffer each, as in the closed design's
-# hold repair. Setup repair touches new cells alone, since every cell of the
-# closed design is marked dont_touch while it runs. Each round is routed and
-# extracted before the next is timed.
+# hold repair. Setup repair may buffer, resize and rebuild logic, closed
+# cells included, since the new logic loads closed nets, but it moves no
+# cell and leaves the clock trees alone. Each round is routed and extracted
+# before the next is timed.
 set hold_count 0
 set setup_count 0
 set resized 0
@@ -64,7 +63,7 @@ for {set round 1} {$round <= $ECO_HOLD_ROUNDS} {incr round} {
         break
     }
 
-    set before [eco_masters]
+    set before [cell_masters]
     global_route -start_incremental
     set touched {}
     foreach {load slack} $loads {
@@ -79,14 +78,7 @@ for {set round 1} {$round <= $ECO_HOLD_ROUNDS} {incr round} {
     }
 
     if {$setup_miss} {
-        set closed [closed_insts]
-        foreach inst $closed {
-            $inst setDoNotTouch 1
-        }
         repair_timing -setup -setup_margin $SETUP_MARGIN -skip_cell_moves -skip_last_gasp
-        foreach inst $closed {
-            $inst setDoNotTouch 0
-        }
     }
 
     set locked {}
@@ -110,12 +102,12 @@ for {set round 1} {$round <= $ECO_HOLD_ROUNDS} {incr round} {
             incr setup_count
         }
     }
-    set after [eco_masters]
+    set after [cell_masters]
     dict for {name master_name} $after {
         if {[dict exists $before $name] && [dict get $before $name] eq $master_name} {
             continue
         }
-        if {[dict exists $before $name]} {
+        if {[dict exists $before $name] && ![dict exists $closed_names $name]} {
             incr resized
         }
         foreach iterm [[$block findInst $name] getITerms] {
@@ -128,7 +120,7 @@ for {set round 1} {$round <= $ECO_HOLD_ROUNDS} {incr round} {
     set touched [lsort -unique $touched]
     lappend rerouted {*}[lmap net $touched {$net getName}]
     destroy_wires $touched
-    set drc_count [route_changed_nets $touched $out_dir/drc.rpt]
+    set drc_count [route_changed_nets $out_dir/drc.rpt]
     if {$drc_count} {
         error "$drc_count router violations after repair round $round"
     }
@@ -141,13 +133,14 @@ for {set round 1} {$round <= $ECO_HOLD_ROUNDS} {incr round} {
 # ----------------------------------------------------------------------------
 
 set moved [count_moved_cells $::env(CLOSED_PLACES)]
+set closed_resized [count_resized_cells $::env(CLOSED_PLACES)]
 if {!$drc_count && ![file exists $out_dir/drc.rpt]} {
     close [open $out_dir/drc.rpt w]
 }
 write_db $out_dir/repair.odb
 lassign $timing setup tns shift_setup hold shift_hold any_hold
-puts [format "Repaired: %d hold buffers, %d setup cells added, %d new cells resized, %d nets rerouted, %d router violations, %d cells moved, %s" \
-          $hold_count $setup_count $resized [llength [lsort -unique $rerouted]] $drc_count $moved [timing_line $timing]]
+puts [format "Repaired: %d hold buffers, %d setup cells added, %d new and %d closed cells resized, %d nets rerouted, %d router violations, %d cells moved, %s" \
+          $hold_count $setup_count $resized $closed_resized [llength [lsort -unique $rerouted]] $drc_count $moved [timing_line $timing]]
 if {$moved || $setup < 0 || $shift_setup < 0 || $any_hold < 0} {
     error "negative slack or moved cells after repair"
 }

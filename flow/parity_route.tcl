@@ -30,7 +30,7 @@ foreach name [lsort -unique $names] {
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 global_route -start_incremental
 destroy_wires $touched
-set drc_count [route_changed_nets $touched $out_dir/drc.rpt]
+set drc_count [route_changed_nets $out_dir/drc.rpt]
 set antenna_count [check_antennas -report_file $out_dir/antenna.rpt]
 
 # Every signal net with a driver and a load has wires.

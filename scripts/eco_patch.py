@@ -303,6 +303,21 @@ class Design:
                 self.driver[port] = ("", port)
         self.signatures = {}
         self.functions = {}
+        self.depths = {}
+
+    # Logic levels from the start points, buffers and inverters not counted
+    def depth(self, net):
+        if net in self.depths:
+            return self.depths[net]
+        instance, pin = self.driver.get(net, ("", ""))
+        level = 0
+        if instance and not self.is_boundary(instance):
+            inputs = [self.depth(other) for _, other, direction in self.pins[instance] if direction != "output"]
+            level = max(inputs, default=0)
+            if not self.netlist.masters[instance].startswith(("BUF", "INV")):
+                level += 1
+        self.depths[net] = level
+        return level
 
     def master(self, instance):
         return self.cells[self.netlist.masters[instance]]
@@ -409,9 +424,11 @@ def endpoints(design):
 # Nets of the closed layout that a copied cone can read instead of a copy,
 # by their function in the layout itself: repair may have rebuilt a cone
 # and kept its driver's name. Signatures that are nearly constant are left
-# out, because a rare difference would not show in them. Of equal nets the
-# one with the fewest loads is read.
-def reusable_nets(path, cells, registers):
+# out, because a rare difference would not show in them. Of equal nets, the
+# one with the fewest logic levels is read, then one that synthesis made
+# ahead of the buffers that repair added after it, then the one with the
+# fewest loads.
+def reusable_nets(path, cells, registers, synthesized):
     netlist = read_netlist(path)
     for instance in list(netlist.instances):
         if netlist.masters[instance] not in cells and not netlist.instances[instance]:
@@ -428,9 +445,10 @@ def reusable_nets(path, cells, registers):
         ones = bin(value).count("1")
         if not floor <= ones <= WIDTH - floor:
             continue
-        if value not in result or len(layout.loads[net]) < len(layout.loads[result[value]]):
-            result[value] = net
-    return result
+        rank = (layout.depth(net), synthesized.get(net) != instance, len(layout.loads[net]))
+        if value not in result or rank < result[value][0]:
+            result[value] = (rank, net)
+    return {value: (net, rank[0]) for value, (rank, net) in result.items()}
 
 
 def main():
@@ -497,7 +515,8 @@ def main():
     # Cones to copy
     # ------------------------------------------------------------------------
 
-    reusable = reusable_nets(arguments.layout, cells, old.registers)
+    synthesized = {net: instance for net, (instance, pin) in old.driver.items()}
+    reusable = reusable_nets(arguments.layout, cells, old.registers, synthesized)
     reused = set()
 
     new_by_name = {instance: True for instance in new_registers}
@@ -525,8 +544,10 @@ def main():
             result = ("pin", instance, pin)
             if instance not in old.netlist.instances:
                 sys.exit(f"eco_patch.py: macro {instance} is not in the closed netlist")
-        elif new.signature(net) in reusable:
-            result = ("old", reusable[new.signature(net)])
+        # A closed net with more logic levels than the new one would put
+        # the copy behind logic that synthesis built in parallel.
+        elif new.signature(net) in reusable and reusable[new.signature(net)][1] <= new.depth(net):
+            result = ("old", reusable[new.signature(net)][0])
             reused.add(result[1])
         else:
             result = ("net", f"eco_net_{len(references)}")
