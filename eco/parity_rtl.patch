@@ -427,7 +427,7 @@ diff -ruN a/rtl/hf_window.sv b/rtl/hf_window.sv
          end
      end
  
-@@ -113,7 +124,20 @@
+@@ -113,7 +124,27 @@
      logic [7:0]        bank_write;
      logic [7:0][7:0]   bank_address;
      logic [7:0][127:0] bank_write_data;
@@ -437,19 +437,26 @@ diff -ruN a/rtl/hf_window.sv b/rtl/hf_window.sv
 +    logic [3:0]        held_parity;
 +    logic [3:0]        head_parity;
 +
-+    // Pixel parity of each write source
++    // Pixel parity of each write source. The held beat's parity is captured
++    // with every beat, as its pixels are in the holding register, so that no
++    // parity tree lies behind the holding register.
 +    assign head_parity = entry_parity[head];
++
++    always_ff @(posedge clk) begin
++        if (beat_valid) begin
++            held_parity <= beat_parity;
++        end
++    end
 +
 +    always_comb begin
 +        for (int j = 0; j < 4; j++) begin
 +            beat_parity[j] = ^beat_pixels[24 * j +: 24];
-+            held_parity[j] = ^held_pixels[24 * j +: 24];
 +        end
 +    end
  
      always_comb begin
          for (int b = 0; b < 8; b++) begin
-@@ -137,11 +161,11 @@
+@@ -137,11 +168,11 @@
              end
  
              if (held_here[b]) begin
