@@ -42,10 +42,10 @@ puts "Extracted: [timing_line $timing]"
 # ----------------------------------------------------------------------------
 
 # Pins under the hold margin get a buffer each, as in the closed design's
-# hold repair. Setup repair may buffer, resize and rebuild logic, closed
-# cells included, since the new logic loads closed nets, but it moves no
-# cell and leaves the clock trees alone. Each round is routed and extracted
-# before the next is timed.
+# hold repair. Setup repair sizes and buffers new cells alone, and may split
+# new loads off closed nets, since every closed cell is dont_touch while it
+# runs. Left free, it swapped 1,900 closed cells to SLVT and moved 394. Each
+# round is routed and extracted before the next is timed.
 set hold_count 0
 set setup_count 0
 set resized 0
@@ -63,7 +63,16 @@ for {set round 1} {$round <= $ECO_HOLD_ROUNDS} {incr round} {
         break
     }
 
+    # Closed cells are locked before any edit, because the legalizing of
+    # repair shifted two of them by a site even under dont_touch.
     set before [cell_masters]
+    set locked {}
+    foreach inst [closed_insts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     global_route -start_incremental
     set touched {}
     foreach {load slack} $loads {
@@ -78,16 +87,21 @@ for {set round 1} {$round <= $ECO_HOLD_ROUNDS} {incr round} {
     }
 
     if {$setup_miss} {
+        set closed [closed_insts]
+        foreach inst $closed {
+            $inst setDoNotTouch 1
+        }
+        set_dont_touch [get_cells *]
+        unset_dont_touch [get_cells [lmap inst [$block getInsts] {
+            expr {[dict exists $closed_names [$inst getName]] ? [continue] : [$inst getName]}
+        }]]
         repair_timing -setup -setup_margin $SETUP_MARGIN -skip_cell_moves -skip_last_gasp
+        foreach inst $closed {
+            $inst setDoNotTouch 0
+        }
+        unset_dont_touch [get_cells *]
     }
 
-    set locked {}
-    foreach inst [closed_insts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
