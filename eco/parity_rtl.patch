@@ -1,7 +1,23 @@
 diff -ruN a/rtl/hawfinch.sv b/rtl/hawfinch.sv
 --- a/rtl/hawfinch.sv
 +++ b/rtl/hawfinch.sv
-@@ -276,6 +276,7 @@
+@@ -123,6 +123,7 @@
+     logic        beat_valid;
+     logic [9:0]  beat_group;
+     logic [95:0] beat_pixels;
++    logic [3:0]  beat_parity;
+     logic        beat_first;
+     logic        beat_last;
+     logic [1:0]  ctu_generation;
+@@ -152,6 +153,7 @@
+         .beat_valid         (beat_valid),
+         .beat_group         (beat_group),
+         .beat_pixels        (beat_pixels),
++        .beat_parity        (beat_parity),
+         .beat_first         (beat_first),
+         .beat_last          (beat_last),
+         .ctu_generation     (ctu_generation),
+@@ -276,6 +278,7 @@
      logic [2:0][12:0] quarter_distance;
      logic [2:0][12:0] quarter_end;
      logic [2:0][12:0] job_lower_bound;
@@ -9,7 +25,15 @@ diff -ruN a/rtl/hawfinch.sv b/rtl/hawfinch.sv
      logic        engine_idle;
  
      hf_engine u_engine (
-@@ -329,6 +330,7 @@
+@@ -284,6 +287,7 @@
+         .beat_valid              (beat_valid),
+         .beat_group              (beat_group),
+         .beat_pixels             (beat_pixels),
++        .beat_parity             (beat_parity),
+         .beat_first              (beat_first),
+         .ctu_slot                (ctu_slot),
+         .nice_length             (ctu_config.nice_length),
+@@ -329,6 +333,7 @@
          .quarter_distance        (quarter_distance),
          .quarter_end             (quarter_end),
          .job_lower_bound         (job_lower_bound),
@@ -17,7 +41,7 @@ diff -ruN a/rtl/hawfinch.sv b/rtl/hawfinch.sv
          .engine_idle             (engine_idle)
      );
  
-@@ -439,8 +441,8 @@
+@@ -439,8 +444,8 @@
  
      logic        ctu_completed;
      logic        clear_valid;
@@ -28,7 +52,7 @@ diff -ruN a/rtl/hawfinch.sv b/rtl/hawfinch.sv
      logic [5:0]  status_flags;
      logic [31:0] ctu_count;
      logic [31:0] ctu_cycles;
-@@ -467,6 +469,7 @@
+@@ -467,6 +472,7 @@
          .ctu_completed     (ctu_completed),
          .src_frame_error   (src_frame_error),
          .recon_frame_error (recon_frame_error),
@@ -36,7 +60,7 @@ diff -ruN a/rtl/hawfinch.sv b/rtl/hawfinch.sv
          .clear_valid       (clear_valid),
          .clear_flags       (clear_flags),
          .error_flags       (error_flags),
-@@ -486,7 +489,7 @@
+@@ -486,7 +492,7 @@
      ctu_config_t config_send_data;
      logic        config_send_ready;
      logic        clear_send_valid;
@@ -45,7 +69,7 @@ diff -ruN a/rtl/hawfinch.sv b/rtl/hawfinch.sv
      logic        clear_send_ready;
      logic        status_valid;
      logic [5:0]  copied_status_flags;
-@@ -495,7 +498,7 @@
+@@ -495,7 +501,7 @@
      logic [12:0] copied_string_count;
      logic [12:0] copied_palette_count;
      logic [12:0] copied_pixel_count;
@@ -54,7 +78,7 @@ diff -ruN a/rtl/hawfinch.sv b/rtl/hawfinch.sv
      logic        ctu_done_event;
  
      hf_handshake #(
-@@ -516,7 +519,7 @@
+@@ -516,7 +522,7 @@
      );
  
      hf_handshake #(
@@ -63,7 +87,7 @@ diff -ruN a/rtl/hawfinch.sv b/rtl/hawfinch.sv
      ) u_clear_cdc (
          .send_clk            (pclk),
          .send_crossing_reset (apb_crossing_reset),
-@@ -576,6 +579,13 @@
+@@ -576,6 +582,13 @@
          .data_out (copied_error_flags[1])
      );
  
@@ -117,7 +141,15 @@ diff -ruN a/rtl/hf_core_status.sv b/rtl/hf_core_status.sv
 diff -ruN a/rtl/hf_engine.sv b/rtl/hf_engine.sv
 --- a/rtl/hf_engine.sv
 +++ b/rtl/hf_engine.sv
-@@ -68,6 +68,7 @@
+@@ -12,6 +12,7 @@
+     input  logic         beat_valid,
+     input  logic [9:0]   beat_group,
+     input  logic [95:0]  beat_pixels,
++    input  logic [3:0]   beat_parity,
+     input  logic         beat_first,
+     input  logic         ctu_slot,
+     input  logic [7:0]   nice_length,
+@@ -68,6 +69,7 @@
      output logic [2:0][12:0] quarter_end,
      output logic [2:0][12:0] job_lower_bound,
  
@@ -125,7 +157,7 @@ diff -ruN a/rtl/hf_engine.sv b/rtl/hf_engine.sv
      output logic         engine_idle
  );
  
-@@ -149,7 +150,7 @@
+@@ -149,7 +151,7 @@
      logic [3:0]       source_blocked;
      logic [7:0]       window_read_enable;
      logic [7:0][7:0]  window_read_address;
@@ -134,7 +166,15 @@ diff -ruN a/rtl/hf_engine.sv b/rtl/hf_engine.sv
      logic [3:0]       source_read_enable;
      logic [3:0][7:0]  source_read_address;
      logic [3:0][95:0] source_read_data;
-@@ -320,6 +321,7 @@
+@@ -183,6 +185,7 @@
+         .beat_defer        (beat_defer),
+         .beat_group        (beat_group),
+         .beat_pixels       (beat_pixels),
++        .beat_parity       (beat_parity),
+         .held_valid        (held_valid),
+         .held_slot         (held_slot),
+         .held_group        (held_group),
+@@ -320,6 +323,7 @@
          .step_index           (step_index),
          .step_length          (step_length),
          .step_distance        (step_distance),
@@ -382,10 +422,54 @@ diff -ruN a/rtl/hf_regs.sv b/rtl/hf_regs.sv
              IRQ_STATUS_INDEX:    read_value = {30'h0, error_status, ctu_done_status};
              IRQ_ENABLE_INDEX:    read_value = {30'h0, irq_enable};
              CTU_COUNT_INDEX:     read_value = copy_usable ? status_ctu_count : 32'h0;
+diff -ruN a/rtl/hf_src_ingress.sv b/rtl/hf_src_ingress.sv
+--- a/rtl/hf_src_ingress.sv
++++ b/rtl/hf_src_ingress.sv
+@@ -19,6 +19,7 @@
+     output logic        beat_valid,
+     output logic [9:0]  beat_group,
+     output logic [95:0] beat_pixels,
++    output logic [3:0]  beat_parity,
+     output logic        beat_first,
+     output logic        beat_last,
+ 
+@@ -173,6 +174,16 @@
+ 
+     // Padding repeats the last pixel of the CTU's last beat, which is still
+     // held in the beat register.
++    // Window parity of each source pixel, formed as the beat is registered so
++    // that no parity tree lies between the beat register and the banks
++    logic [3:0] source_parity;
++
++    always_comb begin
++        for (int j = 0; j < 4; j++) begin
++            source_parity[j] = ^src_data[24 * j +: 24];
++        end
++    end
++
+     always_ff @(posedge clk) begin
+         beat_padding <= pad_ready;
+         if (src_ready || pad_ready) begin
+@@ -181,6 +192,7 @@
+             beat_last     <= next_group == 10'd1023;
+             beat_src_last <= src_last;
+             beat_pixels   <= pad_ready ? {4{beat_pixels[95:72]}} : src_data;
++            beat_parity   <= pad_ready ? {4{beat_parity[3]}} : source_parity;
+         end
+     end
+ 
 diff -ruN a/rtl/hf_window.sv b/rtl/hf_window.sv
 --- a/rtl/hf_window.sv
 +++ b/rtl/hf_window.sv
-@@ -30,7 +30,7 @@
+@@ -13,6 +13,7 @@
+     input  logic             beat_defer,
+     input  logic [9:0]       beat_group,
+     input  logic [95:0]      beat_pixels,
++    input  logic [3:0]       beat_parity,
+     input  logic             held_valid,
+     input  logic             held_slot,
+     input  logic [9:0]       held_group,
+@@ -30,7 +31,7 @@
      output logic [7:0]       read_blocked,
      input  logic [7:0]       read_enable,
      input  logic [7:0][7:0]  read_address,
@@ -394,7 +478,7 @@ diff -ruN a/rtl/hf_window.sv b/rtl/hf_window.sv
  );
  
      localparam int RECON_ENTRIES = 4;
-@@ -42,6 +42,8 @@
+@@ -42,6 +43,8 @@
      logic [RECON_ENTRIES-1:0]       entry_slot;
      logic [RECON_ENTRIES-1:0][9:0]  entry_word;
      logic [RECON_ENTRIES-1:0][95:0] entry_data;
@@ -403,7 +487,7 @@ diff -ruN a/rtl/hf_window.sv b/rtl/hf_window.sv
      logic [1:0]                     head;
      logic [1:0]                     tail;
      logic [2:0]                     count;
-@@ -60,11 +62,20 @@
+@@ -60,11 +63,20 @@
      assign head_address = {entry_slot[head], entry_word[head][9:3]};
      assign count_next   = count + {2'd0, recon_push} - {2'd0, recon_pop};
  
@@ -427,19 +511,19 @@ diff -ruN a/rtl/hf_window.sv b/rtl/hf_window.sv
          end
      end
  
-@@ -113,7 +124,27 @@
+@@ -113,7 +125,21 @@
      logic [7:0]        bank_write;
      logic [7:0][7:0]   bank_address;
      logic [7:0][127:0] bank_write_data;
 -    logic [7:0][31:0]  unused_spare;
 +    logic [7:0][27:0]  unused_spare;
-+    logic [3:0]        beat_parity;
 +    logic [3:0]        held_parity;
 +    logic [3:0]        head_parity;
 +
-+    // Pixel parity of each write source. The held beat's parity is captured
-+    // with every beat, as its pixels are in the holding register, so that no
-+    // parity tree lies behind the holding register.
++    // Pixel parity of each write source. A beat's parity comes registered
++    // with its pixels, and the held beat's is captured with every beat as its
++    // pixels are in the holding register, so no parity tree lies in front of
++    // the bank multiplexer.
 +    assign head_parity = entry_parity[head];
 +
 +    always_ff @(posedge clk) begin
@@ -447,16 +531,10 @@ diff -ruN a/rtl/hf_window.sv b/rtl/hf_window.sv
 +            held_parity <= beat_parity;
 +        end
 +    end
-+
-+    always_comb begin
-+        for (int j = 0; j < 4; j++) begin
-+            beat_parity[j] = ^beat_pixels[24 * j +: 24];
-+        end
-+    end
  
      always_comb begin
          for (int b = 0; b < 8; b++) begin
-@@ -137,11 +168,11 @@
+@@ -137,11 +163,11 @@
              end
  
              if (held_here[b]) begin
