@@ -195,29 +195,6 @@ $(FINAL_DIR)/hawfinch.gds: $(FINAL_DIR)/hawfinch.def scripts/stream_gds.py flow/
 	@grep -E '^Stream:' $(FINAL_DIR)/stream.log
 
 # ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-VIEWS_DIR    = $(BUILD)/views
-VIEW_CORNERS := slow typical fast
-
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/hawfinch_$(corner).lib) gds
-	cp $(FINAL_DIR)/hawfinch.v $(FINAL_DIR)/hawfinch.gds $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS_DIR)/
-	python3 scripts/check_views.py $(VIEWS_DIR) --def $(FINAL_DIR)/hawfinch.def --corners $(VIEW_CORNERS)
-
-$(VIEWS_DIR)/inputs.sha: $(ECO_DIR)/eco.odb FORCE
-	@$(STAMP) $@ $(ECO_DIR)/eco.odb $(SDC_FUNC) flow/config.tcl flow/views.tcl \
-	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
-
-# One session a corner, so that the models keep their own delays
-$(VIEWS_DIR)/hawfinch_%.lib: $(VIEWS_DIR)/inputs.sha
-	INPUT_DB=$(ECO_DIR)/eco.odb SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(VIEWS_DIR) VIEW_CORNER=$* \
-	    $(RUN_LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
-	    || (tail -20 $(VIEWS_DIR)/views_$*.log; exit 1)
-	@python3 scripts/check_log.py $(VIEWS_DIR)/views_$*.log $(LAYOUT_LOG_ERRORS)
-	@grep -E '^Views:' $(VIEWS_DIR)/views_$*.log
-
-# ----------------------------------------------------------------------------
 # Checks and picture
 # ----------------------------------------------------------------------------
 
@@ -270,7 +247,7 @@ CI_CHECKS      ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci check-model signoff-function signoff-early
 
-ci: check-model guard-check signoff-function flow eqcheck check-floorplan signoff-early
+ci: check-model guard-check signoff-function signoff-eco-function flow eqcheck check-floorplan signoff-early
 
 check-model:
 	python3 -m model.selftest
@@ -310,7 +287,12 @@ feed-points: gds
 # the main figures.
 SIGNOFF_FLAGS ?=
 
-signoff: gds views check-floorplan clock-report feed-points
+# The closed design first, then the ECO on its database, one whole run at a
+# time.
+signoff: signoff-closed
+	$(MAKE) --no-print-directory signoff-eco
+
+signoff-closed: gds views-closed check-floorplan clock-report feed-points
 	$(MAKE) --no-print-directory scan-shift xcheck-rtl xcheck-netlist \
 	    SCAN_NETLIST=$(FINAL_DIR)/hawfinch.v XCHECK_NETLIST=$(FINAL_DIR)/hawfinch.v
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
@@ -556,3 +538,100 @@ $(PARITY_FINAL_DIR)/hawfinch.gds: $(PARITY_FINAL_DIR)/hawfinch.def scripts/strea
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' > $(PARITY_FINAL_DIR)/stream.log 2>&1 \
 	    || (tail -20 $(PARITY_FINAL_DIR)/stream.log; rm -f $@; exit 1)
 	@grep -E '^Stream:' $(PARITY_FINAL_DIR)/stream.log
+
+# Hand-off views of both layouts
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR        = $(BUILD)/views
+PARITY_VIEWS_DIR = $(PARITY_DIR)/views
+VIEW_CORNERS    := slow typical fast
+
+.PHONY: views-closed views-eco
+
+views: views-closed views-eco
+
+# view_rules: views folder and the routed database that they describe. One
+# session a corner, so that the models keep their own delays.
+define view_rules
+$(1)/inputs.sha: $(2) FORCE
+	@$$(STAMP) $$@ $(2) $$(SDC_FUNC) flow/config.tcl flow/views.tcl \
+	    -- "$$(LAYOUT_VERSION)" "$$(NUM_CORES)"
+
+$(1)/hawfinch_%.lib: $(1)/inputs.sha
+	INPUT_DB=$(2) SDC_FILE=$$(SDC_FUNC) STAGE_DIR=$(1) VIEW_CORNER=$$* \
+	    $$(RUN_LAYOUT) flow/views.tcl > $(1)/views_$$*.log 2>&1 \
+	    || (tail -20 $(1)/views_$$*.log; exit 1)
+	@python3 scripts/check_log.py $(1)/views_$$*.log $$(LAYOUT_LOG_ERRORS)
+	@grep -E '^Views:' $(1)/views_$$*.log
+endef
+
+$(eval $(call view_rules,$(VIEWS_DIR),$(ECO_DIR)/eco.odb))
+$(eval $(call view_rules,$(PARITY_VIEWS_DIR),$(PARITY_FINAL_DIR)/hawfinch.odb))
+
+$(PARITY_FINAL_DIR)/hawfinch.odb: $(PARITY_FINAL_DIR)/hawfinch.def ;
+
+views-closed: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/hawfinch_$(corner).lib) gds
+	cp $(FINAL_DIR)/hawfinch.v $(FINAL_DIR)/hawfinch.gds $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS_DIR)/
+	python3 scripts/check_views.py $(VIEWS_DIR) --def $(FINAL_DIR)/hawfinch.def --corners $(VIEW_CORNERS)
+
+views-eco: $(foreach corner,$(VIEW_CORNERS),$(PARITY_VIEWS_DIR)/hawfinch_$(corner).lib) parity-eco
+	cp $(PARITY_FINAL_DIR)/hawfinch.v $(PARITY_FINAL_DIR)/hawfinch.gds $(SDC_FUNC) $(SDC_SHIFT) $(PARITY_VIEWS_DIR)/
+	python3 scripts/check_views.py $(PARITY_VIEWS_DIR) --def $(PARITY_FINAL_DIR)/hawfinch.def \
+	    --corners $(VIEW_CORNERS)
+
+# ----------------------------------------------------------------------------
+# Window parity ECO: own checks, path report and sign-off
+# ----------------------------------------------------------------------------
+
+PARITY_CONFIG := signoff/hawfinch_eco.toml
+PARITY_VERIF   = $(PARITY_DIR)/verif
+PARITY_MODELS  = $(addprefix $(PARITY_SRC)/,$(SIM_MODELS))
+CHECK_REGISTERS := u_engine.u_match.parity_error*
+
+.PHONY: parity-checks parity-paths parity-frozen signoff-closed signoff-eco signoff-eco-function
+
+# The floorplan check reads the final layout here, where the tree and repair
+# have raised the utilization, so that figure is left to the placed check.
+parity-checks: parity-eco
+	@openroad -python -exit scripts/check_floorplan.py $(PARITY_FINAL_DIR)/hawfinch.def --final \
+	    > $(PARITY_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	    grep -E '^(FAIL|NOTE|check_floorplan|Traceback|Error)' $(PARITY_DIR)/check_floorplan.log; exit $$status
+	INPUT_DB=$(PARITY_FINAL_DIR)/hawfinch.odb SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(PARITY_DIR) \
+	    $(RUN_LAYOUT) scripts/clock_report.tcl > $(PARITY_DIR)/clock_report.log 2>&1 \
+	    || (grep -E '^(Error|Clock report)' $(PARITY_DIR)/clock_report.log; exit 1)
+	@grep -E '^Clock report:' $(PARITY_DIR)/clock_report.log
+	python3 scripts/scan_shift.py --netlist $(PARITY_FINAL_DIR)/hawfinch.v --bench tests/scan/scan_shift_tb.sv \
+	    --kit-models $(CELL_MODELS) --models $(PARITY_MODELS) $(SIM_ARGS) --out $(PARITY_VERIF)/scan
+	python3 scripts/xcheck.py --rtl $(addprefix $(PARITY_SRC)/,$(RTL_FILES)) --models $(PARITY_MODELS) \
+	    --bench tests/xcheck/xcheck_tb.sv $(SIM_ARGS) --out $(PARITY_VERIF)/xcheck/rtl
+	python3 scripts/xcheck.py --netlist $(PARITY_FINAL_DIR)/hawfinch.v --kit-models $(CELL_MODELS) \
+	    --models $(PARITY_MODELS) --bench tests/xcheck/xcheck_tb.sv $(SIM_ARGS) --out $(PARITY_VERIF)/xcheck/netlist
+
+# Worst paths through the window banks and into the parity check, before and
+# after the ECO, for the parity cost note
+parity-paths: $(PARITY_DIR)/paths_closed.txt $(PARITY_DIR)/paths_eco.txt
+
+$(PARITY_DIR)/paths_closed.txt: $(ECO_DIR)/eco.odb scripts/parity_paths.tcl
+	INPUT_DB=$< SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) CHECK_REGISTERS='$(CHECK_REGISTERS)' \
+	    $(RUN_LAYOUT) scripts/parity_paths.tcl > $(PARITY_DIR)/paths_closed.log 2>&1 \
+	    || (tail -20 $(PARITY_DIR)/paths_closed.log; exit 1)
+	grep '^Path:' $(PARITY_DIR)/paths_closed.log > $@
+
+$(PARITY_DIR)/paths_eco.txt: $(PARITY_FINAL_DIR)/hawfinch.odb scripts/parity_paths.tcl
+	INPUT_DB=$< SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) CHECK_REGISTERS='$(CHECK_REGISTERS)' \
+	    $(RUN_LAYOUT) scripts/parity_paths.tcl > $(PARITY_DIR)/paths_eco.log 2>&1 \
+	    || (tail -20 $(PARITY_DIR)/paths_eco.log; exit 1)
+	grep '^Path:' $(PARITY_DIR)/paths_eco.log > $@
+	@grep -q '^Path: check' $@ || (echo "no parity check path in the ECO layout"; exit 1)
+
+signoff-eco-function: parity-src
+	signoff run $(PARITY_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff/ci-eco
+
+# The cells that the ECO removed are excepted from the frozen placement, in
+# a table written again from each ECO run.
+parity-frozen: $(PARITY_FINAL_DIR)/hawfinch.def scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py $(PARITY_FINAL_DIR)/removed.txt --start $(FINAL_DIR)/hawfinch.def \
+	    --out signoff/hawfinch_eco_frozen.toml
+
+signoff-eco: parity-eco parity-frozen views-eco parity-checks parity-paths
+	signoff run $(PARITY_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco

@@ -701,15 +701,19 @@ cycle, and keeps the outline, the pins and the macro placement.
 Bit 96 + j of a window word is the even parity of pixel j, the exclusive OR of
 bits 24j + 23 to 24j, so each pixel and its parity bit hold an even number of
 ones. Bits 127 to 100 stay 0 and are never checked. The window is written from
-three places, and parity is formed from each of them ahead of the bank
-multiplexer, so every bank write carries four parity bits with its pixels:
+three places, and each carries four parity bits with its pixels into the bank
+multiplexer. The parity is formed where the pixels are registered, so that no
+parity tree lies between a register and the banks, whose input paths have
+little slack:
 
-* a source beat written in its own cycle,
-* a source beat held for one cycle in the holding register,
+* a source beat written in its own cycle, whose parity is formed from the
+  source port as the ingress registers the beat (a padding beat repeats the
+  parity of the last pixel),
+* a source beat held for one cycle in the holding register, whose parity is
+  captured with it,
 * the reconstructed word at the head of the reconstructed write buffer, whose
   parity is formed as the word enters the buffer and kept beside it, four
-  bits an entry, so that the parity trees stay off the path from the head
-  select to the banks.
+  bits an entry.
 
 The source buffer, the chain table and the head table get no parity.
 
@@ -756,17 +760,19 @@ and misses an even number, for example two flips in one pixel.
 15.4 Cost and tests
 -------------------
 
-The change adds 12 trees of 24 inputs on the write side, the rotator's eight
-parity selections, 8 trees of 25 inputs in the compare stage and 33 registers:
-16 parity bits in the reconstructed write buffer, eight parity bits in the
-compare stage, a check valid bit in the read and compare stages, the
-registered check, the flag, its two-flop synchronizer and one bit in each of
-the three registers of the clear request. Synthesis gives 353 cells more than
-the frozen netlist (34,519 against 34,166). The write trees lie on the macros'
-data inputs beside the bank select, and the check trees sit between two
-registers, off the compare loop. The cost of parity in timing, area and power
-is given in the parity cost note. The new registers are scan flops, each
-joined into the nearest chain of its clock.
+The change adds 8 trees of 24 inputs on the write side, four at the source
+port and four at the reconstructed buffer's input, the rotator's eight parity
+selections, 8 trees of 25 inputs in the compare stage and 41 registers: four
+parity bits with the source beat and four with the held beat, 16 in the
+reconstructed write buffer, eight in the compare stage, a check valid bit in
+the read and compare stages, the registered check, the flag, its two-flop
+synchronizer and one bit in each of the three registers of the clear request.
+Synthesis gives 210 cells more than the frozen netlist (34,376 against
+34,166). The write trees lie between registers, off the
+macros' input paths, and the check trees sit between two registers, off the
+compare loop. The cost of parity in timing, area and power is given in the
+parity cost note. The new registers are scan flops, each joined into the
+nearest chain of its clock.
 
 The cases below are tested by the ECO's testbench, with faults planted by the
 window macro's behavioural model as a word is written.

@@ -46,7 +46,7 @@ proc count_resized_cells {path} {
         lassign $line name x y orient master_name
         set inst [$block findInst $name]
         if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master_name} {
-            puts "Error: $name changed from $master_name to [[$inst getMaster] getName]"
+            puts "Resized: $name from $master_name to [[$inst getMaster] getName]"
             incr resized
         }
     }

@@ -143,6 +143,38 @@ for {set round 1} {$round <= $ECO_HOLD_ROUNDS} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
+# Threshold swap on the last late paths
+# ----------------------------------------------------------------------------
+
+# Cells on paths that are still late take the SLVT flavour of their master.
+# The flavours share one footprint and pin shapes, so no cell moves and no
+# wire changes.
+set swapped 0
+for {set pass 1} {$pass <= 3 && min([lindex $timing 0], [lindex $timing 2]) < 0} {incr pass} {
+    set paths [find_timing_paths -path_delay max -slack_max 0 -scenes {slow shift_slow} \
+                   -group_path_count 200 -endpoint_path_count 1]
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set master_name [[$inst getMaster] getName]
+            if {![regsub {_ASAP7_75t_(R|L)$} $master_name {_ASAP7_75t_SL} fast_name]} {
+                continue
+            }
+            set fast_master [[ord::get_db] findMaster $fast_name]
+            if {$fast_master ne "NULL" && [$inst swapMaster $fast_master]} {
+                puts "Swapped: [$inst getName] from $master_name to $fast_name"
+                incr swapped
+            }
+        }
+    }
+    set timing [extracted_timing]
+    puts "Swap pass $pass: $swapped cells, [timing_line $timing]"
+}
+
+# ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 
@@ -153,8 +185,8 @@ if {!$drc_count && ![file exists $out_dir/drc.rpt]} {
 }
 write_db $out_dir/repair.odb
 lassign $timing setup tns shift_setup hold shift_hold any_hold
-puts [format "Repaired: %d hold buffers, %d setup cells added, %d new and %d closed cells resized, %d nets rerouted, %d router violations, %d cells moved, %s" \
-          $hold_count $setup_count $resized $closed_resized [llength [lsort -unique $rerouted]] $drc_count $moved [timing_line $timing]]
+puts [format "Repaired: %d hold buffers, %d setup cells added, %d new and %d closed cells resized (%d to SLVT), %d nets rerouted, %d router violations, %d cells moved, %s" \
+          $hold_count $setup_count $resized $closed_resized $swapped [llength [lsort -unique $rerouted]] $drc_count $moved [timing_line $timing]]
 if {$moved || $setup < 0 || $shift_setup < 0 || $any_hold < 0} {
     error "negative slack or moved cells after repair"
 }

@@ -1,5 +1,9 @@
 # Hawfinch-SME sign-off configuration of the window parity ECO
-include = ["signoff/hawfinch.limits.toml", "signoff/hawfinch_feeds.toml"]
+include = [
+    "signoff/hawfinch.limits.toml",
+    "signoff/hawfinch_feeds.toml",
+    "signoff/hawfinch_eco_frozen.toml",
+]
 design = "build/parity/src/design.json"
 patience = 3
 
@@ -8,59 +12,19 @@ synth = "build/parity/synth/hawfinch.v"
 def = "build/parity/final/hawfinch.def"
 gds = "build/parity/final/hawfinch.gds"
 
-# Layout kept from the closed design
+# Targets of the ECO: the cycle budget stands in the limits
 
-[frozen]
-start = "build/final/hawfinch.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = [
-    # Gates and ties of the replaced cones, swept once they drove nothing
-    "_46624_",
-    "_46626_",
-    "_46627_",
-    "_46629_",
-    "_50391_",
-    "_50642_",
-    "_50643_",
-    "_50644_",
-    "_50665_",
-    "_50669_",
-    "_50670_",
-    "_50671_",
-    "u_engine.u_window.u_window_bank_3.u_macro_7418",
-    "u_engine.u_window.u_window_bank_3.u_macro_7419",
-    "u_engine.u_window.u_window_bank_3.u_macro_7420",
-    "u_engine.u_window.u_window_bank_3.u_macro_7421",
-    "u_engine.u_window.u_window_bank_5.u_macro_7451",
-    "u_engine.u_window.u_window_bank_5.u_macro_7453",
-    "u_engine.u_window.u_window_bank_5.u_macro_7455",
-    "u_engine.u_window.u_window_bank_5.u_macro_7457",
-    "u_engine.u_window.u_window_bank_1.u_macro_7482",
-    "u_engine.u_window.u_window_bank_1.u_macro_7483",
-    "u_engine.u_window.u_window_bank_1.u_macro_7484",
-    "u_engine.u_window.u_window_bank_1.u_macro_7485",
-    "u_engine.u_window.u_window_bank_7.u_macro_7514",
-    "u_engine.u_window.u_window_bank_7.u_macro_7515",
-    "u_engine.u_window.u_window_bank_7.u_macro_7516",
-    "u_engine.u_window.u_window_bank_7.u_macro_7517",
-    "u_engine.u_window.u_window_bank_2.u_macro_7589",
-    "u_engine.u_window.u_window_bank_2.u_macro_7591",
-    "u_engine.u_window.u_window_bank_2.u_macro_7593",
-    "u_engine.u_window.u_window_bank_2.u_macro_7595",
-    "u_engine.u_window.u_window_bank_4.u_macro_7645",
-    "u_engine.u_window.u_window_bank_4.u_macro_7647",
-    "u_engine.u_window.u_window_bank_4.u_macro_7649",
-    "u_engine.u_window.u_window_bank_4.u_macro_7651",
-    "u_engine.u_window.u_window_bank_0.u_macro_7676",
-    "u_engine.u_window.u_window_bank_0.u_macro_7677",
-    "u_engine.u_window.u_window_bank_0.u_macro_7678",
-    "u_engine.u_window.u_window_bank_0.u_macro_7679",
-    "u_engine.u_window.u_window_bank_6.u_macro_7708",
-    "u_engine.u_window.u_window_bank_6.u_macro_7709",
-    "u_engine.u_window.u_window_bank_6.u_macro_7710",
-    "u_engine.u_window.u_window_bank_6.u_macro_7711",
-]
-reason = "the ECO adds cells in free sites and removes only the gates and ties that the changed endpoints no longer read"
+[[goal]]
+figure = "bench_max_parity_false"
+max = 0
+
+[[goal]]
+figure = "bench_max_parity_missed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1200
 
 # Modes
 
