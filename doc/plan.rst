@@ -768,11 +768,12 @@ reconstructed write buffer, eight in the compare stage, a check valid bit in
 the read and compare stages, the registered check, the flag, its two-flop
 synchronizer and one bit in each of the three registers of the clear request.
 Synthesis gives 210 cells more than the frozen netlist (34,376 against
-34,166). The write trees lie between registers, off the
-macros' input paths, and the check trees sit between two registers, off the
-compare loop. The cost of parity in timing, area and power is given in the
-parity cost note. The new registers are scan flops, each joined into the
-nearest chain of its clock.
+34,166). The write trees lie between registers, off the macros' input paths,
+and the check trees sit between two registers, off the compare loop. The
+layout takes the synthesized change and the buffers and cells of its repair,
+at most 1,200 cells added, which the ECO's sign-off holds as a goal. The cost
+of parity in timing, area and power is given in the parity cost note. The new
+registers are scan flops, each joined into the nearest chain of its clock.
 
 The cases below are tested by the ECO's testbench, with faults planted by the
 window macro's behavioural model as a word is written.

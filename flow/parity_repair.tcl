@@ -38,6 +38,51 @@ set timing [extracted_timing]
 puts "Extracted: [timing_line $timing]"
 
 # ----------------------------------------------------------------------------
+# Threshold swap on late paths
+# ----------------------------------------------------------------------------
+
+# Cells on paths within the margin take the SLVT flavour of their master,
+# closed cells too, since such paths often run through closed logic alone
+# that now drives new loads. The flavours share one footprint and pin shapes,
+# so no cell moves and no wire changes.
+set swap_margin 10
+set swapped 0
+
+proc swap_late_paths {} {
+    global block timing swap_margin swapped
+    for {set pass 1} {$pass <= 3 && min([lindex $timing 0], [lindex $timing 2]) < $swap_margin} {incr pass} {
+        set paths [find_timing_paths -path_delay max -slack_max $swap_margin -scenes {slow shift_slow} \
+                       -group_path_count 200 -endpoint_path_count 1]
+        set count 0
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
+                if {$inst eq "NULL"} {
+                    continue
+                }
+                set master_name [[$inst getMaster] getName]
+                if {![regsub {_ASAP7_75t_(R|L)$} $master_name {_ASAP7_75t_SL} fast_name]} {
+                    continue
+                }
+                set fast_master [[ord::get_db] findMaster $fast_name]
+                if {$fast_master ne "NULL" && [$inst swapMaster $fast_master]} {
+                    puts "Swapped: [$inst getName] from $master_name to $fast_name"
+                    incr count
+                }
+            }
+        }
+        incr swapped $count
+        set timing [extracted_timing]
+        puts "Swap pass $pass: $count cells, [timing_line $timing]"
+        if {$count == 0} {
+            break
+        }
+    }
+}
+
+swap_late_paths
+
+# ----------------------------------------------------------------------------
 # Rounds of repair
 # ----------------------------------------------------------------------------
 
@@ -142,37 +187,7 @@ for {set round 1} {$round <= $ECO_HOLD_ROUNDS} {incr round} {
     puts "Round $round: [timing_line $timing]"
 }
 
-# ----------------------------------------------------------------------------
-# Threshold swap on the last late paths
-# ----------------------------------------------------------------------------
-
-# Cells on paths that are still late take the SLVT flavour of their master.
-# The flavours share one footprint and pin shapes, so no cell moves and no
-# wire changes.
-set swapped 0
-for {set pass 1} {$pass <= 3 && min([lindex $timing 0], [lindex $timing 2]) < 0} {incr pass} {
-    set paths [find_timing_paths -path_delay max -slack_max 0 -scenes {slow shift_slow} \
-                   -group_path_count 200 -endpoint_path_count 1]
-    foreach path $paths {
-        foreach point [get_property $path points] {
-            set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
-            if {$inst eq "NULL"} {
-                continue
-            }
-            set master_name [[$inst getMaster] getName]
-            if {![regsub {_ASAP7_75t_(R|L)$} $master_name {_ASAP7_75t_SL} fast_name]} {
-                continue
-            }
-            set fast_master [[ord::get_db] findMaster $fast_name]
-            if {$fast_master ne "NULL" && [$inst swapMaster $fast_master]} {
-                puts "Swapped: [$inst getName] from $master_name to $fast_name"
-                incr swapped
-            }
-        }
-    }
-    set timing [extracted_timing]
-    puts "Swap pass $pass: $swapped cells, [timing_line $timing]"
-}
+swap_late_paths
 
 # ----------------------------------------------------------------------------
 # Results

@@ -304,6 +304,7 @@ class Design:
         self.signatures = {}
         self.functions = {}
         self.depths = {}
+        self.supports = {}
 
     # Logic levels from the start points, buffers and inverters not counted
     def depth(self, net):
@@ -318,6 +319,25 @@ class Design:
                 level += 1
         self.depths[net] = level
         return level
+
+    # Start points that a net depends on: ports, registers by their RTL
+    # names, and macro or other boundary pins
+    def support(self, net):
+        if net in self.supports:
+            return self.supports[net]
+        if net.startswith("1'b") or net not in self.driver:
+            result = frozenset()
+        else:
+            instance, pin = self.driver[net]
+            if instance in self.registers:
+                result = frozenset([f"register:{self.registers[instance][0]}"])
+            elif instance == "" or self.is_boundary(instance):
+                result = frozenset([self.start_key(net)])
+            else:
+                result = frozenset().union(*[self.support(other) for _, other, direction in self.pins[instance]
+                                             if direction != "output"])
+        self.supports[net] = result
+        return result
 
     def master(self, instance):
         return self.cells[self.netlist.masters[instance]]
@@ -437,7 +457,7 @@ def reusable_nets(path, cells, registers, synthesized):
     layout = Design(netlist, cells, registers)
     layout.signatures["scan_en"] = 0
     floor = WIDTH // 64
-    result = {}
+    result = defaultdict(list)
     for net, (instance, pin) in layout.driver.items():
         if instance == "" or layout.is_boundary(instance):
             continue
@@ -446,9 +466,9 @@ def reusable_nets(path, cells, registers, synthesized):
         if not floor <= ones <= WIDTH - floor:
             continue
         rank = (layout.depth(net), synthesized.get(net) != instance, len(layout.loads[net]))
-        if value not in result or rank < result[value][0]:
-            result[value] = (rank, net)
-    return {value: (net, rank[0]) for value, (rank, net) in result.items()}
+        result[value].append((rank, net))
+    return {value: [(net, rank[0], layout.support(net)) for rank, net in sorted(candidates)]
+            for value, candidates in result.items()}
 
 
 def main():
@@ -472,15 +492,28 @@ def main():
     # Endpoints by function
     old_ends = endpoints(old)
     new_ends = endpoints(new)
+    # An endpoint changes when its signature differs, or when it reads a
+    # register that only the new netlist has: a new register can matter in a
+    # case too rare for the random values, such as one APB address.
+    new_only = {f"register:{source}" for source, _, _ in new.registers.values()
+                if source not in old_by_source}
+
+    def reads_new(instance, net):
+        support = new.support(net)
+        gate = new.clock_gate(instance) if instance in new.registers else None
+        if gate is not None:
+            support = support | new.support(new.netlist.instances[gate]["ENA"][0])
+        return bool(support & new_only)
+
     changed = []
     for key, (instance, pin, net) in sorted(new_ends.items()):
         if key not in old_ends:
             if not key.startswith("register:"):
                 sys.exit(f"eco_patch.py: endpoint {key} is not in the closed netlist")
         elif key.startswith("register:") and pin == "D":
-            if old.next_state(old_ends[key][0]) != new.next_state(instance):
+            if old.next_state(old_ends[key][0]) != new.next_state(instance) or reads_new(instance, net):
                 changed.append(key)
-        elif old.signature(old_ends[key][2]) != new.signature(net):
+        elif old.signature(old_ends[key][2]) != new.signature(net) or reads_new(instance, net):
             changed.append(key)
     removed = sorted(key for key in old_ends if key not in new_ends and not key.startswith("register:"))
     if removed:
@@ -546,8 +579,8 @@ def main():
                 sys.exit(f"eco_patch.py: macro {instance} is not in the closed netlist")
         # A closed net with more logic levels than the new one would put
         # the copy behind logic that synthesis built in parallel.
-        elif new.signature(net) in reusable and reusable[new.signature(net)][1] <= new.depth(net):
-            result = ("old", reusable[new.signature(net)][0])
+        elif reusable_net(net):
+            result = ("old", reusable_net(net))
             reused.add(result[1])
         else:
             result = ("net", f"eco_net_{len(references)}")
@@ -555,6 +588,15 @@ def main():
         if result[0] == "net" and instance not in new_by_name:
             copy_cell(instance)
         return result
+
+    # A closed net is read only if it also depends on exactly the same start
+    # points, since equal signatures can hide a difference in a rare case,
+    # such as one register address of the APB decode.
+    def reusable_net(net):
+        for closed, depth, support in reusable.get(new.signature(net), []):
+            if depth <= new.depth(net) and support == new.support(net):
+                return closed
+        return None
 
     def copy_cell(instance):
         if instance in copied:
