@@ -50,7 +50,16 @@ proc patch_net {reference} {
             set net [$block findNet $name]
         }
         port {
+            # New logic reads an input behind its port buffer, as the closed
+            # logic does, so that no port drives a gate directly.
             set net [[$block findBTerm $name] getNet]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[string match input* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+                    set net [[$inst findITerm Y] getNet]
+                    break
+                }
+            }
         }
         flop - pin {
             set iterm [[find_inst $name] findITerm $pin]
