@@ -13,3 +13,19 @@ hawfinch,setup_slack_ns,0.044173
 hawfinch,synth_cells,34166
 hawfinch,timed_endpoints,49482
 hawfinch,wire_length_um,660262
+hawfinch_eco,bench_ctu_cycles,7660
+hawfinch_eco,bench_parity_false,0
+hawfinch_eco,bench_parity_missed,0
+hawfinch_eco,cell_area_um2,7850.89
+hawfinch_eco,core_area_um2,57844.5
+hawfinch_eco,die_area_um2,62167.2
+hawfinch_eco,excepted_endpoints,320
+hawfinch_eco,exceptions,13
+hawfinch_eco,hold_slack_ns,0.003882
+hawfinch_eco,max_delays_ns,1
+hawfinch_eco,period_ns,1
+hawfinch_eco,power_mw,133.116
+hawfinch_eco,setup_slack_ns,0.030057
+hawfinch_eco,synth_cells,34376
+hawfinch_eco,timed_endpoints,49714
+hawfinch_eco,wire_length_um,677302
