@@ -210,13 +210,13 @@ $(PICTURE_DIR)/place.png: $(PLACE_DIR)/place.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DIR)/place.def PICTURE_PNG=$@ \
 	    openroad -exit scripts/picture.tcl > $(PICTURE_DIR)/picture.log 2>&1
 
-# The README's picture: the final layout without wiring, at the coarsest
-# scale that still draws cells, copied to doc/layout.png
+# The README's picture: the ECO's final layout without wiring, at the
+# coarsest scale that still draws cells, copied to doc/layout.png
 picture-final: $(PICTURE_DIR)/final.png
 
-$(PICTURE_DIR)/final.png: $(FINAL_DIR)/hawfinch.def scripts/picture.tcl
+$(PICTURE_DIR)/final.png: $(BUILD)/parity/final/hawfinch.def scripts/picture.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/hawfinch.def PICTURE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 	    PICTURE_RESOLUTION=0.25 openroad -exit scripts/picture.tcl > $(PICTURE_DIR)/final.log 2>&1
 
 IR_DIR = $(BUILD)/ir

@@ -80,8 +80,8 @@ Macro                   Count  Use
 
 ``clk`` (1.0 GHz) and ``pclk`` (100 MHz) are asynchronous to each other, and
 all crossings between them are inside the block. The insertion delays of the
-block's trees at SS (run 13 of the run table) are 311 ps for ``clk`` and 320 ps
-for ``pclk``, with 32 ps of skew. The chip balances its clock to the port
+trees at SS in the ECO layout (run 17 of the run table) are 310 ps for
+``clk`` and 320 ps for ``pclk``, with 32 ps of skew, as in the closed layout. The chip balances its clock to the port
 registers with these latencies, which the timing models carry.
 
 ``rst_n`` and ``presetn`` are asynchronous, active low, and must each be held
@@ -128,12 +128,13 @@ Scan ports             10 ns       4 ns            ``shift``
 =====================  ==========  ==============  ==========================
 
 The port registers lie within 13.9 ps of the mean arrival of their clock at
-SS (run 13).
+SS (run 17).
 
 7. Scan and test mode
 =====================
 
-The block has full scan in 16 chains of 646 or 647 flops between
+The block has full scan in 16 chains of 646 to 663 flops (646 or 647 in the
+closed layout, to which the ECO's 41 registers were added) between
 ``scan_in[15:0]`` and ``scan_out[15:0]``. With ``scan_en`` high the tester
 drives ``clk`` and ``pclk`` at 100 MHz in phase. Each chain passes between the
 two clock trees through a lockup latch. The scan flops have an inverting
@@ -145,12 +146,13 @@ functional operation. It also drives the test enable of every clock gate.
 8. Power
 ========
 
-The block draws 132.9 mW at SS on the workload (run 13), of which the macros
-take 121 mW with the power that the limits add to each macro. Its grid ends
+The block draws 133.1 mW at SS on the workload (run 17, 132.9 mW without the
+ECO), of which the macros take 121 mW with the power that the limits add to
+each macro. Its grid ends
 in ``VDD`` and ``VSS`` straps on M9, 1.6 um wide at a 5.4 um pitch. The chip
 must feed each rail at points no more than 30 um apart on those straps,
 alternating ``VDD`` and ``VSS``, as sign-off did. The static drop inside the
-block at those feeds is 2.07% on ``VDD`` and 2.06% on ``VSS`` at SS (run 13),
+block at those feeds is 2.07% on ``VDD`` and 2.06% on ``VSS`` at SS (run 17),
 of the 2.5% that the specification allows, so the chip's own grid up to the
 feed points must stay within the remaining 0.43% (2.7 mV). Note that this
 drop was computed at more than twice the macro power stated in the
@@ -187,10 +189,30 @@ because the model writer adds a driver's delay to every arc. Each corner is
 written in a session of its own, so that the fast model keeps its own
 clock-to-output delays.
 
-10. Rebuilding
+10. Window parity ECO
+=====================
+
+The ECO layout differs from the closed one only inside the core. It adds 679
+cells in free sites beside the window banks and the compare stage, removes
+54 gates of the replaced cones, swaps 129 cells to their SLVT flavour in
+place and reroutes 2,536 nets. Ports, pins, the outline, the macros and the
+place of every closed cell are unchanged, which the ECO's sign-off checks.
+``ERROR_STATUS.PARITY`` (bit 2) reports a window parity error through the
+existing error interrupt (interface specification, section 3). The timing,
+area and power that parity cost are given in the parity cost note.
+
+11. Rebuilding
 ==============
 
 ``make signoff`` rebuilds both layouts from a clean checkout with the
-installed tools and runs the sign-off and the project's own checks on both.
-``make views`` then writes the views. The tools and their versions are listed
-in the README of the tools folder.
+installed tools and runs the sign-off and the project's own checks on both,
+the closed design first and the ECO on its database. ``make views`` then
+writes the views. The tools and their versions are listed in the README of
+the tools folder.
+
+12. Open items
+==============
+
+Nothing is open for integration. The figures that rest on the macros'
+typical-only views are estimates, and the drop is computed at more than
+twice the macro power stated in the specification.

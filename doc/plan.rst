@@ -776,21 +776,36 @@ of parity in timing, area and power is given in the parity cost note. The new
 registers are scan flops, each joined into the nearest chain of its clock.
 
 The cases below are tested by the ECO's testbench, with faults planted by the
-window macro's behavioural model as a word is written.
+window macro's behavioural model as a word is written, in the runs named in
+the last column. The model fills the window with random values at the start
+of every run but the workload.
 
-=====================================================  ==============================
-Case                                                   Expected
-=====================================================  ==============================
-Every run of the closed design, no fault planted       syntax unchanged, flag never
-                                                       set
-A read touching a word never written since power-up    flag not set
-One data or parity bit flipped in a pixel that a       flag set, ``irq`` when enabled
-later read compares
-One bit flipped in a pixel that no read compares       flag not set
-Two bits flipped in one compared pixel                 flag not set (limit of parity)
-Parity error in the cycle of a framing error           both flags set, one interrupt
-New error after software has cleared the flag          flag and interrupt again
-Core reset alone with the flag set                     flag cleared, no interrupt
-APB reset alone with the flag set                      flag reads 1 after release,
-                                                       ``irq`` low until re-enabled
-=====================================================  ==============================
+===========================================  ===========================  =========================
+Case                                         Expected                     Runs
+===========================================  ===========================  =========================
+Every run of the closed design, no fault     syntax unchanged, flag       all twelve
+planted                                      never set
+A read touching a word never written since   flag not set                 ``errors``, ``recon``,
+power-up                                                                  ``core_reset``, ``config``
+One data bit flipped in a pixel that a       flag set, ``irq`` when       ``errors``,
+later read compares                          enabled                      ``core_reset``, ``config``
+One parity bit flipped in such a pixel       flag set, ``irq`` when       ``apb_reset``, ``config``
+                                             enabled
+One bit flipped in a pixel that no read      flag not set                 ``config``
+compares
+Two bits flipped in one compared pixel       flag not set (limit of       ``config``
+                                             parity)
+Parity error close to a framing error        both flags set, one          ``errors``
+                                             interrupt
+New error after software has cleared the     flag and interrupt again     ``config``
+flag
+Core reset alone with the flag set           flag cleared, no interrupt   ``core_reset``
+APB reset alone with the flag set            flag reads 1 after release,  ``apb_reset``
+                                             ``irq`` low until
+                                             re-enabled
+===========================================  ===========================  =========================
+
+The bench cannot place a parity error in exactly the cycle of a framing
+error, since it sees no internal cycle. It places the compared fault within
+about 1.6 us before the framing error. In the RTL each flag is set by its
+own term, so errors in one cycle set both flags.

@@ -10,7 +10,8 @@ Each run of the flow that decided something is listed below, with the stage
 that it reached and its figures. Setup slack is at SS and hold slack is the
 worst over the corners and modes, in ps. Area is the standard-cell area in
 um2, macros excluded, after synthesis for runs 1 to 4 and after routing for
-runs 5 to 10. A dash marks a figure that the stage does not give. The records
+runs 5 on. A dash marks a figure that the stage does not give, and (flow)
+marks the flow's own extracted timing. The records
 named in the last column give the cause and the fix.
 
 .. list-table::
@@ -145,3 +146,43 @@ named in the last column give the cause and the fix.
      - 0
      - 7,752
      - Hold buffers of the layout
+   * - 14
+     - whole sign-off of the first ECO layout, stopped after the port
+       buffer check failed (103 ports drove new gates directly)
+     - +12.9 (flow)
+     - 0
+     - +4.5 (flow)
+     - 0
+     - 0
+     - -
+     - Window parity ECO and sign-off
+   * - 15
+     - release run of the closed design from a clean checkout, SIGNOFF
+       PASS
+     - +44.2
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 7,752
+     - Window parity ECO and sign-off
+   * - 16
+     - whole sign-off of the ECO layout from a clean checkout, figures
+       recorded, SIGNOFF PASS
+     - +30.1
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 7,851
+     - Window parity ECO and sign-off
+   * - 17
+     - release run of the ECO layout, release 1.0 with run 15, SIGNOFF
+       PASS
+     - +30.1
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 7,851
+     - Window parity ECO and sign-off

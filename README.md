@@ -7,66 +7,90 @@ unmatched pixels, and sends the packed syntax to the entropy coder. It is
 built flat in ASAP7 at a 1.0 GHz core clock around 20 SRAM macros, with an
 APB register file on its own clock.
 
-![Final layout of run 13 without wiring: the twenty macros (head banks at the west edge, then the window, source and chain banks), the sensor keep-out left of centre and the placed cells in grey. The pins lie on the west, east and south edges and are too thin to show at this scale.](doc/layout.png)
+![Final layout of the parity ECO (run 17) without wiring: the twenty macros (head banks at the west edge, then the window, source and chain banks), the sensor keep-out left of centre and the placed cells in grey. The pins lie on the west, east and south edges and are too thin to show at this scale.](doc/layout.png)
 
 ## Targets and results
 
-The figures below come from run 13 of [runs/runs.rst](runs/runs.rst), a
-`make signoff` from a clean checkout of commit c787111, with the routed
-layout built from the RTL of commit 0465fc3 and the scan chains in clock
-leaf order, which gave SIGNOFF PASS (28 checks passed, six not applicable,
-the figures record renewed), and from the project's own checks on the same
-layout.
+Release 1.0 is commit 12dba98. The closed design is the RTL of
+commit 0465fc3 laid out with the scan chains in clock leaf order, and the
+ECO is the window parity change of the specification, section 15, brought
+into that routed layout. The figures below come from the whole sign-off runs
+of the run table, [runs/runs.rst](runs/runs.rst): the closed design from its
+release run (run 15, SIGNOFF PASS, 29 checks passed, five not applicable,
+figures as recorded by run 13) and the ECO from its release run (run 17,
+SIGNOFF PASS, 30 checks passed with the frozen table and the ECO's goals, four not applicable), both from one clean checkout, and from the project's own
+checks on the same layouts. Timing, power and drop figures rest on the SRAM
+macros' typical-only views and are estimates.
 
-| Target | Specification | Result | Verdict |
-|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz, slack >= 0 | +44.2 ps (func and shift, SS, TT, FF) | met |
-| Hold at SS, TT and FF with 8 ps | slack >= 0 | +3.7 ps (func and shift) | met |
-| Port budgets, drivers, loads, uncertainty, derates | as specified | sdc, constrained and clocks checks pass, port skew 13.9 ps at SS | met |
-| Cycles per CTU, desktop workload at depth 8 | at most 7,800 | 7,660 (slowest CTU 13,997) | met |
-| Static IR drop per rail at SS | at most 2.5% | 2.07% VDD, 2.06% VSS with point feeds at 30 um | met |
-| Die | 1.5:1 at 52%, at most 62,170 um2 from the RTL freeze | 305.37 x 203.58 um (62,167 um2), core 296.73 x 194.94 um, 52.1% sized, 53.4% placed | met |
-| Sensor keep-out, pin sides, macro orientation | as specified | floorplan check clean | met |
-| Signal routing | M1 to M7 | routing check passes, 0 router violations | met |
-| SLVT share | at most 25% | 5.6% of the final netlist's 44,786 cells | met |
-| Full scan | 16 chains within 10% | 16 chains of 646 or 647 flops, all shift | met |
-| Clock gating | every register group with an enable | 1,557 integrated clock gates, test enable on `scan_en` | met |
-| Clock tree | skew and insertion recorded | `clk` 311 ps mean insertion, 31.6 ps skew at SS; SRAM clock lead 13 to 27 ps | recorded |
-| Size | about 50,000 cells planned, corrected to about 30,000 after synthesis | 34,166 cells after synthesis, which the corrected plan counts; 44,786 in the final layout: 22,437 logic, 10,342 scan flops, 1,557 clock gates, 1 lockup latch, 2,548 clock tree buffers, 1,740 hold buffers, 5,784 repair and 377 port buffers, with 13,000 taps besides | recorded |
-| DRC, LVS, equivalence, gate-level runs, crossings | clean | pass | met |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.1% and 98.0%; 27 of 30 and 16 of 20 | met |
-| Power at SS on the workload | not specified | 132.9 mW | recorded |
+| Target | Specification | Closed design (run 15) | Parity ECO (run 17) | Verdict |
+|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz, slack >= 0 | +44.2 ps | +30.1 ps | met |
+| Hold at SS, TT and FF with 8 ps | slack >= 0 | +3.7 ps | +3.9 ps | met |
+| Port budgets, drivers, loads, uncertainty, derates | as specified | sdc, constrained and clocks pass, port skew 13.9 ps at SS | sdc, constrained and clocks pass, port skew 13.9 ps at SS | met |
+| Cycles per CTU, desktop workload at depth 8 | at most 7,800 | 7,660 (slowest CTU 13,997) | 7,660 with parity on | met |
+| Parity errors on the testbench's runs | none missed, none false | not built | 0 false and 0 missed over the twelve runs, faults planted in four | met |
+| Static IR drop per rail at SS | at most 2.5% | 2.07% VDD, 2.06% VSS, point feeds at 30 um | 2.07% VDD, 2.06% VSS, point feeds at 30 um | met |
+| Die | 1.5:1 at 52%, at most 62,170 um2 | 305.37 x 203.58 um (62,167 um2), core 296.73 x 194.94 um, 52.1% sized, 53.4% placed | same outline, pins and macros (frozen check) | met |
+| Sensor keep-out, pin sides, macro orientation | as specified | floorplan check clean | floorplan check clean | met |
+| Signal routing | M1 to M7 | routing check passes, 0 router violations | routing check passes, 0 router violations, 2,536 nets rerouted | met |
+| SLVT share | at most 25% | 5.6% of 44,786 cells | 6.3% of 45,411 cells | met |
+| Full scan | 16 chains within 10% | 16 chains of 646 or 647 flops, all shift | 16 chains of 646 to 663 flops, all shift | met |
+| Clock gating | every register group with an enable | 1,557 clock gates, test enable on `scan_en` | 1,559 clock gates | met |
+| Clock tree | skew and insertion recorded | `clk` 311 ps mean insertion, 31.6 ps skew at SS; SRAM clock lead 13 to 27 ps | `clk` 310 ps mean insertion, 32.4 ps skew at SS | recorded |
+| Size | about 50,000 cells planned, corrected to about 30,000 after synthesis | 34,166 after synthesis, which the corrected plan counts; 44,786 in the final layout (22,437 logic, 10,342 scan flops, 1,557 clock gates, 1 lockup latch, 2,548 tree, 1,740 hold, 5,784 repair and 377 port buffers), 13,000 taps besides | 34,376 after synthesis; 45,411 in the final layout (22,978 logic, 10,383 scan flops, 1,559 clock gates, 1 lockup latch, 2,548 tree, 1,742 hold, 5,823 repair and 377 port buffers) | recorded |
+| ECO cells | at most 1,200 added (specification, section 15.4) | | 679 added, 54 removed, 129 swapped to SLVT in place, none moved | met |
+| DRC, LVS, equivalence, gate-level runs, crossings | clean | pass | pass | met |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.1% and 98.0%; 27 of 30 and 16 of 20 | 99.1% and 98.1%; 27 of 30 and 16 of 20 | met |
+| Power at SS on the workload | not specified | 132.9 mW | 133.1 mW | recorded |
 
 ## Status
 
-The RTL is frozen at commit 0465fc3. Later RTL changes need a reason from a
-report, a review finding or a failing test. The outline for the limits is
-the die of 305.37 x 203.58 um with the core at (4.32, 4.32) to (301.05,
-199.26) um.
+The RTL is frozen at commit 0465fc3, and the ECO's RTL and testbench
+changes are the patches in [eco/](eco). The outline for the limits is the
+die of 305.37 x 203.58 um with the core at (4.32, 4.32) to (301.05, 199.26)
+um, fixed in the floorplan settings.
 
 Closed: the specification, the reference model and workload, the full RTL
 with three search slots, the testbench with twelve runs, coverage and
 mutants, constraints for the `func` and `shift` modes, synthesis, floorplan,
 power grid, scan, placement, clock tree, routing, a hold fix on the routed
-database, GDS, the hand-off views and the whole sign-off run, with scan
-shift and four-state checks of the final netlist. [signoff/pending](signoff/pending) is empty.
+database, GDS and the whole sign-off of the closed design; the window parity
+ECO with its review, patches, scripted layout stages, sign-off configuration
+and whole sign-off; the hand-off views of both layouts and the integration
+notes. [signoff/pending](signoff/pending) is empty.
 
-Open: the parity ECO has not started.
+The hand-off list is: the frozen RTL ([rtl/](rtl)), the ECO patches
+([eco/](eco)) and the ECO's layout scripts (`flow/parity_*.tcl` with
+`scripts/eco_patch.py`), both sign-off configurations
+([signoff/hawfinch.toml](signoff/hawfinch.toml) and
+[signoff/hawfinch_eco.toml](signoff/hawfinch_eco.toml)), the parity cost
+note ([doc/parity_cost.rst](doc/parity_cost.rst)), the integration notes
+([doc/integration.rst](doc/integration.rst)) and the views that `make views`
+writes.
 
-Known weaknesses: seven mutants survive the testbench. By reading the RTL
-and trying hand-made copies, three cannot change the syntax, one shows only
-in four-state simulation, and three change no value at the ports (a FIFO
-pointer bit that is never used, a flag that is written before it is read,
-and the reset value of a toggling handshake). None of this is proved. The
-bench cannot see the 10-cycle first-compare bound, which an RTL assertion
-checks. The compare-thread guard is seen only by `make guard-check`, which
-counts its cycles from outside the bench and shows the `test=frontier`
-vectors stalling without it. A reconstruction that differs from the source
-and arrives after the next CTU starts is tested only where the differing
-values miss every compare of that CTU, so that the specification defines
-the syntax. Sign-off charges each macro at its Liberty power plus the power
-stated for it, more than twice the stated macro power, so the drop figure
-is conservative.
+Known weaknesses: seven mutants survive the closed design's testbench. By
+reading the RTL and trying hand-made copies, three cannot change the
+syntax, one shows only in four-state simulation, and three change no value
+at the ports (a FIFO pointer bit that is never used, a flag that is written
+before it is read, and the reset value of a toggling handshake). None of
+this is proved. The bench cannot see the 10-cycle first-compare bound, which
+an RTL assertion checks. The compare-thread guard is seen only by `make
+guard-check`, which counts its cycles from outside the bench and shows the
+`test=frontier` vectors stalling without it. A reconstruction that differs
+from the source and arrives after the next CTU starts is tested only where
+the differing values miss every compare of that CTU. In the ECO, a
+hand-made mutant that ties one of the eight parity check lanes to 0
+survives, because every planted fault is read by compares in several lanes,
+no run plants a fault that only a cancelled read reaches, and the bench
+places a parity error only near, not in, the cycle of a framing error. The
+ECO's patch script decides by random simulation which endpoints changed,
+and only sign-off's equivalence check proves the result. The simulator that
+builds `make guard-check` notes that the bench's falling-edge process sets
+`ec_ready` by a blocking assignment, which another process on the same edge
+may read either way. The block samples `ec_ready` on the rising edge and the
+runs pass, but the note was not traced further. Sign-off charges
+each macro at its Liberty power plus the power stated for it, more than
+twice the stated macro power, so the drop figures are conservative.
 
 ## Using the repository
 
@@ -81,7 +105,7 @@ The test command, which CI runs from a clean checkout, is:
     bash .ci/run
 
 It runs the model's self-test, the guard check, `signoff run` on the lock,
-design, bench, coverage and mutants, the flow through global placement, the
+design, bench, coverage and mutants, the ECO's lock, design and bench, the flow through global placement, the
 equivalence proofs of the placed netlist, the floorplan check and an early
 sign-off run on the placed design. The main targets of the Makefile are listed below.
 
@@ -89,8 +113,9 @@ sign-off run on the placed design. The main targets of the Makefile are listed b
 |---|---|
 | `make flow` | synthesis, floorplan, placement with scan (`build/place`) |
 | `make layout` | clock tree, routing, final netlist and GDS (`build/final`) |
-| `make views` | hand-off abstract, timing models, parasitics, netlist, GDS and constraints (`build/views`) |
-| `make signoff` | the layout, then the whole sign-off and the project's own checks |
+| `make views` | hand-off abstract, timing models at SS, TT and FF, parasitics, netlist, GDS and constraints of both layouts (`build/views`, `build/parity/views`) |
+| `make signoff` | both layouts, the closed design first and the ECO on its database, each with the whole sign-off and the project's own checks |
+| `make parity-eco` | the window parity ECO on the closed routed database (`build/parity/final`) |
 | `make scan-shift` | a pattern shifted through every scan chain of the netlist |
 | `make xcheck` | four-state check that no control output is unknown after reset |
 | `make guard-check` | cycles in which the compare-thread guard refuses a younger search, and a stall with the guard removed |
