@@ -11,16 +11,18 @@ APB register file on its own clock.
 
 ## Targets and results
 
-Release 1.0 is commit 12dba98. The closed design is the RTL of
-commit 0465fc3 laid out with the scan chains in clock leaf order, and the
-ECO is the window parity change of the specification, section 15, brought
-into that routed layout. The figures below come from the whole sign-off runs
-of the run table, [runs/runs.rst](runs/runs.rst): the closed design from its
-release run (run 15, SIGNOFF PASS, 29 checks passed, five not applicable,
-figures as recorded by run 13) and the ECO from its release run (run 17,
-SIGNOFF PASS, 30 checks passed with the frozen table and the ECO's goals, four not applicable), both from one clean checkout, and from the project's own
-checks on the same layouts. Timing, power and drop figures rest on the SRAM
-macros' typical-only views and are estimates.
+Release 1.0 is commit 12dba98. Later commits change only documents, tool
+notes and the picture target. The closed design is the RTL of commit 0465fc3
+laid out with the scan chains in clock leaf order, and the ECO is the window
+parity change of the specification, section 15, brought into that routed
+layout. The figures below come from the whole sign-off runs of the run
+table, [runs/runs.rst](runs/runs.rst): the closed design from its release
+run (run 15, SIGNOFF PASS, 29 checks passed, five not applicable, figures as
+recorded by run 13) and the ECO from its release run (run 17, SIGNOFF PASS,
+30 checks passed with the frozen table and the ECO's goals, four not
+applicable), both from one clean checkout, and from the project's own checks
+on the same layouts. Timing, power and drop figures rest on the SRAM macros'
+typical-only views and are estimates.
 
 | Target | Specification | Closed design (run 15) | Parity ECO (run 17) | Verdict |
 |---|---|---|---|---|
