@@ -35,7 +35,7 @@ LAYOUT_LOG_ERRORS := 'WARNING STA-[0-9]+\].* not found' 'WARNING STA-[0-9]+\].* 
 # synthesized netlist, guided by the hints of synthesis, then that netlist
 # against the placed one. A single proof from the RTL to the placed netlist
 # ended without an answer after 500 s on some placements.
-EQ_DIR      = $(BUILD)/eqcheck
+EQ_DIR      = $(BUILD)/equivalence
 EQ_BUDGET_S = 300
 
 define eqcheck_common
