@@ -39,7 +39,7 @@ EQ_LIBS      = $(subst $(space),$(comma)$(space),$(foreach lib,$(KIT_LIBS),'$(li
 LAYOUT_SCRIPTS := flow/config.tcl flow/load.tcl flow/checks.tcl
 STAMP = python3 scripts/stamp.py
 
-.PHONY: flow synth floorplan place picture picture-final check-floorplan ir-drop eqcheck FORCE
+.PHONY: flow synth floorplan place picture picture-final check-floorplan ir-drop equivalence FORCE
 .PHONY: layout cts route eco final gds clock-report views
 .DELETE_ON_ERROR:
 FORCE:
@@ -232,7 +232,7 @@ ir-drop: $(PLACE_DIR)/place.odb
 # Equivalence
 # ----------------------------------------------------------------------------
 
-eqcheck: $(EQ_DIR)/passed
+equivalence: $(EQ_DIR)/passed
 
 $(EQ_DIR)/inputs.sha: $(PLACE_DIR)/place.odb FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(PLACE_DIR)/place.v $(SYNTH_DIR)/hawfinch.v \
@@ -247,7 +247,7 @@ CI_CHECKS      ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci check-model signoff-function signoff-early
 
-ci: check-model guard-check signoff-function signoff-eco-function flow eqcheck check-floorplan signoff-early
+ci: check-model guard-check signoff-function signoff-eco-function flow equivalence check-floorplan signoff-early
 
 check-model:
 	python3 -m model.selftest
