@@ -291,6 +291,18 @@ SIGNOFF_FLAGS ?=
 # time.
 signoff: signoff-closed
 	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory layout-digest
+
+# Both layouts held to the recorded digests. GDS dates change at each stream,
+# so they are left out. After a change to a layout, renew the record with
+# LAYOUT_DIGEST_FLAGS="--write runs/layout_digests.csv" and commit it.
+LAYOUT_DIGEST_FLAGS ?= --record runs/layout_digests.csv
+
+.PHONY: layout-digest
+
+layout-digest: gds parity-eco
+	python3 scripts/layout_digest.py --layout closed $(FINAL_DIR)/hawfinch.def $(FINAL_DIR)/hawfinch.gds \
+	    --layout eco $(PARITY_FINAL_DIR)/hawfinch.def $(PARITY_FINAL_DIR)/hawfinch.gds $(LAYOUT_DIGEST_FLAGS)
 
 signoff-closed: gds views-closed check-floorplan clock-report feed-points
 	$(MAKE) --no-print-directory scan-shift xcheck-rtl xcheck-netlist \
@@ -423,8 +435,10 @@ PARITY_FILES     = python3 -c 'import json, sys; print(" ".join(json.load(open(s
 
 parity-synth: $(PARITY_SYNTH_DIR)/hawfinch.v
 
+# The patched RTL alone decides synthesis, so a change to the bench or its
+# runs leaves the ECO's layout as it is
 $(PARITY_SYNTH_DIR)/inputs.sha: $(PARITY_SRC)/design.json FORCE
-	@$(STAMP) $@ $(PARITY_SRC)/design.json $$($(PARITY_FILES)) $(SDC_FUNC) tools/synth.tcl \
+	@$(STAMP) $@ $$($(PARITY_FILES)) $(SDC_FUNC) tools/synth.tcl \
 	    flow/config.tcl -- "$(SYNTH_VERSION)" "$(NUM_CORES)"
 
 # The same script and settings as the closed design, on the patched copy
