@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 7352070..153f86e 100644
+index 7352070..a7583a4 100644
 --- a/design.json
 +++ b/design.json
 @@ -73,17 +73,17 @@
@@ -20,11 +20,11 @@ index 7352070..153f86e 100644
 +      "+test=stalls +seed=1 +window_fill=1",
 +      "+test=stalls +seed=2 +window_fill=1",
 +      "+test=framing +window_fill=1",
-+      "+test=errors +window_fill=1 +window_faults=8db6ec:0000001",
++      "+test=errors +cases=tests/cases/parity +window_fill=1 +window_faults=8cd0a4:0000001",
 +      "+test=recon +window_fill=1",
 +      "+test=core_reset +window_fill=1 +window_faults=a427b9:0800000",
 +      "+test=apb_reset +window_fill=1 +window_faults=e692a8:1000000",
-+      "+test=config +window_fill=1 +window_faults=e15725:0080004,82d81e:0000080,c5e182:0002000,c06d52:1000000",
++      "+test=config +cases=tests/cases/parity +window_fill=1 +window_faults=e15725:0080004,82d81e:0000080,c5e182:0002000,c06d52:1000000,bc5835:1000000,ec550a:1000000,cbdecc:1000000,b68055:1000000,e0325a:1000000,11b24b:1000000,4e4b07:1000000,2db9e1:1000000",
 +      "+test=frontier +seed=3 +window_fill=1",
 +      "+test=ends +seed=4 +window_fill=1",
 +      "+test=stalls +seed=5 +ec_drain=1 +window_fill=1"
@@ -122,7 +122,7 @@ index 4590c81..467d737 100644
 +
  endmodule
 diff --git a/tb/hawfinch_tb.sv b/tb/hawfinch_tb.sv
-index 59eaf4a..8c4a17e 100644
+index fb270e9..bbf1911 100644
 --- a/tb/hawfinch_tb.sv
 +++ b/tb/hawfinch_tb.sv
 @@ -97,6 +97,7 @@ module hawfinch_tb;
@@ -133,7 +133,7 @@ index 59eaf4a..8c4a17e 100644
  
      int unsigned source_random;
      int unsigned recon_random;
-@@ -205,12 +206,22 @@ module hawfinch_tb;
+@@ -207,12 +208,22 @@ module hawfinch_tb;
      // Status flags and their events
      real         event_early [FLAGS][MAX_EVENTS];
      real         event_late  [FLAGS][MAX_EVENTS];
@@ -156,7 +156,7 @@ index 59eaf4a..8c4a17e 100644
      // Completed CTUs as the register file reports them
      real         completion_time     [MAX_COMPLETIONS];
      int          completion_number   [MAX_COMPLETIONS];
-@@ -257,6 +268,10 @@ module hawfinch_tb;
+@@ -259,6 +270,10 @@ module hawfinch_tb;
  
      task automatic finish_run();
          run_finished = 1;
@@ -167,7 +167,7 @@ index 59eaf4a..8c4a17e 100644
          $display("run %s: %0d CTUs completed, %0d errors", test_name, ctus_completed, error_count);
          if (error_count == 0) begin
              $display("BENCH PASS");
-@@ -305,6 +320,7 @@ module hawfinch_tb;
+@@ -307,6 +322,7 @@ module hawfinch_tb;
          poll_registers     = 1;
          service_errors     = 1;
          service_done       = 1;
@@ -175,7 +175,7 @@ index 59eaf4a..8c4a17e 100644
  
          case (test_name)
              "workload": begin
-@@ -345,7 +361,10 @@ module hawfinch_tb;
+@@ -347,7 +363,10 @@ module hawfinch_tb;
              "apb_reset": begin
                  service_errors     = 0;
              end
@@ -187,7 +187,7 @@ index 59eaf4a..8c4a17e 100644
              end
              default: begin
                  $display("BENCH FAIL unknown test %s", test_name);
-@@ -508,6 +527,9 @@ module hawfinch_tb;
+@@ -510,6 +529,9 @@ module hawfinch_tb;
              ctu_first_time[ctu]  = $realtime;
              ctu_recon_cycle[ctu] = -1;
              first_after_reset    = 1'b0;
@@ -197,7 +197,7 @@ index 59eaf4a..8c4a17e 100644
              ctus_since_reset++;
              record_state({ctu_has_left[ctu], 2'(ctu_generation[ctu])});
              idle_since = -1.0;
-@@ -517,6 +539,9 @@ module hawfinch_tb;
+@@ -519,6 +541,9 @@ module hawfinch_tb;
              source_pixels[ctu][4 * beat + i] = line[24 * i +: 24];
          end
          source_beats = beat + 1;
@@ -207,7 +207,7 @@ index 59eaf4a..8c4a17e 100644
  
          // Framing rule
          ends = line[BEAT_LAST] || source_beats == CTU_BEATS;
-@@ -783,6 +808,7 @@ module hawfinch_tb;
+@@ -809,6 +834,7 @@ module hawfinch_tb;
              completion_total++;
          end
          record_event(FLAG_CTU_DONE);
@@ -215,7 +215,7 @@ index 59eaf4a..8c4a17e 100644
          if (source_beats == 0 && source_done == ctu + 1) begin
              idle_since = $realtime;
          end
-@@ -1051,10 +1077,13 @@ module hawfinch_tb;
+@@ -1077,10 +1103,13 @@ module hawfinch_tb;
          completions_since_reset = 0;
          record_state(3'b000);
          idle_since = $realtime;
@@ -232,7 +232,7 @@ index 59eaf4a..8c4a17e 100644
          while (word_lines[word_index][LINE_VALID] === 1'b1 && line_epoch(word_lines[word_index]) < core_epoch) begin
              word_index++;
          end
-@@ -1065,8 +1094,10 @@ module hawfinch_tb;
+@@ -1091,8 +1120,10 @@ module hawfinch_tb;
          rst_n = 1'b1;
          core_rise_time  = $realtime;
          core_rise_cycle = int'(cycle);
@@ -245,7 +245,7 @@ index 59eaf4a..8c4a17e 100644
          end
      endtask
  
-@@ -1086,6 +1117,7 @@ module hawfinch_tb;
+@@ -1112,6 +1143,7 @@ module hawfinch_tb;
      task automatic record_event(int flag, int padding_pixels = 0);
          event_early[flag][event_count[flag] % MAX_EVENTS] = $realtime;
          event_late[flag][event_count[flag] % MAX_EVENTS]  = $realtime + padding_pixels * clk_period_ns;
@@ -253,7 +253,7 @@ index 59eaf4a..8c4a17e 100644
          event_count[flag]++;
      endtask
  
-@@ -1110,7 +1142,7 @@ module hawfinch_tb;
+@@ -1136,7 +1168,7 @@ module hawfinch_tb;
              if (event_early[flag][i] > clear_high[flag] && event_late[flag][i] <= read_time - copy_margin_ns) begin
                  settled = 1'b1;
              end
@@ -262,7 +262,7 @@ index 59eaf4a..8c4a17e 100644
                  recent = 1'b1;
              end
          end
-@@ -1134,7 +1166,8 @@ module hawfinch_tb;
+@@ -1160,7 +1192,8 @@ module hawfinch_tb;
      endfunction
  
      function automatic int error_expectation(real read_time);
@@ -272,7 +272,7 @@ index 59eaf4a..8c4a17e 100644
      endfunction
  
      task automatic check_flag(string name, int expectation, logic value, int flag);
-@@ -1289,11 +1322,12 @@ module hawfinch_tb;
+@@ -1315,11 +1348,12 @@ module hawfinch_tb;
                  check_status(value, read_time);
              end
              REG_ERROR_STATUS: begin
@@ -286,7 +286,7 @@ index 59eaf4a..8c4a17e 100644
              end
              REG_IRQ_STATUS: begin
                  if (value[31:2] != 0) begin
-@@ -1325,6 +1359,166 @@ module hawfinch_tb;
+@@ -1351,6 +1385,166 @@ module hawfinch_tb;
          endcase
      endtask
  
@@ -453,7 +453,7 @@ index 59eaf4a..8c4a17e 100644
      // ========================================================================
      // APB master
      // ========================================================================
-@@ -1407,8 +1601,8 @@ module hawfinch_tb;
+@@ -1433,8 +1627,8 @@ module hawfinch_tb;
                  irq_enable_time     = apb_access_time;
              end
              REG_ERROR_STATUS: begin
@@ -464,7 +464,7 @@ index 59eaf4a..8c4a17e 100644
                          clear_low[flag]  = apb_access_time - 2.0 * clk_period_ns;
                          clear_high[flag] = apb_access_time + copy_margin_ns;
                      end
-@@ -1585,7 +1779,7 @@ module hawfinch_tb;
+@@ -1611,7 +1805,7 @@ module hawfinch_tb;
          while (!run_finished) begin
              apb_read(poll_order[slot], value);
              if (poll_order[slot] == REG_ERROR_STATUS && service_errors && value[1:0] != 0) begin
@@ -473,7 +473,7 @@ index 59eaf4a..8c4a17e 100644
              end
              if (poll_order[slot] == REG_IRQ_STATUS && service_done && value[0]) begin
                  apb_write(REG_IRQ_STATUS, 32'h1);
-@@ -1603,11 +1797,9 @@ module hawfinch_tb;
+@@ -1629,11 +1823,9 @@ module hawfinch_tb;
          wait_pclk(int'(copy_margin_ns / pclk_period_ns) + 2);
      endtask
  
@@ -487,47 +487,73 @@ index 59eaf4a..8c4a17e 100644
              @(posedge pclk);
          end
          wait_pclk(2);
-@@ -1657,7 +1849,7 @@ module hawfinch_tb;
+@@ -1666,6 +1858,21 @@ module hawfinch_tb;
+         end
+     endtask
+ 
++    // ERROR_STATUS must read these flags, with IRQ_STATUS.ERROR and irq set
++    // while any is set and IRQ_ENABLE holds ERROR alone
++    task automatic expect_errors(logic [2:0] flags);
++        logic [31:0] value;
++
++        apb_read(REG_ERROR_STATUS, value);
++        if (value[2:0] !== flags) begin
++            fail($sformatf("ERROR_STATUS reads %03b, expected %03b", value[2:0], flags));
++        end
++        apb_read(REG_IRQ_STATUS, value);
++        if (value[1] !== (flags != 3'b000) || irq !== (flags != 3'b000)) begin
++            fail($sformatf("IRQ_STATUS.ERROR reads %b and irq is %b with ERROR_STATUS %03b", value[1], irq, flags));
++        end
++    endtask
++
+     task automatic errors_sequence();
+         logic [31:0] value;
+         real         source_time;
+@@ -1683,7 +1890,7 @@ module hawfinch_tb;
          apb_read(REG_IRQ_STATUS, value);
          apb_write(REG_IRQ_ENABLE, 32'h2);
  
 -        // Two framing errors close together
-+        // Two framing errors close together, and a parity error just before them
++        // Two framing errors, the reconstructed one in the cycle of a parity error
          wait (event_count[FLAG_SRC_FRAME] >= 1 && event_count[FLAG_RECON_FRAME] >= 1);
          source_time = event_early[FLAG_SRC_FRAME][0];
          recon_time  = event_early[FLAG_RECON_FRAME][0];
-@@ -1665,12 +1857,17 @@ module hawfinch_tb;
+@@ -1691,21 +1898,27 @@ module hawfinch_tb;
          $display("framing errors %0.1f ns apart", error_pair_spacing);
          wait_flag_settled(FLAG_SRC_FRAME);
          wait_flag_settled(FLAG_RECON_FRAME);
+-        apb_read(REG_ERROR_STATUS, value);
+-        apb_read(REG_IRQ_STATUS, value);
 +        if (fault_count > 0) begin
 +            wait_flag_settled(FLAG_PARITY);
 +            $display("parity error compared between %0.1f and %0.1f ns from the source framing error",
 +                     event_early[FLAG_PARITY][0] - source_time, event_late[FLAG_PARITY][0] - source_time);
 +        end
-         apb_read(REG_ERROR_STATUS, value);
-         apb_read(REG_IRQ_STATUS, value);
++        expect_errors({fault_count > 0, 2'b11});
          apb_write(REG_IRQ_STATUS, 32'h2);
          apb_read(REG_IRQ_STATUS, value);
  
 -        // Clear one flag, then the other
-+        // Clear one flag at a time
++        // Clear one flag at a time, which leaves the others and irq set
          apb_write(REG_ERROR_STATUS, 32'h1);
          wait_copy();
-         apb_read(REG_ERROR_STATUS, value);
-@@ -1681,6 +1878,11 @@ module hawfinch_tb;
-         apb_read(REG_ERROR_STATUS, value);
-         apb_read(REG_IRQ_STATUS, value);
+-        apb_read(REG_ERROR_STATUS, value);
+-        apb_read(REG_IRQ_STATUS, value);
++        expect_errors({fault_count > 0, 2'b10});
          wait_pclk(20);
+         apb_write(REG_ERROR_STATUS, 32'h2);
+         wait_copy();
+-        apb_read(REG_ERROR_STATUS, value);
+-        apb_read(REG_IRQ_STATUS, value);
++        expect_errors({fault_count > 0, 2'b00});
++        wait_pclk(20);
 +        apb_write(REG_ERROR_STATUS, 32'h4);
 +        wait_copy();
-+        apb_read(REG_ERROR_STATUS, value);
-+        apb_read(REG_IRQ_STATUS, value);
-+        wait_pclk(20);
++        expect_errors(3'b000);
+         wait_pclk(20);
  
          apb_write(REG_IRQ_ENABLE, 32'h3);
-         service_errors = 1'b1;
-@@ -1690,7 +1892,7 @@ module hawfinch_tb;
+@@ -1716,7 +1929,7 @@ module hawfinch_tb;
      task automatic core_reset_sequence();
          logic [31:0] value;
  
@@ -536,7 +562,7 @@ index 59eaf4a..8c4a17e 100644
          wait (core_epoch >= 1);
          wait (rst_n === 1'b1);
          wait_pclk(1);
-@@ -1740,6 +1942,24 @@ module hawfinch_tb;
+@@ -1766,6 +1979,24 @@ module hawfinch_tb;
              end
          end
  
@@ -561,7 +587,7 @@ index 59eaf4a..8c4a17e 100644
          case (test_name)
              "errors": begin
                  if (definite_reads[FLAG_SRC_FRAME][1] == 0 || definite_reads[FLAG_RECON_FRAME][1] == 0) begin
-@@ -1850,6 +2070,7 @@ module hawfinch_tb;
+@@ -1876,6 +2107,7 @@ module hawfinch_tb;
  
          set_profile();
          load_vectors();
@@ -569,7 +595,7 @@ index 59eaf4a..8c4a17e 100644
          $display("run %s: vectors in %s, seed %0d, clk %0.3f ns", test_name, case_directory, seed, clk_period_ns);
  
          // Bench state
-@@ -1897,6 +2118,7 @@ module hawfinch_tb;
+@@ -1925,6 +2157,7 @@ module hawfinch_tb;
          state_total      = 0;
          idle_since       = 0.0;
          error_pair_spacing = 0.0;
@@ -577,7 +603,7 @@ index 59eaf4a..8c4a17e 100644
          for (int flag = 0; flag < FLAGS; flag++) begin
              event_count[flag]       = 0;
              clear_low[flag]         = 0.0;
-@@ -1970,11 +2192,18 @@ module hawfinch_tb;
+@@ -1998,11 +2231,18 @@ module hawfinch_tb;
                  register_poller();
              join_none
          end
@@ -597,7 +623,7 @@ index 59eaf4a..8c4a17e 100644
          endcase
  
 diff --git a/tb/hawfinch_tb_pkg.sv b/tb/hawfinch_tb_pkg.sv
-index 7d69571..3b41786 100644
+index d260c8a..1609a2b 100644
 --- a/tb/hawfinch_tb_pkg.sv
 +++ b/tb/hawfinch_tb_pkg.sv
 @@ -33,7 +33,8 @@ package hawfinch_tb_pkg;
@@ -617,8 +643,8 @@ index 7d69571..3b41786 100644
 +    localparam int BEAT_FAULT      = 101;
      localparam int LINE_CTU        = 104;
      localparam int LINE_EPOCH      = 112;
-     localparam int LINE_VALID      = 127;
-@@ -68,6 +70,7 @@ package hawfinch_tb_pkg;
+     localparam int LINE_HOLD       = 116;
+@@ -74,6 +76,7 @@ package hawfinch_tb_pkg;
      localparam int MAX_CTU_WORDS   = 2048;
      localparam int MAX_COMPLETIONS = 64;
      localparam int MAX_EVENTS      = 64;
