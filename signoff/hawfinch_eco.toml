@@ -143,3 +143,53 @@ reason = "words held stable by the sender while its request is pending, and load
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]"]
 reason = "registers are decoded on apb_paddr[11:2], and bits 7 to 5 of SEARCH are undefined"
+
+# Faults of the parity check, each in the patched copy. The config run holds
+# a marker that one lane alone reads for each of the eight lanes, and the
+# errors run a parity error in the cycle of a framing error. The runs' names
+# stand as sign-off shortens them.
+
+[[fault]]
+name = "parity_lane_0_tied_low"
+build = "make parity-src && python3 tests/faults/tie_parity_lane.py 0"
+fails = "bench:run/test=config,cases=parity,window_fill=1,window_faults=e15725_0080004,82d81e_0000080,c5e182_0002000,c0"
+
+[[fault]]
+name = "parity_lane_1_tied_low"
+build = "make parity-src && python3 tests/faults/tie_parity_lane.py 1"
+fails = "bench:run/test=config,cases=parity,window_fill=1,window_faults=e15725_0080004,82d81e_0000080,c5e182_0002000,c0"
+
+[[fault]]
+name = "parity_lane_2_tied_low"
+build = "make parity-src && python3 tests/faults/tie_parity_lane.py 2"
+fails = "bench:run/test=config,cases=parity,window_fill=1,window_faults=e15725_0080004,82d81e_0000080,c5e182_0002000,c0"
+
+[[fault]]
+name = "parity_lane_3_tied_low"
+build = "make parity-src && python3 tests/faults/tie_parity_lane.py 3"
+fails = "bench:run/test=config,cases=parity,window_fill=1,window_faults=e15725_0080004,82d81e_0000080,c5e182_0002000,c0"
+
+[[fault]]
+name = "parity_lane_4_tied_low"
+build = "make parity-src && python3 tests/faults/tie_parity_lane.py 4"
+fails = "bench:run/test=config,cases=parity,window_fill=1,window_faults=e15725_0080004,82d81e_0000080,c5e182_0002000,c0"
+
+[[fault]]
+name = "parity_lane_5_tied_low"
+build = "make parity-src && python3 tests/faults/tie_parity_lane.py 5"
+fails = "bench:run/test=config,cases=parity,window_fill=1,window_faults=e15725_0080004,82d81e_0000080,c5e182_0002000,c0"
+
+[[fault]]
+name = "parity_lane_6_tied_low"
+build = "make parity-src && python3 tests/faults/tie_parity_lane.py 6"
+fails = "bench:run/test=config,cases=parity,window_fill=1,window_faults=e15725_0080004,82d81e_0000080,c5e182_0002000,c0"
+
+[[fault]]
+name = "parity_lane_7_tied_low"
+build = "make parity-src && python3 tests/faults/tie_parity_lane.py 7"
+fails = "bench:run/test=config,cases=parity,window_fill=1,window_faults=e15725_0080004,82d81e_0000080,c5e182_0002000,c0"
+
+[[fault]]
+name = "parity_dropped_beside_framing"
+build = "make parity-src && python3 tests/faults/drop_parity_with_framing.py"
+fails = "bench:run/test=errors,cases=parity,window_fill=1,window_faults=8cd0a4_0000001"
