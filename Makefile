@@ -247,7 +247,7 @@ CI_CHECKS      ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci check-model signoff-function signoff-early
 
-ci: check-model guard-check signoff-function signoff-eco-function flow eqcheck check-floorplan signoff-early
+ci: check-model guard-check parity-same-cycle signoff-function signoff-eco-function flow eqcheck check-floorplan signoff-early
 
 check-model:
 	python3 -m model.selftest
@@ -410,6 +410,48 @@ $(PARITY_SRC)/design.json: $(PARITY_DIR)/src.sha
 	for patch in $(PARITY_PATCHES); do \
 	    patch -d $(PARITY_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
 	python3 scripts/eco_design.py $@ --prefix $(PARITY_SRC)
+
+# ----------------------------------------------------------------------------
+# Window parity ECO: parity and framing errors in one cycle
+# ----------------------------------------------------------------------------
+
+# The ECO bench's errors run inside a top that prints the cycle in which each
+# error flag's set input rises. The committed vectors must set the parity flag
+# and a framing flag in one cycle, and vectors whose short reconstruction ends
+# a beat later must not.
+SAME_CYCLE_DIR = $(PARITY_DIR)/same_cycle
+SAME_CYCLE_BIN = $(SAME_CYCLE_DIR)/obj/hawfinch_same_cycle_tb
+SAME_CYCLE_TOP = tests/same_cycle/hawfinch_same_cycle_tb.sv
+SAME_CYCLE_RUN = python3 -c 'import json, sys; print(next(run for run in json.load(open(sys.argv[1]))["bench"]["plusargs"] \
+                 if run.startswith("+test=errors ")))' $(PARITY_SRC)/design.json
+SAME_CYCLE_LOG = grep -E '^(set |SAME CYCLE|BENCH FAIL)'
+
+.PHONY: parity-same-cycle
+
+$(SAME_CYCLE_BIN): $(PARITY_SRC)/design.json $(SAME_CYCLE_TOP)
+	@mkdir -p $(SAME_CYCLE_DIR)
+	$(SIM_BUILD) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module hawfinch_same_cycle_tb \
+	    -Mdir $(SAME_CYCLE_DIR)/obj -o hawfinch_same_cycle_tb $(PARITY_MODELS) $$($(PARITY_FILES)) \
+	    $(addprefix $(PARITY_SRC)/,$(BENCH_FILES)) $(SAME_CYCLE_TOP) > $(SAME_CYCLE_DIR)/build.log 2>&1 \
+	    || (tail -20 $(SAME_CYCLE_DIR)/build.log; exit 1)
+
+parity-same-cycle: $(SAME_CYCLE_BIN)
+	@run=$$($(SAME_CYCLE_RUN)) || exit 1; \
+	    timeout 300 $(SAME_CYCLE_BIN) $$run +period_ns=1.0 > $(SAME_CYCLE_DIR)/same_cycle.log 2>&1; \
+	    $(SAME_CYCLE_LOG) $(SAME_CYCLE_DIR)/same_cycle.log; \
+	    grep -q '^BENCH PASS' $(SAME_CYCLE_DIR)/same_cycle.log \
+	    && grep -q '^SAME CYCLE PASS' $(SAME_CYCLE_DIR)/same_cycle.log \
+	    || { echo "parity-same-cycle: FAIL, see $(SAME_CYCLE_DIR)/same_cycle.log"; exit 1; }
+	python3 tests/cases/make_cases.py --out $(SAME_CYCLE_DIR)/late --late 1 parity/errors \
+	    > $(SAME_CYCLE_DIR)/late_cases.log
+	@run=$$($(SAME_CYCLE_RUN)) || exit 1; \
+	    run=$$(echo "$$run" | sed 's#+cases=[^ ]*#+cases=$(SAME_CYCLE_DIR)/late#'); \
+	    timeout 300 $(SAME_CYCLE_BIN) $$run +period_ns=1.0 > $(SAME_CYCLE_DIR)/late.log 2>&1; \
+	    $(SAME_CYCLE_LOG) $(SAME_CYCLE_DIR)/late.log; \
+	    grep -q '^BENCH PASS' $(SAME_CYCLE_DIR)/late.log \
+	    && grep -q '^SAME CYCLE FAIL' $(SAME_CYCLE_DIR)/late.log \
+	    || { echo "parity-same-cycle: FAIL, the vectors a beat late did not run or passed"; exit 1; }
+	@echo "parity-same-cycle: PASS"
 
 # ----------------------------------------------------------------------------
 # Window parity ECO: synthesis of the patched RTL
