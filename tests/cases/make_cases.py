@@ -994,7 +994,7 @@ def main():
     parser.add_argument("--late", type=int, default=0,
                         help="beats added to the short reconstruction of parity/errors, with --out only")
     arguments = parser.parse_args()
-    if arguments.late and arguments.out == PARITY_OUTPUT:
+    if arguments.late and arguments.out.resolve() == PARITY_OUTPUT:
         parser.error("--late moves the errors away from one cycle, so it writes only to another --out")
 
     makers = CASES + [lambda: case_parity_config(arguments.out),
