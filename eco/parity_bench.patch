@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 7352070..153f86e 100644
+index 7352070..3539455 100644
 --- a/design.json
 +++ b/design.json
 @@ -73,17 +73,17 @@
@@ -19,7 +19,7 @@ index 7352070..153f86e 100644
 -      "+test=stalls +seed=5 +ec_drain=1"
 +      "+test=stalls +seed=1 +window_fill=1",
 +      "+test=stalls +seed=2 +window_fill=1",
-+      "+test=framing +window_fill=1",
++      "+test=framing +window_fill=1 +cases=tests/cases/parity +window_faults=a5d69e:0000400,6bb0ac:0000400",
 +      "+test=errors +window_fill=1 +window_faults=8db6ec:0000001",
 +      "+test=recon +window_fill=1",
 +      "+test=core_reset +window_fill=1 +window_faults=a427b9:0800000",
@@ -175,19 +175,16 @@ index 59eaf4a..8c4a17e 100644
  
          case (test_name)
              "workload": begin
-@@ -345,7 +361,10 @@ module hawfinch_tb;
+@@ -345,7 +361,8 @@ module hawfinch_tb;
              "apb_reset": begin
                  service_errors     = 0;
              end
--            "framing", "config": begin
-+            "config": begin
+             "framing", "config": begin
 +                service_parity     = 1;
-+            end
-+            "framing": begin
              end
              default: begin
                  $display("BENCH FAIL unknown test %s", test_name);
-@@ -508,6 +527,9 @@ module hawfinch_tb;
+@@ -508,6 +525,9 @@ module hawfinch_tb;
              ctu_first_time[ctu]  = $realtime;
              ctu_recon_cycle[ctu] = -1;
              first_after_reset    = 1'b0;
@@ -197,7 +194,7 @@ index 59eaf4a..8c4a17e 100644
              ctus_since_reset++;
              record_state({ctu_has_left[ctu], 2'(ctu_generation[ctu])});
              idle_since = -1.0;
-@@ -517,6 +539,9 @@ module hawfinch_tb;
+@@ -517,6 +537,9 @@ module hawfinch_tb;
              source_pixels[ctu][4 * beat + i] = line[24 * i +: 24];
          end
          source_beats = beat + 1;
@@ -207,7 +204,7 @@ index 59eaf4a..8c4a17e 100644
  
          // Framing rule
          ends = line[BEAT_LAST] || source_beats == CTU_BEATS;
-@@ -783,6 +808,7 @@ module hawfinch_tb;
+@@ -783,6 +806,7 @@ module hawfinch_tb;
              completion_total++;
          end
          record_event(FLAG_CTU_DONE);
@@ -215,7 +212,7 @@ index 59eaf4a..8c4a17e 100644
          if (source_beats == 0 && source_done == ctu + 1) begin
              idle_since = $realtime;
          end
-@@ -1051,10 +1077,13 @@ module hawfinch_tb;
+@@ -1051,10 +1075,13 @@ module hawfinch_tb;
          completions_since_reset = 0;
          record_state(3'b000);
          idle_since = $realtime;
@@ -232,7 +229,7 @@ index 59eaf4a..8c4a17e 100644
          while (word_lines[word_index][LINE_VALID] === 1'b1 && line_epoch(word_lines[word_index]) < core_epoch) begin
              word_index++;
          end
-@@ -1065,8 +1094,10 @@ module hawfinch_tb;
+@@ -1065,8 +1092,10 @@ module hawfinch_tb;
          rst_n = 1'b1;
          core_rise_time  = $realtime;
          core_rise_cycle = int'(cycle);
@@ -245,7 +242,7 @@ index 59eaf4a..8c4a17e 100644
          end
      endtask
  
-@@ -1086,6 +1117,7 @@ module hawfinch_tb;
+@@ -1086,6 +1115,7 @@ module hawfinch_tb;
      task automatic record_event(int flag, int padding_pixels = 0);
          event_early[flag][event_count[flag] % MAX_EVENTS] = $realtime;
          event_late[flag][event_count[flag] % MAX_EVENTS]  = $realtime + padding_pixels * clk_period_ns;
@@ -253,7 +250,7 @@ index 59eaf4a..8c4a17e 100644
          event_count[flag]++;
      endtask
  
-@@ -1110,7 +1142,7 @@ module hawfinch_tb;
+@@ -1110,7 +1140,7 @@ module hawfinch_tb;
              if (event_early[flag][i] > clear_high[flag] && event_late[flag][i] <= read_time - copy_margin_ns) begin
                  settled = 1'b1;
              end
@@ -262,7 +259,7 @@ index 59eaf4a..8c4a17e 100644
                  recent = 1'b1;
              end
          end
-@@ -1134,7 +1166,8 @@ module hawfinch_tb;
+@@ -1134,7 +1164,8 @@ module hawfinch_tb;
      endfunction
  
      function automatic int error_expectation(real read_time);
@@ -272,7 +269,7 @@ index 59eaf4a..8c4a17e 100644
      endfunction
  
      task automatic check_flag(string name, int expectation, logic value, int flag);
-@@ -1289,11 +1322,12 @@ module hawfinch_tb;
+@@ -1289,11 +1320,12 @@ module hawfinch_tb;
                  check_status(value, read_time);
              end
              REG_ERROR_STATUS: begin
@@ -286,7 +283,7 @@ index 59eaf4a..8c4a17e 100644
              end
              REG_IRQ_STATUS: begin
                  if (value[31:2] != 0) begin
-@@ -1325,6 +1359,166 @@ module hawfinch_tb;
+@@ -1325,6 +1357,166 @@ module hawfinch_tb;
          endcase
      endtask
  
@@ -453,7 +450,7 @@ index 59eaf4a..8c4a17e 100644
      // ========================================================================
      // APB master
      // ========================================================================
-@@ -1407,8 +1601,8 @@ module hawfinch_tb;
+@@ -1407,8 +1599,8 @@ module hawfinch_tb;
                  irq_enable_time     = apb_access_time;
              end
              REG_ERROR_STATUS: begin
@@ -464,7 +461,7 @@ index 59eaf4a..8c4a17e 100644
                          clear_low[flag]  = apb_access_time - 2.0 * clk_period_ns;
                          clear_high[flag] = apb_access_time + copy_margin_ns;
                      end
-@@ -1585,7 +1779,7 @@ module hawfinch_tb;
+@@ -1585,7 +1777,7 @@ module hawfinch_tb;
          while (!run_finished) begin
              apb_read(poll_order[slot], value);
              if (poll_order[slot] == REG_ERROR_STATUS && service_errors && value[1:0] != 0) begin
@@ -473,7 +470,7 @@ index 59eaf4a..8c4a17e 100644
              end
              if (poll_order[slot] == REG_IRQ_STATUS && service_done && value[0]) begin
                  apb_write(REG_IRQ_STATUS, 32'h1);
-@@ -1603,11 +1797,9 @@ module hawfinch_tb;
+@@ -1603,11 +1795,9 @@ module hawfinch_tb;
          wait_pclk(int'(copy_margin_ns / pclk_period_ns) + 2);
      endtask
  
@@ -487,7 +484,7 @@ index 59eaf4a..8c4a17e 100644
              @(posedge pclk);
          end
          wait_pclk(2);
-@@ -1657,7 +1849,7 @@ module hawfinch_tb;
+@@ -1657,7 +1847,7 @@ module hawfinch_tb;
          apb_read(REG_IRQ_STATUS, value);
          apb_write(REG_IRQ_ENABLE, 32'h2);
  
@@ -496,7 +493,7 @@ index 59eaf4a..8c4a17e 100644
          wait (event_count[FLAG_SRC_FRAME] >= 1 && event_count[FLAG_RECON_FRAME] >= 1);
          source_time = event_early[FLAG_SRC_FRAME][0];
          recon_time  = event_early[FLAG_RECON_FRAME][0];
-@@ -1665,12 +1857,17 @@ module hawfinch_tb;
+@@ -1665,12 +1855,17 @@ module hawfinch_tb;
          $display("framing errors %0.1f ns apart", error_pair_spacing);
          wait_flag_settled(FLAG_SRC_FRAME);
          wait_flag_settled(FLAG_RECON_FRAME);
@@ -515,7 +512,7 @@ index 59eaf4a..8c4a17e 100644
          apb_write(REG_ERROR_STATUS, 32'h1);
          wait_copy();
          apb_read(REG_ERROR_STATUS, value);
-@@ -1681,6 +1878,11 @@ module hawfinch_tb;
+@@ -1681,6 +1876,11 @@ module hawfinch_tb;
          apb_read(REG_ERROR_STATUS, value);
          apb_read(REG_IRQ_STATUS, value);
          wait_pclk(20);
@@ -527,7 +524,7 @@ index 59eaf4a..8c4a17e 100644
  
          apb_write(REG_IRQ_ENABLE, 32'h3);
          service_errors = 1'b1;
-@@ -1690,7 +1892,7 @@ module hawfinch_tb;
+@@ -1690,7 +1890,7 @@ module hawfinch_tb;
      task automatic core_reset_sequence();
          logic [31:0] value;
  
@@ -536,7 +533,7 @@ index 59eaf4a..8c4a17e 100644
          wait (core_epoch >= 1);
          wait (rst_n === 1'b1);
          wait_pclk(1);
-@@ -1740,6 +1942,24 @@ module hawfinch_tb;
+@@ -1740,6 +1940,24 @@ module hawfinch_tb;
              end
          end
  
@@ -561,7 +558,7 @@ index 59eaf4a..8c4a17e 100644
          case (test_name)
              "errors": begin
                  if (definite_reads[FLAG_SRC_FRAME][1] == 0 || definite_reads[FLAG_RECON_FRAME][1] == 0) begin
-@@ -1850,6 +2070,7 @@ module hawfinch_tb;
+@@ -1850,6 +2068,7 @@ module hawfinch_tb;
  
          set_profile();
          load_vectors();
@@ -569,7 +566,7 @@ index 59eaf4a..8c4a17e 100644
          $display("run %s: vectors in %s, seed %0d, clk %0.3f ns", test_name, case_directory, seed, clk_period_ns);
  
          // Bench state
-@@ -1897,6 +2118,7 @@ module hawfinch_tb;
+@@ -1897,6 +2116,7 @@ module hawfinch_tb;
          state_total      = 0;
          idle_since       = 0.0;
          error_pair_spacing = 0.0;
@@ -577,7 +574,7 @@ index 59eaf4a..8c4a17e 100644
          for (int flag = 0; flag < FLAGS; flag++) begin
              event_count[flag]       = 0;
              clear_low[flag]         = 0.0;
-@@ -1970,11 +2192,18 @@ module hawfinch_tb;
+@@ -1970,11 +2190,18 @@ module hawfinch_tb;
                  register_poller();
              join_none
          end
