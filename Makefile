@@ -247,7 +247,7 @@ CI_CHECKS      ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci check-model signoff-function signoff-early
 
-ci: check-model guard-check signoff-function signoff-eco-function flow eqcheck check-floorplan signoff-early
+ci: check-model guard-check cancel-check signoff-function signoff-eco-function flow eqcheck check-floorplan signoff-early
 
 check-model:
 	python3 -m model.selftest
@@ -635,3 +635,36 @@ parity-frozen: $(PARITY_FINAL_DIR)/hawfinch.def scripts/eco_frozen.py
 
 signoff-eco: parity-eco parity-frozen views-eco parity-checks parity-paths
 	signoff run $(PARITY_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco
+
+# ----------------------------------------------------------------------------
+# Window parity ECO: cancelled-read case
+# ----------------------------------------------------------------------------
+
+# The ECO's framing run inside a top that follows the reads of its markers.
+# The bench cannot see that the one read of each marker belongs to a search
+# cancelled at or after its issue, so this top checks it, and that the read
+# raises the parity check.
+CANCEL_DIR   = $(PARITY_DIR)/cancelled
+CANCEL_BIN   = $(CANCEL_DIR)/obj/hawfinch_cancelled_tb
+CANCEL_TEST ?= framing
+CANCEL_FILES = $(PARITY_RTL) $(PARITY_MODELS) $(addprefix $(PARITY_SRC)/,$(BENCH_FILES))
+CANCEL_RUN   = python3 -c 'import json, sys; print(next(run for run in json.load(open(sys.argv[1]))["bench"]["plusargs"] \
+               if run.split()[0] == "+test=" + sys.argv[2]))' $(PARITY_SRC)/design.json $(CANCEL_TEST)
+
+.PHONY: cancel-check
+
+$(CANCEL_FILES): $(PARITY_SRC)/design.json ;
+
+$(CANCEL_BIN): $(CANCEL_FILES) tests/cancelled/hawfinch_cancelled_tb.sv
+	@mkdir -p $(CANCEL_DIR)
+	$(call sim_bench,hawfinch_cancelled_tb,$(CANCEL_DIR)/obj) $^ > $(CANCEL_DIR)/build.log 2>&1 \
+	    || (tail -20 $(CANCEL_DIR)/build.log; exit 1)
+
+cancel-check: $(CANCEL_BIN)
+	@run="$$($(CANCEL_RUN))" || { echo "cancel-check: FAIL, no $(CANCEL_TEST) run in the ECO's bench"; exit 1; }; \
+	    timeout 300 $(CANCEL_BIN) $$run +period_ns=1.0 > $(CANCEL_DIR)/cancelled.log 2>&1; \
+	    grep -E '^(marker|cancelled reads|core flag|BENCH FAIL|CANCELLED)' $(CANCEL_DIR)/cancelled.log; \
+	    grep -q '^BENCH PASS' $(CANCEL_DIR)/cancelled.log && ! grep -q 'BENCH FAIL' $(CANCEL_DIR)/cancelled.log \
+	    && grep -q '^CANCELLED PASS' $(CANCEL_DIR)/cancelled.log \
+	    || { echo "cancel-check: FAIL, see $(CANCEL_DIR)/cancelled.log"; exit 1; }
+	@echo "cancel-check: PASS"
