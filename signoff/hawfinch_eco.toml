@@ -143,3 +143,15 @@ reason = "words held stable by the sender while its request is pending, and load
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]"]
 reason = "registers are decoded on apb_paddr[11:2], and bits 7 to 5 of SEARCH are undefined"
+
+# Faults of the project
+
+[[fault]]
+name = "read_checked_follows_kill"
+build = "make parity-src && python3 tests/faults/cancelled_unchecked.py read"
+fails = "bench:run/test=framing,window_fill=1,cases=parity,window_faults=a5d69e_0000400,6bb0ac_0000400"
+
+[[fault]]
+name = "compare_checked_follows_valid"
+build = "make parity-src && python3 tests/faults/cancelled_unchecked.py compare"
+fails = "bench:run/test=framing,window_fill=1,cases=parity,window_faults=a5d69e_0000400,6bb0ac_0000400"
