@@ -145,9 +145,10 @@ names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_
 reason = "registers are decoded on apb_paddr[11:2], and bits 7 to 5 of SEARCH are undefined"
 
 # Faults of the parity check, each in the patched copy. The config run holds
-# a marker that one lane alone reads for each of the eight lanes, and the
-# errors run a parity error in the cycle of a framing error. The runs' names
-# stand as sign-off shortens them.
+# a marker that one lane alone reads for each of the eight lanes, the errors
+# run a parity error in the cycle of a framing error, and the framing run two
+# markers that only a cancelled read reaches. The runs' names stand as
+# sign-off shortens them.
 
 [[fault]]
 name = "parity_lane_0_tied_low"
@@ -193,3 +194,13 @@ fails = "bench:run/test=config,cases=parity,window_fill=1,window_faults=e15725_0
 name = "parity_dropped_beside_framing"
 build = "make parity-src && python3 tests/faults/drop_parity_with_framing.py"
 fails = "bench:run/test=errors,cases=parity,window_fill=1,window_faults=8cd0a4_0000001"
+
+[[fault]]
+name = "read_checked_follows_kill"
+build = "make parity-src && python3 tests/faults/cancelled_unchecked.py read"
+fails = "bench:run/test=framing,window_fill=1,cases=parity,window_faults=a5d69e_0000400,6bb0ac_0000400"
+
+[[fault]]
+name = "compare_checked_follows_valid"
+build = "make parity-src && python3 tests/faults/cancelled_unchecked.py compare"
+fails = "bench:run/test=framing,window_fill=1,cases=parity,window_faults=a5d69e_0000400,6bb0ac_0000400"
