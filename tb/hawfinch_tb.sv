@@ -386,7 +386,8 @@ module hawfinch_tb;
     // Source stream
     // ========================================================================
 
-    // Every input changes on the falling edge, away from the sampling edge
+    // Every input changes on the falling edge, away from the sampling edge.
+    // Stream inputs take <= so that no process on that edge reads them mid-step.
     task automatic source_player();
         int          index;
         int          epoch;
@@ -413,11 +414,11 @@ module hawfinch_tb;
 
             line = source_lines[index];
             if (line[LINE_VALID] !== 1'b1) begin
-                src_valid = 1'b0;
+                src_valid <= 1'b0;
                 break;
             end
             if (line_epoch(line) > epoch) begin
-                src_valid = 1'b0;
+                src_valid <= 1'b0;
                 @(negedge clk);
                 continue;
             end
@@ -425,13 +426,13 @@ module hawfinch_tb;
             // Preconditions of a new CTU
             if (line_ctu(line) != previous_ctu) begin
                 while (epoch == core_epoch && (config_ready < line_ctu(line) || $realtime < config_settle_time)) begin
-                    src_valid = 1'b0;
+                    src_valid <= 1'b0;
                     @(negedge clk);
                 end
             end
             if (line[BEAT_WAIT_RECON]) begin
                 while (epoch == core_epoch && recon_done < line_ctu(line)) begin
-                    src_valid = 1'b0;
+                    src_valid <= 1'b0;
                     @(negedge clk);
                 end
             end
@@ -445,7 +446,7 @@ module hawfinch_tb;
                 end
             end
             if (gap > 0) begin
-                src_valid = 1'b0;
+                src_valid <= 1'b0;
                 repeat (gap) @(negedge clk);
             end
             if (epoch != core_epoch) begin
@@ -453,10 +454,10 @@ module hawfinch_tb;
             end
 
             // Offer the beat and hold it until it is taken
-            src_valid     = 1'b1;
-            src_data      = line[95:0];
-            src_last      = line[BEAT_LAST];
-            src_row_start = line[BEAT_ROW_START];
+            src_valid     <= 1'b1;
+            src_data      <= line[95:0];
+            src_last      <= line[BEAT_LAST];
+            src_row_start <= line[BEAT_ROW_START];
             source_line   = index;
             do begin
                 @(posedge clk);
@@ -466,7 +467,7 @@ module hawfinch_tb;
                 continue;
             end
 
-            src_valid    = 1'b0;
+            src_valid    <= 1'b0;
             previous_ctu = line_ctu(line);
             index++;
         end
@@ -571,11 +572,11 @@ module hawfinch_tb;
 
             line = recon_lines[index];
             if (line[LINE_VALID] !== 1'b1) begin
-                recon_valid = 1'b0;
+                recon_valid <= 1'b0;
                 break;
             end
             if (line_epoch(line) > epoch) begin
-                recon_valid = 1'b0;
+                recon_valid <= 1'b0;
                 @(negedge clk);
                 continue;
             end
@@ -589,14 +590,14 @@ module hawfinch_tb;
                 end
             end
             if (gap > 0) begin
-                recon_valid = 1'b0;
+                recon_valid <= 1'b0;
                 repeat (gap) @(negedge clk);
             end
 
             // A late reconstruction waits until the next CTU is being searched
             if (line[LINE_HOLD +: HOLD_BITS] != 0) begin
                 while (epoch == core_epoch && !source_reached(line_ctu(line) + 1, int'(line[LINE_HOLD +: HOLD_BITS]))) begin
-                    recon_valid = 1'b0;
+                    recon_valid <= 1'b0;
                     @(negedge clk);
                 end
             end
@@ -604,9 +605,9 @@ module hawfinch_tb;
                 continue;
             end
 
-            recon_valid = 1'b1;
-            recon_data  = line[95:0];
-            recon_last  = line[BEAT_LAST];
+            recon_valid <= 1'b1;
+            recon_data  <= line[95:0];
+            recon_last  <= line[BEAT_LAST];
             recon_line  = index;
             do begin
                 @(posedge clk);
@@ -616,7 +617,7 @@ module hawfinch_tb;
                 continue;
             end
 
-            recon_valid = 1'b0;
+            recon_valid <= 1'b0;
             index++;
         end
     endtask
@@ -713,26 +714,26 @@ module hawfinch_tb;
             drain_step();
         end
         if (ec_pause_cycles > 0) begin
-            ec_ready = 1'b0;
+            ec_ready <= 1'b0;
             ec_pause_cycles--;
         end else if (ec_valid === 1'b1 && word_index != ec_paused_word
                      && word_lines[word_index][LINE_HOLD +: HOLD_BITS] != 0) begin
-            ec_ready        = 1'b0;
+            ec_ready        <= 1'b0;
             ec_paused_word  = word_index;
             ec_pause_cycles = int'(word_lines[word_index][LINE_HOLD +: HOLD_BITS]) - 1;
         end else if (ec_drain && drain_phase == DRAIN_TRICKLE) begin
-            ec_ready = drain_cycles % 64 == 0;
+            ec_ready <= (drain_cycles % 64 == 0);
         end else if (ec_drain && drain_phase == DRAIN_HOLD) begin
-            ec_ready = 1'b0;
+            ec_ready <= 1'b0;
         end else if (ec_drain && drain_phase == DRAIN_FREE) begin
-            ec_ready = 1'b1;
+            ec_ready <= 1'b1;
         end else if (ec_stall_percent == 0) begin
-            ec_ready = 1'b1;
+            ec_ready <= 1'b1;
         end else if (ec_run > 0) begin
             ec_run = ec_run - 1;
         end else begin
             ec_random = random_step(ec_random);
-            ec_ready  = ec_random % 100 >= ec_stall_percent;
+            ec_ready  <= (ec_random % 100 >= ec_stall_percent);
             ec_random = random_step(ec_random);
             ec_run    = int'(ec_random % ec_stall_max);
         end
@@ -1056,8 +1057,8 @@ module hawfinch_tb;
         @(posedge clk);
         #(0.3 * clk_period_ns);
         rst_n       = 1'b0;
-        src_valid   = 1'b0;
-        recon_valid = 1'b0;
+        src_valid   <= 1'b0;
+        recon_valid <= 1'b0;
         core_fall_time = $realtime;
         core_epoch++;
 

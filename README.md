@@ -12,7 +12,7 @@ APB register file on its own clock.
 ## Targets and results
 
 Release 1.0 is commit 12dba98. Later commits change only documents, tool
-notes and the picture target. The closed design is the RTL of commit 0465fc3
+notes, the picture target and the testbench. The closed design is the RTL of commit 0465fc3
 laid out with the scan chains in clock leaf order, and the ECO is the window
 parity change of the specification, section 15, brought into that routed
 layout. The figures below come from the whole sign-off runs of the run
@@ -86,11 +86,7 @@ survives, because every planted fault is read by compares in several lanes,
 no run plants a fault that only a cancelled read reaches, and the bench
 places a parity error only near, not in, the cycle of a framing error. The
 ECO's patch script decides by random simulation which endpoints changed,
-and only sign-off's equivalence check proves the result. The simulator that
-builds `make guard-check` notes that the bench's falling-edge process sets
-`ec_ready` by a blocking assignment, which another process on the same edge
-may read either way. The block samples `ec_ready` on the rising edge and the
-runs pass, but the note was not traced further. Sign-off charges
+and only sign-off's equivalence check proves the result. Sign-off charges
 each macro at its Liberty power plus the power stated for it, more than
 twice the stated macro power, so the drop figures are conservative.
 
