@@ -711,6 +711,14 @@ def case_config():
     for number, pixels in enumerate(extra):
         case.add(pixels, row_start=number > 0, faults=faults[number])
 
+    # Every string takes the lazy step on the quarter-depth result at p + 1,
+    # and no length ends a search early, so the search at p + 1 often runs to
+    # full depth before the search at p ends
+    lazy = workload(1, [3, 4])
+    case.add(lazy[0], row_start=True)
+    case.add(lazy[1])
+    quarter = Config(chain_depth=8, nice_length=255, good_length=3, lazy_limit=255)
+
     case.configs = [
         DEFAULT,
         Config(chain_depth=0),
@@ -723,6 +731,8 @@ def case_config():
         DEFAULT,
         DEFAULT,
         DEFAULT,
+        quarter,
+        quarter,
     ]
     return case
 
