@@ -70,12 +70,15 @@ note ([doc/parity_cost.rst](doc/parity_cost.rst)), the integration notes
 ([doc/integration.rst](doc/integration.rst)) and the views that `make views`
 writes.
 
-Known weaknesses: seven mutants survive the closed design's testbench. By
-reading the RTL and trying hand-made copies, three cannot change the
-syntax, one shows only in four-state simulation, and three change no value
-at the ports (a FIFO pointer bit that is never used, a flag that is written
-before it is read, and the reset value of a toggling handshake). None of
-this is proved. The bench cannot see the 10-cycle first-compare bound, which
+Known weaknesses: six mutants survive the closed design's testbench, which
+now catches 28 of 30 and 16 of 20, since two CTUs at the end of the
+`test=config` run catch the third fold's quarter-depth end. By reading the
+RTL and trying hand-made copies, one changes only cycle counts, one shows
+only in four-state simulation, where the project's four-state check fails
+on it, and four change no value at the ports (a term that the load at p
+already covers, a FIFO pointer bit that is never used, fields that are
+written before they are read, and the reset value of a toggling
+handshake). None of this is proved. The bench cannot see the 10-cycle first-compare bound, which
 an RTL assertion checks. The compare-thread guard is seen only by `make
 guard-check`, which counts its cycles from outside the bench and shows the
 `test=frontier` vectors stalling without it. A reconstruction that differs
