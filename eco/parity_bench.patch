@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 7352070..067e038 100644
+index 7352070..1096c4a 100644
 --- a/design.json
 +++ b/design.json
 @@ -73,17 +73,17 @@
@@ -24,7 +24,7 @@ index 7352070..067e038 100644
 +      "+test=recon +window_fill=1",
 +      "+test=core_reset +window_fill=1 +window_faults=a427b9:0800000",
 +      "+test=apb_reset +window_fill=1 +window_faults=e692a8:1000000",
-+      "+test=config +cases=tests/cases/parity +window_fill=1 +window_faults=e15725:0080004,82d81e:0000080,c5e182:0002000,c06d52:1000000,bc5835:1000000,ec550a:1000000,cbdecc:1000000,b68055:1000000,e0325a:1000000,11b24b:1000000,4e4b07:1000000,2db9e1:1000000",
++      "+test=config +cases=tests/cases/parity +window_fill=1 +window_faults=e15725:0080004,82d81e:0000080,c5e182:0002000,c06d52:1000000,bc5835:1000000,ec550a:1000000,cbdecc:1000000,b68055:1000000,e0325a:1000000,11b24b:1000000,c82844:1000000,4e4b07:1000000",
 +      "+test=frontier +seed=3 +window_fill=1",
 +      "+test=ends +seed=4 +window_fill=1",
 +      "+test=stalls +seed=5 +ec_drain=1 +window_fill=1"
@@ -122,7 +122,7 @@ index 4590c81..467d737 100644
 +
  endmodule
 diff --git a/tb/hawfinch_tb.sv b/tb/hawfinch_tb.sv
-index fb270e9..a11f88e 100644
+index 8b784c8..d296cf4 100644
 --- a/tb/hawfinch_tb.sv
 +++ b/tb/hawfinch_tb.sv
 @@ -97,6 +97,7 @@ module hawfinch_tb;
@@ -183,7 +183,7 @@ index fb270e9..a11f88e 100644
              end
              default: begin
                  $display("BENCH FAIL unknown test %s", test_name);
-@@ -510,6 +527,9 @@ module hawfinch_tb;
+@@ -511,6 +528,9 @@ module hawfinch_tb;
              ctu_first_time[ctu]  = $realtime;
              ctu_recon_cycle[ctu] = -1;
              first_after_reset    = 1'b0;
@@ -193,7 +193,7 @@ index fb270e9..a11f88e 100644
              ctus_since_reset++;
              record_state({ctu_has_left[ctu], 2'(ctu_generation[ctu])});
              idle_since = -1.0;
-@@ -519,6 +539,9 @@ module hawfinch_tb;
+@@ -520,6 +540,9 @@ module hawfinch_tb;
              source_pixels[ctu][4 * beat + i] = line[24 * i +: 24];
          end
          source_beats = beat + 1;
@@ -203,7 +203,7 @@ index fb270e9..a11f88e 100644
  
          // Framing rule
          ends = line[BEAT_LAST] || source_beats == CTU_BEATS;
-@@ -809,6 +832,7 @@ module hawfinch_tb;
+@@ -810,6 +833,7 @@ module hawfinch_tb;
              completion_total++;
          end
          record_event(FLAG_CTU_DONE);
@@ -211,7 +211,7 @@ index fb270e9..a11f88e 100644
          if (source_beats == 0 && source_done == ctu + 1) begin
              idle_since = $realtime;
          end
-@@ -1077,10 +1101,13 @@ module hawfinch_tb;
+@@ -1078,10 +1102,13 @@ module hawfinch_tb;
          completions_since_reset = 0;
          record_state(3'b000);
          idle_since = $realtime;
@@ -228,7 +228,7 @@ index fb270e9..a11f88e 100644
          while (word_lines[word_index][LINE_VALID] === 1'b1 && line_epoch(word_lines[word_index]) < core_epoch) begin
              word_index++;
          end
-@@ -1091,8 +1118,10 @@ module hawfinch_tb;
+@@ -1092,8 +1119,10 @@ module hawfinch_tb;
          rst_n = 1'b1;
          core_rise_time  = $realtime;
          core_rise_cycle = int'(cycle);
@@ -241,7 +241,7 @@ index fb270e9..a11f88e 100644
          end
      endtask
  
-@@ -1112,6 +1141,7 @@ module hawfinch_tb;
+@@ -1113,6 +1142,7 @@ module hawfinch_tb;
      task automatic record_event(int flag, int padding_pixels = 0);
          event_early[flag][event_count[flag] % MAX_EVENTS] = $realtime;
          event_late[flag][event_count[flag] % MAX_EVENTS]  = $realtime + padding_pixels * clk_period_ns;
@@ -249,7 +249,7 @@ index fb270e9..a11f88e 100644
          event_count[flag]++;
      endtask
  
-@@ -1136,7 +1166,7 @@ module hawfinch_tb;
+@@ -1137,7 +1167,7 @@ module hawfinch_tb;
              if (event_early[flag][i] > clear_high[flag] && event_late[flag][i] <= read_time - copy_margin_ns) begin
                  settled = 1'b1;
              end
@@ -258,7 +258,7 @@ index fb270e9..a11f88e 100644
                  recent = 1'b1;
              end
          end
-@@ -1160,7 +1190,8 @@ module hawfinch_tb;
+@@ -1161,7 +1191,8 @@ module hawfinch_tb;
      endfunction
  
      function automatic int error_expectation(real read_time);
@@ -268,7 +268,7 @@ index fb270e9..a11f88e 100644
      endfunction
  
      task automatic check_flag(string name, int expectation, logic value, int flag);
-@@ -1315,11 +1346,12 @@ module hawfinch_tb;
+@@ -1316,11 +1347,12 @@ module hawfinch_tb;
                  check_status(value, read_time);
              end
              REG_ERROR_STATUS: begin
@@ -282,7 +282,7 @@ index fb270e9..a11f88e 100644
              end
              REG_IRQ_STATUS: begin
                  if (value[31:2] != 0) begin
-@@ -1351,6 +1383,166 @@ module hawfinch_tb;
+@@ -1352,6 +1384,166 @@ module hawfinch_tb;
          endcase
      endtask
  
@@ -449,7 +449,7 @@ index fb270e9..a11f88e 100644
      // ========================================================================
      // APB master
      // ========================================================================
-@@ -1433,8 +1625,8 @@ module hawfinch_tb;
+@@ -1434,8 +1626,8 @@ module hawfinch_tb;
                  irq_enable_time     = apb_access_time;
              end
              REG_ERROR_STATUS: begin
@@ -460,7 +460,7 @@ index fb270e9..a11f88e 100644
                          clear_low[flag]  = apb_access_time - 2.0 * clk_period_ns;
                          clear_high[flag] = apb_access_time + copy_margin_ns;
                      end
-@@ -1611,7 +1803,7 @@ module hawfinch_tb;
+@@ -1612,7 +1804,7 @@ module hawfinch_tb;
          while (!run_finished) begin
              apb_read(poll_order[slot], value);
              if (poll_order[slot] == REG_ERROR_STATUS && service_errors && value[1:0] != 0) begin
@@ -469,7 +469,7 @@ index fb270e9..a11f88e 100644
              end
              if (poll_order[slot] == REG_IRQ_STATUS && service_done && value[0]) begin
                  apb_write(REG_IRQ_STATUS, 32'h1);
-@@ -1629,11 +1821,9 @@ module hawfinch_tb;
+@@ -1630,11 +1822,9 @@ module hawfinch_tb;
          wait_pclk(int'(copy_margin_ns / pclk_period_ns) + 2);
      endtask
  
@@ -483,7 +483,7 @@ index fb270e9..a11f88e 100644
              @(posedge pclk);
          end
          wait_pclk(2);
-@@ -1666,6 +1856,21 @@ module hawfinch_tb;
+@@ -1667,6 +1857,21 @@ module hawfinch_tb;
          end
      endtask
  
@@ -505,7 +505,7 @@ index fb270e9..a11f88e 100644
      task automatic errors_sequence();
          logic [31:0] value;
          real         source_time;
-@@ -1683,7 +1888,7 @@ module hawfinch_tb;
+@@ -1684,7 +1889,7 @@ module hawfinch_tb;
          apb_read(REG_IRQ_STATUS, value);
          apb_write(REG_IRQ_ENABLE, 32'h2);
  
@@ -514,7 +514,7 @@ index fb270e9..a11f88e 100644
          wait (event_count[FLAG_SRC_FRAME] >= 1 && event_count[FLAG_RECON_FRAME] >= 1);
          source_time = event_early[FLAG_SRC_FRAME][0];
          recon_time  = event_early[FLAG_RECON_FRAME][0];
-@@ -1691,21 +1896,27 @@ module hawfinch_tb;
+@@ -1692,21 +1897,27 @@ module hawfinch_tb;
          $display("framing errors %0.1f ns apart", error_pair_spacing);
          wait_flag_settled(FLAG_SRC_FRAME);
          wait_flag_settled(FLAG_RECON_FRAME);
@@ -549,7 +549,7 @@ index fb270e9..a11f88e 100644
          wait_pclk(20);
  
          apb_write(REG_IRQ_ENABLE, 32'h3);
-@@ -1716,7 +1927,7 @@ module hawfinch_tb;
+@@ -1717,7 +1928,7 @@ module hawfinch_tb;
      task automatic core_reset_sequence();
          logic [31:0] value;
  
@@ -558,7 +558,7 @@ index fb270e9..a11f88e 100644
          wait (core_epoch >= 1);
          wait (rst_n === 1'b1);
          wait_pclk(1);
-@@ -1766,6 +1977,24 @@ module hawfinch_tb;
+@@ -1767,6 +1978,24 @@ module hawfinch_tb;
              end
          end
  
@@ -583,7 +583,7 @@ index fb270e9..a11f88e 100644
          case (test_name)
              "errors": begin
                  if (definite_reads[FLAG_SRC_FRAME][1] == 0 || definite_reads[FLAG_RECON_FRAME][1] == 0) begin
-@@ -1876,6 +2105,7 @@ module hawfinch_tb;
+@@ -1877,6 +2106,7 @@ module hawfinch_tb;
  
          set_profile();
          load_vectors();
@@ -591,7 +591,7 @@ index fb270e9..a11f88e 100644
          $display("run %s: vectors in %s, seed %0d, clk %0.3f ns", test_name, case_directory, seed, clk_period_ns);
  
          // Bench state
-@@ -1925,6 +2155,7 @@ module hawfinch_tb;
+@@ -1926,6 +2156,7 @@ module hawfinch_tb;
          state_total      = 0;
          idle_since       = 0.0;
          error_pair_spacing = 0.0;
@@ -599,7 +599,7 @@ index fb270e9..a11f88e 100644
          for (int flag = 0; flag < FLAGS; flag++) begin
              event_count[flag]       = 0;
              clear_low[flag]         = 0.0;
-@@ -1998,11 +2229,18 @@ module hawfinch_tb;
+@@ -1999,11 +2230,18 @@ module hawfinch_tb;
                  register_poller();
              join_none
          end
