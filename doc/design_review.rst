@@ -11,7 +11,7 @@ Hawfinch-SME plan review
 
 The plan was read against the customer's requirements by working concrete
 cases through it, and the change to three job slots and the window parity
-ECO (rows R32 to R35) were reviewed the same way. Each finding below was shown with a failing case and led to a change of
+ECO (rows R32 to R37) were reviewed the same way. Each finding below was shown with a failing case and led to a change of
 the plan or the specification. The table gives the case, its
 severity, the fix, and the test or run that covers it. Run names are those of
 the testbench (``test=NAME``) and of the records in runs/.
@@ -321,9 +321,11 @@ the testbench (``test=NAME``) and of the records in runs/.
      - The check runs on every issued read, with a valid bit of its own
        through the read and compare stages that ignores cancels (two
        registers).
-     - None beyond the runs of R32: no run plants a fault that only a
-       cancelled read reaches, so the added valid bit rests on the
-       review's count of such reads.
+     - ``test=framing`` of the ECO's testbench: two CTUs whose markers
+       only a cancelled read covers, dropped at its issue in one and in
+       the read stage in the other. The own check ``cancel-check`` shows
+       that each marker is read once and checked, and the sign-off faults
+       that make either valid bit follow the cancel fail that run.
    * - R34
      - An error that occurs after software has read a flag and before its
        clear reaches the core is cleared with it and raises nothing more,
@@ -343,6 +345,28 @@ the testbench (``test=NAME``) and of the records in runs/.
      - They landed with the ECO, and the README lists what is open.
      - The ECO's sign-off configuration, its whole run and ``make views``
        of both layouts, recorded in the run table.
+   * - R36
+     - A hand-made mutant that ties one of the eight check lanes to 0
+       passed the ECO's testbench, because every planted fault was read by
+       compares in several lanes.
+     - medium
+     - The ``config`` run gets eight CTUs, each with a parity-only marker
+       that one compare alone reads, in lane 0 to 7. The generator checks
+       every head and chain candidate of the CTU against the model and
+       draws the CTU again unless the marker is read in that lane alone.
+     - ``test=config`` of the ECO's testbench, and one sign-off fault for
+       each lane tied low, each failing that run.
+   * - R37
+     - Section 15.4 asks for a parity error and a framing error in one
+       cycle, and the testbench placed them about 1.6 us apart.
+     - low
+     - The ``errors`` run places the parity error in the cycle of the
+       reconstructed framing error and checks that each flag clears alone
+       with the other and ``irq`` kept.
+     - ``test=errors`` of the ECO's testbench, the own check
+       ``parity-same-cycle`` (both set inputs rise in cycle 13,968, and
+       vectors a beat later fail it), and a sign-off fault that drops the
+       parity error beside a framing error.
 
 2. Parity ECO cases without a fault
 ===================================
@@ -375,3 +399,86 @@ and flips chosen bits as a word is written.
 * The check sits between the compare register and its own register, off
   the compare loop, and the syntax and the cycle count of every run are
   unchanged.
+
+3. Mutants that survive the testbench
+=====================================
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 in the
+control logic. The closed design's testbench catches 28 and 16 of them. Mutant
+7, which holds bit 6 of the third fold's quarter-depth end at 1, was caught
+by two CTUs added at the end of ``test=config``, coded with ``NICE_LENGTH``
+and ``LAZY_LIMIT`` at 255 and ``GOOD_LENGTH`` at 3, where the search at
+p + 1 runs to full depth before the search at p ends and the lazy step takes
+its quarter-depth result. The six survivors below were each traced on a
+hand-made copy through all twelve runs, with every output compared in every
+cycle, and no port differed except for mutant 23 in cycle counts. The reasons
+rest on that and on the RTL, not on a proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Why no test at the ports can see it
+   * - 23
+     - Bit 5 of the window bank mask of job slot 1's queued compares held
+       at 1
+     - The mask only tells the issue logic which banks a compare needs, so
+       bank 5 is read once more, or a compare waits a cycle for a write to
+       that bank. The extra data is never selected, because the rotator takes
+       its pixels by position, and a compare gives the same count whenever
+       it issues. The syntax never changes and only cycle counts move (7,665
+       cycles per CTU on the workload against 7,660). The throughput is
+       bounded only by the budget of 7,800 cycles, so no check of the
+       specification can fail on it.
+   * - 25
+     - The APB side's crossing reset held at 0, so an APB reset leaves the
+       request registers of the configuration and clear handshakes as
+       they are
+     - Both handshakes work by toggling, and each request is compared only
+       with its own synchronized acknowledge, which follows it through
+       either reset. In two-state simulation the request always holds a 0
+       or a 1, so the missing reset only changes the phase of the toggle and
+       every output keeps its value. From power-up in four-state simulation
+       the request stays unknown, and the project's four-state check of the
+       RTL fails on this mutant. Resets of either domain alone in mid-traffic,
+       with a clear of ``ERROR_STATUS`` as the first access after the release,
+       gave the same port values in every cycle.
+   * - 90
+     - The term that requires a search at p dropped from the load of the
+       search at p + 1
+     - While no search at p exists, the load at p + 1 needs the read port
+       ready, so the load at p is requested too. That load comes first in
+       the choice of the next state and starts the same job, so both designs
+       load the search at p and nothing else. While a search at p exists, the
+       term is 1 anyway.
+   * - 98
+     - Bit 2 of the entropy-coder FIFO's write pointer held at 0 at the
+       input of its increment
+     - The FIFO has five entries, so the pointer takes the values 0 to 4 and
+       bit 2 is set only at 4, where the wrap select loads 0 and the
+       increment is not used. Below 4 the bit is 0 anyway, so the designs are
+       equal under every input. The sign-off's proof did not decide this
+       within its time limit.
+   * - 107
+     - The fields of the third search record that no reset touches loaded
+       during a reset or a CTU clear instead of holding
+     - Each of them is written before it is read. The bound flag is read only
+       while the search runs, and the only way into that state is the
+       engine's accept, which clears the flag in the same update. The entry
+       is loaded from the read port in every cycle in which the record is
+       empty, and the result is written when the search finishes or is
+       loaded as finished.
+   * - 108
+     - The clear handshake's request set to 1 instead of 0 at an APB reset
+     - The request changes in the third ``pclk`` cycle after the release,
+       one cycle before the peer-reset hold ends, and the core ignores it
+       while it sees the hold. The designs differ only in the first ``pclk``
+       cycle after the hold falls, in whether the sender is ready while the
+       acknowledge is on its way back. No clear can be pending in that cycle,
+       because the hold empties the clear register and keeps ``apb_pready``
+       low, so the first write of ``ERROR_STATUS`` is taken two cycles later
+       at the earliest, when the acknowledge has reached the sender in both
+       designs. A core reset leaves the request as it is. The reset sweep of
+       mutant 25 gave the same port values in every cycle.

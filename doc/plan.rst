@@ -795,8 +795,17 @@ One bit flipped in a pixel that no read      flag not set                 ``conf
 compares
 Two bits flipped in one compared pixel       flag not set (limit of       ``config``
                                              parity)
-Parity error close to a framing error        both flags set, one          ``errors``
-                                             interrupt
+One parity bit flipped in a pixel that one   flag set, once for each      ``config``
+lane alone reads, for each of the eight      lane
+lanes
+One data bit flipped in a pixel whose only   flag set, ``irq`` when       ``framing``
+read is cancelled at its issue, and one      enabled, for each
+whose only read is cancelled in the cycle
+after
+Parity error in the cycle of a               both flags set, one          ``errors``
+reconstructed framing error                  interrupt, each flag
+                                             cleared alone with the
+                                             other and ``irq`` kept
 New error after software has cleared the     flag and interrupt again     ``config``
 flag
 Core reset alone with the flag set           flag cleared, no interrupt   ``core_reset``
@@ -805,7 +814,12 @@ APB reset alone with the flag set            flag reads 1 after release,  ``apb_
                                              re-enabled
 ===========================================  ===========================  =========================
 
-The bench cannot place a parity error in exactly the cycle of a framing
-error, since it sees no internal cycle. It places the compared fault within
-about 1.6 us before the framing error. In the RTL each flag is set by its
-own term, so errors in one cycle set both flags.
+The testbench sees no internal cycle, so two own checks run the same
+vectors in a top of their own. One prints the cycle in which each error
+flag's set input rises in the ``errors`` run and fails unless the parity and
+the reconstructed framing error meet, which they do in cycle 13,968. The
+other follows every read of the ``framing`` run's two markers and fails
+unless each is read exactly once, by a read whose search is cancelled, and
+that read is checked. The ECO's sign-off plants faults in the patched RTL
+that tie each check lane low, drop a parity error beside a framing error and
+make either check valid bit follow the cancel, and each fails its run.
