@@ -105,21 +105,26 @@ The test command, which CI runs from a clean checkout, is:
 
     bash .ci/run
 
-It runs the model's self-test, the guard check, `signoff run` on the lock,
-design, bench, coverage and mutants, the ECO's lock, design and bench, the flow through global placement, the
-equivalence proofs of the placed netlist, the floorplan check and an early
-sign-off run on the placed design. The main targets of the Makefile are listed below.
+It runs the model's self-test, the guard check, the ECO's same-cycle and
+cancelled-read checks, `signoff run` on the lock, design, bench, coverage
+and mutants, the ECO's lock, design and bench, the flow through global
+placement, the equivalence proofs of the placed netlist, the floorplan check
+and an early sign-off run on the placed design. The main targets of the Makefile are listed below.
 
 | Target | Result |
 |---|---|
 | `make flow` | synthesis, floorplan, placement with scan (`build/place`) |
 | `make layout` | clock tree, routing, final netlist and GDS (`build/final`) |
 | `make views` | hand-off abstract, timing models at SS, TT and FF, parasitics, netlist, GDS and constraints of both layouts (`build/views`, `build/parity/views`) |
-| `make signoff` | both layouts, the closed design first and the ECO on its database, each with the whole sign-off and the project's own checks |
+| `make signoff` | both layouts, the closed design first and the ECO on its database, each with the whole sign-off and the project's own checks, then `make layout-digest` |
 | `make parity-eco` | the window parity ECO on the closed routed database (`build/parity/final`) |
 | `make scan-shift` | a pattern shifted through every scan chain of the netlist |
 | `make xcheck` | four-state check that no control output is unknown after reset |
 | `make guard-check` | cycles in which the compare-thread guard refuses a younger search, and a stall with the guard removed |
+| `make parity-same-cycle` | the cycle in which each error flag's set input rises in the ECO's `errors` run; the parity and framing errors must meet, and vectors a beat later must not |
+| `make cancel-check` | every read of the markers of the ECO's `framing` run; each must be read once, by a cancelled read that is checked |
+| `make equivalence` | the synthesized and placed netlists proved equal to the RTL |
+| `make layout-digest` | both layouts held to the digests of release 1.0 in [runs/layout_digests.csv](runs/layout_digests.csv) (DEF bytes, GDS records without the stream dates) |
 | `make check-floorplan` | the placed design held to the floorplan targets |
 
 `build/` holds every result and is never committed. The specification is in
