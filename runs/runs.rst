@@ -186,3 +186,44 @@ named in the last column give the cause and the fix.
      - 0
      - 7,851
      - Window parity ECO and sign-off
+   * - 18
+     - whole sign-off of the closed design, rebuilt from a clean checkout
+       on a new machine, DEF and GDS records equal to release 1.0's,
+       SIGNOFF PASS
+     - +44.2
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 7,752
+     - Release 1.0.1: testbench gaps closed
+   * - 19
+     - whole sign-off of the ECO layout with the new lane, cancelled-read
+       and same-cycle cases and eleven faults, layout equal to release
+       1.0's, SIGNOFF PASS
+     - +30.1
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 7,851
+     - Release 1.0.1: testbench gaps closed
+   * - 20
+     - release run of the closed design, release 1.0.1, SIGNOFF PASS
+     - +44.2
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 7,752
+     - Release 1.0.1: testbench gaps closed
+   * - 21
+     - release run of the ECO layout, release 1.0.1 with run 20,
+       SIGNOFF PASS
+     - +30.1
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 7,851
+     - Release 1.0.1: testbench gaps closed

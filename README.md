@@ -7,30 +7,37 @@ unmatched pixels, and sends the packed syntax to the entropy coder. It is
 built flat in ASAP7 at a 1.0 GHz core clock around 20 SRAM macros, with an
 APB register file on its own clock.
 
-![Final layout of the parity ECO (run 17) without wiring: the twenty macros (head banks at the west edge, then the window, source and chain banks), the sensor keep-out left of centre and the placed cells in grey. The pins lie on the west, east and south edges and are too thin to show at this scale.](doc/layout.png)
+![Final layout of the parity ECO (run 17 of release 1.0, the same layout as run 21) without wiring: the twenty macros (head banks at the west edge, then the window, source and chain banks), the sensor keep-out left of centre and the placed cells in grey. The pins lie on the west, east and south edges and are too thin to show at this scale.](doc/layout.png)
 
 ## Targets and results
 
-Release 1.0 is commit 12dba98. Later commits change only documents, tool
-notes, the picture target and the testbench. The closed design is the RTL of commit 0465fc3
-laid out with the scan chains in clock leaf order, and the ECO is the window
+Release 1.0.1 is commit e3d085e. Against release 1.0 (commit 12dba98) it
+changes only the testbench, its vectors, the project's own checks and the
+documents: the RTL, the ECO's RTL patch, the constraints and the layout
+scripts are those of release 1.0, and both layouts, rebuilt from a clean
+checkout of e3d085e, are the same as release 1.0's in every DEF byte and in
+every GDS record but the stream dates (`make layout-digest`). Later commits
+change only documents. The closed design is the RTL of commit 0465fc3 laid
+out with the scan chains in clock leaf order, and the ECO is the window
 parity change of the specification, section 15, brought into that routed
 layout. The figures below come from the whole sign-off runs of the run
 table, [runs/runs.rst](runs/runs.rst): the closed design from its release
-run (run 15, SIGNOFF PASS, 29 checks passed, five not applicable, figures as
-recorded by run 13) and the ECO from its release run (run 17, SIGNOFF PASS,
-30 checks passed with the frozen table and the ECO's goals, four not
-applicable), both from one clean checkout, and from the project's own checks
-on the same layouts. Timing, power and drop figures rest on the SRAM macros'
-typical-only views and are estimates.
+run (run 20, SIGNOFF PASS, 29 checks passed, five not applicable, figures as
+recorded by run 13) and the ECO from its release run (run 21, SIGNOFF PASS,
+31 checks passed with the frozen table, the ECO's goals and eleven faults,
+three not applicable), both from the clean checkout of runs 18 and 19, and
+from the project's own checks on the same layouts. The record of the
+release is [runs/release_1_0_1.rst](runs/release_1_0_1.rst). Timing, power
+and drop figures rest on the SRAM macros' typical-only views and are
+estimates.
 
-| Target | Specification | Closed design (run 15) | Parity ECO (run 17) | Verdict |
+| Target | Specification | Closed design (run 20) | Parity ECO (run 21) | Verdict |
 |---|---|---|---|---|
 | Core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz, slack >= 0 | +44.2 ps | +30.1 ps | met |
 | Hold at SS, TT and FF with 8 ps | slack >= 0 | +3.7 ps | +3.9 ps | met |
 | Port budgets, drivers, loads, uncertainty, derates | as specified | sdc, constrained and clocks pass, port skew 13.9 ps at SS | sdc, constrained and clocks pass, port skew 13.9 ps at SS | met |
 | Cycles per CTU, desktop workload at depth 8 | at most 7,800 | 7,660 (slowest CTU 13,997) | 7,660 with parity on | met |
-| Parity errors on the testbench's runs | none missed, none false | not built | 0 false and 0 missed over the twelve runs, faults planted in four | met |
+| Parity errors on the testbench's runs | none missed, none false | not built | 0 false and 0 missed over the twelve runs, faults planted in five; each of the eleven sign-off faults (a lane tied low, a cancelled read unchecked, a parity error dropped beside a framing error) fails a run | met |
 | Static IR drop per rail at SS | at most 2.5% | 2.07% VDD, 2.06% VSS, point feeds at 30 um | 2.07% VDD, 2.06% VSS, point feeds at 30 um | met |
 | Die | 1.5:1 at 52%, at most 62,170 um2 | 305.37 x 203.58 um (62,167 um2), core 296.73 x 194.94 um, 52.1% sized, 53.4% placed | same outline, pins and macros (frozen check) | met |
 | Sensor keep-out, pin sides, macro orientation | as specified | floorplan check clean | floorplan check clean | met |
@@ -42,7 +49,7 @@ typical-only views and are estimates.
 | Size | about 50,000 cells planned, corrected to about 30,000 after synthesis | 34,166 after synthesis, which the corrected plan counts; 44,786 in the final layout (22,437 logic, 10,342 scan flops, 1,557 clock gates, 1 lockup latch, 2,548 tree, 1,740 hold, 5,784 repair and 377 port buffers), 13,000 taps besides | 34,376 after synthesis; 45,411 in the final layout (22,978 logic, 10,383 scan flops, 1,559 clock gates, 1 lockup latch, 2,548 tree, 1,742 hold, 5,823 repair and 377 port buffers) | recorded |
 | ECO cells | at most 1,200 added (specification, section 15.4) | | 679 added, 54 removed, 129 swapped to SLVT in place, none moved | met |
 | DRC, LVS, equivalence, gate-level runs, crossings | clean | pass | pass | met |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.1% and 98.0%; 27 of 30 and 16 of 20 | 99.1% and 98.1%; 27 of 30 and 16 of 20 | met |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.1% and 98.0%; 28 of 30 and 16 of 20 | 99.1% and 98.1%; 28 of 30 and 16 of 20 | met |
 | Power at SS on the workload | not specified | 132.9 mW | 133.1 mW | recorded |
 
 ## Status
@@ -59,7 +66,12 @@ power grid, scan, placement, clock tree, routing, a hold fix on the routed
 database, GDS and the whole sign-off of the closed design; the window parity
 ECO with its review, patches, scripted layout stages, sign-off configuration
 and whole sign-off; the hand-off views of both layouts and the integration
-notes. [signoff/pending](signoff/pending) is empty.
+notes; in release 1.0.1, the ECO's lane, cancelled-read and same-cycle cases,
+each with a run that fails on a copy without the feature (eleven sign-off
+faults), nonblocking stream drivers with all twelve runs unchanged on the RTL
+and on both layouts' netlists, a written reason for each surviving mutant,
+the `equivalence` target and the layout digest. The testbench is held in
+this state. [signoff/pending](signoff/pending) is empty.
 
 The hand-off list is: the frozen RTL ([rtl/](rtl)), the ECO patches
 ([eco/](eco)) and the ECO's layout scripts (`flow/parity_*.tcl` with
@@ -70,28 +82,47 @@ note ([doc/parity_cost.rst](doc/parity_cost.rst)), the integration notes
 ([doc/integration.rst](doc/integration.rst)) and the views that `make views`
 writes.
 
-Known weaknesses: six mutants survive the closed design's testbench, which
-now catches 28 of 30 and 16 of 20, since two CTUs at the end of the
-`test=config` run catch the third fold's quarter-depth end. By reading the
-RTL and trying hand-made copies, one changes only cycle counts, one shows
-only in four-state simulation, where the project's four-state check fails
-on it, and four change no value at the ports (a term that the load at p
-already covers, a FIFO pointer bit that is never used, fields that are
-written before they are read, and the reset value of a toggling
-handshake). None of this is proved. The bench cannot see the 10-cycle first-compare bound, which
-an RTL assertion checks. The compare-thread guard is seen only by `make
-guard-check`, which counts its cycles from outside the bench and shows the
-`test=frontier` vectors stalling without it. A reconstruction that differs
-from the source and arrives after the next CTU starts is tested only where
-the differing values miss every compare of that CTU. In the ECO, a
-hand-made mutant that ties one of the eight parity check lanes to 0
-survives, because every planted fault is read by compares in several lanes,
-no run plants a fault that only a cancelled read reaches, and the bench
-places a parity error only near, not in, the cycle of a framing error. The
-ECO's patch script decides by random simulation which endpoints changed,
-and only sign-off's equivalence check proves the result. Sign-off charges
-each macro at its Liberty power plus the power stated for it, more than
-twice the stated macro power, so the drop figures are conservative.
+Known weaknesses, which stay open:
+
+- Six mutants survive both testbenches, which catch 28 of 30 and 16 of 20
+  (runs 18 and 19). The review, section 3, gives for each the reason from
+  the RTL and from hand-made copies traced through all twelve runs: one
+  changes only cycle counts, one shows only in four-state simulation, where
+  the project's four-state check fails on it, and four change no value at
+  the ports. None of this is proved. Mutant 7 is caught only because the
+  search at p + 1 of two `test=config` CTUs runs to full depth before the
+  search at p ends, which rests on the slots' timing.
+- The bench cannot see the 10-cycle first-compare bound, which an RTL
+  assertion checks. The RTL's assertions are enabled by the synchronized
+  core reset, so from a random start state (Verilator's
+  `+verilator+rand+reset+2`) they fail at 1 ns, before the reset reaches
+  them, in each of the three seeds tried. The bench's RTL runs start from
+  zeros; only the netlists run from random starts.
+- The compare-thread guard is seen only by `make guard-check`, which counts
+  its cycles from outside the bench and shows the `test=frontier` vectors
+  stalling without it.
+- A reconstruction that differs from the source and arrives after the next
+  CTU starts is tested only where the differing values miss every compare of
+  that CTU.
+- The ECO's lane, cancelled-read and same-cycle cases are cycle-exact and
+  rest on the schedule of this RTL. `make parity-same-cycle` and `make
+  cancel-check`, run by CI, fail if a change moves the same-cycle or the
+  cancelled-read alignment; for the lanes, only the lane faults of the
+  ECO's sign-off show that each marker is still read in its lane alone. The same-cycle case
+  meets a parity error with a reconstructed framing error only, so a copy
+  that drops a parity error only beside a source framing error passes. The
+  generator's check that a lane marker is read in one lane alone walks the
+  reference model's candidates, not the RTL's. A fault run stops at its 40th
+  failure, so the cancelled read dropped in the read stage (the second
+  cancelled-read CTU) is reached only by the passing run and `make
+  cancel-check`, not by a fault.
+- The ECO's patch script decides by random simulation which endpoints
+  changed, and only sign-off's equivalence check proves the result.
+- Sign-off charges each macro at its Liberty power plus the power stated
+  for it, more than twice the stated macro power, so the drop figures are
+  conservative.
+- The GDS is not the same byte for byte at each stream, since the stream
+  writes its dates; the layout digest leaves them out.
 
 ## Using the repository
 
