@@ -70,32 +70,34 @@ log_file: 'layout.log'
 endef
 export eqcheck_common eqcheck_rtl eqcheck_layout
 
-# The scan outputs leave the reference and copies of both netlists, since
-# the chains drive them and the RTL does not.
-$(EQ_DIR)/in/ref.v: $(EQ_DIR)/inputs.sha
-	@mkdir -p $(@D)
-	@echo "Reference of the RTL in $@"
-	@$(SYNTH) ref --top hawfinch $(addprefix --lib ,$(EQ_LIB_FILES)) --remove-port scan_out \
-	    --findings $(EQ_DIR)/in/findings.txt -o $@ $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
+# eqcheck_rules: equivalence folder, RTL files, synthesis folder and placed
+# netlist. The scan outputs leave the reference and copies of both netlists,
+# since the chains drive them and the RTL does not. The RTL job takes the keys
+# that the hints ask for, and lets an x of the reference take any value where
+# the RTL leaves one (a read past the end of an array).
+define eqcheck_rules
+$(1)/in/ref.v: $(1)/inputs.sha
+	@mkdir -p $$(@D)
+	@echo "Reference of the RTL in $$@"
+	@$$(SYNTH) ref --top hawfinch $$(addprefix --lib ,$$(EQ_LIB_FILES)) --remove-port scan_out \
+	    --findings $(1)/in/findings.txt -o $$@ $(2) > $(1)/ref.log 2>&1
 
-# The RTL job takes the keys that the hints ask for, and lets an x of the
-# reference take any value where the RTL leaves one (a read past the end of
-# an array).
-$(EQ_DIR)/passed: $(EQ_DIR)/in/ref.v
-	rm -rf $(EQ_DIR)/in/hints && cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
-	python3 scripts/strip_port.py scan_out $(SYNTH_DIR)/hawfinch.v $(EQ_DIR)/in/synth.v
-	python3 scripts/strip_port.py scan_out $(PLACE_DIR)/place.v $(EQ_DIR)/in/place.v
-	printf '%s\n%s\n' "$$eqcheck_common" "$$eqcheck_rtl" > $(EQ_DIR)/rtl.yaml
-	sed -n 's/^# the job needs //p' $(EQ_DIR)/in/hints/hints.lec >> $(EQ_DIR)/rtl.yaml
-	if grep -qE '^(x|undriven|full_case|parallel_case)\b' $(EQ_DIR)/in/findings.txt; \
-	    then echo 'golden_x: dont_care' >> $(EQ_DIR)/rtl.yaml; \
-	    else echo 'golden_x: free' >> $(EQ_DIR)/rtl.yaml; fi
-	printf '%s\n%s\n' "$$eqcheck_common" "$$eqcheck_layout" > $(EQ_DIR)/layout.yaml
-	@real_dir=$$(realpath -e $(EQ_DIR)) && cd $$real_dir && for job in rtl layout; do \
-	    $(EQCHECK) --config $$job.yaml > $$job.run.log 2>&1; status=$$?; \
-	    echo "$$job: $$(grep -o 'Verdict: [A-Z-]* (exit [0-9])' $$job.run.log)"; \
-	    if [ $$status -ne 0 ]; then exit $$status; fi; done
-	@touch $@
+$(1)/passed: $(1)/in/ref.v
+	rm -rf $(1)/in/hints && cp -r $(3)/hints $(1)/in/hints
+	python3 scripts/strip_port.py scan_out $(3)/hawfinch.v $(1)/in/synth.v
+	python3 scripts/strip_port.py scan_out $(4) $(1)/in/place.v
+	printf '%s\n%s\n' "$$$$eqcheck_common" "$$$$eqcheck_rtl" > $(1)/rtl.yaml
+	sed -n 's/^# the job needs //p' $(1)/in/hints/hints.lec >> $(1)/rtl.yaml
+	if grep -qE '^(x|undriven|full_case|parallel_case)\b' $(1)/in/findings.txt; \
+	    then echo 'golden_x: dont_care' >> $(1)/rtl.yaml; \
+	    else echo 'golden_x: free' >> $(1)/rtl.yaml; fi
+	printf '%s\n%s\n' "$$$$eqcheck_common" "$$$$eqcheck_layout" > $(1)/layout.yaml
+	@real_dir=$$$$(realpath -e $(1)) && cd $$$$real_dir && for job in rtl layout; do \
+	    $$(EQCHECK) --config $$$$job.yaml > $$$$job.run.log 2>&1; status=$$$$?; \
+	    echo "$$$$job: $$$$(grep -o 'Verdict: [A-Z-]* (exit [0-9])' $$$$job.run.log)"; \
+	    if [ $$$$status -ne 0 ]; then exit $$$$status; fi; done
+	@touch $$@
+endef
 
 # ----------------------------------------------------------------------------
 # Presence of the tools
