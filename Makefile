@@ -49,159 +49,150 @@ flow: place
 layout: gds
 
 # ----------------------------------------------------------------------------
-# Synthesis
+# Layout stages
 # ----------------------------------------------------------------------------
-
-synth: $(SYNTH_DIR)/hawfinch.v
-
-$(SYNTH_DIR)/inputs.sha: FORCE
-	@$(STAMP) $@ $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/config.tcl \
-	    -- "$(SYNTH_VERSION)" "$(NUM_CORES)"
-
-$(SYNTH_DIR)/hawfinch.v: $(SYNTH_DIR)/inputs.sha
-	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FUNC) \
-	    $(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
-	@python3 scripts/check_log.py $(SYNTH_DIR)/synth.log $(SYNTH_LOG_ERRORS)
-	@cat $(SYNTH_DIR)/summary.txt
-
-# ----------------------------------------------------------------------------
-# Floorplan
-# ----------------------------------------------------------------------------
-
-floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 
 FLOORPLAN_INPUTS := $(LAYOUT_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
                     flow/scan_swap.tcl flow/pdn.tcl
+PLACE_INPUTS     := $(LAYOUT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+LATE_SCRIPTS     := $(LAYOUT_SCRIPTS) flow/modes.tcl flow/late_checks.tcl
+CTS_INPUTS       := $(LATE_SCRIPTS) flow/cts.tcl flow/scan_order.tcl
+ROUTE_INPUTS     := $(LATE_SCRIPTS) flow/route.tcl
 
-$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/hawfinch.v FORCE
-	@$(STAMP) $@ $(SYNTH_DIR)/hawfinch.v $(SDC_FUNC) $(FLOORPLAN_INPUTS) \
-	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
+# synth_rules: target prefix, build folder, RTL files, func SDC with the
+# files that it reads, and a prerequisite. Each stage saves its result and is
+# redone only when the content of its inputs changes.
+define synth_rules
+$(1)synth: $(2)/synth/hawfinch.v
 
-$(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha
-	NETLIST=$(SYNTH_DIR)/hawfinch.v SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(FLOORPLAN_DIR) \
-	    $(RUN_LAYOUT) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
-	    || (tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1)
-	@python3 scripts/check_log.py $(FLOORPLAN_DIR)/floorplan.log $(LAYOUT_LOG_ERRORS)
-	@grep -E '^(Floorplan|Macros|Scan):' $(FLOORPLAN_DIR)/floorplan.log
+$(2)/synth/inputs.sha: $(5) FORCE
+	@$$(STAMP) $$@ $(3) $(4) tools/synth.tcl flow/config.tcl \
+	    -- "$$(SYNTH_VERSION)" "$$(NUM_CORES)"
 
-# ----------------------------------------------------------------------------
-# Placement
-# ----------------------------------------------------------------------------
+$(2)/synth/hawfinch.v: $(2)/synth/inputs.sha
+	SYNTH_DIR=$(2)/synth RTL_FILES="$(3)" SDC_FILE=$(firstword $(4)) \
+	    $$(SYNTHESIZE) > $(2)/synth/synth.log 2>&1 || (tail -20 $(2)/synth/synth.log; exit 1)
+	@python3 scripts/check_log.py $(2)/synth/synth.log $$(SYNTH_LOG_ERRORS)
+	@cat $(2)/synth/summary.txt
+endef
 
-place: $(PLACE_DIR)/place.odb
+# layout_rules: the same for the stages after synthesis
+define layout_rules
+$(1)floorplan: $(2)/floorplan/floorplan.odb
+$(1)place: $(2)/place/place.odb
+$(1)cts: $(2)/cts/cts.odb
+$(1)route: $(2)/route/route.odb
+$(1)eco: $(2)/eco/eco.odb
+$(1)final: $(2)/final/hawfinch.def
+$(1)gds: $(2)/final/hawfinch.gds
 
-PLACE_INPUTS := $(LAYOUT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+$(2)/floorplan/inputs.sha: $(2)/synth/hawfinch.v FORCE
+	@$$(STAMP) $$@ $(2)/synth/hawfinch.v $(4) $$(FLOORPLAN_INPUTS) \
+	    -- "$$(LAYOUT_VERSION)" "$$(NUM_CORES)"
 
-$(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/floorplan.odb FORCE
-	@$(STAMP) $@ $(FLOORPLAN_DIR)/floorplan.odb $(SDC_FUNC) $(PLACE_INPUTS) \
-	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
+$(2)/floorplan/floorplan.odb: $(2)/floorplan/inputs.sha
+	NETLIST=$(2)/synth/hawfinch.v SDC_FILE=$(firstword $(4)) STAGE_DIR=$(2)/floorplan \
+	    $$(RUN_LAYOUT) flow/floorplan.tcl > $(2)/floorplan/floorplan.log 2>&1 \
+	    || (tail -20 $(2)/floorplan/floorplan.log; exit 1)
+	@python3 scripts/check_log.py $(2)/floorplan/floorplan.log $$(LAYOUT_LOG_ERRORS)
+	@grep -E '^(Floorplan|Macros|Scan):' $(2)/floorplan/floorplan.log
 
-$(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha
-	INPUT_DB=$(FLOORPLAN_DIR)/floorplan.odb SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(PLACE_DIR) \
-	    $(RUN_LAYOUT) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
-	    || (tail -20 $(PLACE_DIR)/place.log; exit 1)
-	@python3 scripts/check_log.py $(PLACE_DIR)/place.log $(LAYOUT_LOG_ERRORS)
-	@grep -E '^Placed:' $(PLACE_DIR)/place.log
+$(2)/place/inputs.sha: $(2)/floorplan/floorplan.odb FORCE
+	@$$(STAMP) $$@ $(2)/floorplan/floorplan.odb $(4) $$(PLACE_INPUTS) \
+	    -- "$$(LAYOUT_VERSION)" "$$(NUM_CORES)"
 
-# ----------------------------------------------------------------------------
-# Clock tree
-# ----------------------------------------------------------------------------
+$(2)/place/place.odb: $(2)/place/inputs.sha
+	INPUT_DB=$(2)/floorplan/floorplan.odb SDC_FILE=$(firstword $(4)) STAGE_DIR=$(2)/place \
+	    $$(RUN_LAYOUT) flow/place.tcl > $(2)/place/place.log 2>&1 \
+	    || (tail -20 $(2)/place/place.log; exit 1)
+	@python3 scripts/check_log.py $(2)/place/place.log $$(LAYOUT_LOG_ERRORS)
+	@grep -E '^Placed:' $(2)/place/place.log
 
-cts: $(CTS_DIR)/cts.odb
+$(2)/place/place.v: $(2)/place/place.odb ;
 
-LATE_SCRIPTS := $(LAYOUT_SCRIPTS) flow/modes.tcl flow/late_checks.tcl
-CTS_INPUTS   := $(LATE_SCRIPTS) flow/cts.tcl flow/scan_order.tcl
+$(2)/cts/inputs.sha: $(2)/place/place.odb FORCE
+	@$$(STAMP) $$@ $(2)/place/place.odb $(4) $$(SDC_SHIFT) $$(CTS_INPUTS) \
+	    -- "$$(LAYOUT_VERSION)" "$$(NUM_CORES)"
 
-$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/place.odb FORCE
-	@$(STAMP) $@ $(PLACE_DIR)/place.odb $(SDC_FUNC) $(SDC_SHIFT) $(CTS_INPUTS) \
-	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
+$(2)/cts/cts.odb: $(2)/cts/inputs.sha
+	INPUT_DB=$(2)/place/place.odb SDC_FILE=$(firstword $(4)) SHIFT_SDC_FILE=$$(SDC_SHIFT) \
+	    STAGE_DIR=$(2)/cts $$(RUN_LAYOUT) flow/cts.tcl > $(2)/cts/cts.log 2>&1 \
+	    || (tail -20 $(2)/cts/cts.log; exit 1)
+	@python3 scripts/check_log.py $(2)/cts/cts.log $$(LAYOUT_LOG_ERRORS)
+	@grep -E '^Clock tree:' $(2)/cts/cts.log
 
-$(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha
-	INPUT_DB=$(PLACE_DIR)/place.odb SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
-	    STAGE_DIR=$(CTS_DIR) $(RUN_LAYOUT) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
-	    || (tail -20 $(CTS_DIR)/cts.log; exit 1)
-	@python3 scripts/check_log.py $(CTS_DIR)/cts.log $(LAYOUT_LOG_ERRORS)
-	@grep -E '^Clock tree:' $(CTS_DIR)/cts.log
+$(2)/route/inputs.sha: $(2)/cts/cts.odb FORCE
+	@$$(STAMP) $$@ $(2)/cts/cts.odb $(4) $$(SDC_SHIFT) $$(ROUTE_INPUTS) \
+	    -- "$$(LAYOUT_VERSION)" "$$(NUM_CORES)"
 
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
+$(2)/route/route.odb: $(2)/route/inputs.sha
+	INPUT_DB=$(2)/cts/cts.odb SDC_FILE=$(firstword $(4)) SHIFT_SDC_FILE=$$(SDC_SHIFT) \
+	    STAGE_DIR=$(2)/route $$(RUN_LAYOUT) flow/route.tcl > $(2)/route/route.log 2>&1 \
+	    || (tail -20 $(2)/route/route.log; exit 1)
+	@python3 scripts/check_log.py $(2)/route/route.log $$(LAYOUT_LOG_ERRORS)
+	@grep -E '^(Global route|Repaired|Routed):' $(2)/route/route.log
 
-route: $(ROUTE_DIR)/route.odb
+# Hold repair on the routed design
+$(2)/eco/inputs.sha: $(2)/route/route.odb FORCE
+	@$$(STAMP) $$@ $(2)/route/route.odb $(4) $$(SDC_SHIFT) $$(LATE_SCRIPTS) flow/eco.tcl \
+	    -- "$$(LAYOUT_VERSION)" "$$(NUM_CORES)"
 
-ROUTE_INPUTS := $(LATE_SCRIPTS) flow/route.tcl
+$(2)/eco/eco.odb: $(2)/eco/inputs.sha
+	INPUT_DB=$(2)/route/route.odb SDC_FILE=$(firstword $(4)) SHIFT_SDC_FILE=$$(SDC_SHIFT) \
+	    STAGE_DIR=$(2)/eco $$(RUN_LAYOUT) flow/eco.tcl > $(2)/eco/eco.log 2>&1 \
+	    || (tail -20 $(2)/eco/eco.log; exit 1)
+	@python3 scripts/check_log.py $(2)/eco/eco.log $$(LAYOUT_LOG_ERRORS)
+	@grep -E '^(Extracted:|Hold buffer |Hold repaired:)' $(2)/eco/eco.log
 
-$(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/cts.odb FORCE
-	@$(STAMP) $@ $(CTS_DIR)/cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(ROUTE_INPUTS) \
-	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
+# Final views and stream-out
+$(2)/final/inputs.sha: $(2)/eco/eco.odb FORCE
+	@$$(STAMP) $$@ $(2)/eco/eco.odb $(4) $$(SDC_SHIFT) $$(LATE_SCRIPTS) flow/finish.tcl \
+	    -- "$$(LAYOUT_VERSION)" "$$(NUM_CORES)"
 
-$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha
-	INPUT_DB=$(CTS_DIR)/cts.odb SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
-	    STAGE_DIR=$(ROUTE_DIR) $(RUN_LAYOUT) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 \
-	    || (tail -20 $(ROUTE_DIR)/route.log; exit 1)
-	@python3 scripts/check_log.py $(ROUTE_DIR)/route.log $(LAYOUT_LOG_ERRORS)
-	@grep -E '^(Global route|Repaired|Routed):' $(ROUTE_DIR)/route.log
+$(2)/final/hawfinch.def: $(2)/final/inputs.sha
+	INPUT_DB=$(2)/eco/eco.odb SDC_FILE=$(firstword $(4)) SHIFT_SDC_FILE=$$(SDC_SHIFT) \
+	    STAGE_DIR=$(2)/final $$(RUN_LAYOUT) flow/finish.tcl > $(2)/final/finish.log 2>&1 \
+	    || (tail -20 $(2)/final/finish.log; exit 1)
+	@python3 scripts/check_log.py $(2)/final/finish.log $$(LAYOUT_LOG_ERRORS)
+	@grep -E '^Finished:' $(2)/final/finish.log
+
+$(2)/final/hawfinch.v: $(2)/final/hawfinch.def ;
+
+$(2)/final/hawfinch.gds: $(2)/final/hawfinch.def scripts/stream_gds.py flow/config.tcl
+	$$(call stream_gds,$(2)/final)
 
 # The clock report reads the routed design with extracted wires.
+$(2)/route/clock_report.txt: $(2)/route/route.odb scripts/clock_report.tcl
+	INPUT_DB=$(2)/route/route.odb SDC_FILE=$(firstword $(4)) STAGE_DIR=$(2)/route \
+	    $$(RUN_LAYOUT) scripts/clock_report.tcl > $(2)/route/clock_report.log 2>&1 \
+	    || (grep -E '^(Error|Clock report)' $(2)/route/clock_report.log; rm -f $$@; exit 1)
+	@grep -E '^Clock report:' $(2)/route/clock_report.log
+
+$(1)check-floorplan: $(2)/place/place.odb
+	@openroad -python -exit scripts/check_floorplan.py $(2)/place/place.def \
+	    > $(2)/place/check_floorplan.log 2>&1; status=$$$$?; \
+	    grep -E '^(FAIL|check_floorplan|Traceback|Error)' $(2)/place/check_floorplan.log; exit $$$$status
+endef
+
+# stream_gds: the final folder, whose DEF is merged with the kit's cells
+define stream_gds
+python3 scripts/stream_gds.py $(1)/hawfinch.def $(1)/hawfinch.gds --tech $(KIT_LAYER_TECH) \
+    $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --cells ,$(KIT_GDS)) \
+    --allow-empty '$(GDS_ALLOW_EMPTY)' > $(1)/stream.log 2>&1 \
+    || (tail -20 $(1)/stream.log; rm -f $(1)/hawfinch.gds; exit 1)
+@grep -E '^Stream:' $(1)/stream.log
+endef
+
+.PHONY: synth floorplan place cts route eco final gds check-floorplan
+
+$(eval $(call synth_rules,,$(BUILD),$(RTL_FILES),$(SDC_FUNC)))
+$(eval $(call layout_rules,,$(BUILD),$(RTL_FILES),$(SDC_FUNC)))
+
 clock-report: $(ROUTE_DIR)/clock_report.txt
 
-$(ROUTE_DIR)/clock_report.txt: $(ROUTE_DIR)/route.odb scripts/clock_report.tcl
-	INPUT_DB=$(ROUTE_DIR)/route.odb SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(ROUTE_DIR) \
-	    $(RUN_LAYOUT) scripts/clock_report.tcl > $(ROUTE_DIR)/clock_report.log 2>&1 \
-	    || (grep -E '^(Error|Clock report)' $(ROUTE_DIR)/clock_report.log; rm -f $@; exit 1)
-	@grep -E '^Clock report:' $(ROUTE_DIR)/clock_report.log
-
 # ----------------------------------------------------------------------------
-# Hold repair on the routed design
+# Picture and drop
 # ----------------------------------------------------------------------------
-
-eco: $(ECO_DIR)/eco.odb
-
-$(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/route.odb FORCE
-	@$(STAMP) $@ $(ROUTE_DIR)/route.odb $(SDC_FUNC) $(SDC_SHIFT) $(LATE_SCRIPTS) flow/eco.tcl \
-	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
-
-$(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha
-	INPUT_DB=$(ROUTE_DIR)/route.odb SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
-	    STAGE_DIR=$(ECO_DIR) $(RUN_LAYOUT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
-	    || (tail -20 $(ECO_DIR)/eco.log; exit 1)
-	@python3 scripts/check_log.py $(ECO_DIR)/eco.log $(LAYOUT_LOG_ERRORS)
-	@grep -E '^(Extracted:|Hold buffer |Hold repaired:)' $(ECO_DIR)/eco.log
-
-# ----------------------------------------------------------------------------
-# Final views and stream-out
-# ----------------------------------------------------------------------------
-
-final: $(FINAL_DIR)/hawfinch.def
-
-$(FINAL_DIR)/inputs.sha: $(ECO_DIR)/eco.odb FORCE
-	@$(STAMP) $@ $(ECO_DIR)/eco.odb $(SDC_FUNC) $(SDC_SHIFT) $(LATE_SCRIPTS) flow/finish.tcl \
-	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
-
-$(FINAL_DIR)/hawfinch.def: $(FINAL_DIR)/inputs.sha
-	INPUT_DB=$(ECO_DIR)/eco.odb SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
-	    STAGE_DIR=$(FINAL_DIR) $(RUN_LAYOUT) flow/finish.tcl > $(FINAL_DIR)/finish.log 2>&1 \
-	    || (tail -20 $(FINAL_DIR)/finish.log; exit 1)
-	@python3 scripts/check_log.py $(FINAL_DIR)/finish.log $(LAYOUT_LOG_ERRORS)
-	@grep -E '^Finished:' $(FINAL_DIR)/finish.log
-
-gds: $(FINAL_DIR)/hawfinch.gds
-
-$(FINAL_DIR)/hawfinch.gds: $(FINAL_DIR)/hawfinch.def scripts/stream_gds.py flow/config.tcl
-	python3 scripts/stream_gds.py $< $@ --tech $(KIT_LAYER_TECH) \
-	    $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --cells ,$(KIT_GDS)) \
-	    --allow-empty '$(GDS_ALLOW_EMPTY)' > $(FINAL_DIR)/stream.log 2>&1 \
-	    || (tail -20 $(FINAL_DIR)/stream.log; rm -f $@; exit 1)
-	@grep -E '^Stream:' $(FINAL_DIR)/stream.log
-
-# ----------------------------------------------------------------------------
-# Checks and picture
-# ----------------------------------------------------------------------------
-
-check-floorplan: $(PLACE_DIR)/place.odb
-	@openroad -python -exit scripts/check_floorplan.py $(PLACE_DIR)/place.def \
-	    > $(PLACE_DIR)/check_floorplan.log 2>&1; status=$$?; \
-	    grep -E '^(FAIL|check_floorplan|Traceback|Error)' $(PLACE_DIR)/check_floorplan.log; exit $$status
 
 picture: $(PICTURE_DIR)/place.png
 
@@ -232,11 +223,19 @@ ir-drop: $(PLACE_DIR)/place.odb
 # Equivalence
 # ----------------------------------------------------------------------------
 
-equivalence: $(EQ_DIR)/passed
+# equivalence_rules: target, folder, RTL files, synthesis and placement
+# folders. Two proofs chain the RTL to the placed netlist.
+define equivalence_rules
+$(1): $(2)/passed
 
-$(EQ_DIR)/inputs.sha: $(PLACE_DIR)/place.odb FORCE
-	@$(STAMP) $@ $(RTL_FILES) $(PLACE_DIR)/place.v $(SYNTH_DIR)/hawfinch.v \
-	    -- "$(EQUIVALENCE_VERSION)" "$(SYNTH_VERSION)" "$(NUM_CORES)"
+$(2)/inputs.sha: $(5)/place.odb FORCE
+	@$$(STAMP) $$@ $(3) $(5)/place.v $(4)/hawfinch.v \
+	    -- "$$(EQUIVALENCE_VERSION)" "$$(SYNTH_VERSION)" "$$(NUM_CORES)"
+
+$$(eval $$(call eqcheck_rules,$(2),$(3),$(4),$(5)/place.v))
+endef
+
+$(eval $(call equivalence_rules,equivalence,$(EQ_DIR),$(RTL_FILES),$(SYNTH_DIR),$(PLACE_DIR)))
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -247,7 +246,9 @@ CI_CHECKS      ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci check-model signoff-function signoff-early
 
-ci: check-model guard-check parity-same-cycle cancel-check signoff-function signoff-eco-function flow equivalence check-floorplan signoff-early
+ci: check-model guard-check parity-same-cycle cancel-check signoff-function signoff-eco-function flow equivalence \
+    check-floorplan signoff-early grade-same-cycle grade-cancel-check signoff-grade-function grade-place \
+    grade-equivalence grade-check-floorplan signoff-grade-early
 
 check-model:
 	python3 -m model.selftest
@@ -287,10 +288,11 @@ feed-points: gds
 # the main figures.
 SIGNOFF_FLAGS ?=
 
-# The closed design first, then the ECO on its database, one whole run at a
-# time.
+# The closed design first, then the ECO on its database, then the 1.1 GHz
+# grade, one whole run at a time.
 signoff: signoff-closed
 	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory signoff-grade
 	$(MAKE) --no-print-directory layout-digest
 
 # Both layouts held to the recorded digests. GDS dates change at each stream,
@@ -344,10 +346,6 @@ SCAN_NETLIST   ?= $(PLACE_DIR)/place.v
 XCHECK_NETLIST ?= $(SYNTH_DIR)/hawfinch.v
 
 .PHONY: scan-shift xcheck xcheck-rtl xcheck-netlist
-
-# The placement stage writes its netlist beside the database
-$(PLACE_DIR)/place.v: $(PLACE_DIR)/place.odb ;
-$(FINAL_DIR)/hawfinch.v: $(FINAL_DIR)/hawfinch.def ;
 
 scan-shift: $(SCAN_NETLIST)
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --bench tests/scan/scan_shift_tb.sv \
@@ -407,21 +405,29 @@ PARITY_SRC     = $(PARITY_DIR)/src
 PARITY_PATCHES := $(sort $(wildcard eco/*.patch))
 PARITY_RTL      = $(addprefix $(PARITY_SRC)/,$(RTL_FILES))
 
+# source_rules: folder of a variant, its patches in order, and the options
+# of its design description. Every hunk must apply exactly.
+define source_rules
+$(1)/src.sha: FORCE
+	@$$(STAMP) $$@ $$(RTL_FILES) $$(sort $$(wildcard tb/*.sv sim/*.sv)) design.json \
+	    $(2) scripts/eco_design.py $(if $(3),-- $(3))
+
+$(1)/src/design.json: $(1)/src.sha
+	rm -rf $(1)/src && mkdir -p $(1)/src
+	cp -r rtl tb sim design.json $(1)/src/
+	@test -n "$(2)" || (echo "no patch for $(1)"; exit 1)
+	for patch in $(2); do \
+	    patch -d $(1)/src -p1 --no-backup-if-mismatch --quiet < $$$$patch || exit 1; done
+	python3 scripts/eco_design.py $$@ --prefix $(1)/src $(3)
+
+$(addprefix $(1)/src/,$(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)): $(1)/src/design.json ;
+endef
+
 .PHONY: parity-src
 
 parity-src: $(PARITY_SRC)/design.json
 
-$(PARITY_DIR)/src.sha: FORCE
-	@$(STAMP) $@ $(RTL_FILES) $(sort $(wildcard tb/*.sv sim/*.sv)) design.json \
-	    $(PARITY_PATCHES) scripts/eco_design.py
-
-$(PARITY_SRC)/design.json: $(PARITY_DIR)/src.sha
-	rm -rf $(PARITY_SRC) && mkdir -p $(PARITY_SRC)
-	cp -r rtl tb sim design.json $(PARITY_SRC)/
-	@test -n "$(PARITY_PATCHES)" || (echo "no patch in eco/"; exit 1)
-	for patch in $(PARITY_PATCHES); do \
-	    patch -d $(PARITY_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
-	python3 scripts/eco_design.py $@ --prefix $(PARITY_SRC)
+$(eval $(call source_rules,$(PARITY_DIR),$(PARITY_PATCHES)))
 
 # ----------------------------------------------------------------------------
 # Window parity ECO: parity and framing errors in one cycle
@@ -431,65 +437,56 @@ $(PARITY_SRC)/design.json: $(PARITY_DIR)/src.sha
 # error flag's set input rises. The committed vectors must set the parity flag
 # and a framing flag in one cycle, and vectors whose short reconstruction ends
 # a beat later must not.
-SAME_CYCLE_DIR = $(PARITY_DIR)/same_cycle
-SAME_CYCLE_BIN = $(SAME_CYCLE_DIR)/obj/hawfinch_same_cycle_tb
 SAME_CYCLE_TOP = tests/same_cycle/hawfinch_same_cycle_tb.sv
-SAME_CYCLE_RUN = python3 -c 'import json, sys; print(next(run for run in json.load(open(sys.argv[1]))["bench"]["plusargs"] \
-                 if run.startswith("+test=errors ")))' $(PARITY_SRC)/design.json
 SAME_CYCLE_LOG = grep -E '^(set |SAME CYCLE|BENCH FAIL)'
+
+# bench_run: a design description and a test, whose run it prints
+bench_run = python3 -c 'import json, sys; print(next(run for run in json.load(open(sys.argv[1]))["bench"]["plusargs"] \
+            if run.split()[0] == "+test=" + sys.argv[2]))' $(1) $(2)
+
+# same_cycle_rules: target, variant folder and clock period in ns
+define same_cycle_rules
+$(1): $(2)/same_cycle/obj/hawfinch_same_cycle_tb
+	@run=$$$$($$(call bench_run,$(2)/src/design.json,errors)) || exit 1; \
+	    timeout 300 $$< $$$$run +period_ns=$(3) > $(2)/same_cycle/same_cycle.log 2>&1; \
+	    $$(SAME_CYCLE_LOG) $(2)/same_cycle/same_cycle.log; \
+	    grep -q '^BENCH PASS' $(2)/same_cycle/same_cycle.log \
+	    && grep -q '^SAME CYCLE PASS' $(2)/same_cycle/same_cycle.log \
+	    || { echo "$(1): FAIL, see $(2)/same_cycle/same_cycle.log"; exit 1; }
+	python3 tests/cases/make_cases.py --out $(2)/same_cycle/late --late 1 parity/errors \
+	    > $(2)/same_cycle/late_cases.log
+	@run=$$$$($$(call bench_run,$(2)/src/design.json,errors)) || exit 1; \
+	    run=$$$$(echo "$$$$run" | sed 's#+cases=[^ ]*#+cases=$(2)/same_cycle/late#'); \
+	    timeout 300 $$< $$$$run +period_ns=$(3) > $(2)/same_cycle/late.log 2>&1; \
+	    $$(SAME_CYCLE_LOG) $(2)/same_cycle/late.log; \
+	    grep -q '^BENCH PASS' $(2)/same_cycle/late.log \
+	    && grep -q '^SAME CYCLE FAIL' $(2)/same_cycle/late.log \
+	    || { echo "$(1): FAIL, the vectors a beat late did not run or passed"; exit 1; }
+	@echo "$(1): PASS"
+
+$(2)/same_cycle/obj/hawfinch_same_cycle_tb: $(addprefix $(2)/src/,$(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)) \
+        $$(SAME_CYCLE_TOP)
+	@mkdir -p $(2)/same_cycle
+	$$(call sim_bench,hawfinch_same_cycle_tb,$(2)/same_cycle/obj) $$^ > $(2)/same_cycle/build.log 2>&1 \
+	    || (tail -20 $(2)/same_cycle/build.log; exit 1)
+endef
 
 .PHONY: parity-same-cycle
 
-$(SAME_CYCLE_BIN): $(PARITY_SRC)/design.json $(SAME_CYCLE_TOP)
-	@mkdir -p $(SAME_CYCLE_DIR)
-	$(SIM_BUILD) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module hawfinch_same_cycle_tb \
-	    -Mdir $(SAME_CYCLE_DIR)/obj -o hawfinch_same_cycle_tb $(PARITY_MODELS) $$($(PARITY_FILES)) \
-	    $(addprefix $(PARITY_SRC)/,$(BENCH_FILES)) $(SAME_CYCLE_TOP) > $(SAME_CYCLE_DIR)/build.log 2>&1 \
-	    || (tail -20 $(SAME_CYCLE_DIR)/build.log; exit 1)
-
-parity-same-cycle: $(SAME_CYCLE_BIN)
-	@run=$$($(SAME_CYCLE_RUN)) || exit 1; \
-	    timeout 300 $(SAME_CYCLE_BIN) $$run +period_ns=1.0 > $(SAME_CYCLE_DIR)/same_cycle.log 2>&1; \
-	    $(SAME_CYCLE_LOG) $(SAME_CYCLE_DIR)/same_cycle.log; \
-	    grep -q '^BENCH PASS' $(SAME_CYCLE_DIR)/same_cycle.log \
-	    && grep -q '^SAME CYCLE PASS' $(SAME_CYCLE_DIR)/same_cycle.log \
-	    || { echo "parity-same-cycle: FAIL, see $(SAME_CYCLE_DIR)/same_cycle.log"; exit 1; }
-	python3 tests/cases/make_cases.py --out $(SAME_CYCLE_DIR)/late --late 1 parity/errors \
-	    > $(SAME_CYCLE_DIR)/late_cases.log
-	@run=$$($(SAME_CYCLE_RUN)) || exit 1; \
-	    run=$$(echo "$$run" | sed 's#+cases=[^ ]*#+cases=$(SAME_CYCLE_DIR)/late#'); \
-	    timeout 300 $(SAME_CYCLE_BIN) $$run +period_ns=1.0 > $(SAME_CYCLE_DIR)/late.log 2>&1; \
-	    $(SAME_CYCLE_LOG) $(SAME_CYCLE_DIR)/late.log; \
-	    grep -q '^BENCH PASS' $(SAME_CYCLE_DIR)/late.log \
-	    && grep -q '^SAME CYCLE FAIL' $(SAME_CYCLE_DIR)/late.log \
-	    || { echo "parity-same-cycle: FAIL, the vectors a beat late did not run or passed"; exit 1; }
-	@echo "parity-same-cycle: PASS"
+$(eval $(call same_cycle_rules,parity-same-cycle,$(PARITY_DIR),1.0))
 
 # ----------------------------------------------------------------------------
 # Window parity ECO: synthesis of the patched RTL
 # ----------------------------------------------------------------------------
 
 PARITY_SYNTH_DIR = $(PARITY_DIR)/synth
-PARITY_FILES     = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-                   $(PARITY_SRC)/design.json
 
 .PHONY: parity-synth
 
-parity-synth: $(PARITY_SYNTH_DIR)/hawfinch.v
-
 # The patched RTL alone decides synthesis, so a change to the bench or its
-# runs leaves the ECO's layout as it is
-$(PARITY_SYNTH_DIR)/inputs.sha: $(PARITY_SRC)/design.json FORCE
-	@$(STAMP) $@ $$($(PARITY_FILES)) $(SDC_FUNC) tools/synth.tcl \
-	    flow/config.tcl -- "$(SYNTH_VERSION)" "$(NUM_CORES)"
-
-# The same script and settings as the closed design, on the patched copy
-$(PARITY_SYNTH_DIR)/hawfinch.v: $(PARITY_SYNTH_DIR)/inputs.sha
-	SYNTH_DIR=$(PARITY_SYNTH_DIR) RTL_FILES="$$($(PARITY_FILES))" SDC_FILE=$(SDC_FUNC) \
-	    $(SYNTHESIZE) > $(PARITY_SYNTH_DIR)/synth.log 2>&1 \
-	    || (tail -20 $(PARITY_SYNTH_DIR)/synth.log; exit 1)
-	@python3 scripts/check_log.py $(PARITY_SYNTH_DIR)/synth.log $(SYNTH_LOG_ERRORS)
-	@cat $(PARITY_SYNTH_DIR)/summary.txt
+# runs leaves the ECO's layout as it is. The script and settings are those of
+# the closed design.
+$(eval $(call synth_rules,parity-,$(PARITY_DIR),$(PARITY_RTL),$(SDC_FUNC),$(PARITY_SRC)/design.json))
 
 # ----------------------------------------------------------------------------
 # Window parity ECO on the closed routed design
@@ -589,11 +586,7 @@ $(PARITY_FINAL_DIR)/hawfinch.def: $(PARITY_FINAL_DIR)/inputs.sha
 $(PARITY_FINAL_DIR)/hawfinch.v: $(PARITY_FINAL_DIR)/hawfinch.def ;
 
 $(PARITY_FINAL_DIR)/hawfinch.gds: $(PARITY_FINAL_DIR)/hawfinch.def scripts/stream_gds.py flow/config.tcl
-	python3 scripts/stream_gds.py $< $@ --tech $(KIT_LAYER_TECH) \
-	    $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --cells ,$(KIT_GDS)) \
-	    --allow-empty '$(GDS_ALLOW_EMPTY)' > $(PARITY_FINAL_DIR)/stream.log 2>&1 \
-	    || (tail -20 $(PARITY_FINAL_DIR)/stream.log; rm -f $@; exit 1)
-	@grep -E '^Stream:' $(PARITY_FINAL_DIR)/stream.log
+	$(call stream_gds,$(PARITY_FINAL_DIR))
 
 # Hand-off views of both layouts
 # ----------------------------------------------------------------------------
@@ -602,27 +595,28 @@ VIEWS_DIR        = $(BUILD)/views
 PARITY_VIEWS_DIR = $(PARITY_DIR)/views
 VIEW_CORNERS    := slow typical fast
 
-.PHONY: views-closed views-eco
+.PHONY: views-closed views-eco views-grade
 
-views: views-closed views-eco
+views: views-closed views-eco views-grade
 
-# view_rules: views folder and the routed database that they describe. One
-# session a corner, so that the models keep their own delays.
+# view_rules: views folder, the routed database that they describe, and the
+# func SDC with the files that it reads. One session a corner, so that the
+# models keep their own delays.
 define view_rules
 $(1)/inputs.sha: $(2) FORCE
-	@$$(STAMP) $$@ $(2) $$(SDC_FUNC) flow/config.tcl flow/views.tcl \
+	@$$(STAMP) $$@ $(2) $(3) flow/config.tcl flow/views.tcl \
 	    -- "$$(LAYOUT_VERSION)" "$$(NUM_CORES)"
 
 $(1)/hawfinch_%.lib: $(1)/inputs.sha
-	INPUT_DB=$(2) SDC_FILE=$$(SDC_FUNC) STAGE_DIR=$(1) VIEW_CORNER=$$* \
+	INPUT_DB=$(2) SDC_FILE=$(firstword $(3)) STAGE_DIR=$(1) VIEW_CORNER=$$* \
 	    $$(RUN_LAYOUT) flow/views.tcl > $(1)/views_$$*.log 2>&1 \
 	    || (tail -20 $(1)/views_$$*.log; exit 1)
 	@python3 scripts/check_log.py $(1)/views_$$*.log $$(LAYOUT_LOG_ERRORS)
 	@grep -E '^Views:' $(1)/views_$$*.log
 endef
 
-$(eval $(call view_rules,$(VIEWS_DIR),$(ECO_DIR)/eco.odb))
-$(eval $(call view_rules,$(PARITY_VIEWS_DIR),$(PARITY_FINAL_DIR)/hawfinch.odb))
+$(eval $(call view_rules,$(VIEWS_DIR),$(ECO_DIR)/eco.odb,$(SDC_FUNC)))
+$(eval $(call view_rules,$(PARITY_VIEWS_DIR),$(PARITY_FINAL_DIR)/hawfinch.odb,$(SDC_FUNC)))
 
 $(PARITY_FINAL_DIR)/hawfinch.odb: $(PARITY_FINAL_DIR)/hawfinch.def ;
 
@@ -640,28 +634,35 @@ views-eco: $(foreach corner,$(VIEW_CORNERS),$(PARITY_VIEWS_DIR)/hawfinch_$(corne
 # ----------------------------------------------------------------------------
 
 PARITY_CONFIG := signoff/hawfinch_eco.toml
-PARITY_VERIF   = $(PARITY_DIR)/verif
-PARITY_MODELS  = $(addprefix $(PARITY_SRC)/,$(SIM_MODELS))
 CHECK_REGISTERS := u_engine.u_match.parity_error*
 
 .PHONY: parity-checks parity-paths parity-frozen signoff-closed signoff-eco signoff-eco-function
 
-# The floorplan check reads the final layout here, where the tree and repair
-# have raised the utilization, so that figure is left to the placed check.
-parity-checks: parity-eco
-	@openroad -python -exit scripts/check_floorplan.py $(PARITY_FINAL_DIR)/hawfinch.def --final \
-	    > $(PARITY_DIR)/check_floorplan.log 2>&1; status=$$?; \
-	    grep -E '^(FAIL|NOTE|check_floorplan|Traceback|Error)' $(PARITY_DIR)/check_floorplan.log; exit $$status
-	INPUT_DB=$(PARITY_FINAL_DIR)/hawfinch.odb SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(PARITY_DIR) \
-	    $(RUN_LAYOUT) scripts/clock_report.tcl > $(PARITY_DIR)/clock_report.log 2>&1 \
-	    || (grep -E '^(Error|Clock report)' $(PARITY_DIR)/clock_report.log; exit 1)
-	@grep -E '^Clock report:' $(PARITY_DIR)/clock_report.log
-	python3 scripts/scan_shift.py --netlist $(PARITY_FINAL_DIR)/hawfinch.v --bench tests/scan/scan_shift_tb.sv \
-	    --kit-models $(CELL_MODELS) --models $(PARITY_MODELS) $(SIM_ARGS) --out $(PARITY_VERIF)/scan
-	python3 scripts/xcheck.py --rtl $(addprefix $(PARITY_SRC)/,$(RTL_FILES)) --models $(PARITY_MODELS) \
-	    --bench tests/xcheck/xcheck_tb.sv $(SIM_ARGS) --out $(PARITY_VERIF)/xcheck/rtl
-	python3 scripts/xcheck.py --netlist $(PARITY_FINAL_DIR)/hawfinch.v --kit-models $(CELL_MODELS) \
-	    --models $(PARITY_MODELS) --bench tests/xcheck/xcheck_tb.sv $(SIM_ARGS) --out $(PARITY_VERIF)/xcheck/netlist
+# final_checks: target, variant folder, final folder, final database and
+# func SDC. The floorplan check reads the final layout here, where the tree
+# and repair have raised the utilization, so that figure is left to the
+# placed check.
+define final_checks
+$(1): $(3)/hawfinch.gds
+	@openroad -python -exit scripts/check_floorplan.py $(3)/hawfinch.def --final \
+	    > $(2)/check_floorplan.log 2>&1; status=$$$$?; \
+	    grep -E '^(FAIL|NOTE|check_floorplan|Traceback|Error)' $(2)/check_floorplan.log; exit $$$$status
+	INPUT_DB=$(4) SDC_FILE=$(5) STAGE_DIR=$(2) \
+	    $$(RUN_LAYOUT) scripts/clock_report.tcl > $(2)/clock_report.log 2>&1 \
+	    || (grep -E '^(Error|Clock report)' $(2)/clock_report.log; exit 1)
+	@grep -E '^Clock report:' $(2)/clock_report.log
+	python3 scripts/scan_shift.py --netlist $(3)/hawfinch.v --bench tests/scan/scan_shift_tb.sv \
+	    --kit-models $$(CELL_MODELS) --models $$(addprefix $(2)/src/,$$(SIM_MODELS)) $$(SIM_ARGS) \
+	    --out $(2)/verif/scan
+	python3 scripts/xcheck.py --rtl $$(addprefix $(2)/src/,$$(RTL_FILES)) \
+	    --models $$(addprefix $(2)/src/,$$(SIM_MODELS)) --bench tests/xcheck/xcheck_tb.sv $$(SIM_ARGS) \
+	    --out $(2)/verif/xcheck/rtl
+	python3 scripts/xcheck.py --netlist $(3)/hawfinch.v --kit-models $$(CELL_MODELS) \
+	    --models $$(addprefix $(2)/src/,$$(SIM_MODELS)) --bench tests/xcheck/xcheck_tb.sv $$(SIM_ARGS) \
+	    --out $(2)/verif/xcheck/netlist
+endef
+
+$(eval $(call final_checks,parity-checks,$(PARITY_DIR),$(PARITY_FINAL_DIR),$(PARITY_FINAL_DIR)/hawfinch.odb,$(SDC_FUNC)))
 
 # Worst paths through the window banks and into the parity check, before and
 # after the ECO, for the parity cost note
@@ -700,27 +701,96 @@ signoff-eco: parity-eco parity-frozen views-eco parity-checks parity-paths
 # The bench cannot see that the one read of each marker belongs to a search
 # cancelled at or after its issue, so this top checks it, and that the read
 # raises the parity check.
-CANCEL_DIR   = $(PARITY_DIR)/cancelled
-CANCEL_BIN   = $(CANCEL_DIR)/obj/hawfinch_cancelled_tb
-CANCEL_TEST ?= framing
-CANCEL_FILES = $(PARITY_RTL) $(PARITY_MODELS) $(addprefix $(PARITY_SRC)/,$(BENCH_FILES))
-CANCEL_RUN   = python3 -c 'import json, sys; print(next(run for run in json.load(open(sys.argv[1]))["bench"]["plusargs"] \
-               if run.split()[0] == "+test=" + sys.argv[2]))' $(PARITY_SRC)/design.json $(CANCEL_TEST)
+CANCEL_TOP = tests/cancelled/hawfinch_cancelled_tb.sv
+
+# cancel_rules: target, variant folder and clock period in ns
+define cancel_rules
+$(1): $(2)/cancelled/obj/hawfinch_cancelled_tb
+	@run="$$$$($$(call bench_run,$(2)/src/design.json,framing))" \
+	    || { echo "$(1): FAIL, no framing run in the bench"; exit 1; }; \
+	    timeout 300 $$< $$$$run +period_ns=$(3) > $(2)/cancelled/cancelled.log 2>&1; \
+	    grep -E '^(marker|cancelled reads|core flag|BENCH FAIL|CANCELLED)' $(2)/cancelled/cancelled.log; \
+	    grep -q '^BENCH PASS' $(2)/cancelled/cancelled.log && ! grep -q 'BENCH FAIL' $(2)/cancelled/cancelled.log \
+	    && grep -q '^CANCELLED PASS' $(2)/cancelled/cancelled.log \
+	    || { echo "$(1): FAIL, see $(2)/cancelled/cancelled.log"; exit 1; }
+	@echo "$(1): PASS"
+
+$(2)/cancelled/obj/hawfinch_cancelled_tb: $(addprefix $(2)/src/,$(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)) \
+        $$(CANCEL_TOP)
+	@mkdir -p $(2)/cancelled
+	$$(call sim_bench,hawfinch_cancelled_tb,$(2)/cancelled/obj) $$^ > $(2)/cancelled/build.log 2>&1 \
+	    || (tail -20 $(2)/cancelled/build.log; exit 1)
+endef
 
 .PHONY: cancel-check
 
-$(CANCEL_FILES): $(PARITY_SRC)/design.json ;
+$(eval $(call cancel_rules,cancel-check,$(PARITY_DIR),1.0))
 
-$(CANCEL_BIN): $(CANCEL_FILES) tests/cancelled/hawfinch_cancelled_tb.sv
-	@mkdir -p $(CANCEL_DIR)
-	$(call sim_bench,hawfinch_cancelled_tb,$(CANCEL_DIR)/obj) $^ > $(CANCEL_DIR)/build.log 2>&1 \
-	    || (tail -20 $(CANCEL_DIR)/build.log; exit 1)
+# ----------------------------------------------------------------------------
+# Speed grade 1.1 GHz
+# ----------------------------------------------------------------------------
 
-cancel-check: $(CANCEL_BIN)
-	@run="$$($(CANCEL_RUN))" || { echo "cancel-check: FAIL, no $(CANCEL_TEST) run in the ECO's bench"; exit 1; }; \
-	    timeout 300 $(CANCEL_BIN) $$run +period_ns=1.0 > $(CANCEL_DIR)/cancelled.log 2>&1; \
-	    grep -E '^(marker|cancelled reads|core flag|BENCH FAIL|CANCELLED)' $(CANCEL_DIR)/cancelled.log; \
-	    grep -q '^BENCH PASS' $(CANCEL_DIR)/cancelled.log && ! grep -q 'BENCH FAIL' $(CANCEL_DIR)/cancelled.log \
-	    && grep -q '^CANCELLED PASS' $(CANCEL_DIR)/cancelled.log \
-	    || { echo "cancel-check: FAIL, see $(CANCEL_DIR)/cancelled.log"; exit 1; }
-	@echo "cancel-check: PASS"
+# The released function, the RTL with the ECO's patches, takes the grade's
+# own patches and is laid out afresh at a 909 ps core clock.
+GRADE_DIR      = $(BUILD)/g1100
+GRADE_SRC      = $(GRADE_DIR)/src
+GRADE_PATCHES := $(PARITY_PATCHES) $(sort $(wildcard grade/*.patch))
+GRADE_RTL      = $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
+GRADE_SDC     := constraints/hawfinch_1100_func.sdc
+GRADE_PERIOD  := 0.909
+GRADE_CONFIG  := signoff/hawfinch_1100.toml
+GRADE_FINAL    = $(GRADE_DIR)/final
+GRADE_VIEWS    = $(GRADE_DIR)/views
+
+.PHONY: grade grade-src grade-synth grade-floorplan grade-place grade-cts grade-route grade-eco grade-final
+.PHONY: grade-gds grade-check-floorplan grade-checks grade-equivalence grade-same-cycle grade-cancel-check
+.PHONY: grade-feed-points grade-classes signoff-grade signoff-grade-early signoff-grade-function
+
+grade: grade-gds
+
+grade-src: $(GRADE_SRC)/design.json
+
+$(eval $(call source_rules,$(GRADE_DIR),$(GRADE_PATCHES),--period clk=$(GRADE_PERIOD) --sdc $(GRADE_SDC)))
+$(eval $(call synth_rules,grade-,$(GRADE_DIR),$(GRADE_RTL),$(GRADE_SDC) $(SDC_FUNC),$(GRADE_SRC)/design.json))
+$(eval $(call layout_rules,grade-,$(GRADE_DIR),$(GRADE_RTL),$(GRADE_SDC) $(SDC_FUNC)))
+$(eval $(call equivalence_rules,grade-equivalence,$(GRADE_DIR)/equivalence,$(GRADE_RTL),$(GRADE_DIR)/synth,$(GRADE_DIR)/place))
+$(eval $(call same_cycle_rules,grade-same-cycle,$(GRADE_DIR),$(GRADE_PERIOD)))
+$(eval $(call cancel_rules,grade-cancel-check,$(GRADE_DIR),$(GRADE_PERIOD)))
+$(eval $(call final_checks,grade-checks,$(GRADE_DIR),$(GRADE_FINAL),$(GRADE_DIR)/eco/eco.odb,$(GRADE_SDC)))
+$(eval $(call view_rules,$(GRADE_VIEWS),$(GRADE_DIR)/eco/eco.odb,$(GRADE_SDC) $(SDC_FUNC)))
+
+# The grade's SDC reads the released one, so the views get the two as one file
+views-grade: $(foreach corner,$(VIEW_CORNERS),$(GRADE_VIEWS)/hawfinch_$(corner).lib) grade-gds
+	cp $(GRADE_FINAL)/hawfinch.v $(GRADE_FINAL)/hawfinch.gds $(SDC_SHIFT) $(GRADE_VIEWS)/
+	python3 scripts/flatten_sdc.py $(GRADE_SDC) --out $(GRADE_VIEWS)/$(notdir $(GRADE_SDC))
+	python3 scripts/check_views.py $(GRADE_VIEWS) --def $(GRADE_FINAL)/hawfinch.def --corners $(VIEW_CORNERS)
+
+# Failing setup endpoints of a routed database by class, at the grade's
+# period. CLASSES_DB names the database: the ECO's final layout by default.
+CLASSES_DB ?= $(PARITY_FINAL_DIR)/hawfinch.odb
+CLASSES_DIR = $(GRADE_DIR)/classes/$(notdir $(patsubst %/,%,$(dir $(CLASSES_DB))))
+
+grade-classes: $(CLASSES_DB)
+	@mkdir -p $(CLASSES_DIR)
+	INPUT_DB=$(CLASSES_DB) SDC_FILE=$(GRADE_SDC) SHIFT_SDC_FILE=$(SDC_SHIFT) STAGE_DIR=$(CLASSES_DIR) \
+	    $(RUN_LAYOUT) scripts/timing_classes.tcl > $(CLASSES_DIR)/classes.log 2>&1 \
+	    || (tail -20 $(CLASSES_DIR)/classes.log; exit 1)
+	@cat $(CLASSES_DIR)/classes.txt
+	@grep -E '^Classes:' $(CLASSES_DIR)/classes.log
+
+grade-feed-points: grade-gds
+	python3 scripts/feed_points.py --def $(GRADE_FINAL)/hawfinch.def --pitch $(FEED_PITCH_UM) \
+	    --out signoff/hawfinch_1100_feeds.toml
+
+signoff-grade-function: grade-src
+	signoff run $(GRADE_CONFIG) --only lock,design -j $(NUM_CORES) --out $(BUILD)/signoff/ci-grade
+
+signoff-grade-early: grade-place grade-src
+	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/place/place.def -j $(NUM_CORES) \
+	    --out $(BUILD)/signoff/ci-grade-early
+
+# The grade's frozen table starts from the ECO's final layout, so that
+# sign-off fails on a moved pin or a changed outline.
+signoff-grade: grade-gds views-grade grade-check-floorplan grade-checks grade-feed-points parity-eco
+	$(MAKE) --no-print-directory grade-same-cycle grade-cancel-check
+	signoff run $(GRADE_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/g1100

@@ -8,7 +8,12 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk  -period 1000  [get_ports clk]
+# The core clock's period in ps. A speed grade's SDC sets core_period and
+# then reads this file, so that every other constraint stays the same.
+if {![info exists core_period]} {
+    set core_period 1000
+}
+create_clock -name clk  -period $core_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -105,19 +110,19 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 # delay only starts its path, and one clk period bounds the wire to the
 # first stage. Hold has no meaning for it.
 set_input_delay {*}$core_edge 0 [get_ports rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # presetn is asynchronous and enters through a synchronizer on pclk. It gets
 # the same bound as rst_n so that both resets arrive alike.
 set_input_delay {*}$bus_edge 0 [get_ports presetn]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # clk and pclk are asynchronous, and every crossing ends in a synchronizer or
 # a handshake. One clk period bounds the data against its qualifier.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 
 # Crossing data is sampled only after the synchronized qualifier, so hold
 # between the two clocks does not apply.

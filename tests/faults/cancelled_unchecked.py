@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 # The patched copy, from the project root
-MATCH = Path("build/parity/src/rtl/hf_match.sv")
+SOURCES = "build/parity/src"
 
 # Each check valid bit takes the expression of the valid bit beside it, so it
 # follows the kill of its stage
@@ -24,7 +24,9 @@ EDITS = {
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("stages", nargs="+", choices=sorted(EDITS), help="check valid bits to damage")
+    parser.add_argument("--src", default=SOURCES, help="the patched copy")
     args = parser.parse_args()
+    MATCH = Path(args.src) / "rtl/hf_match.sv"
 
     text = MATCH.read_text()
     for stage in args.stages:

@@ -3,16 +3,21 @@
 # drop_parity_with_framing.py : deliberate test bug, parity lost beside framing
 # ============================================================================
 
+import argparse
 import sys
 from pathlib import Path
 
-STATUS = Path("build/parity/src/rtl/hf_core_status.sv")
+SOURCES = "build/parity/src"
 
 SET = "assign error_set = {parity_error, recon_frame_error, src_frame_error};"
 DAMAGED = "assign error_set = {parity_error & ~(recon_frame_error | src_frame_error), recon_frame_error, src_frame_error};"
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--src", default=SOURCES, help="the patched copy")
+    STATUS = Path(parser.parse_args().src) / "rtl/hf_core_status.sv"
+
     text = STATUS.read_text()
     if text.count(SET) != 1:
         sys.exit(f"drop_parity_with_framing: {text.count(SET)} error set lines in {STATUS}, expected one")

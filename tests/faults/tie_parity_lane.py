@@ -3,19 +3,23 @@
 # tie_parity_lane.py : deliberate test bug, one parity lane tied low
 # ============================================================================
 
+import argparse
 import re
 import sys
 from pathlib import Path
 
-MATCH = Path("build/parity/src/rtl/hf_match.sv")
+SOURCES = "build/parity/src"
 
 CHECK = re.compile(r"^(\s*)pixel_parity_error\[i\] = compare_checked .*;\n\s*end\n", re.MULTILINE)
 
 
 def main():
-    if len(sys.argv) != 2 or not sys.argv[1].isdigit() or int(sys.argv[1]) > 7:
-        sys.exit("usage: tie_parity_lane.py LANE (0 to 7)")
-    lane = int(sys.argv[1])
+    parser = argparse.ArgumentParser()
+    parser.add_argument("lane", type=int, choices=range(8), help="lane to tie low")
+    parser.add_argument("--src", default=SOURCES, help="the patched copy")
+    args = parser.parse_args()
+    lane = args.lane
+    MATCH = Path(args.src) / "rtl/hf_match.sv"
 
     text = MATCH.read_text()
     checks = CHECK.findall(text)
