@@ -122,6 +122,10 @@ SIM_ARGS        = --simulator "$(SIM_RUN)" --netlist-options="$(SIM_NETLIST_OPT)
 # Builds a testbench binary. The options that follow are Verilator's.
 SIM_BUILD       = $(SIM) verilate
 
+# Run-time options of a bench binary that start every variable at a random
+# value drawn from the seed in {seed}
+SIM_RANDOM_START = +verilator+rand+reset+2 +verilator+seed+{seed}
+
 # sim_bench: top module and object folder of a bench binary named after its
 # top, with the files following the call
 sim_bench = $(SIM_BUILD) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(1) -Mdir $(2) -o $(1)
