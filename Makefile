@@ -247,7 +247,7 @@ CI_CHECKS      ?= lock,design,bench,coverage,mutants
 .PHONY: ci check-model signoff-function signoff-early
 
 ci: check-model guard-check parity-same-cycle cancel-check signoff-function signoff-eco-function flow equivalence \
-    check-floorplan signoff-early grade-same-cycle grade-cancel-check signoff-grade-function grade-place \
+    check-floorplan signoff-early grade-same-cycle grade-cancel-check grade-random-start signoff-grade-function grade-place \
     grade-equivalence grade-check-floorplan signoff-grade-early
 
 check-model:
@@ -744,7 +744,7 @@ GRADE_VIEWS    = $(GRADE_DIR)/views
 
 .PHONY: grade grade-src grade-synth grade-floorplan grade-place grade-cts grade-route grade-eco grade-final
 .PHONY: grade-gds grade-check-floorplan grade-checks grade-equivalence grade-same-cycle grade-cancel-check
-.PHONY: grade-feed-points grade-classes signoff-grade signoff-grade-early signoff-grade-function
+.PHONY: grade-feed-points grade-classes grade-ports signoff-grade signoff-grade-early signoff-grade-function
 
 grade: grade-gds
 
@@ -765,18 +765,50 @@ views-grade: $(foreach corner,$(VIEW_CORNERS),$(GRADE_VIEWS)/hawfinch_$(corner).
 	python3 scripts/flatten_sdc.py $(GRADE_SDC) --out $(GRADE_VIEWS)/$(notdir $(GRADE_SDC))
 	python3 scripts/check_views.py $(GRADE_VIEWS) --def $(GRADE_FINAL)/hawfinch.def --corners $(VIEW_CORNERS)
 
+# Every run of the grade's bench from random start states, at each seed, with
+# no assertion failing. The reset synchronizer can power up released, so the
+# assertions must wait for the first reset.
+RANDOM_START_DIR    = $(GRADE_DIR)/random_start
+RANDOM_START_BIN    = $(RANDOM_START_DIR)/obj/hawfinch_tb
+RANDOM_START_SEEDS ?= 1 2 3
+
+.PHONY: grade-random-start
+
+$(RANDOM_START_BIN): $(addprefix $(GRADE_SRC)/,$(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES))
+	@mkdir -p $(RANDOM_START_DIR)
+	$(call sim_bench,hawfinch_tb,$(RANDOM_START_DIR)/obj) $^ > $(RANDOM_START_DIR)/build.log 2>&1 \
+	    || (tail -20 $(RANDOM_START_DIR)/build.log; exit 1)
+
+grade-random-start: $(RANDOM_START_BIN) tests/random_start/random_start.py
+	python3 tests/random_start/random_start.py --bench $(RANDOM_START_BIN) --design $(GRADE_SRC)/design.json \
+	    --seeds $(RANDOM_START_SEEDS) --options '$(SIM_RANDOM_START)' --jobs $(NUM_CORES) \
+	    --out $(RANDOM_START_DIR)/runs > $(RANDOM_START_DIR)/random_start.log; status=$$?; \
+	    tail -2 $(RANDOM_START_DIR)/random_start.log; \
+	    if [ $$status -ne 0 ]; then grep -m 5 ' FAIL ' $(RANDOM_START_DIR)/random_start.log; \
+	    echo "grade-random-start: FAIL, see $(RANDOM_START_DIR)/random_start.log"; exit 1; fi
+	@echo "grade-random-start: PASS"
+
 # Failing setup endpoints of a routed database by class, at the grade's
 # period. CLASSES_DB names the database: the ECO's final layout by default.
 CLASSES_DB ?= $(PARITY_FINAL_DIR)/hawfinch.odb
 CLASSES_DIR = $(GRADE_DIR)/classes/$(notdir $(patsubst %/,%,$(dir $(CLASSES_DB))))
 
+CLASSES_FIRST := parity {u_engine.u_match.parity_error*} window-write {u_engine.u_window.u_window_bank_*/wd_in*}
+
 grade-classes: $(CLASSES_DB)
 	@mkdir -p $(CLASSES_DIR)
-	INPUT_DB=$(CLASSES_DB) SDC_FILE=$(GRADE_SDC) SHIFT_SDC_FILE=$(SDC_SHIFT) STAGE_DIR=$(CLASSES_DIR) \
+	INPUT_DB=$(CLASSES_DB) FIRST_CLASSES='$(CLASSES_FIRST)' SDC_FILE=$(GRADE_SDC) SHIFT_SDC_FILE=$(SDC_SHIFT) STAGE_DIR=$(CLASSES_DIR) \
 	    $(RUN_LAYOUT) scripts/timing_classes.tcl > $(CLASSES_DIR)/classes.log 2>&1 \
 	    || (tail -20 $(CLASSES_DIR)/classes.log; exit 1)
 	@cat $(CLASSES_DIR)/classes.txt
 	@grep -E '^Classes:' $(CLASSES_DIR)/classes.log
+
+# Each interface's ports reach registers, and meet setup at SS with the
+# budgets outside the block, which are those of the 1.0 GHz grade.
+grade-ports: $(GRADE_DIR)/eco/eco.odb scripts/port_registers.tcl
+	INPUT_DB=$< SDC_FILE=$(GRADE_SDC) SHIFT_SDC_FILE=$(SDC_SHIFT) STAGE_DIR=$(GRADE_DIR)/eco \
+	    $(RUN_LAYOUT) scripts/port_registers.tcl > $(GRADE_DIR)/eco/port_registers.log 2>&1; status=$$?; \
+	    grep -E '^(Interface|[a-z_]+\*? +[0-9]|Port registers)' $(GRADE_DIR)/eco/port_registers.log; exit $$status
 
 grade-feed-points: grade-gds
 	python3 scripts/feed_points.py --def $(GRADE_FINAL)/hawfinch.def --pitch $(FEED_PITCH_UM) \
@@ -792,5 +824,5 @@ signoff-grade-early: grade-place grade-src
 # The grade's frozen table starts from the ECO's final layout, so that
 # sign-off fails on a moved pin or a changed outline.
 signoff-grade: grade-gds views-grade grade-check-floorplan grade-checks grade-feed-points parity-eco
-	$(MAKE) --no-print-directory grade-same-cycle grade-cancel-check
+	$(MAKE) --no-print-directory grade-same-cycle grade-cancel-check grade-random-start grade-ports
 	signoff run $(GRADE_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/g1100
