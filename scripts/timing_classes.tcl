@@ -84,11 +84,12 @@ proc kind_of {start_pin end_pin start_port end_port} {
     } else {
         append kind [expr {$end_macro ? ">sram" : ">reg"}]
     }
-    if {$start_instance eq $end_instance} {
-        append kind " loop"
-    }
     return $kind
 }
+
+# Endpoints named in FIRST_CLASSES (label and pin pattern, in pairs) form
+# classes of their own, listed first
+set first_classes [expr {[info exists ::env(FIRST_CLASSES)] ? $::env(FIRST_CLASSES) : {}}]
 
 set paths [find_timing_paths -path_delay max -scene slow -group_path_count 100000 \
                -endpoint_path_count 1 -slack_max $slack_limit]
@@ -105,11 +106,17 @@ foreach path $paths {
     set slack [get_property $path slack]
     set kind [kind_of $start_name $end_name $start_port $end_port]
     set end_unit [unit_of $end_name $end_port]
-    if {[string match *>gate* $kind]} {
+    if {!$end_port && [string match ICG* [get_property [get_cells [lindex [split $end_name /] 0]] ref_name]]} {
         set end_unit [gated_unit [lindex [split $end_name /] 0]]
     }
     set key [list $kind [unit_of $start_name $start_port] $end_unit]
-    puts $endpoints [format "%9.1f  %-10s %s  ->  %s" $slack $kind $start_name $end_name]
+    foreach {label pattern} $first_classes {
+        if {[string match $pattern $end_name]} {
+            set key [list $label {*}[lrange $key 1 end]]
+            break
+        }
+    }
+    puts $endpoints [format "%9.1f  %-12s %s  ->  %s" $slack $kind $start_name $end_name]
     if {![dict exists $classes $key]} {
         dict set classes $key [list 0 $slack]
         dict set worst_paths $key [list $start_name $end_name $slack]
@@ -124,19 +131,42 @@ foreach path $paths {
 
 close $endpoints
 
-# Classes from the worst down
+# in_loop: the end of a path reaches its start again in one cycle
+proc in_loop {from to} {
+    set start [get_cells [lindex [split $from /] 0]]
+    set end [get_cells [lindex [split $to /] 0]]
+    if {[get_full_name $start] eq [get_full_name $end]} {
+        return 1
+    }
+    expr {[llength [find_timing_paths -path_delay max -scene slow -from $end -to $start]] > 0}
+}
+
+# Classes from the worst down, each marked where its worst path lies in a
+# one-cycle loop
 set rows {}
-dict for {key value} $classes {
+dict for {class value} $classes {
+    set key $class
+    lassign [dict get $worst_paths $class] from to
+    if {![string match port* [lindex $class 0]] && [in_loop $from $to]} {
+        lset key 0 "[lindex $class 0] loop"
+        dict set worst_paths $key [dict get $worst_paths $class]
+    }
     lappend rows [concat $key $value]
 }
 set rows [lsort -real -index 4 $rows]
+set labels [dict keys [dict create {*}$first_classes]]
+set rows [lsort -command [list apply {{labels a b} {
+    set rank_a [lsearch -exact $labels [lindex $a 0]]
+    set rank_b [lsearch -exact $labels [lindex $b 0]]
+    expr {($rank_a < 0 ? 99 : $rank_a) - ($rank_b < 0 ? 99 : $rank_b)}
+}} $labels] $rows]
 
 set table [open $out_dir/classes.txt w]
 set listing [open $out_dir/paths.txt w]
-puts $table [format "%-10s %-40s %-40s %6s %9s" kind start end count "worst ps"]
+puts $table [format "%-12s %-40s %-40s %6s %9s" kind start end count "worst ps"]
 foreach row $rows {
     lassign $row kind start_unit end_unit count worst
-    set line [format "%-10s %-40s %-40s %6d %9.1f" $kind $start_unit $end_unit $count $worst]
+    set line [format "%-12s %-40s %-40s %6d %9.1f" $kind $start_unit $end_unit $count $worst]
     puts $table $line
     puts "Class: $line"
     lassign [dict get $worst_paths [lrange $row 0 2]] from to
