@@ -76,7 +76,9 @@ $(2)/synth/hawfinch.v: $(2)/synth/inputs.sha
 	@cat $(2)/synth/summary.txt
 endef
 
-# layout_rules: the same for the stages after synthesis
+# layout_rules: the same for the stages after synthesis, a file that places
+# the pins where the floorplan would otherwise choose them, and the database
+# of the final views where a stage follows the hold repair
 define layout_rules
 $(1)floorplan: $(2)/floorplan/floorplan.odb
 $(1)place: $(2)/place/place.odb
@@ -87,11 +89,11 @@ $(1)final: $(2)/final/hawfinch.def
 $(1)gds: $(2)/final/hawfinch.gds
 
 $(2)/floorplan/inputs.sha: $(2)/synth/hawfinch.v FORCE
-	@$$(STAMP) $$@ $(2)/synth/hawfinch.v $(4) $$(FLOORPLAN_INPUTS) \
+	@$$(STAMP) $$@ $(2)/synth/hawfinch.v $(4) $$(FLOORPLAN_INPUTS) $(6) \
 	    -- "$$(LAYOUT_VERSION)" "$$(NUM_CORES)"
 
 $(2)/floorplan/floorplan.odb: $(2)/floorplan/inputs.sha
-	NETLIST=$(2)/synth/hawfinch.v SDC_FILE=$(firstword $(4)) STAGE_DIR=$(2)/floorplan \
+	NETLIST=$(2)/synth/hawfinch.v SDC_FILE=$(firstword $(4)) STAGE_DIR=$(2)/floorplan $(if $(6),PIN_FILE=$(6)) \
 	    $$(RUN_LAYOUT) flow/floorplan.tcl > $(2)/floorplan/floorplan.log 2>&1 \
 	    || (tail -20 $(2)/floorplan/floorplan.log; exit 1)
 	@python3 scripts/check_log.py $(2)/floorplan/floorplan.log $$(LAYOUT_LOG_ERRORS)
@@ -145,12 +147,12 @@ $(2)/eco/eco.odb: $(2)/eco/inputs.sha
 	@grep -E '^(Extracted:|Hold buffer |Hold repaired:)' $(2)/eco/eco.log
 
 # Final views and stream-out
-$(2)/final/inputs.sha: $(2)/eco/eco.odb FORCE
-	@$$(STAMP) $$@ $(2)/eco/eco.odb $(4) $$(SDC_SHIFT) $$(LATE_SCRIPTS) flow/finish.tcl \
+$(2)/final/inputs.sha: $(or $(7),$(2)/eco/eco.odb) FORCE
+	@$$(STAMP) $$@ $(or $(7),$(2)/eco/eco.odb) $(4) $$(SDC_SHIFT) $$(LATE_SCRIPTS) flow/finish.tcl \
 	    -- "$$(LAYOUT_VERSION)" "$$(NUM_CORES)"
 
 $(2)/final/hawfinch.def: $(2)/final/inputs.sha
-	INPUT_DB=$(2)/eco/eco.odb SDC_FILE=$(firstword $(4)) SHIFT_SDC_FILE=$$(SDC_SHIFT) \
+	INPUT_DB=$(or $(7),$(2)/eco/eco.odb) SDC_FILE=$(firstword $(4)) SHIFT_SDC_FILE=$$(SDC_SHIFT) \
 	    STAGE_DIR=$(2)/final $$(RUN_LAYOUT) flow/finish.tcl > $(2)/final/finish.log 2>&1 \
 	    || (tail -20 $(2)/final/finish.log; exit 1)
 	@python3 scripts/check_log.py $(2)/final/finish.log $$(LAYOUT_LOG_ERRORS)
@@ -741,10 +743,12 @@ GRADE_PERIOD  := 0.909
 GRADE_CONFIG  := signoff/hawfinch_1100.toml
 GRADE_FINAL    = $(GRADE_DIR)/final
 GRADE_VIEWS    = $(GRADE_DIR)/views
+GRADE_PIN_FILE := flow/pins_released.tcl
+GRADE_DB       = $(GRADE_DIR)/repair/repair.odb
 
 .PHONY: grade grade-src grade-synth grade-floorplan grade-place grade-cts grade-route grade-eco grade-final
 .PHONY: grade-gds grade-check-floorplan grade-checks grade-equivalence grade-same-cycle grade-cancel-check
-.PHONY: grade-feed-points grade-classes grade-ports signoff-grade signoff-grade-early signoff-grade-function
+.PHONY: pin-file grade-repair grade-feed-points grade-classes grade-ports signoff-grade signoff-grade-early signoff-grade-function
 
 grade: grade-gds
 
@@ -752,12 +756,32 @@ grade-src: $(GRADE_SRC)/design.json
 
 $(eval $(call source_rules,$(GRADE_DIR),$(GRADE_PATCHES),--period clk=$(GRADE_PERIOD) --sdc $(GRADE_SDC)))
 $(eval $(call synth_rules,grade-,$(GRADE_DIR),$(GRADE_RTL),$(GRADE_SDC) $(SDC_FUNC),$(GRADE_SRC)/design.json))
-$(eval $(call layout_rules,grade-,$(GRADE_DIR),$(GRADE_RTL),$(GRADE_SDC) $(SDC_FUNC)))
+$(eval $(call layout_rules,grade-,$(GRADE_DIR),$(GRADE_RTL),$(GRADE_SDC) $(SDC_FUNC),,$(GRADE_PIN_FILE),$(GRADE_DB)))
+
+# The last setup and slew misses of the routed grade, by threshold swaps in
+# place
+grade-repair: $(GRADE_DB)
+
+$(GRADE_DIR)/repair/inputs.sha: $(GRADE_DIR)/eco/eco.odb FORCE
+	@$(STAMP) $@ $< $(GRADE_SDC) $(SDC_FUNC) $(SDC_SHIFT) $(LATE_SCRIPTS) flow/parity_procs.tcl \
+	    flow/grade_repair.tcl -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
+
+$(GRADE_DB): $(GRADE_DIR)/repair/inputs.sha
+	INPUT_DB=$(GRADE_DIR)/eco/eco.odb SDC_FILE=$(GRADE_SDC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
+	    STAGE_DIR=$(GRADE_DIR)/repair $(RUN_LAYOUT) flow/grade_repair.tcl > $(GRADE_DIR)/repair/repair.log 2>&1 \
+	    || (tail -20 $(GRADE_DIR)/repair/repair.log; exit 1)
+	@python3 scripts/check_log.py $(GRADE_DIR)/repair/repair.log $(LAYOUT_LOG_ERRORS)
+	@grep -E '^(Extracted|Round [0-9]|Repaired):' $(GRADE_DIR)/repair/repair.log
+
+# The released pins, taken from the ECO's final layout. Rewrite the file only
+# if that layout's pins change, which its frozen table forbids.
+pin-file: $(PARITY_FINAL_DIR)/hawfinch.def scripts/pin_file.py
+	python3 scripts/pin_file.py $< --out $(GRADE_PIN_FILE)
 $(eval $(call equivalence_rules,grade-equivalence,$(GRADE_DIR)/equivalence,$(GRADE_RTL),$(GRADE_DIR)/synth,$(GRADE_DIR)/place))
 $(eval $(call same_cycle_rules,grade-same-cycle,$(GRADE_DIR),$(GRADE_PERIOD)))
 $(eval $(call cancel_rules,grade-cancel-check,$(GRADE_DIR),$(GRADE_PERIOD)))
-$(eval $(call final_checks,grade-checks,$(GRADE_DIR),$(GRADE_FINAL),$(GRADE_DIR)/eco/eco.odb,$(GRADE_SDC)))
-$(eval $(call view_rules,$(GRADE_VIEWS),$(GRADE_DIR)/eco/eco.odb,$(GRADE_SDC) $(SDC_FUNC)))
+$(eval $(call final_checks,grade-checks,$(GRADE_DIR),$(GRADE_FINAL),$(GRADE_DB),$(GRADE_SDC)))
+$(eval $(call view_rules,$(GRADE_VIEWS),$(GRADE_DB),$(GRADE_SDC) $(SDC_FUNC)))
 
 # The grade's SDC reads the released one, so the views get the two as one file
 views-grade: $(foreach corner,$(VIEW_CORNERS),$(GRADE_VIEWS)/hawfinch_$(corner).lib) grade-gds
@@ -805,10 +829,10 @@ grade-classes: $(CLASSES_DB)
 
 # Each interface's ports reach registers, and meet setup at SS with the
 # budgets outside the block, which are those of the 1.0 GHz grade.
-grade-ports: $(GRADE_DIR)/eco/eco.odb scripts/port_registers.tcl
-	INPUT_DB=$< SDC_FILE=$(GRADE_SDC) SHIFT_SDC_FILE=$(SDC_SHIFT) STAGE_DIR=$(GRADE_DIR)/eco \
-	    $(RUN_LAYOUT) scripts/port_registers.tcl > $(GRADE_DIR)/eco/port_registers.log 2>&1; status=$$?; \
-	    grep -E '^(Interface|[a-z_]+\*? +[0-9]|Port registers)' $(GRADE_DIR)/eco/port_registers.log; exit $$status
+grade-ports: $(GRADE_DB) scripts/port_registers.tcl
+	INPUT_DB=$< SDC_FILE=$(GRADE_SDC) SHIFT_SDC_FILE=$(SDC_SHIFT) STAGE_DIR=$(GRADE_DIR)/repair \
+	    $(RUN_LAYOUT) scripts/port_registers.tcl > $(GRADE_DIR)/repair/port_registers.log 2>&1; status=$$?; \
+	    grep -E '^(Interface|[a-z_]+\*? +[0-9]|Port registers)' $(GRADE_DIR)/repair/port_registers.log; exit $$status
 
 grade-feed-points: grade-gds
 	python3 scripts/feed_points.py --def $(GRADE_FINAL)/hawfinch.def --pitch $(FEED_PITCH_UM) \

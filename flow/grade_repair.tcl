@@ -1,0 +1,103 @@
+# ============================================================================
+# grade_repair.tcl : last setup and slew misses on the routed grade
+# ============================================================================
+
+source flow/load.tcl
+source flow/modes.tcl
+source flow/checks.tcl
+source flow/late_checks.tcl
+source flow/parity_procs.tcl
+
+set block [ord::get_db_block]
+set out_dir $::env(STAGE_DIR)
+
+proc cell_masters {} {
+    set result [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set result [$inst getName] [[$inst getMaster] getName]
+    }
+    return $result
+}
+
+# Slew and load on extracted wires, with the scan_en tree, which the case
+# analysis hides from the timer
+proc limit_misses {} {
+    release_scan_enable
+    sta::with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
+    read_constraints_after_tree
+    regexp -all {VIOLATED} $report
+}
+
+set timing [extracted_timing]
+set misses [limit_misses]
+puts "Extracted: [timing_line $timing], $misses slew or load misses"
+
+# Fill follows the implant of its neighbours, so it is placed again after
+# the swaps.
+remove_fillers
+set before [cell_masters]
+
+# ----------------------------------------------------------------------------
+# Threshold swaps
+# ----------------------------------------------------------------------------
+
+# Cells on late paths, and drivers of nets over their slew limit, take a
+# faster flavour of their master. The flavours share one footprint and pin
+# shapes, so no cell moves and no wire changes.
+for {set round 1} {$round <= 3} {incr round} {
+    if {[lindex $timing 0] >= 0 && [lindex $timing 2] >= 0 && !$misses} {
+        break
+    }
+    if {[lindex $timing 0] < $SETUP_MARGIN || [lindex $timing 2] < $SETUP_MARGIN} {
+        repair_timing -setup -sequence vt_swap -setup_margin $SETUP_MARGIN
+    }
+    if {$misses} {
+        release_scan_enable
+        repair_design -case_ports -match_cell_footprint
+    }
+    set timing [extracted_timing]
+    set misses [limit_misses]
+    puts "Round $round: [timing_line $timing], $misses slew or load misses"
+}
+
+# ----------------------------------------------------------------------------
+# Changed cells
+# ----------------------------------------------------------------------------
+
+set swapped 0
+set added 0
+dict for {name master_name} [cell_masters] {
+    if {![dict exists $before $name]} {
+        puts "Added: $name $master_name"
+        incr added
+    } elseif {[dict get $before $name] ne $master_name} {
+        set inst [$block findInst $name]
+        set old_master [[ord::get_db] findMaster [dict get $before $name]]
+        if {[$old_master getWidth] != [[$inst getMaster] getWidth]} {
+            error "$name changed its size from [dict get $before $name] to $master_name"
+        }
+        puts "Swapped: $name from [dict get $before $name] to $master_name"
+        incr swapped
+    }
+}
+if {$added} {
+    error "$added cells added on the routed design"
+}
+
+# ----------------------------------------------------------------------------
+# Checks and results
+# ----------------------------------------------------------------------------
+
+filler_placement $FILL_CELLS
+global_connect
+check_placement
+check_supply_pins
+check_macros
+check_tree_constraints
+
+write_db $out_dir/repair.odb
+lassign $timing setup tns shift_setup hold shift_hold any_hold
+puts [format "Repaired: %d cells swapped in place, %s, %d slew or load misses" $swapped [timing_line $timing] $misses]
+if {$setup < 0 || $shift_setup < 0 || $any_hold < 0 || $misses} {
+    error "negative slack or limit misses after repair"
+}
