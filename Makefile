@@ -56,21 +56,22 @@ FLOORPLAN_INPUTS := $(LAYOUT_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pi
                     flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS     := $(LAYOUT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
 LATE_SCRIPTS     := $(LAYOUT_SCRIPTS) flow/modes.tcl flow/late_checks.tcl
-CTS_INPUTS       := $(LATE_SCRIPTS) flow/cts.tcl flow/scan_order.tcl
+CTS_INPUTS       := $(LATE_SCRIPTS) flow/cts.tcl flow/clock_procs.tcl flow/scan_order.tcl
 ROUTE_INPUTS     := $(LATE_SCRIPTS) flow/route.tcl
 
 # synth_rules: target prefix, build folder, RTL files, func SDC with the
-# files that it reads, and a prerequisite. Each stage saves its result and is
-# redone only when the content of its inputs changes.
+# files that it reads, a prerequisite, and (as the eighth) a file of a speed
+# grade's settings. Each stage saves its result and is redone only when the
+# content of its inputs changes.
 define synth_rules
 $(1)synth: $(2)/synth/hawfinch.v
 
 $(2)/synth/inputs.sha: $(5) FORCE
-	@$$(STAMP) $$@ $(3) $(4) tools/synth.tcl flow/config.tcl \
+	@$$(STAMP) $$@ $(3) $(4) tools/synth.tcl flow/config.tcl $(8) \
 	    -- "$$(SYNTH_VERSION)" "$$(NUM_CORES)"
 
 $(2)/synth/hawfinch.v: $(2)/synth/inputs.sha
-	SYNTH_DIR=$(2)/synth RTL_FILES="$(3)" SDC_FILE=$(firstword $(4)) \
+	SYNTH_DIR=$(2)/synth RTL_FILES="$(3)" SDC_FILE=$(firstword $(4)) $(if $(8),FLOW_SETTINGS=$(8)) \
 	    $$(SYNTHESIZE) > $(2)/synth/synth.log 2>&1 || (tail -20 $(2)/synth/synth.log; exit 1)
 	@python3 scripts/check_log.py $(2)/synth/synth.log $$(SYNTH_LOG_ERRORS)
 	@cat $(2)/synth/summary.txt
@@ -89,22 +90,22 @@ $(1)final: $(2)/final/hawfinch.def
 $(1)gds: $(2)/final/hawfinch.gds
 
 $(2)/floorplan/inputs.sha: $(2)/synth/hawfinch.v FORCE
-	@$$(STAMP) $$@ $(2)/synth/hawfinch.v $(4) $$(FLOORPLAN_INPUTS) $(6) \
+	@$$(STAMP) $$@ $(2)/synth/hawfinch.v $(4) $$(FLOORPLAN_INPUTS) $(6) $(8) \
 	    -- "$$(LAYOUT_VERSION)" "$$(NUM_CORES)"
 
 $(2)/floorplan/floorplan.odb: $(2)/floorplan/inputs.sha
-	NETLIST=$(2)/synth/hawfinch.v SDC_FILE=$(firstword $(4)) STAGE_DIR=$(2)/floorplan $(if $(6),PIN_FILE=$(6)) \
+	NETLIST=$(2)/synth/hawfinch.v SDC_FILE=$(firstword $(4)) $(if $(8),FLOW_SETTINGS=$(8)) STAGE_DIR=$(2)/floorplan $(if $(6),PIN_FILE=$(6)) \
 	    $$(RUN_LAYOUT) flow/floorplan.tcl > $(2)/floorplan/floorplan.log 2>&1 \
 	    || (tail -20 $(2)/floorplan/floorplan.log; exit 1)
 	@python3 scripts/check_log.py $(2)/floorplan/floorplan.log $$(LAYOUT_LOG_ERRORS)
 	@grep -E '^(Floorplan|Macros|Scan):' $(2)/floorplan/floorplan.log
 
 $(2)/place/inputs.sha: $(2)/floorplan/floorplan.odb FORCE
-	@$$(STAMP) $$@ $(2)/floorplan/floorplan.odb $(4) $$(PLACE_INPUTS) \
+	@$$(STAMP) $$@ $(2)/floorplan/floorplan.odb $(4) $$(PLACE_INPUTS) $(8) \
 	    -- "$$(LAYOUT_VERSION)" "$$(NUM_CORES)"
 
 $(2)/place/place.odb: $(2)/place/inputs.sha
-	INPUT_DB=$(2)/floorplan/floorplan.odb SDC_FILE=$(firstword $(4)) STAGE_DIR=$(2)/place \
+	INPUT_DB=$(2)/floorplan/floorplan.odb SDC_FILE=$(firstword $(4)) $(if $(8),FLOW_SETTINGS=$(8)) STAGE_DIR=$(2)/place \
 	    $$(RUN_LAYOUT) flow/place.tcl > $(2)/place/place.log 2>&1 \
 	    || (tail -20 $(2)/place/place.log; exit 1)
 	@python3 scripts/check_log.py $(2)/place/place.log $$(LAYOUT_LOG_ERRORS)
@@ -113,22 +114,22 @@ $(2)/place/place.odb: $(2)/place/inputs.sha
 $(2)/place/place.v: $(2)/place/place.odb ;
 
 $(2)/cts/inputs.sha: $(2)/place/place.odb FORCE
-	@$$(STAMP) $$@ $(2)/place/place.odb $(4) $$(SDC_SHIFT) $$(CTS_INPUTS) \
+	@$$(STAMP) $$@ $(2)/place/place.odb $(4) $$(SDC_SHIFT) $$(CTS_INPUTS) $(8) \
 	    -- "$$(LAYOUT_VERSION)" "$$(NUM_CORES)"
 
 $(2)/cts/cts.odb: $(2)/cts/inputs.sha
-	INPUT_DB=$(2)/place/place.odb SDC_FILE=$(firstword $(4)) SHIFT_SDC_FILE=$$(SDC_SHIFT) \
+	INPUT_DB=$(2)/place/place.odb SDC_FILE=$(firstword $(4)) $(if $(8),FLOW_SETTINGS=$(8)) SHIFT_SDC_FILE=$$(SDC_SHIFT) \
 	    STAGE_DIR=$(2)/cts $$(RUN_LAYOUT) flow/cts.tcl > $(2)/cts/cts.log 2>&1 \
 	    || (tail -20 $(2)/cts/cts.log; exit 1)
 	@python3 scripts/check_log.py $(2)/cts/cts.log $$(LAYOUT_LOG_ERRORS)
 	@grep -E '^Clock tree:' $(2)/cts/cts.log
 
 $(2)/route/inputs.sha: $(2)/cts/cts.odb FORCE
-	@$$(STAMP) $$@ $(2)/cts/cts.odb $(4) $$(SDC_SHIFT) $$(ROUTE_INPUTS) \
+	@$$(STAMP) $$@ $(2)/cts/cts.odb $(4) $$(SDC_SHIFT) $$(ROUTE_INPUTS) $(8) \
 	    -- "$$(LAYOUT_VERSION)" "$$(NUM_CORES)"
 
 $(2)/route/route.odb: $(2)/route/inputs.sha
-	INPUT_DB=$(2)/cts/cts.odb SDC_FILE=$(firstword $(4)) SHIFT_SDC_FILE=$$(SDC_SHIFT) \
+	INPUT_DB=$(2)/cts/cts.odb SDC_FILE=$(firstword $(4)) $(if $(8),FLOW_SETTINGS=$(8)) SHIFT_SDC_FILE=$$(SDC_SHIFT) \
 	    STAGE_DIR=$(2)/route $$(RUN_LAYOUT) flow/route.tcl > $(2)/route/route.log 2>&1 \
 	    || (tail -20 $(2)/route/route.log; exit 1)
 	@python3 scripts/check_log.py $(2)/route/route.log $$(LAYOUT_LOG_ERRORS)
@@ -136,11 +137,11 @@ $(2)/route/route.odb: $(2)/route/inputs.sha
 
 # Hold repair on the routed design
 $(2)/eco/inputs.sha: $(2)/route/route.odb FORCE
-	@$$(STAMP) $$@ $(2)/route/route.odb $(4) $$(SDC_SHIFT) $$(LATE_SCRIPTS) flow/eco.tcl \
+	@$$(STAMP) $$@ $(2)/route/route.odb $(4) $$(SDC_SHIFT) $$(LATE_SCRIPTS) flow/eco.tcl $(8) \
 	    -- "$$(LAYOUT_VERSION)" "$$(NUM_CORES)"
 
 $(2)/eco/eco.odb: $(2)/eco/inputs.sha
-	INPUT_DB=$(2)/route/route.odb SDC_FILE=$(firstword $(4)) SHIFT_SDC_FILE=$$(SDC_SHIFT) \
+	INPUT_DB=$(2)/route/route.odb SDC_FILE=$(firstword $(4)) $(if $(8),FLOW_SETTINGS=$(8)) SHIFT_SDC_FILE=$$(SDC_SHIFT) \
 	    STAGE_DIR=$(2)/eco $$(RUN_LAYOUT) flow/eco.tcl > $(2)/eco/eco.log 2>&1 \
 	    || (tail -20 $(2)/eco/eco.log; exit 1)
 	@python3 scripts/check_log.py $(2)/eco/eco.log $$(LAYOUT_LOG_ERRORS)
@@ -148,11 +149,11 @@ $(2)/eco/eco.odb: $(2)/eco/inputs.sha
 
 # Final views and stream-out
 $(2)/final/inputs.sha: $(or $(7),$(2)/eco/eco.odb) FORCE
-	@$$(STAMP) $$@ $(or $(7),$(2)/eco/eco.odb) $(4) $$(SDC_SHIFT) $$(LATE_SCRIPTS) flow/finish.tcl \
+	@$$(STAMP) $$@ $(or $(7),$(2)/eco/eco.odb) $(4) $$(SDC_SHIFT) $$(LATE_SCRIPTS) flow/finish.tcl $(8) \
 	    -- "$$(LAYOUT_VERSION)" "$$(NUM_CORES)"
 
 $(2)/final/hawfinch.def: $(2)/final/inputs.sha
-	INPUT_DB=$(or $(7),$(2)/eco/eco.odb) SDC_FILE=$(firstword $(4)) SHIFT_SDC_FILE=$$(SDC_SHIFT) \
+	INPUT_DB=$(or $(7),$(2)/eco/eco.odb) SDC_FILE=$(firstword $(4)) $(if $(8),FLOW_SETTINGS=$(8)) SHIFT_SDC_FILE=$$(SDC_SHIFT) \
 	    STAGE_DIR=$(2)/final $$(RUN_LAYOUT) flow/finish.tcl > $(2)/final/finish.log 2>&1 \
 	    || (tail -20 $(2)/final/finish.log; exit 1)
 	@python3 scripts/check_log.py $(2)/final/finish.log $$(LAYOUT_LOG_ERRORS)
@@ -165,7 +166,7 @@ $(2)/final/hawfinch.gds: $(2)/final/hawfinch.def scripts/stream_gds.py flow/conf
 
 # The clock report reads the routed design with extracted wires.
 $(2)/route/clock_report.txt: $(2)/route/route.odb scripts/clock_report.tcl
-	INPUT_DB=$(2)/route/route.odb SDC_FILE=$(firstword $(4)) STAGE_DIR=$(2)/route \
+	INPUT_DB=$(2)/route/route.odb SDC_FILE=$(firstword $(4)) $(if $(8),FLOW_SETTINGS=$(8)) STAGE_DIR=$(2)/route \
 	    $$(RUN_LAYOUT) scripts/clock_report.tcl > $(2)/route/clock_report.log 2>&1 \
 	    || (grep -E '^(Error|Clock report)' $(2)/route/clock_report.log; rm -f $$@; exit 1)
 	@grep -E '^Clock report:' $(2)/route/clock_report.log
@@ -601,16 +602,16 @@ VIEW_CORNERS    := slow typical fast
 
 views: views-closed views-eco views-grade
 
-# view_rules: views folder, the routed database that they describe, and the
-# func SDC with the files that it reads. One session a corner, so that the
-# models keep their own delays.
+# view_rules: views folder, the routed database that they describe, the func
+# SDC with the files that the session reads, and its environment. One session
+# a corner, so that the models keep their own delays.
 define view_rules
 $(1)/inputs.sha: $(2) FORCE
 	@$$(STAMP) $$@ $(2) $(3) flow/config.tcl flow/views.tcl \
 	    -- "$$(LAYOUT_VERSION)" "$$(NUM_CORES)"
 
 $(1)/hawfinch_%.lib: $(1)/inputs.sha
-	INPUT_DB=$(2) SDC_FILE=$(firstword $(3)) STAGE_DIR=$(1) VIEW_CORNER=$$* \
+	INPUT_DB=$(2) SDC_FILE=$(firstword $(3)) STAGE_DIR=$(1) VIEW_CORNER=$$* $(4) \
 	    $$(RUN_LAYOUT) flow/views.tcl > $(1)/views_$$*.log 2>&1 \
 	    || (tail -20 $(1)/views_$$*.log; exit 1)
 	@python3 scripts/check_log.py $(1)/views_$$*.log $$(LAYOUT_LOG_ERRORS)
@@ -640,8 +641,8 @@ CHECK_REGISTERS := u_engine.u_match.parity_error*
 
 .PHONY: parity-checks parity-paths parity-frozen signoff-closed signoff-eco signoff-eco-function
 
-# final_checks: target, variant folder, final folder, final database and
-# func SDC. The floorplan check reads the final layout here, where the tree
+# final_checks: target, variant folder, final folder, final database, func
+# SDC and the environment of a speed grade's settings. The floorplan check reads the final layout here, where the tree
 # and repair have raised the utilization, so that figure is left to the
 # placed check.
 define final_checks
@@ -649,7 +650,7 @@ $(1): $(3)/hawfinch.gds
 	@openroad -python -exit scripts/check_floorplan.py $(3)/hawfinch.def --final \
 	    > $(2)/check_floorplan.log 2>&1; status=$$$$?; \
 	    grep -E '^(FAIL|NOTE|check_floorplan|Traceback|Error)' $(2)/check_floorplan.log; exit $$$$status
-	INPUT_DB=$(4) SDC_FILE=$(5) STAGE_DIR=$(2) \
+	INPUT_DB=$(4) SDC_FILE=$(5) STAGE_DIR=$(2) $(6) \
 	    $$(RUN_LAYOUT) scripts/clock_report.tcl > $(2)/clock_report.log 2>&1 \
 	    || (grep -E '^(Error|Clock report)' $(2)/clock_report.log; exit 1)
 	@grep -E '^Clock report:' $(2)/clock_report.log
@@ -744,6 +745,8 @@ GRADE_CONFIG  := signoff/hawfinch_1100.toml
 GRADE_FINAL    = $(GRADE_DIR)/final
 GRADE_VIEWS    = $(GRADE_DIR)/views
 GRADE_PIN_FILE := flow/pins_released.tcl
+GRADE_SETTINGS := flow/grade_1100.tcl
+GRADE_ENV      := FLOW_SETTINGS=$(GRADE_SETTINGS)
 GRADE_DB       = $(GRADE_DIR)/repair/repair.odb
 
 .PHONY: grade grade-src grade-synth grade-floorplan grade-place grade-cts grade-route grade-eco grade-final
@@ -755,8 +758,8 @@ grade: grade-gds
 grade-src: $(GRADE_SRC)/design.json
 
 $(eval $(call source_rules,$(GRADE_DIR),$(GRADE_PATCHES),--period clk=$(GRADE_PERIOD) --sdc $(GRADE_SDC)))
-$(eval $(call synth_rules,grade-,$(GRADE_DIR),$(GRADE_RTL),$(GRADE_SDC) $(SDC_FUNC),$(GRADE_SRC)/design.json))
-$(eval $(call layout_rules,grade-,$(GRADE_DIR),$(GRADE_RTL),$(GRADE_SDC) $(SDC_FUNC),,$(GRADE_PIN_FILE),$(GRADE_DB)))
+$(eval $(call synth_rules,grade-,$(GRADE_DIR),$(GRADE_RTL),$(GRADE_SDC) $(SDC_FUNC),$(GRADE_SRC)/design.json,,,$(GRADE_SETTINGS)))
+$(eval $(call layout_rules,grade-,$(GRADE_DIR),$(GRADE_RTL),$(GRADE_SDC) $(SDC_FUNC),,$(GRADE_PIN_FILE),$(GRADE_DB),$(GRADE_SETTINGS)))
 
 # The last setup and slew misses of the routed grade, by threshold swaps in
 # place
@@ -764,14 +767,14 @@ grade-repair: $(GRADE_DB)
 
 $(GRADE_DIR)/repair/inputs.sha: $(GRADE_DIR)/eco/eco.odb FORCE
 	@$(STAMP) $@ $< $(GRADE_SDC) $(SDC_FUNC) $(SDC_SHIFT) $(LATE_SCRIPTS) flow/parity_procs.tcl \
-	    flow/grade_repair.tcl -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
+	    flow/clock_procs.tcl flow/grade_repair.tcl $(GRADE_SETTINGS) -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
 
 $(GRADE_DB): $(GRADE_DIR)/repair/inputs.sha
-	INPUT_DB=$(GRADE_DIR)/eco/eco.odb SDC_FILE=$(GRADE_SDC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
+	INPUT_DB=$(GRADE_DIR)/eco/eco.odb SDC_FILE=$(GRADE_SDC) SHIFT_SDC_FILE=$(SDC_SHIFT) $(GRADE_ENV) \
 	    STAGE_DIR=$(GRADE_DIR)/repair $(RUN_LAYOUT) flow/grade_repair.tcl > $(GRADE_DIR)/repair/repair.log 2>&1 \
 	    || (tail -20 $(GRADE_DIR)/repair/repair.log; exit 1)
 	@python3 scripts/check_log.py $(GRADE_DIR)/repair/repair.log $(LAYOUT_LOG_ERRORS)
-	@grep -E '^(Extracted|Round [0-9]|Repaired):' $(GRADE_DIR)/repair/repair.log
+	@grep -E '^(Extracted|Macro clock|Clock moves [0-9]|Round [0-9]|Repaired):' $(GRADE_DIR)/repair/repair.log
 
 # The released pins, taken from the ECO's final layout. Rewrite the file only
 # if that layout's pins change, which its frozen table forbids.
@@ -780,8 +783,8 @@ pin-file: $(PARITY_FINAL_DIR)/hawfinch.def scripts/pin_file.py
 $(eval $(call equivalence_rules,grade-equivalence,$(GRADE_DIR)/equivalence,$(GRADE_RTL),$(GRADE_DIR)/synth,$(GRADE_DIR)/place))
 $(eval $(call same_cycle_rules,grade-same-cycle,$(GRADE_DIR),$(GRADE_PERIOD)))
 $(eval $(call cancel_rules,grade-cancel-check,$(GRADE_DIR),$(GRADE_PERIOD)))
-$(eval $(call final_checks,grade-checks,$(GRADE_DIR),$(GRADE_FINAL),$(GRADE_DB),$(GRADE_SDC)))
-$(eval $(call view_rules,$(GRADE_VIEWS),$(GRADE_DB),$(GRADE_SDC) $(SDC_FUNC)))
+$(eval $(call final_checks,grade-checks,$(GRADE_DIR),$(GRADE_FINAL),$(GRADE_DB),$(GRADE_SDC),$(GRADE_ENV)))
+$(eval $(call view_rules,$(GRADE_VIEWS),$(GRADE_DB),$(GRADE_SDC) $(SDC_FUNC) $(GRADE_SETTINGS),$(GRADE_ENV)))
 
 # The grade's SDC reads the released one, so the views get the two as one file
 views-grade: $(foreach corner,$(VIEW_CORNERS),$(GRADE_VIEWS)/hawfinch_$(corner).lib) grade-gds
@@ -830,7 +833,7 @@ grade-classes: $(CLASSES_DB)
 # Each interface's ports reach registers, and meet setup at SS with the
 # budgets outside the block, which are those of the 1.0 GHz grade.
 grade-ports: $(GRADE_DB) scripts/port_registers.tcl
-	INPUT_DB=$< SDC_FILE=$(GRADE_SDC) SHIFT_SDC_FILE=$(SDC_SHIFT) STAGE_DIR=$(GRADE_DIR)/repair \
+	INPUT_DB=$< SDC_FILE=$(GRADE_SDC) SHIFT_SDC_FILE=$(SDC_SHIFT) STAGE_DIR=$(GRADE_DIR)/repair $(GRADE_ENV) \
 	    $(RUN_LAYOUT) scripts/port_registers.tcl > $(GRADE_DIR)/repair/port_registers.log 2>&1; status=$$?; \
 	    grep -E '^(Interface|[a-z_]+\*? +[0-9]|Port registers)' $(GRADE_DIR)/repair/port_registers.log; exit $$status
 

@@ -199,3 +199,13 @@ foreach vt $VT_LIST {
 
 # The SRAM macros of the kit have LEF views alone.
 set GDS_ALLOW_EMPTY         {^fake(ram|regfile)_}
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# A speed grade's own settings, in the file that FLOW_SETTINGS names, come
+# last and override the ones above.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+}

@@ -6,69 +6,10 @@ source flow/load.tcl
 source flow/modes.tcl
 source flow/checks.tcl
 source flow/late_checks.tcl
+source flow/clock_procs.tcl
 
 set block [ord::get_db_block]
 set out_dir $::env(STAGE_DIR)
-
-# Register clock pins in the fan-in of a macro's data, address and enables
-proc macro_drivers {inst} {
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-        set name [[$iterm getMTerm] getName]
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && $name ni $::MACRO_CLOCK_PINS} {
-            lappend inputs [get_pins [$inst getName]/$name]
-        }
-    }
-    set drivers {}
-    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
-        if {[get_property $pin is_register_clock] && [get_property $pin arrival_max_rise] > -1e6} {
-            lappend drivers $pin
-        }
-    }
-    return $drivers
-}
-
-# Clock port at the root of a tree net
-proc clock_port {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set input "NULL"
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set input [[$iterm getInst] findITerm A]
-            }
-        }
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-            return ""
-        }
-        set net [$input getNet]
-    }
-    return ""
-}
-
-# Tree net one buffer up, or nothing above the root and clock gates
-proc tree_parent {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set input [[$iterm getInst] findITerm A]
-            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-                return [$input getNet]
-            }
-        }
-    }
-    return ""
-}
-
-# Mean late (SS) or early (FF) clock arrival over pins
-proc mean_arrival {pins property} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property $pin $property]}]
-    }
-    expr {$total / [llength $pins]}
-}
 
 # ----------------------------------------------------------------------------
 # Net names

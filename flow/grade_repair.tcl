@@ -7,6 +7,7 @@ source flow/modes.tcl
 source flow/checks.tcl
 source flow/late_checks.tcl
 source flow/parity_procs.tcl
+source flow/clock_procs.tcl
 
 set block [ord::get_db_block]
 set out_dir $::env(STAGE_DIR)
@@ -36,6 +37,76 @@ puts "Extracted: [timing_line $timing], $misses slew or load misses"
 # the swaps.
 remove_fillers
 set before [cell_masters]
+
+# ----------------------------------------------------------------------------
+# SRAM clock lead
+# ----------------------------------------------------------------------------
+
+# The tree stage picks each SRAM clock buffer's net on placement estimates.
+# Extracted, one window bank led its registers by 8 ps where the tree stage
+# read 28, so a buffer under a quarter of MACRO_CLOCK_LEAD, measured as the
+# clock report does, moves one tree net up.
+proc sram_leads {} {
+    set leads {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set drivers [macro_drivers $inst]
+        foreach pin_name $::MACRO_CLOCK_PINS {
+            set iterm [$inst findITerm $pin_name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set own [arrival [get_pins [$inst getName]/$pin_name] slow]
+            set lead [expr {[mean [lmap pin $drivers { arrival $pin slow }]] - $own}]
+            lappend leads [list [$iterm getNet] $lead]
+        }
+    }
+    return $leads
+}
+
+set moved_buffers 0
+for {set level 1} {$level < $MACRO_CLOCK_LEVELS} {incr level} {
+    set late {}
+    foreach entry [sram_leads] {
+        lassign $entry net lead
+        if {$lead < $MACRO_CLOCK_LEAD / 4.0} {
+            lappend late $entry
+        }
+    }
+    if {![llength $late]} {
+        break
+    }
+    global_route -start_incremental
+    set touched {}
+    foreach entry $late {
+        lassign $entry net lead
+        set buffer ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        set input [$buffer findITerm A]
+        set parent [tree_parent [$input getNet]]
+        if {$parent eq ""} {
+            error "[$buffer getName] has no tree net above its own"
+        }
+        lappend touched [$input getNet] $parent
+        $input disconnect
+        $input connect $parent
+        puts [format "Macro clock: %s from a lead of %.1f ps at SS to %s" [$buffer getName] $lead [$parent getName]]
+        incr moved_buffers
+    }
+    destroy_wires [lsort -unique $touched]
+    if {[route_changed_nets $out_dir/drc.rpt]} {
+        error "router violations after the SRAM clock moves"
+    }
+    set timing [extracted_timing]
+    set misses [limit_misses]
+    puts "Clock moves $level: [timing_line $timing], $misses slew or load misses"
+}
 
 # ----------------------------------------------------------------------------
 # Threshold swaps
@@ -97,7 +168,8 @@ check_tree_constraints
 
 write_db $out_dir/repair.odb
 lassign $timing setup tns shift_setup hold shift_hold any_hold
-puts [format "Repaired: %d cells swapped in place, %s, %d slew or load misses" $swapped [timing_line $timing] $misses]
+puts [format "Repaired: %d SRAM clock buffers moved up the tree, %d cells swapped in place, %s, %d slew or load misses" \
+          $moved_buffers $swapped [timing_line $timing] $misses]
 if {$setup < 0 || $shift_setup < 0 || $any_hold < 0 || $misses} {
     error "negative slack or limit misses after repair"
 }

@@ -39,18 +39,7 @@ if {$routed} {
     estimate_parasitics -placement
 }
 
-# Clock arrival midway between early and late, so that the derates cancel
-proc arrival {pin corner} {
-    sta::with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        return [expr {($early + $late) / 2}]
-    }
-    return ""
-}
-
-proc mean {values} {
-    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
+source flow/clock_procs.tcl
 
 set faults {}
 set lines {}
