@@ -39,9 +39,11 @@ foreach bterm [$block getBTerms] {
 }
 
 set faults {}
-set lines [list [format "%-10s %6s %10s %12s %12s" Interface Ports Registers "Farthest um" "Slack ps"]]
+set lines [list [format "%-10s %6s %10s %12s %12s  %s" Interface Ports Registers "Farthest um" "Slack ps" \
+                     "Farthest pair"]]
 dict for {interface bterms} $groups {
     set farthest 0.0
+    set farthest_pair ""
     set registers 0
     set ports {}
     foreach bterm $bterms {
@@ -63,6 +65,7 @@ dict for {interface bterms} $groups {
             incr registers
             if {$distance > $farthest} {
                 set farthest $distance
+                set farthest_pair "[$bterm getName] [$inst getName]"
             }
         }
     }
@@ -90,7 +93,8 @@ dict for {interface bterms} $groups {
             lappend faults "$interface: setup slack $slack_text ps"
         }
     }
-    lappend lines [format "%-10s %6d %10d %12.1f %12s" $interface [llength $bterms] $registers $farthest $slack_text]
+    lappend lines [format "%-10s %6d %10d %12.1f %12s  %s" $interface [llength $bterms] $registers $farthest \
+                       $slack_text $farthest_pair]
 }
 
 set report [open $::env(STAGE_DIR)/port_registers.txt w]
