@@ -39,7 +39,7 @@ EQ_LIBS      = $(subst $(space),$(comma)$(space),$(foreach lib,$(KIT_LIBS),'$(li
 LAYOUT_SCRIPTS := flow/config.tcl flow/load.tcl flow/checks.tcl
 STAMP = python3 scripts/stamp.py
 
-.PHONY: flow synth floorplan place picture picture-final check-floorplan ir-drop equivalence FORCE
+.PHONY: flow synth floorplan place picture picture-final picture-grade check-floorplan ir-drop equivalence FORCE
 .PHONY: layout cts route eco final gds clock-report views
 .DELETE_ON_ERROR:
 FORCE:
@@ -212,6 +212,14 @@ $(PICTURE_DIR)/final.png: $(BUILD)/parity/final/hawfinch.def scripts/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 	    PICTURE_RESOLUTION=0.25 openroad -exit scripts/picture.tcl > $(PICTURE_DIR)/final.log 2>&1
+
+# The same picture of the 1.1 GHz grade's final layout
+picture-grade: $(PICTURE_DIR)/grade.png
+
+$(PICTURE_DIR)/grade.png: $(BUILD)/g1100/final/hawfinch.def scripts/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
+	    PICTURE_RESOLUTION=0.25 openroad -exit scripts/picture.tcl > $(PICTURE_DIR)/grade.log 2>&1
 
 IR_DIR = $(BUILD)/ir
 

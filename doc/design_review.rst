@@ -10,8 +10,9 @@ Hawfinch-SME plan review
 ===========
 
 The plan was read against the customer's requirements by working concrete
-cases through it, and the change to three job slots and the window parity
-ECO (rows R32 to R37) were reviewed the same way. Each finding below was shown with a failing case and led to a change of
+cases through it, and the change to three job slots, the window parity
+ECO (rows R32 to R37) and the plan of the 1.1 GHz grade (rows R38 to R41)
+were reviewed the same way. Each finding below was shown with a failing case and led to a change of
 the plan or the specification. The table gives the case, its
 severity, the fix, and the test or run that covers it. Run names are those of
 the testbench (``test=NAME``) and of the records in runs/.
@@ -367,6 +368,55 @@ the testbench (``test=NAME``) and of the records in runs/.
        ``parity-same-cycle`` (both set inputs rise in cycle 13,968, and
        vectors a beat later fail it), and a sign-off fault that drops the
        parity error beside a framing error.
+   * - R38
+     - The grade's SRAM-to-SRAM budget was stated as 611 ps, without the
+       10% derate of the macros' typical-only views. It is 584 ps, so the
+       chain walk, at +64 ps at 1.0 GHz, fails by about 27 ps. Clock skew
+       cannot help it, because a chain bank can feed its own address, and a
+       second cycle for each link costs more than the 140 cycles per CTU
+       left under the budget.
+     - high
+     - The budget is restated as 584 ps (section 16.1), and the chain walk
+       stays in one cycle like the compare loop, closed by the layout.
+     - Run 22, the released layout at 909 ps (chain walk -31.0 ps). In
+       the grade the chain walk reads +86.9 ps at SS on the layout's own
+       extraction (run 25), and its sign-off's setup check at SS passes
+       (runs 28 and 29).
+   * - R39
+     - The grade's class list came from the closed layout, but the grade
+       carries the parity, whose check and window write paths (+13 and
+       +21 ps at 1.0 GHz) fail first at 909 ps, and whose SLVT swaps are
+       already spent.
+     - high
+     - The ECO's routed layout is the reference, and the parity check may
+       take a pipeline stage, since it lies outside the compare loop.
+     - Run 22, the class table with the parity check (-77.7 ps) and the
+       window write data (-69.9 ps) first.
+   * - R40
+     - The grade has a design description of its own, which the lock does
+       not pin, so its runs could drop the lane or cancelled-read markers
+       while both parity goals still read 0, and a netlist with a parity
+       lane tied low would sign off.
+     - high
+     - The grade runs the same twelve runs and carries the eleven faults of
+       the ECO's sign-off, each planted in the grade's copy and failing the
+       same run.
+     - The faults check of the grade's sign-off, eleven of eleven caught
+       (runs 23, 28 and 29).
+   * - R41
+     - A schedule change in the grade, such as a register added after the
+       hash unit, moves the cycle-exact same-cycle and cancelled-read
+       cases, whose locked vectors then miss.
+     - medium
+     - The markers of a moved case are drawn again by the locked generator
+       into new files, and the grade's run reads them. The own checks of
+       both cases run on the grade.
+     - ``make grade-same-cycle`` and ``make grade-cancel-check`` at 909 ps,
+       and the faults of both cases in the grade's sign-off. The grade's
+       schedule is unchanged, so the locked vectors serve. The flags meet
+       in clock cycle 13,980 and the reads are issued in cycles 60,520 and
+       66,896, 12 cycles later than at 1.0 GHz, because the APB writes
+       ahead of the CTUs take more core cycles.
 
 2. Parity ECO cases without a fault
 ===================================

@@ -823,3 +823,140 @@ unless each is read exactly once, by a read whose search is cancelled, and
 that read is checked. The ECO's sign-off plants faults in the patched RTL
 that tie each check lane low, drop a parity error beside a framing error and
 make either check valid bit follow the cancel, and each fails its run.
+
+16. Speed grade 1.1 GHz
+=======================
+
+The block has a second speed grade for the chip's faster bin. It is the
+released function, the closed design with the window parity of section 15,
+closed at a 1.1 GHz core clock (909 ps), and it is a drop-in for the 1.0 GHz
+grade. The outline, every pin, the sensor keep-out, the twenty macros and
+their places, the APB and scan clocks, the modes, the uncertainties, the
+corners and the 5% on-chip variation are those of the released layout. The
+delays outside the block are the chip's wires and logic, which do not speed
+up with the core, so the port budgets stay in ps and the block's share of
+each port path falls by 91 ps. The cycle budget stays at 7,800 cycles per CTU
+at a chain depth of 8, so the engine's rate rises with the clock. The macro
+power for the drop scales with the clock to 3.3 mW for each 256x128 bank and
+1.65 mW for each 128x64 bank.
+
+16.1 Budget at 909 ps
+---------------------
+
+The SRAM views are typical only and carry a 10% derate, so the macro's read
+of 218 ps and its setup of 50 ps count as 240 and 55 ps. The table below
+gives what each path class keeps for logic and wire before on-chip
+variation, with 30 ps of setup uncertainty.
+
+=======================  ==========  ==========  ===========================
+Path                     1.0 GHz     1.1 GHz     Block's part
+=======================  ==========  ==========  ===========================
+SRAM to SRAM             675 ps      584 ps      period - 240 - 55 - 30
+SRAM to register         730 ps      639 ps      period - 240 - 30
+``src_*`` input          520 ps      429 ps      period - 450 - 30
+``recon_*`` input        620 ps      529 ps      period - 350 - 30
+``ec_*`` input, output   570 ps      479 ps      period - 400 - 30
+=======================  ==========  ==========  ===========================
+
+The compare loop stays in one cycle, as the requirements ask. The chain walk
+(a chain bank's read data to a chain bank's address) stays in one cycle too,
+because a second cycle for each link costs far more than the 140 cycles per
+CTU that the workload leaves under the budget. A bank can feed its own
+address, so clock skew cannot help that path. The parity check lies outside
+the compare loop and may take a pipeline stage if the layout cannot close it,
+since a flag a cycle later costs nothing.
+
+16.2 Failing classes of the released layout
+-------------------------------------------
+
+The ECO's final layout, timed at 909 ps with extracted wires (``make
+grade-classes``, run 22), fails setup at 1,002 endpoints in 35 classes. A
+class is the unit of the path's start and end and its kind. The table below
+gives the parity check and the window write data first, then the other
+classes from the worst down, to 15 ps.
+
+============  =====================  ===========================  =====  ======
+Kind          Start                  End                          Count  Worst
+============  =====================  ===========================  =====  ======
+parity check  match unit             parity flag register         1      -77.7
+window write  engine                 window banks (data)          426    -69.9
+window write  lookahead              window banks (data)          130    -61.2
+window write  match unit             window banks (data)          60     -48.4
+register      match unit (rotator)   compare window               83     -78.0
+port          ``src_*``              source ingress (parity)      4      -67.2
+register      engine                 source banks (address)       34     -66.5
+register      lookahead              window banks (address)       8      -63.1
+register      engine                 window banks (address)       57     -60.9
+register      reconstruction         window parity buffer         4      -60.4
+register      engine                 match unit                   38     -52.6
+register      lookahead              beat hold                    3      -48.6
+clock gate    lookahead              lookahead gate               2      -45.5
+register      match unit             fold units                   20     -44.8
+SRAM to SRAM  chain banks            chain banks (chain walk)     18     -31.0
+register      schedule               schedule                     43     -30.2
+register      fold units             schedule                     14     -29.6
+register      lookahead              window                       5      -25.8
+register      fold units             engine                       3      -21.4
+clock gate    chain banks            walker gate                  4      -19.4
+SRAM          chain banks            chain table                  3      -18.7
+register      chain table            chain banks (address)        11     -18.7
+port          ``src_*``              ingress clock gate           2      -17.7
+register      schedule               match unit                   6      -17.7
+clock gate    schedule               schedule gate                6      -17.6
+register      hash unit              head banks (read enable)     2      -15.6
+============  =====================  ===========================  =====  ======
+
+No class is a one-cycle loop through one register. These are the paths
+that the 1.0 GHz layout built to about 1 ns: synthesis targeted that period,
+and repair stopped once a path met it.
+
+16.3 Closure
+------------
+
+The grade's RTL is the released RTL with the ECO's patches and one patch of
+its own, which arms the RTL assertions only after each unit has seen its
+synchronized reset (section 16.4). Synthesis of that RTL with its
+constraints at 909 ps gives the same netlist as without the patch, 34,556
+cells. The grade is laid out afresh from that netlist by the scripts of the
+closed design, with the same floorplan, macro places, power grid, scan
+chains, clock trees and repair. Three things differ, each set by a run of
+the run table.
+
+* Pins. The pin placer chooses positions from the netlist, so a new netlist
+  moved pins by up to 2 um along their edges, and the sign-off's frozen
+  check failed on pin shapes and order (run 23). The grade's floorplan
+  places every pin from a file written from the ECO's final layout.
+* SRAM clock lead. On the released pins, the tree stage hung two window
+  banks on a net 21 ps ahead of their drivers, which read 2 and 4 ps once
+  extracted after repair, under the clock report's floor of a quarter of
+  the 40 ps target. The grade's settings raise the target to 50 ps, and a
+  repair stage after the hold fix moves an SRAM clock buffer one tree net up
+  where its extracted lead is still under a quarter of the target. One
+  buffer moved, from 8.2 ps.
+* Last misses. The same repair stage swaps the cells of late paths, and
+  the drivers of nets over their slew limit, to a faster threshold flavour
+  in place. The flavours share their footprint, so no cell moves and no
+  wire changes. Ten cells were swapped.
+
+Fresh synthesis at 909 ps closed every class of section 16.2, so no macro
+moved, no placement was guided by hand and the RTL schedule is unchanged.
+The compare loop, the chain walk and the parity check each keep one cycle.
+On the layout's own extraction at SS the chain walk has +86.9 ps and the
+parity check +135.6 ps, and the worst path ends at a window bank's address.
+Repair chose SLVT cells on the paths that it had to speed up, which brings
+the share to 14.4% of cells (6.3% in the released ECO layout). The layout's
+own extraction after the repair stage reads +6.1 ps of setup at SS and
++7.6 ps of hold. Sign-off's figures are in the run table.
+
+16.4 Assertions from a random start
+-----------------------------------
+
+The released RTL enables its assertions by the synchronized core reset. The
+synchronizer can power up released, so from a random start state they fail
+in the first cycle, before the reset reaches them. In the grade's RTL each
+unit keeps a simulation-only flag that is set while its reset is asserted,
+and every assertion is checked only once the flag is set. The flag and the
+assertions stand in code that synthesis does not read. ``make
+grade-random-start`` runs the twelve runs of the testbench from random start
+states at seeds 1 to 3, and fails on any assertion message. On the released
+RTL it fails 24 of the 36 runs at the first clock edge.

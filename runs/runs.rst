@@ -227,3 +227,44 @@ named in the last column give the cause and the fix.
      - 0
      - 7,851
      - Release 1.0.1: testbench gaps closed
+   * - 22
+     - the ECO's final layout (run 21) timed at 909 ps by class, 1,002
+       failing endpoints in 35 classes
+     - -77.7
+     - -
+     - -
+     - 0
+     - 0
+     - 7,851
+     - Speed grade 1.1 GHz: closure runs
+   * - 23
+     - 1.1 GHz grade, fresh synthesis at 909 ps, pins placed anew, whole
+       sign-off SIGNOFF FAIL on the frozen pins alone (29 passed)
+     - +13.4
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 7,844
+     - Speed grade 1.1 GHz: closure runs
+   * - 24
+     - 1.1 GHz grade on the released pins, final stage (flow), 9 slew
+       misses and two SRAM clock leads under the clock report's floor
+     - -6.2 (flow)
+     - -13.7
+     - +8.1
+     - 0
+     - 0
+     - -
+     - Speed grade 1.1 GHz: closure runs
+   * - 25
+     - 1.1 GHz grade with a 50 ps SRAM clock lead target and the repair
+       stage (one SRAM clock buffer moved, ten cells swapped), final stage
+       (flow), clock report clean
+     - +6.1 (flow)
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - -
+     - Speed grade 1.1 GHz: closure runs
