@@ -759,7 +759,7 @@ GRADE_DB       = $(GRADE_DIR)/repair/repair.odb
 
 .PHONY: grade grade-src grade-synth grade-floorplan grade-place grade-cts grade-route grade-eco grade-final
 .PHONY: grade-gds grade-check-floorplan grade-checks grade-equivalence grade-same-cycle grade-cancel-check
-.PHONY: pin-file grade-repair grade-feed-points grade-classes grade-ports signoff-grade signoff-grade-early signoff-grade-function
+.PHONY: pin-file grade-repair grade-hold-classes grade-feed-points grade-classes grade-ports signoff-grade signoff-grade-early signoff-grade-function
 
 grade: grade-gds
 
@@ -844,6 +844,12 @@ grade-ports: $(GRADE_DB) scripts/port_registers.tcl
 	INPUT_DB=$< SDC_FILE=$(GRADE_SDC) SHIFT_SDC_FILE=$(SDC_SHIFT) STAGE_DIR=$(GRADE_DIR)/repair $(GRADE_ENV) \
 	    $(RUN_LAYOUT) scripts/port_registers.tcl > $(GRADE_DIR)/repair/port_registers.log 2>&1; status=$$?; \
 	    grep -E '^(Interface|[a-z_]+\*? +[0-9]|Port registers)' $(GRADE_DIR)/repair/port_registers.log; exit $$status
+
+# Hold buffers by class on the grade's sign-off parasitics
+grade-hold-classes:
+	$(MAKE) --no-print-directory hold-classes HOLD_DB=$(GRADE_DB) HOLD_PARASITICS=$(BUILD)/signoff/g1100/parasitics \
+	    HOLD_LOGS="$(GRADE_DIR)/cts/cts.log $(GRADE_DIR)/route/route.log $(GRADE_DIR)/eco/eco.log" \
+	    SDC_FUNC=$(GRADE_SDC) HOLD_DIR=$(GRADE_DIR)/hold
 
 grade-feed-points: grade-gds
 	python3 scripts/feed_points.py --def $(GRADE_FINAL)/hawfinch.def --pitch $(FEED_PITCH_UM) \

@@ -135,11 +135,37 @@ SRAM clock lead, SS     13 to 27 ps          21.9 to 62.5 ps
 
 Repair buffers grew by 131 and the SLVT share by 8 points, because repair
 had 91 ps less on every path and reached the slack it needed by upsizing,
-buffering and faster cells. Hold buffers fell by 438 and the clock tree grew
-by 402 buffers. The hold buffers by class are given in section 6 from the
-sign-off's parasitics. The tree builder made 2,909 buffers for ``clk`` at
-the tree stage against 2,419 in the released layout, and the cause of that
-growth was not traced. Port buffers are one for each port and stay the same.
+buffering and faster cells. The clock tree grew by 402 buffers. The tree
+builder made 2,909 buffers for ``clk`` at the tree stage against 2,419 in
+the released layout, and the cause of that growth was not traced. Port
+buffers are one for each port and stay the same.
+
+Hold buffers fell by 436 against the closed design's 1,740. ``make
+grade-hold-classes`` sorts each buffer by the endpoint that it serves, on the
+sign-off's extracted parasitics, and gives the table below for the closed
+design (run 26) and the grade (run 28).
+
+=========================================  ===========  ===========
+Class                                      Closed       Grade
+=========================================  ===========  ===========
+Scan links in shift mode                   280          416
+Functional ``clk`` to ``clk``              22           94
+Register paths timed in shift mode only    126          76
+SRAM inputs                                712          116
+Other (ports and clock-gate enables)       600          602
+Total                                      1,740        1,304
+=========================================  ===========  ===========
+
+The SRAM inputs took 596 fewer buffers. Their hold checks gain the SRAM
+clock lead, which the grade's target of 50 ps raised to between 21.9 and
+62.5 ps at SS. The scan links took 136 more, since the grade's register
+tree spreads 49.9 ps at SS against 31.6 ps, and a scan link has little
+delay of its own against skew between leaves. The functional class grew by
+72 buffers, and the cause was not traced. Ports and clock-gate enables
+stayed the same. The count script first stopped on four
+grade buffers on a branch off every endpoint's worst path (into window
+bank 2's address), and now gives such a buffer the worst path through
+itself.
 
 4. Port paths
 =============

@@ -204,6 +204,32 @@ foreach scene $scenes {
     }
     puts "Paths: $count endpoints behind hold buffers in $scene"
 }
+
+# A buffer on a branch that no endpoint's worst path passes gets the worst
+# path through itself.
+set seen [dict create]
+dict for {name list} $records {
+    foreach record $list {
+        foreach buffer [dict get $record buffers] {
+            dict set seen $buffer 1
+        }
+    }
+}
+set branch_count 0
+foreach name $buffers {
+    if {[dict exists $seen $name]} {
+        continue
+    }
+    foreach scene $scenes {
+        set_mode [lindex [split $scene _] 0]
+        foreach end [find_timing_paths -path_delay min -scenes $scene -through [get_pins $name/Y] \
+                         -group_path_count 1 -endpoint_path_count 1] {
+            dict lappend records [get_full_name [get_property $end endpoint]] [path_record $end $scene]
+        }
+    }
+    incr branch_count
+}
+puts "Paths: $branch_count hold buffers on branches off the worst paths"
 set_mode func
 
 # ----------------------------------------------------------------------------
