@@ -462,7 +462,9 @@ p + 1 runs to full depth before the search at p ends and the lazy step takes
 its quarter-depth result. The six survivors below were each traced on a
 hand-made copy through all twelve runs, with every output compared in every
 cycle, and no port differed except for mutant 23 in cycle counts. The reasons
-rest on that and on the RTL, not on a proof.
+rest on that and on the RTL, not on a proof. The 1.1 GHz grade's sign-off
+draws from the grade's copy of the RTL, whose own patch changes only code
+that the draw leaves out, and the same six survive there (runs 28 and 29).
 
 .. list-table::
    :header-rows: 1

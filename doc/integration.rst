@@ -201,16 +201,48 @@ place of every closed cell are unchanged, which the ECO's sign-off checks.
 existing error interrupt (interface specification, section 3). The timing,
 area and power that parity cost are given in the parity cost note.
 
-11. Rebuilding
+11. Speed grade 1.1 GHz
+=======================
+
+The 1.1 GHz grade is the function of the ECO layout, laid out afresh for a
+909 ps core clock, and is a drop-in for the 1.0 GHz grade. Its abstract has
+the same outline and every pin on the same layer, shape and position, which
+the grade's sign-off holds against the ECO layout. The sensor keep-out, the
+power grid and the macro places come from the same scripts and settings. The differences for the chip
+are given in the table below.
+
+=============================  ======================  ======================
+Item                           1.0 GHz grade           1.1 GHz grade
+=============================  ======================  ======================
+``clk`` period                 1,000 ps                909 ps
+Port budgets outside block     450, 350, 400 ps        the same
+``pclk``, scan shift clock     10 ns                   the same
+Functional constraints         ``hawfinch_func.sdc``   ``hawfinch_1100_func.sdc``
+Views                          ``build/parity/views``  ``build/g1100/views``
+Macro power in the drop        3.0 and 1.5 mW          3.3 and 1.65 mW
+Power at SS on the workload    133.1 mW                146.3 mW
+Static drop at SS              2.07%                   2.28%
+``clk`` insertion at SS        310 ps                  324 ps
+=============================  ======================  ======================
+
+The grade's functional SDC sets the period and reads the 1.0 GHz grade's
+SDC, so both keep the same budgets and exceptions. In its views folder the
+two are written out as one file. The timing models differ from the 1.0 GHz
+grade's, since every cell and wire inside the core changed, and the chip
+must time the grade with its own views. The register file, the interrupt,
+the scan chains (16 chains of 648 or 649 flops) and the test mode behave as
+in the 1.0 GHz grade.
+
+12. Rebuilding
 ==============
 
-``make signoff`` rebuilds both layouts from a clean checkout with the
-installed tools and runs the sign-off and the project's own checks on both,
-the closed design first and the ECO on its database. ``make views`` then
-writes the views. The tools and their versions are listed in the README of
-the tools folder.
+``make signoff`` rebuilds the three layouts from a clean checkout with the
+installed tools and runs the sign-off and the project's own checks on each,
+the closed design first, the ECO on its database, then the 1.1 GHz grade.
+``make views`` then writes the views of all three. The tools and their
+versions are listed in the README of the tools folder.
 
-12. Open items
+13. Open items
 ==============
 
 Nothing is open for integration. The figures that rest on the macros'

@@ -268,3 +268,35 @@ named in the last column give the cause and the fix.
      - 0
      - -
      - Speed grade 1.1 GHz: closure runs
+   * - 26
+     - whole sign-off of the closed design from a clean checkout of
+       634baa4 (``make signoff``), DEF and GDS records equal to release
+       1.0's, SIGNOFF PASS
+     - +44.2
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 7,752
+     - Release 1.1: the 1.1 GHz speed grade
+   * - 27
+     - whole sign-off of the ECO layout from the same checkout, layout
+       equal to release 1.0's, SIGNOFF PASS
+     - +30.1
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 7,851
+     - Release 1.1: the 1.1 GHz speed grade
+   * - 28
+     - whole sign-off of the 1.1 GHz grade from the same checkout, the
+       layout of run 25, SIGNOFF PASS
+     - +14.0
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 7,756
+     - Release 1.1: the 1.1 GHz speed grade; Speed grade 1.1 GHz: closure
+       runs

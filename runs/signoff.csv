@@ -13,6 +13,22 @@ hawfinch,setup_slack_ns,0.044173
 hawfinch,synth_cells,34166
 hawfinch,timed_endpoints,49482
 hawfinch,wire_length_um,660262
+hawfinch_1100,bench_ctu_cycles,7660
+hawfinch_1100,bench_parity_false,0
+hawfinch_1100,bench_parity_missed,0
+hawfinch_1100,cell_area_um2,7756.02
+hawfinch_1100,core_area_um2,57844.5
+hawfinch_1100,die_area_um2,62167.2
+hawfinch_1100,excepted_endpoints,320
+hawfinch_1100,exceptions,13
+hawfinch_1100,hold_slack_ns,0.006325
+hawfinch_1100,max_delays_ns,1.909
+hawfinch_1100,period_ns,0.909
+hawfinch_1100,power_mw,146.327
+hawfinch_1100,setup_slack_ns,0.014024
+hawfinch_1100,synth_cells,34556
+hawfinch_1100,timed_endpoints,49724
+hawfinch_1100,wire_length_um,658915
 hawfinch_eco,bench_ctu_cycles,7660
 hawfinch_eco,bench_parity_false,0
 hawfinch_eco,bench_parity_missed,0

@@ -5,57 +5,66 @@ the four engines of a cloud-desktop encoder chip. It codes each 64x64 CTU of
 8-bit RGB pixels as strings copied from earlier pixels, palette indices and
 unmatched pixels, and sends the packed syntax to the entropy coder. It is
 built flat in ASAP7 at a 1.0 GHz core clock around 20 SRAM macros, with an
-APB register file on its own clock.
+APB register file on its own clock, and in a second speed grade at 1.1 GHz
+on the same outline and pins.
 
 ![Final layout of the parity ECO (run 17 of release 1.0, the same layout as run 21) without wiring: the twenty macros (head banks at the west edge, then the window, source and chain banks), the sensor keep-out left of centre and the placed cells in grey. The pins lie on the west, east and south edges and are too thin to show at this scale.](doc/layout.png)
 
+![Final layout of the 1.1 GHz grade (run 25, the same layout as runs 28 and 29) without wiring, drawn the same way: the same macro places and outline, with the cells placed afresh for the 909 ps clock.](doc/layout_1100.png)
+
 ## Targets and results
 
-Release 1.0.1 is commit e3d085e. Against release 1.0 (commit 12dba98) it
-changes only the testbench, its vectors, the project's own checks and the
-documents: the RTL, the ECO's RTL patch, the constraints and the layout
-scripts are those of release 1.0, and both layouts, rebuilt from a clean
-checkout of e3d085e, are the same as release 1.0's in every DEF byte and in
-every GDS record but the stream dates (`make layout-digest`). Later commits
-change only documents. The closed design is the RTL of commit 0465fc3 laid
-out with the scan chains in clock leaf order, and the ECO is the window
-parity change of the specification, section 15, brought into that routed
-layout. The figures below come from the whole sign-off runs of the run
-table, [runs/runs.rst](runs/runs.rst): the closed design from its release
-run (run 20, SIGNOFF PASS, 29 checks passed, five not applicable, figures as
-recorded by run 13) and the ECO from its release run (run 21, SIGNOFF PASS,
-31 checks passed with the frozen table, the ECO's goals and eleven faults,
-three not applicable), both from the clean checkout of runs 18 and 19, and
-from the project's own checks on the same layouts. The record of the
-release is [runs/release_1_0_1.rst](runs/release_1_0_1.rst). Timing, power
-and drop figures rest on the SRAM macros' typical-only views and are
+Release 1.1 is commit 634baa4, from a clean checkout of which every run of
+the release was made. The commits after it add the figures that those runs
+recorded (`runs/signoff.csv`), the grade's picture and hold-class targets, a
+fix of the hold-class report and the documents. It adds the 1.1 GHz speed grade, the
+function of the window parity ECO at a 909 ps core clock, laid out afresh on
+the released outline, pins and macro places (specification, section 16).
+The released RTL, the ECO's patches, the testbench and both released
+layouts are unchanged: from a clean checkout of 634baa4, `make signoff`
+rebuilt both released layouts equal to their digests (DEF bytes, GDS
+records without the stream dates) and built the grade. The closed design is
+the RTL of commit 0465fc3 laid out with the scan chains in clock leaf
+order, and the ECO is the window parity change of the specification,
+section 15, brought into that routed layout. The figures below come from
+the release runs of release 1.1 in the run table,
+[runs/runs.rst](runs/runs.rst): the grade from run 29 (SIGNOFF PASS, 30
+checks passed with the frozen table against the ECO layout and the eleven
+faults, four not applicable), the ECO from run 30 and the closed design
+from run 31, each one whole run after the runs of `make signoff` (runs 26
+to 28), and from the project's own checks on the same layouts. The record of
+the release is [runs/release_1_1.rst](runs/release_1_1.rst), and the grade's
+closure is recorded in [runs/grade_1100.rst](runs/grade_1100.rst). Timing,
+power and drop figures rest on the SRAM macros' typical-only views and are
 estimates.
 
-| Target | Specification | Closed design (run 20) | Parity ECO (run 21) | Verdict |
-|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz, slack >= 0 | +44.2 ps | +30.1 ps | met |
-| Hold at SS, TT and FF with 8 ps | slack >= 0 | +3.7 ps | +3.9 ps | met |
-| Port budgets, drivers, loads, uncertainty, derates | as specified | sdc, constrained and clocks pass, port skew 13.9 ps at SS | sdc, constrained and clocks pass, port skew 13.9 ps at SS | met |
-| Cycles per CTU, desktop workload at depth 8 | at most 7,800 | 7,660 (slowest CTU 13,997) | 7,660 with parity on | met |
-| Parity errors on the testbench's runs | none missed, none false | not built | 0 false and 0 missed over the twelve runs, faults planted in five; each of the eleven sign-off faults (a lane tied low, a cancelled read unchecked, a parity error dropped beside a framing error) fails a run | met |
-| Static IR drop per rail at SS | at most 2.5% | 2.07% VDD, 2.06% VSS, point feeds at 30 um | 2.07% VDD, 2.06% VSS, point feeds at 30 um | met |
-| Die | 1.5:1 at 52%, at most 62,170 um2 | 305.37 x 203.58 um (62,167 um2), core 296.73 x 194.94 um, 52.1% sized, 53.4% placed | same outline, pins and macros (frozen check) | met |
-| Sensor keep-out, pin sides, macro orientation | as specified | floorplan check clean | floorplan check clean | met |
-| Signal routing | M1 to M7 | routing check passes, 0 router violations | routing check passes, 0 router violations, 2,536 nets rerouted | met |
-| SLVT share | at most 25% | 5.6% of 44,786 cells | 6.3% of 45,411 cells | met |
-| Full scan | 16 chains within 10% | 16 chains of 646 or 647 flops, all shift | 16 chains of 646 to 663 flops, all shift | met |
-| Clock gating | every register group with an enable | 1,557 clock gates, test enable on `scan_en` | 1,559 clock gates | met |
-| Clock tree | skew and insertion recorded | `clk` 311 ps mean insertion, 31.6 ps skew at SS; SRAM clock lead 13 to 27 ps | `clk` 310 ps mean insertion, 32.4 ps skew at SS | recorded |
-| Size | about 50,000 cells planned, corrected to about 30,000 after synthesis | 34,166 after synthesis, which the corrected plan counts; 44,786 in the final layout (22,437 logic, 10,342 scan flops, 1,557 clock gates, 1 lockup latch, 2,548 tree, 1,740 hold, 5,784 repair and 377 port buffers), 13,000 taps besides | 34,376 after synthesis; 45,411 in the final layout (22,978 logic, 10,383 scan flops, 1,559 clock gates, 1 lockup latch, 2,548 tree, 1,742 hold, 5,823 repair and 377 port buffers) | recorded |
-| ECO cells | at most 1,200 added (specification, section 15.4) | | 679 added, 54 removed, 129 swapped to SLVT in place, none moved | met |
-| DRC, LVS, equivalence, gate-level runs, crossings | clean | pass | pass | met |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.1% and 98.0%; 28 of 30 and 16 of 20 | 99.1% and 98.1%; 28 of 30 and 16 of 20 | met |
-| Power at SS on the workload | not specified | 132.9 mW | 133.1 mW | recorded |
+| Target | Specification | Closed design (run 31) | Parity ECO (run 30) | 1.1 GHz grade (run 29) | Verdict |
+|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz, and 1.1 GHz for the grade, slack >= 0 | +44.2 ps | +30.1 ps | +14.0 ps at 909 ps | met |
+| Hold at SS, TT and FF with 8 ps | slack >= 0 | +3.7 ps | +3.9 ps | +6.3 ps | met |
+| Port budgets, drivers, loads, uncertainty, derates | as specified, budgets in ps for both grades | sdc, constrained and clocks pass, port skew 13.9 ps at SS | sdc, constrained and clocks pass, port skew 13.9 ps at SS | sdc, constrained and clocks pass, port skew 24.2 ps at SS; every interface met at SS (`make grade-ports`, `src_*` +38.6 ps) | met |
+| Cycles per CTU, desktop workload at depth 8 | at most 7,800 | 7,660 (slowest CTU 13,997) | 7,660 with parity on | 7,660 with parity on | met |
+| Parity errors on the testbench's runs | none missed, none false | not built | 0 false and 0 missed over the twelve runs, faults planted in five; each of the eleven sign-off faults (a lane tied low, a cancelled read unchecked, a parity error dropped beside a framing error) fails a run | 0 false and 0 missed over the same twelve runs; the eleven faults, planted in the grade's copy, each fail the same run | met |
+| Static IR drop per rail at SS | at most 2.5%, macros at 3.0 and 1.5 mW (3.3 and 1.65 mW for the grade) | 2.07% VDD, 2.06% VSS, point feeds at 30 um | 2.07% VDD, 2.06% VSS, point feeds at 30 um | 2.28%, point feeds at 30 um | met |
+| Die | 1.5:1 at 52%, at most 62,170 um2 | 305.37 x 203.58 um (62,167 um2), core 296.73 x 194.94 um, 52.1% sized, 53.4% placed | same outline, pins and macros (frozen check) | same outline and pins (frozen check against the ECO layout), same macro places | met |
+| Sensor keep-out, pin sides, macro orientation | as specified | floorplan check clean | floorplan check clean | floorplan check clean | met |
+| Signal routing | M1 to M7 | routing check passes, 0 router violations | routing check passes, 0 router violations, 2,536 nets rerouted | routing check passes, 0 router violations | met |
+| SLVT share | at most 25% | 5.6% of 44,786 cells | 6.3% of 45,411 cells | 14.4% of 45,288 cells | met |
+| Full scan | 16 chains within 10% | 16 chains of 646 or 647 flops, all shift | 16 chains of 646 to 663 flops, all shift | 16 chains of 648 or 649 flops, all shift | met |
+| Clock gating | every register group with an enable | 1,557 clock gates, test enable on `scan_en` | 1,559 clock gates | 1,564 clock gates | met |
+| Clock tree | skew and insertion recorded | `clk` 311 ps mean insertion, 31.6 ps skew at SS; SRAM clock lead 13 to 27 ps | `clk` 310 ps mean insertion, 32.4 ps skew at SS | `clk` 324 ps mean insertion, 49.9 ps skew at SS; SRAM clock lead 21.9 to 62.5 ps | recorded |
+| Size | about 50,000 cells planned, corrected to about 30,000 after synthesis | 34,166 after synthesis, which the corrected plan counts; 44,786 in the final layout (22,437 logic, 10,342 scan flops, 1,557 clock gates, 1 lockup latch, 2,548 tree, 1,740 hold, 5,784 repair and 377 port buffers), 13,000 taps besides | 34,376 after synthesis; 45,411 in the final layout (22,978 logic, 10,383 scan flops, 1,559 clock gates, 1 lockup latch, 2,548 tree, 1,742 hold, 5,823 repair and 377 port buffers) | 34,556 after synthesis; 45,288 in the final layout (22,755 logic, 10,383 scan flops, 1,564 clock gates, 1 lockup latch, 2,950 tree, 1,304 hold, 5,954 repair and 377 port buffers) | recorded |
+| ECO cells | at most 1,200 added (specification, section 15.4) |  | 679 added, 54 removed, 129 swapped to SLVT in place, none moved |  | met |
+| DRC, LVS, equivalence, gate-level runs, crossings | clean | pass | pass | pass | met |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.1% and 98.0%; 28 of 30 and 16 of 20 | 99.1% and 98.1%; 28 of 30 and 16 of 20 | 99.2% and 98.1%; 28 of 30 and 16 of 20 | met |
+| Power at SS on the workload | not specified | 132.9 mW | 133.1 mW | 146.3 mW | recorded |
 
 ## Status
 
 The RTL is frozen at commit 0465fc3, and the ECO's RTL and testbench
-changes are the patches in [eco/](eco). The outline for the limits is the
+changes are the patches in [eco/](eco). The 1.1 GHz grade adds one patch of
+its own in [grade/](grade), which changes only code that synthesis does not
+read, and its layout settings in `flow/grade_1100.tcl`. The outline for the limits is the
 die of 305.37 x 203.58 um with the core at (4.32, 4.32) to (301.05, 199.26)
 um, fixed in the floorplan settings.
 
@@ -70,17 +79,26 @@ notes; in release 1.0.1, the ECO's lane, cancelled-read and same-cycle cases,
 each with a run that fails on a copy without the feature (eleven sign-off
 faults), nonblocking stream drivers with all twelve runs unchanged on the RTL
 and on both layouts' netlists, a written reason for each surviving mutant,
-the `equivalence` target and the layout digest. The testbench is held in
-this state. [signoff/pending](signoff/pending) is empty.
+the `equivalence` target and the layout digest; in release 1.1, the 1.1 GHz
+grade with its class table of the released layout at 909 ps, fresh
+synthesis and layout on the released pins, a repair stage on the routed
+database, its own sign-off configuration with the frozen table and the
+eleven faults, its own checks (random start, port paths, same-cycle and
+cancelled-read cases, clock report, scan shift, four-state check,
+equivalence), its views and its CI coverage. The testbench is held in the
+state of release 1.0.1. [signoff/pending](signoff/pending) is empty.
 
 The hand-off list is: the frozen RTL ([rtl/](rtl)), the ECO patches
 ([eco/](eco)) and the ECO's layout scripts (`flow/parity_*.tcl` with
-`scripts/eco_patch.py`), both sign-off configurations
-([signoff/hawfinch.toml](signoff/hawfinch.toml) and
-[signoff/hawfinch_eco.toml](signoff/hawfinch_eco.toml)), the parity cost
+`scripts/eco_patch.py`), the grade's patch ([grade/](grade)), settings,
+SDC and repair stage (`flow/grade_1100.tcl`,
+`constraints/hawfinch_1100_func.sdc`, `flow/grade_repair.tcl`), the three
+sign-off configurations ([signoff/hawfinch.toml](signoff/hawfinch.toml),
+[signoff/hawfinch_eco.toml](signoff/hawfinch_eco.toml) and
+[signoff/hawfinch_1100.toml](signoff/hawfinch_1100.toml)), the parity cost
 note ([doc/parity_cost.rst](doc/parity_cost.rst)), the integration notes
 ([doc/integration.rst](doc/integration.rst)) and the views that `make views`
-writes.
+writes for the three layouts.
 
 Known weaknesses, which stay open:
 
@@ -93,11 +111,11 @@ Known weaknesses, which stay open:
   search at p + 1 of two `test=config` CTUs runs to full depth before the
   search at p ends, which rests on the slots' timing.
 - The bench cannot see the 10-cycle first-compare bound, which an RTL
-  assertion checks. The RTL's assertions are enabled by the synchronized
-  core reset, so from a random start state (Verilator's
-  `+verilator+rand+reset+2`) they fail at 1 ns, before the reset reaches
-  them, in each of the three seeds tried. The bench's RTL runs start from
-  zeros; only the netlists run from random starts.
+  assertion checks. The released RTL's assertions are enabled by the
+  synchronized core reset, so from a random start state they fail in the
+  first cycle, before the reset reaches them (24 of 36 runs at seeds 1 to
+  3). The grade's RTL arms them at each unit's first reset, and `make
+  grade-random-start` passes all 36; the released RTL stays as it is.
 - The compare-thread guard is seen only by `make guard-check`, which counts
   its cycles from outside the bench and shows the `test=frontier` vectors
   stalling without it.
@@ -123,6 +141,12 @@ Known weaknesses, which stay open:
   conservative.
 - The GDS is not the same byte for byte at each stream, since the stream
   writes its dates; the layout digest leaves them out.
+- In the 1.1 GHz grade the register tree has 402 more buffers and 49.9 ps
+  of skew at SS against 32.4 ps, and the functional hold class 72 more
+  buffers; neither cause was traced. The grade's setup margin is +14.0 ps
+  at SS, against +30.1 ps for the ECO at 1.0 GHz.
+- The grade's layout is not held to a recorded digest; the release record
+  gives its DEF's hash, and the frozen table holds its pins and outline.
 
 ## Using the repository
 
@@ -140,14 +164,18 @@ It runs the model's self-test, the guard check, the ECO's same-cycle and
 cancelled-read checks, `signoff run` on the lock, design, bench, coverage
 and mutants, the ECO's lock, design and bench, the flow through global
 placement, the equivalence proofs of the placed netlist, the floorplan check
-and an early sign-off run on the placed design. The main targets of the Makefile are listed below.
+and an early sign-off run on the placed design, and for the 1.1 GHz grade
+its same-cycle, cancelled-read and random-start checks, its lock and design,
+its flow through global placement, its equivalence proofs, floorplan check
+and early sign-off run. It took 12 min 41 s on this machine with a sign-off
+run beside it. The main targets of the Makefile are listed below.
 
 | Target | Result |
 |---|---|
 | `make flow` | synthesis, floorplan, placement with scan (`build/place`) |
 | `make layout` | clock tree, routing, final netlist and GDS (`build/final`) |
-| `make views` | hand-off abstract, timing models at SS, TT and FF, parasitics, netlist, GDS and constraints of both layouts (`build/views`, `build/parity/views`) |
-| `make signoff` | both layouts, the closed design first and the ECO on its database, each with the whole sign-off and the project's own checks, then `make layout-digest` |
+| `make views` | hand-off abstract, timing models at SS, TT and FF, parasitics, netlist, GDS and constraints of the three layouts (`build/views`, `build/parity/views`, `build/g1100/views`) |
+| `make signoff` | the three layouts, the closed design first, the ECO on its database, then the 1.1 GHz grade, each with the whole sign-off and the project's own checks, then `make layout-digest` |
 | `make parity-eco` | the window parity ECO on the closed routed database (`build/parity/final`) |
 | `make scan-shift` | a pattern shifted through every scan chain of the netlist |
 | `make xcheck` | four-state check that no control output is unknown after reset |
@@ -157,6 +185,14 @@ and an early sign-off run on the placed design. The main targets of the Makefile
 | `make equivalence` | the synthesized and placed netlists proved equal to the RTL |
 | `make layout-digest` | both layouts held to the digests of release 1.0 in [runs/layout_digests.csv](runs/layout_digests.csv) (DEF bytes, GDS records without the stream dates) |
 | `make check-floorplan` | the placed design held to the floorplan targets |
+| `make grade` | the 1.1 GHz grade from its patched copy to GDS, with its repair stage (`build/g1100/final`) |
+| `make signoff-grade` | the grade's views, own checks and whole sign-off (`signoff/hawfinch_1100.toml`) |
+| `make grade-classes` | failing setup endpoints of a routed database at 909 ps by class (`CLASSES_DB`, the ECO's final layout by default) |
+| `make grade-ports` | each interface's port paths on the grade, timed at SS |
+| `make grade-random-start` | the grade's twelve runs from random start states at seeds 1 to 3, with no assertion failing |
+| `make grade-same-cycle`, `make grade-cancel-check` | the ECO's cycle-exact cases on the grade's copy at 909 ps |
+| `make grade-equivalence`, `make grade-hold-classes` | the grade's equivalence proofs and hold buffers by class |
+| `make pin-file` | the released pins written from the ECO's final layout to `flow/pins_released.tcl` |
 
 `build/` holds every result and is never committed. The specification is in
 [doc/plan.rst](doc/plan.rst), the ports and registers in
