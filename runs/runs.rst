@@ -300,3 +300,13 @@ named in the last column give the cause and the fix.
      - 7,756
      - Release 1.1: the 1.1 GHz speed grade; Speed grade 1.1 GHz: closure
        runs
+   * - 29
+     - release run of the 1.1 GHz grade, release 1.1, SIGNOFF PASS (31
+       passed)
+     - +14.0
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 7,756
+     - Release 1.1: the 1.1 GHz speed grade

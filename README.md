@@ -28,9 +28,9 @@ the RTL of commit 0465fc3 laid out with the scan chains in clock leaf
 order, and the ECO is the window parity change of the specification,
 section 15, brought into that routed layout. The figures below come from
 the release runs of release 1.1 in the run table,
-[runs/runs.rst](runs/runs.rst): the grade from run 29 (SIGNOFF PASS, 30
-checks passed with the frozen table against the ECO layout and the eleven
-faults, four not applicable), the ECO from run 30 and the closed design
+[runs/runs.rst](runs/runs.rst): the grade from run 29 (SIGNOFF PASS, 31
+checks passed with the frozen table against the ECO layout, the eleven
+faults and the recorded figures, three not applicable), the ECO from run 30 and the closed design
 from run 31, each one whole run after the runs of `make signoff` (runs 26
 to 28), and from the project's own checks on the same layouts. The record of
 the release is [runs/release_1_1.rst](runs/release_1_1.rst), and the grade's
