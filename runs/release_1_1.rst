@@ -46,7 +46,21 @@ either released layout.
 The table below gives the whole runs of ``make signoff`` and the release
 runs, one whole run at a time, each with its verdict.
 
-@@RUNS@@
+===  ==============================  =============  =========  ========  ================================
+Run  Configuration                   Kind           Setup ps   Hold ps   Verdict
+===  ==============================  =============  =========  ========  ================================
+26   closed design                   make signoff   +44.2      +3.7      SIGNOFF PASS, 28 passed
+27   parity ECO                      make signoff   +30.1      +3.9      SIGNOFF PASS, 30 passed
+28   1.1 GHz grade                   make signoff   +14.0      +6.3      SIGNOFF PASS, 30 passed
+29   1.1 GHz grade                   ``--release``  +14.0      +6.3      SIGNOFF PASS, 31 passed
+30   parity ECO                      ``--release``  +30.1      +3.9      SIGNOFF PASS, 31 passed
+31   closed design                   ``--release``  @@S31@@    @@H31@@   @@V31@@
+===  ==============================  =============  =========  ========  ================================
+
+Runs 26 to 28 recorded their figures (``--record``), so their ``record``
+check was not applicable. The release runs compared every figure with that
+record and passed it. The closed design's ``frozen`` and ``faults`` checks
+have no entry in its configuration.
 
 3. Own checks of the grade
 ==========================

@@ -310,3 +310,13 @@ named in the last column give the cause and the fix.
      - 0
      - 7,756
      - Release 1.1: the 1.1 GHz speed grade
+   * - 30
+     - release run of the ECO layout, release 1.1, SIGNOFF PASS (31
+       passed)
+     - +30.1
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 7,851
+     - Release 1.1: the 1.1 GHz speed grade
