@@ -54,7 +54,7 @@ Run  Configuration                   Kind           Setup ps   Hold ps   Verdict
 28   1.1 GHz grade                   make signoff   +14.0      +6.3      SIGNOFF PASS, 30 passed
 29   1.1 GHz grade                   ``--release``  +14.0      +6.3      SIGNOFF PASS, 31 passed
 30   parity ECO                      ``--release``  +30.1      +3.9      SIGNOFF PASS, 31 passed
-31   closed design                   ``--release``  @@S31@@    @@H31@@   @@V31@@
+31   closed design                   ``--release``  +44.2      +3.7      SIGNOFF PASS, 29 passed
 ===  ==============================  =============  =========  ========  ================================
 
 Runs 26 to 28 recorded their figures (``--record``), so their ``record``

@@ -320,3 +320,13 @@ named in the last column give the cause and the fix.
      - 0
      - 7,851
      - Release 1.1: the 1.1 GHz speed grade
+   * - 31
+     - release run of the closed design, release 1.1, SIGNOFF PASS (29
+       passed)
+     - +44.2
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 7,752
+     - Release 1.1: the 1.1 GHz speed grade
