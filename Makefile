@@ -243,7 +243,7 @@ $(2)/inputs.sha: $(5)/place.odb FORCE
 	@$$(STAMP) $$@ $(3) $(5)/place.v $(4)/hawfinch.v \
 	    -- "$$(EQUIVALENCE_VERSION)" "$$(SYNTH_VERSION)" "$$(NUM_CORES)"
 
-$$(eval $$(call eqcheck_rules,$(2),$(3),$(4),$(5)/place.v))
+$$(eval $$(call proof_rules,$(2),$(3),$(4),$(5)/place.v))
 endef
 
 $(eval $(call equivalence_rules,equivalence,$(EQ_DIR),$(RTL_FILES),$(SYNTH_DIR),$(PLACE_DIR)))

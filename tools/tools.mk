@@ -70,12 +70,12 @@ log_file: 'layout.log'
 endef
 export eqcheck_common eqcheck_rtl eqcheck_layout
 
-# eqcheck_rules: equivalence folder, RTL files, synthesis folder and placed
+# proof_rules: equivalence folder, RTL files, synthesis folder and placed
 # netlist. The scan outputs leave the reference and copies of both netlists,
 # since the chains drive them and the RTL does not. The RTL job takes the keys
 # that the hints ask for, and lets an x of the reference take any value where
 # the RTL leaves one (a read past the end of an array).
-define eqcheck_rules
+define proof_rules
 $(1)/in/ref.v: $(1)/inputs.sha
 	@mkdir -p $$(@D)
 	@echo "Reference of the RTL in $$@"
