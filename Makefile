@@ -78,8 +78,10 @@ $(2)/synth/hawfinch.v: $(2)/synth/inputs.sha
 endef
 
 # layout_rules: the same for the stages after synthesis, a file that places
-# the pins where the floorplan would otherwise choose them, and the database
-# of the final views where a stage follows the hold repair
+# the pins where the floorplan would otherwise choose them, the database of
+# the final views where a stage follows the hold repair, the settings file,
+# and (as the ninth) a floorplan script of a derivative with the files that
+# it reads
 define layout_rules
 $(1)floorplan: $(2)/floorplan/floorplan.odb
 $(1)place: $(2)/place/place.odb
@@ -90,12 +92,12 @@ $(1)final: $(2)/final/hawfinch.def
 $(1)gds: $(2)/final/hawfinch.gds
 
 $(2)/floorplan/inputs.sha: $(2)/synth/hawfinch.v FORCE
-	@$$(STAMP) $$@ $(2)/synth/hawfinch.v $(4) $$(FLOORPLAN_INPUTS) $(6) $(8) \
+	@$$(STAMP) $$@ $(2)/synth/hawfinch.v $(4) $$(FLOORPLAN_INPUTS) $(6) $(8) $(9) \
 	    -- "$$(LAYOUT_VERSION)" "$$(NUM_CORES)"
 
 $(2)/floorplan/floorplan.odb: $(2)/floorplan/inputs.sha
 	NETLIST=$(2)/synth/hawfinch.v SDC_FILE=$(firstword $(4)) $(if $(8),FLOW_SETTINGS=$(8)) STAGE_DIR=$(2)/floorplan $(if $(6),PIN_FILE=$(6)) \
-	    $$(RUN_LAYOUT) flow/floorplan.tcl > $(2)/floorplan/floorplan.log 2>&1 \
+	    $$(RUN_LAYOUT) $(or $(firstword $(9)),flow/floorplan.tcl) > $(2)/floorplan/floorplan.log 2>&1 \
 	    || (tail -20 $(2)/floorplan/floorplan.log; exit 1)
 	@python3 scripts/check_log.py $(2)/floorplan/floorplan.log $$(LAYOUT_LOG_ERRORS)
 	@grep -E '^(Floorplan|Macros|Scan):' $(2)/floorplan/floorplan.log
@@ -172,7 +174,7 @@ $(2)/route/clock_report.txt: $(2)/route/route.odb scripts/clock_report.tcl
 	@grep -E '^Clock report:' $(2)/route/clock_report.log
 
 $(1)check-floorplan: $(2)/place/place.odb
-	@openroad -python -exit scripts/check_floorplan.py $(2)/place/place.def \
+	@openroad -python -exit scripts/check_floorplan.py $(2)/place/place.def $(if $(8),--settings flow/config.tcl --settings $(8)) \
 	    > $(2)/place/check_floorplan.log 2>&1; status=$$$$?; \
 	    grep -E '^(FAIL|check_floorplan|Traceback|Error)' $(2)/place/check_floorplan.log; exit $$$$status
 endef
@@ -259,7 +261,9 @@ CI_CHECKS      ?= lock,design,bench,coverage,mutants
 
 ci: check-model guard-check parity-same-cycle cancel-check signoff-function signoff-eco-function flow equivalence \
     check-floorplan signoff-early grade-same-cycle grade-cancel-check grade-random-start signoff-grade-function grade-place \
-    grade-equivalence grade-check-floorplan signoff-grade-early
+    grade-equivalence grade-check-floorplan signoff-grade-early compact-same-cycle compact-cancel-check \
+    signoff-compact-function compact-place compact-check-floorplan compact-check-pins check-pins-test \
+    compact-equivalence signoff-compact-early
 
 check-model:
 	python3 -m model.selftest
@@ -300,22 +304,24 @@ feed-points: gds
 SIGNOFF_FLAGS ?=
 
 # The closed design first, then the ECO on its database, then the 1.1 GHz
-# grade, one whole run at a time.
+# grade and the compact derivative, one whole run at a time.
 signoff: signoff-closed
 	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory signoff-grade
+	$(MAKE) --no-print-directory signoff-compact
 	$(MAKE) --no-print-directory layout-digest
 
-# Both layouts held to the recorded digests. GDS dates change at each stream,
+# The released layouts held to the recorded digests. GDS dates change at each stream,
 # so they are left out. After a change to a layout, renew the record with
 # LAYOUT_DIGEST_FLAGS="--write runs/layout_digests.csv" and commit it.
 LAYOUT_DIGEST_FLAGS ?= --record runs/layout_digests.csv
 
 .PHONY: layout-digest
 
-layout-digest: gds parity-eco
+layout-digest: gds parity-eco grade-gds
 	python3 scripts/layout_digest.py --layout closed $(FINAL_DIR)/hawfinch.def $(FINAL_DIR)/hawfinch.gds \
-	    --layout eco $(PARITY_FINAL_DIR)/hawfinch.def $(PARITY_FINAL_DIR)/hawfinch.gds $(LAYOUT_DIGEST_FLAGS)
+	    --layout eco $(PARITY_FINAL_DIR)/hawfinch.def $(PARITY_FINAL_DIR)/hawfinch.gds \
+	    --layout grade $(GRADE_FINAL)/hawfinch.def $(GRADE_FINAL)/hawfinch.gds $(LAYOUT_DIGEST_FLAGS)
 
 signoff-closed: gds views-closed check-floorplan clock-report feed-points
 	$(MAKE) --no-print-directory scan-shift xcheck-rtl xcheck-netlist \
@@ -650,12 +656,13 @@ CHECK_REGISTERS := u_engine.u_match.parity_error*
 .PHONY: parity-checks parity-paths parity-frozen signoff-closed signoff-eco signoff-eco-function
 
 # final_checks: target, variant folder, final folder, final database, func
-# SDC and the environment of a speed grade's settings. The floorplan check reads the final layout here, where the tree
-# and repair have raised the utilization, so that figure is left to the
-# placed check.
+# SDC, the environment of a speed grade's settings, and a settings file whose
+# outline the floorplan check holds the layout to. The floorplan check reads
+# the final layout here, where the tree and repair have raised the
+# utilization, so that figure is left to the placed check.
 define final_checks
 $(1): $(3)/hawfinch.gds
-	@openroad -python -exit scripts/check_floorplan.py $(3)/hawfinch.def --final \
+	@openroad -python -exit scripts/check_floorplan.py $(3)/hawfinch.def --final $(if $(7),--settings flow/config.tcl --settings $(7)) \
 	    > $(2)/check_floorplan.log 2>&1; status=$$$$?; \
 	    grep -E '^(FAIL|NOTE|check_floorplan|Traceback|Error)' $(2)/check_floorplan.log; exit $$$$status
 	INPUT_DB=$(4) SDC_FILE=$(5) STAGE_DIR=$(2) $(6) \
@@ -855,15 +862,163 @@ grade-feed-points: grade-gds
 	python3 scripts/feed_points.py --def $(GRADE_FINAL)/hawfinch.def --pitch $(FEED_PITCH_UM) \
 	    --out signoff/hawfinch_1100_feeds.toml
 
-signoff-grade-function: grade-src
-	signoff run $(GRADE_CONFIG) --only lock,design -j $(NUM_CORES) --out $(BUILD)/signoff/ci-grade
+# ci_signoff_rules: variant name, its sign-off configuration and folder.
+# CI runs the lock and design groups, and the early run on the placed design.
+define ci_signoff_rules
+signoff-$(1)-function: $(1)-src
+	signoff run $(2) --only lock,design -j $$(NUM_CORES) --out $$(BUILD)/signoff/ci-$(1)
 
-signoff-grade-early: grade-place grade-src
-	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/place/place.def -j $(NUM_CORES) \
-	    --out $(BUILD)/signoff/ci-grade-early
+signoff-$(1)-early: $(1)-place $(1)-src
+	signoff run $(2) --early $(3)/place/place.def -j $$(NUM_CORES) --out $$(BUILD)/signoff/ci-$(1)-early
+endef
+
+$(eval $(call ci_signoff_rules,grade,$(GRADE_CONFIG),$(GRADE_DIR)))
 
 # The grade's frozen table starts from the ECO's final layout, so that
 # sign-off fails on a moved pin or a changed outline.
 signoff-grade: grade-gds views-grade grade-check-floorplan grade-checks grade-feed-points parity-eco
 	$(MAKE) --no-print-directory grade-same-cycle grade-cancel-check grade-random-start grade-ports
 	signoff run $(GRADE_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/g1100
+
+# ----------------------------------------------------------------------------
+# Compact derivative
+# ----------------------------------------------------------------------------
+
+# The grade's sources (the frozen RTL, the ECO's patches and the grade's
+# simulation-only assertions) at the released 1.0 ns clock, laid out afresh
+# in a die of the released height and a shorter width.
+COMPACT_DIR       = $(BUILD)/compact
+COMPACT_SRC       = $(COMPACT_DIR)/src
+COMPACT_RTL       = $(addprefix $(COMPACT_SRC)/,$(RTL_FILES))
+COMPACT_CONFIG   := signoff/hawfinch_compact.toml
+COMPACT_FINAL     = $(COMPACT_DIR)/final
+COMPACT_VIEWS     = $(COMPACT_DIR)/views
+COMPACT_PIN_FILE := flow/pins_compact.tcl
+COMPACT_SETTINGS := flow/compact.tcl
+COMPACT_ENV      := FLOW_SETTINGS=$(COMPACT_SETTINGS)
+COMPACT_FLOORPLAN := flow/compact_floorplan.tcl flow/compact_macros.tcl
+COMPACT_DB        = $(COMPACT_DIR)/eco/eco.odb
+COMPACT_WIDTH    := $(shell echo 'source $(COMPACT_SETTINGS); puts $$DIE_WIDTH' | tclsh)
+COMPACT_FEED_PITCH := $(shell echo 'source $(COMPACT_SETTINGS); puts $$PDN_FEED_PITCH' | tclsh)
+
+.PHONY: compact compact-src compact-synth compact-floorplan compact-place compact-cts compact-route compact-eco
+.PHONY: compact-final compact-gds compact-check-floorplan compact-check-pins compact-checks compact-equivalence
+.PHONY: compact-same-cycle compact-cancel-check compact-pin-file compact-budget compact-ir-drop compact-feed-points
+.PHONY: compact-classes compact-ports compact-hold-classes views-compact picture-compact
+.PHONY: signoff-compact signoff-compact-early signoff-compact-function
+
+compact: compact-gds
+
+compact-src: $(COMPACT_SRC)/design.json
+
+$(eval $(call source_rules,$(COMPACT_DIR),$(GRADE_PATCHES)))
+$(eval $(call synth_rules,compact-,$(COMPACT_DIR),$(COMPACT_RTL),$(SDC_FUNC),$(COMPACT_SRC)/design.json))
+$(eval $(call layout_rules,compact-,$(COMPACT_DIR),$(COMPACT_RTL),$(SDC_FUNC),,$(COMPACT_PIN_FILE),$(COMPACT_DB),$(COMPACT_SETTINGS),$(COMPACT_FLOORPLAN)))
+$(eval $(call equivalence_rules,compact-equivalence,$(COMPACT_DIR)/equivalence,$(COMPACT_RTL),$(COMPACT_DIR)/synth,$(COMPACT_DIR)/place))
+$(eval $(call same_cycle_rules,compact-same-cycle,$(COMPACT_DIR),1.0))
+$(eval $(call cancel_rules,compact-cancel-check,$(COMPACT_DIR),1.0))
+$(eval $(call final_checks,compact-checks,$(COMPACT_DIR),$(COMPACT_FINAL),$(COMPACT_DB),$(SDC_FUNC),$(COMPACT_ENV),$(COMPACT_SETTINGS)))
+$(eval $(call view_rules,$(COMPACT_VIEWS),$(COMPACT_DB),$(SDC_FUNC) $(COMPACT_SETTINGS),$(COMPACT_ENV)))
+
+# The released pins on the narrower die. Rewrite the file only if the
+# released pins change, which their frozen table forbids.
+compact-pin-file: $(PARITY_FINAL_DIR)/hawfinch.def scripts/pin_file.py
+	python3 scripts/pin_file.py $< --width $(COMPACT_WIDTH) --out $(COMPACT_PIN_FILE)
+
+# West and east pins at their released y and layer, south pins in their
+# released order. PINS_DEF names the layout: the placed one by default.
+PINS_DEF ?= $(COMPACT_DIR)/place/place.def
+
+compact-check-pins: $(PINS_DEF)
+	python3 scripts/check_pins.py --released $(GRADE_PIN_FILE) --layout $(PINS_DEF)
+
+# The pin check's own test: the derivative's pin file passes, and two bad
+# copies of it, one with a west pin a track off and one with two south pins
+# swapped, fail with the fault they were made with.
+PINS_TEST_DIR = $(BUILD)/pins_test
+PINS_CHECK    = python3 scripts/check_pins.py --released $(GRADE_PIN_FILE) --width $(COMPACT_WIDTH)
+
+.PHONY: check-pins-test
+
+check-pins-test:
+	@mkdir -p $(PINS_TEST_DIR)
+	$(PINS_CHECK) --layout $(COMPACT_PIN_FILE)
+	python3 tests/cases/pins/shift_pin.py $(COMPACT_PIN_FILE) $(PINS_TEST_DIR)/shifted.tcl
+	python3 tests/cases/pins/shift_pin.py $(COMPACT_PIN_FILE) $(PINS_TEST_DIR)/swapped.tcl --swap-south
+	@for case in 'shifted:^FAIL: west pin ' 'swapped:^FAIL: south pin order '; do \
+	    name=$${case%%:*}; fault=$${case#*:}; log=$(PINS_TEST_DIR)/$$name.log; \
+	    if $(PINS_CHECK) --layout $(PINS_TEST_DIR)/$$name.tcl > $$log 2>&1; then \
+	        cat $$log; echo "check-pins-test: $$name.tcl passed the pin check"; exit 1; fi; \
+	    if ! grep -q "$$fault" $$log || ! grep -q '^check_pins: .*: FAIL' $$log; then \
+	        cat $$log; echo "check-pins-test: $$name.tcl failed, but not for its fault"; exit 1; fi; \
+	    grep -E '^(FAIL|check_pins)' $$log; done
+	@echo "check-pins-test: PASS"
+
+# Rows and cells by region: the released placed design's cells against the
+# derivative's rows, net of the macro halos
+compact-budget: $(COMPACT_DIR)/floorplan/floorplan.odb
+	openroad -python -exit scripts/row_budget.py $(PLACE_DIR)/place.def \
+	    --budget $(COMPACT_DIR)/floorplan/floorplan.def --budget-settings flow/config.tcl \
+	    --budget-settings $(COMPACT_SETTINGS) --out $(COMPACT_DIR)/floorplan/row_budget.txt \
+	    > $(COMPACT_DIR)/floorplan/row_budget.log 2>&1 || (tail -5 $(COMPACT_DIR)/floorplan/row_budget.log; exit 1)
+	@cat $(COMPACT_DIR)/floorplan/row_budget.txt
+	openroad -python -exit scripts/row_budget.py $(COMPACT_DIR)/place/place.def \
+	    --settings flow/config.tcl --settings $(COMPACT_SETTINGS) --out $(COMPACT_DIR)/place/row_budget.txt \
+	    > $(COMPACT_DIR)/place/row_budget.log 2>&1 || (tail -5 $(COMPACT_DIR)/place/row_budget.log; exit 1)
+	@cat $(COMPACT_DIR)/place/row_budget.txt
+
+# The drop of the placed grid from the derivative's feeds
+compact-ir-drop: $(COMPACT_DIR)/place/place.odb
+	@mkdir -p $(COMPACT_DIR)/ir
+	INPUT_DB=$< SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(COMPACT_DIR)/ir $(COMPACT_ENV) FEED_FILE=signoff/hawfinch_compact_feeds.toml \
+	    $(RUN_LAYOUT) scripts/ir_drop.tcl > $(COMPACT_DIR)/ir/ir_drop.log 2>&1 \
+	    || (tail -20 $(COMPACT_DIR)/ir/ir_drop.log; exit 1)
+	@grep -E '^Drop:' $(COMPACT_DIR)/ir/ir_drop.log
+
+compact-feed-points: compact-gds
+	python3 scripts/feed_points.py --def $(COMPACT_FINAL)/hawfinch.def --pitch $(COMPACT_FEED_PITCH) \
+	    --out signoff/hawfinch_compact_feeds.toml
+
+# Setup endpoints by class at 1.0 ns, with slack under COMPACT_SLACK_LIMIT
+# (ns), in a routed database of the derivative and in the released ECO
+# layout. COMPACT_CLASSES_DB names the first: the routed one by default.
+COMPACT_CLASSES_DB  ?= $(COMPACT_DIR)/route/route.odb
+COMPACT_SLACK_LIMIT ?= 0.0
+
+compact-classes: $(COMPACT_CLASSES_DB) $(PARITY_FINAL_DIR)/hawfinch.odb
+	@for pair in compact:$(COMPACT_CLASSES_DB) released:$(PARITY_FINAL_DIR)/hawfinch.odb; do \
+	    name=$${pair%%:*}; db=$${pair#*:}; dir=$(COMPACT_DIR)/classes/$$name; mkdir -p $$dir; \
+	    INPUT_DB=$$db FIRST_CLASSES='$(CLASSES_FIRST)' SLACK_LIMIT=$(COMPACT_SLACK_LIMIT) SDC_FILE=$(SDC_FUNC) \
+	    SHIFT_SDC_FILE=$(SDC_SHIFT) STAGE_DIR=$$dir $(RUN_LAYOUT) scripts/timing_classes.tcl > $$dir/classes.log 2>&1 \
+	    || { tail -20 $$dir/classes.log; exit 1; }; \
+	    echo "== $$name: $$db"; cat $$dir/classes.txt; grep -E '^Classes:' $$dir/classes.log; done
+
+compact-ports: $(COMPACT_DB) scripts/port_registers.tcl
+	INPUT_DB=$< SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) STAGE_DIR=$(COMPACT_DIR)/eco $(COMPACT_ENV) \
+	    $(RUN_LAYOUT) scripts/port_registers.tcl > $(COMPACT_DIR)/eco/port_registers.log 2>&1; status=$$?; \
+	    grep -E '^(Interface|[a-z_]+\*? +[0-9]|Port registers)' $(COMPACT_DIR)/eco/port_registers.log; exit $$status
+
+compact-hold-classes:
+	$(MAKE) --no-print-directory hold-classes HOLD_DB=$(COMPACT_DB) HOLD_PARASITICS=$(BUILD)/signoff/compact/parasitics \
+	    HOLD_LOGS="$(COMPACT_DIR)/cts/cts.log $(COMPACT_DIR)/route/route.log $(COMPACT_DIR)/eco/eco.log" \
+	    HOLD_DIR=$(COMPACT_DIR)/hold
+
+views-compact: $(foreach corner,$(VIEW_CORNERS),$(COMPACT_VIEWS)/hawfinch_$(corner).lib) compact-gds
+	cp $(COMPACT_FINAL)/hawfinch.v $(COMPACT_FINAL)/hawfinch.gds $(SDC_FUNC) $(SDC_SHIFT) $(COMPACT_VIEWS)/
+	python3 scripts/check_views.py $(COMPACT_VIEWS) --def $(COMPACT_FINAL)/hawfinch.def --corners $(VIEW_CORNERS)
+
+picture-compact: $(PICTURE_DIR)/compact.png
+
+$(PICTURE_DIR)/compact.png: $(COMPACT_FINAL)/hawfinch.def scripts/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
+	    PICTURE_RESOLUTION=0.25 openroad -exit scripts/picture.tcl > $(PICTURE_DIR)/compact.log 2>&1
+
+$(eval $(call ci_signoff_rules,compact,$(COMPACT_CONFIG),$(COMPACT_DIR)))
+
+# The frozen table starts from the ECO's final layout and keeps the ports and
+# their order; the pin check keeps the west and east pins' places.
+signoff-compact: compact-gds views-compact compact-check-floorplan compact-checks compact-feed-points parity-eco
+	$(MAKE) --no-print-directory compact-check-pins PINS_DEF=$(COMPACT_FINAL)/hawfinch.def
+	$(MAKE) --no-print-directory compact-same-cycle compact-cancel-check compact-ports
+	signoff run $(COMPACT_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/compact

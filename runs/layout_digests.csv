@@ -4,3 +4,6 @@ closed,def,8765a5d4e949e44e5b26b9ab0b7c6c5a998eebd0ad7954281f816389f788aa03
 closed,gds,64a2d3a15af0e34034011c9a7f6cf90318921d6bc3ba729d97241a179aab23ba
 eco,def,3124de38c3c34214820a9553ff4118ec8f9e5235bc5ca61742e915141fda38d6
 eco,gds,8abbaaa706f46f93eb0723b0f63298ff48c1ae1c5b31e8e06d82447c98f8cd8c
+# the 1.1 GHz grade, from the layout of release 1.1 (commit 634baa4),,
+grade,def,0c6e5bed509c8afabcaaa352d04069168e128b27688ef86621d64017109f185f
+grade,gds,4c8d2825281b4e915c738f8f844d5c3102545ba8dd9a56d9fac59ae790947431

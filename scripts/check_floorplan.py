@@ -36,11 +36,14 @@ def rect(box):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("layout", help="DEF of the floorplan or the placed design")
-    parser.add_argument("--settings", default="flow/config.tcl")
+    parser.add_argument("--settings", action="append", default=None,
+                        help="settings files in the order the flow reads them (default flow/config.tcl)")
     parser.add_argument("--final", action="store_true",
                         help="a final layout, whose utilization the tree and repair have raised")
     arguments = parser.parse_args()
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for settings_file in arguments.settings or ["flow/config.tcl"]:
+        settings.update(read_settings(settings_file))
 
     database = odb.dbDatabase.create()
     odb.read_lef(database, settings["TECH_LEF"].replace("$PLATFORM_DIR", platform(settings)))

@@ -38,7 +38,27 @@ foreach inst [$block getInsts] {
 set die [$block getDieArea]
 set width [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]
+
+# FEED_FILE names a sign-off feed table, whose points are taken as they are
+if {[info exists ::env(FEED_FILE)]} {
+    set text [read [set channel [open $::env(FEED_FILE)]]]
+    close $channel
+    foreach net_name {VDD VSS} supply {0.63 0.0} {
+        if {![regexp -line "^$net_name = \\\[(.*)\\\]\$" $text -> entries]} {
+            error "no $net_name feeds in $::env(FEED_FILE)"
+        }
+        set channel [open $out_dir/feeds_$net_name.csv w]
+        foreach {- x y} [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $entries] {
+            puts $channel [format "%.3f, %.3f, 4, %s" $x $y $supply]
+        }
+        close $channel
+    }
+}
+
 foreach net_name {VDD VSS} parity {0 1} {
+    if {[info exists ::env(FEED_FILE)]} {
+        break
+    }
     set straps {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
