@@ -980,7 +980,7 @@ compact-feed-points: compact-gds
 	    --out signoff/hawfinch_compact_feeds.toml
 
 # Setup endpoints by class at 1.0 ns, with slack under COMPACT_SLACK_LIMIT
-# (ns), in a routed database of the derivative and in the released ECO
+# (ps), in a routed database of the derivative and in the released ECO
 # layout. COMPACT_CLASSES_DB names the first: the routed one by default.
 COMPACT_CLASSES_DB  ?= $(COMPACT_DIR)/route/route.odb
 COMPACT_SLACK_LIMIT ?= 0.0
