@@ -311,17 +311,18 @@ signoff: signoff-closed
 	$(MAKE) --no-print-directory signoff-compact
 	$(MAKE) --no-print-directory layout-digest
 
-# The released layouts held to the recorded digests. GDS dates change at each stream,
+# The released layouts and the derivative held to the recorded digests. GDS dates change at each stream,
 # so they are left out. After a change to a layout, renew the record with
 # LAYOUT_DIGEST_FLAGS="--write runs/layout_digests.csv" and commit it.
 LAYOUT_DIGEST_FLAGS ?= --record runs/layout_digests.csv
 
 .PHONY: layout-digest
 
-layout-digest: gds parity-eco grade-gds
+layout-digest: gds parity-eco grade-gds compact-gds
 	python3 scripts/layout_digest.py --layout closed $(FINAL_DIR)/hawfinch.def $(FINAL_DIR)/hawfinch.gds \
 	    --layout eco $(PARITY_FINAL_DIR)/hawfinch.def $(PARITY_FINAL_DIR)/hawfinch.gds \
-	    --layout grade $(GRADE_FINAL)/hawfinch.def $(GRADE_FINAL)/hawfinch.gds $(LAYOUT_DIGEST_FLAGS)
+	    --layout grade $(GRADE_FINAL)/hawfinch.def $(GRADE_FINAL)/hawfinch.gds \
+	    --layout compact $(COMPACT_FINAL)/hawfinch.def $(COMPACT_FINAL)/hawfinch.gds $(LAYOUT_DIGEST_FLAGS)
 
 signoff-closed: gds views-closed check-floorplan clock-report feed-points
 	$(MAKE) --no-print-directory scan-shift xcheck-rtl xcheck-netlist \

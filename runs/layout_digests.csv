@@ -7,3 +7,6 @@ eco,gds,8abbaaa706f46f93eb0723b0f63298ff48c1ae1c5b31e8e06d82447c98f8cd8c
 # the 1.1 GHz grade, from the layout of release 1.1 (commit 634baa4),,
 grade,def,0c6e5bed509c8afabcaaa352d04069168e128b27688ef86621d64017109f185f
 grade,gds,4c8d2825281b4e915c738f8f844d5c3102545ba8dd9a56d9fac59ae790947431
+# the compact derivative, from the layout of runs 34 and 35,,
+compact,def,c137f007a1b65bb3d38ffe4cd924e3964bfaefe44795407abb56b7b571a25633
+compact,gds,673a1cb57d1afcc0976441ae27a0806bbeae8f2972d23c037ec934e3016a88fc
