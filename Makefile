@@ -615,7 +615,7 @@ VIEW_CORNERS    := slow typical fast
 
 .PHONY: views-closed views-eco views-grade
 
-views: views-closed views-eco views-grade
+views: views-closed views-eco views-grade views-compact
 
 # view_rules: views folder, the routed database that they describe, the func
 # SDC with the files that the session reads, and its environment. One session

@@ -11,8 +11,9 @@ Hawfinch-SME plan review
 
 The plan was read against the customer's requirements by working concrete
 cases through it, and the change to three job slots, the window parity
-ECO (rows R32 to R37) and the plan of the 1.1 GHz grade (rows R38 to R41)
-were reviewed the same way. Each finding below was shown with a failing case and led to a change of
+ECO (rows R32 to R37), the plan of the 1.1 GHz grade (rows R38 to R41) and
+the plan of the compact derivative (rows R42 to R44) were reviewed the same
+way. Each finding below was shown with a failing case and led to a change of
 the plan or the specification. The table gives the case, its
 severity, the fix, and the test or run that covers it. Run names are those of
 the testbench (``test=NAME``) and of the records in runs/.
@@ -417,6 +418,47 @@ the testbench (``test=NAME``) and of the records in runs/.
        in clock cycle 13,980 and the reads are issued in cycles 60,520 and
        66,896, 12 cycles later than at 1.0 GHz, because the APB writes
        ahead of the CTUs take more core cycles.
+   * - R42
+     - The released feed grid, floor(width / 30 um) columns centred on the
+       die, gives the derivative 8 by 6 points (24 a net, about 8.8 mA
+       each against 7.0 mA). The drop follows the current at fixed feeds,
+       so the released 2.07% becomes about 2.6%, and the outer columns
+       move 28.2 um in from the edges, which leaves the head banks, the
+       released worst drop, fed from one side.
+     - high
+     - The feed grid is derived again before placement: a 26.6 um pitch,
+       10 by 7 points (35 a net, about 6.0 mA each), with its west column
+       over the head banks. The feed map is stated as a requirement on the
+       chip (integration notes, section 12).
+     - The drop on the placed design with both grids (run 32), and
+       sign-off's drop check with the derivative's feeds (run 34).
+   * - R43
+     - Net of the 2.16 um macro halos, a plain compression of the released
+       floorplan leaves about 17,900 um2 of rows for about 8,200 um2 of
+       cells and taps, unevenly: with a 13 um walker channel the chain
+       walk's region would reach about 77% and the compare loop's gap
+       beside the keep-out about 61%, over the placement density of 0.62.
+     - medium
+     - The walker channel and the keep-out margins keep their released
+       widths. The width comes from the back gap between the source and
+       chain columns, whose pinless backs now stand 0.13 um apart, and from the hash and
+       east strips. The rows are budgeted by region from the released
+       placed design (specification, section 17.2).
+     - Run 32: the row budget by region (no region over 50% of its rows),
+       the density of the keep-out gap (53%) and the walker channel (42%)
+       and the placed timing of the compare loop and chain walk.
+   * - R44
+     - The sign-off's frozen table can keep only the ports and the pin
+       order on a new outline, so a pin file that moves every west pin by
+       0.288 um passes it while every stream wire of the chip misses its
+       pin.
+     - low
+     - The project's pin check compares each west and east pin's y and
+       layer, and the order along the south edge, with the released pins.
+     - ``make check-pins-test`` in CI: the derivative's pin file passes, a
+       copy with one west pin moved one track and a copy with two south
+       pins swapped each fail. ``make signoff-compact`` runs the check on
+       the final layout.
 
 2. Parity ECO cases without a fault
 ===================================

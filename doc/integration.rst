@@ -233,18 +233,83 @@ must time the grade with its own views. The register file, the interrupt,
 the scan chains (16 chains of 648 or 649 flops) and the test mode behave as
 in the 1.0 GHz grade.
 
-12. Rebuilding
+12. Compact derivative
+======================
+
+The compact derivative is the function of the ECO layout at the 1.0 GHz
+core clock in a narrower die, for the engine slots of the chip's second
+product. Its clocks, resets, modes, port budgets, register file, interrupt,
+scan chains (16 chains) and test mode behave as in the ECO layout, and its
+functional and shift SDC are the released ones. Its views are in
+``build/compact/views``. The differences for the chip are given in the
+table below.
+
+=============================  ========================  ========================
+Item                           ECO layout                Derivative
+=============================  ========================  ========================
+Die                            305.37 x 203.58 um        266.298 x 203.58 um
+Core                           (4.32, 4.32) to           (4.32, 4.32) to
+                               (301.05, 199.26) um       (261.978, 199.26) um
+Sensor keep-out                (89.29, 89.29) to         (76.27, 89.29) to
+                               (114.29, 114.29) um       (101.27, 114.29) um
+West pins                      x = 0                     the same places and layers
+East pins                      x = 305.37 um             x = 266.298 um, the same y and layers
+South pins                     as placed                 the same order, moved west (below)
+Feed points                    30 um grid, 30 a rail     26.6 um grid, 35 a rail
+Power at SS on the workload    133.1 mW                  132.9 mW
+Static drop at SS              2.07% and 2.06%           1.59% and 1.94%
+``clk`` insertion at SS        310 ps                    309 ps
+=============================  ========================  ========================
+
+A south pin keeps its distance from the nearest of the south-west corner,
+the middle of the south edge and the south-east corner. The five scan pins
+at the west end (``scan_en`` and four ``scan_in`` pins) keep their places, the pins from ``scan_out[0]`` to ``irq``
+move 19.536 um west, and ``apb_paddr[0]``, ``apb_paddr[1]`` and
+``apb_pwdata[5]`` to ``apb_pwdata[7]`` at the east end move 39.072 um west.
+The abstract gives each pin's shape and place.
+
+The chip must feed the derivative's M9 straps at the points given in the
+table below, alternating ``VDD`` and ``VSS``. Rows lie at y = 21.99 +
+26.6 j um (j = 0 to 6), and columns k = 0 to 9 at the x positions given.
+A point is ``VDD`` where j + k is even and ``VSS`` where it is odd. Each
+point carries about 6.0 mA at SS, against 7.0 mA at the ECO layout's
+feeds, and the west column stands over the head banks.
+
+========  ===========  ===========
+Column    ``VDD`` x    ``VSS`` x
+========  ===========  ===========
+0         15.12 um     12.42 um
+1         42.12 um     39.42 um
+2         69.12 um     66.42 um
+3         90.72 um     93.42 um
+4         117.72 um    120.42 um
+5         144.72 um    147.42 um
+6         171.72 um    174.42 um
+7         198.72 um    201.42 um
+8         225.72 um    228.42 um
+9         252.72 um    255.42 um
+========  ===========  ===========
+
+The drop inside the block at those feeds is 1.59% on ``VDD`` and 1.94% on
+``VSS`` at SS (run 34), so the chip's own grid up to the feed points must
+stay within the remaining 0.56% (3.5 mV). The timing models differ from the
+ECO layout's, since every cell and wire inside the core changed, and the
+chip must time the derivative with its own views.
+
+13. Rebuilding
 ==============
 
-``make signoff`` rebuilds the three layouts from a clean checkout with the
+``make signoff`` rebuilds the four layouts from a clean checkout with the
 installed tools and runs the sign-off and the project's own checks on each,
-the closed design first, the ECO on its database, then the 1.1 GHz grade.
-``make views`` then writes the views of all three. The tools and their
-versions are listed in the README of the tools folder.
+the closed design first, the ECO on its database, then the 1.1 GHz grade
+and the compact derivative. ``make views`` then writes the views of all
+four. The tools and their versions are listed in the README of the tools
+folder.
 
-13. Open items
+14. Open items
 ==============
 
-Nothing is open for integration. The figures that rest on the macros'
+The compact derivative is signed off but not yet released, so its views are
+not yet those of a release. The figures that rest on the macros'
 typical-only views are estimates, and the drop is computed at more than
 twice the macro power stated in the specification.

@@ -960,3 +960,254 @@ assertions stand in code that synthesis does not read. ``make
 grade-random-start`` runs the twelve runs of the testbench from random start
 states at seeds 1 to 3, and fails on any assertion message. On the released
 RTL it fails 24 of the 36 runs at the first clock edge.
+
+17. Compact derivative
+======================
+
+The compact derivative (``hawfinch_compact``) is the released function, the
+closed design with the window parity of section 15, at the 1.0 GHz core
+clock, in a die of the released height and a shorter width for the narrower
+engine slots of the chip's second product. Its RTL is the 1.1 GHz grade's
+(section 16.3), which differs from the ECO's only in simulation code, and it
+is synthesized afresh at 1.0 ns. The clocks, uncertainties, port budgets,
+modes, corners, on-chip variation, the macro power of 3.0 and 1.5 mW for the
+drop, the 2.5% drop limit, routing on M1 to M7, the SLVT share, the 16 scan
+chains, clock gating, the cycle budget of 7,800 cycles per CTU and the
+parity goals are the released ones.
+
+17.1 Outline
+------------
+
+The die is 203.58 um tall, as released, and at most 266.3 um wide, which
+gives 60% utilization of the released cells and macros. It is made 407 M5
+tracks (39.072 um) narrower than released, 266.298 um, so that a south pin
+that keeps its distance from the middle of the south edge moves a whole
+number of tracks too (section 17.4).
+
+==========================  ======================  ======================
+Item                        Released                Derivative
+==========================  ======================  ======================
+Die                         305.37 x 203.58 um      266.298 x 203.58 um
+Die area                    62,167 um2              54,213 um2
+Core                        296.73 x 194.94 um      257.658 x 194.94 um
+Aspect ratio                1.50                    1.31
+Utilization, sized          52.1%                   60.1%
+Utilization, placed         53.4%                   61.5%
+Keep-out centre             (101.79, 101.79) um     (88.77, 101.79) um
+==========================  ======================  ======================
+
+The core margin stays at 4.32 um and the sensor keep-out stays a 25 by 25 um
+square a third of the way in from the west edge at mid-height, open on M1
+to M7 in the abstract. The floorplan check holds the derivative to its own
+outline, aspect ratio and utilization target (60% within 2%).
+
+17.2 Rows by region
+-------------------
+
+Rows stop 2.16 um from each macro, so the width that a region gives its
+cells is its width less the halos. The table below sets the cells of the
+released placed design in each region, taps included, against the rows of
+the released floorplan and of the derivative's (``make compact-budget``,
+run 32). A region lies between two macro columns within the height of the
+RAM columns, or in the bands of rows below and above them.
+
+============================  =======  ======  ======  ========  =======  ======  ========
+Region                        Width    Rows    Cells   Density   Width    Rows    Density
+============================  =======  ======  ======  ========  =======  ======  ========
+West strip                    4.32     411     51      12%       4.32     411     12%
+Hash strip                    23.61    3,365   373     11%       10.65    1,129   33%
+Window pin channel (west)     8.77     764     298     39%       8.77     764     39%
+Keep-out gap                  38.14    5,197   2,527   49%       37.71    5,123   49%
+Window pin channel (east)     8.77     764     268     35%       8.77     764     35%
+Window to source channel      8.77     764     259     34%       8.77     764     34%
+Source pin channel            8.77     764     379     50%       8.77     764     50%
+Back gap                      4.45     0       0       -         0.13     0       -
+Walker channel                17.41    2,255   1,024   45%       17.41    2,255   45%
+East strip                    31.61    5,078   523     10%       10.25    1,388   38%
+Rows below the RAMs           296.73   2,841   619     22%       257.66   2,428   25%
+Rows above the RAMs           296.73   3,032   990     33%       257.66   2,589   38%
+Core                          305.37   25,236  7,310   29%       266.30   18,380  40%
+============================  =======  ======  ======  ========  =======  ======  ========
+
+Widths are in um and areas in um2. The first width, rows and density are
+the released floorplan's, and the last three columns the derivative's. No
+region rises above half its rows, and the keep-out gap, which holds the rotator and the compare loop,
+and the walker channel, which holds the chain walk, keep their released
+density. Placed afresh, the derivative fills the keep-out gap to 53% and
+the walker channel to 42%, against the placement density of 0.62.
+
+17.3 Macro placement
+--------------------
+
+The columns keep their released order and orientations. The derivative's
+macro placement finds the banks by name and places them from the keep-out
+outwards, with the spaces that its settings give. The changes from the
+released floorplan, each with its reason, are listed below.
+
+* The source 2-3 and chain 0-1 columns turn their pinless backs to each
+  other, 0.13 um apart (the next grid step). The released gap of 4.32 um
+  held no rows, since rows stop 2.16 um from each macro.
+* The hash strip narrows from 23.61 to 10.65 um and the east strip from
+  31.61 to 10.25 um. Their rows held the fewest cells of the released core
+  (11% and 10%), and the hash unit and the decision unit's port registers
+  fit their narrower rows at a third of their area.
+* The keep-out margins (6.41 and 6.30 um), the four pin channels (8.77 um)
+  and the walker channel (17.41 um) stay. With a 13 um walker channel the
+  chain walk's region would stand at about 77% of its rows, over the
+  placement density.
+
+17.4 Pins
+---------
+
+Every port stays on its released edge in its released order. The west and
+east pins keep their released y position and layer, so that the chip's
+stream wiring does not move, and the east pins move with the east edge. A
+south pin keeps its distance from the nearest of the south-west corner, the
+middle of the south edge and the south-east corner, which keeps the south
+order and the clock pins within 5 um of the middle. The scan pins at the
+west end stay in place, the clock, reset and APB pins near the middle move
+19.536 um west, and the five APB pins at the east end move 39.072 um west.
+The sign-off's frozen table holds the ports and their order against the
+released ECO layout. Because it cannot hold positions on a new outline, the
+project's pin check holds each west and east pin's y and layer, and the
+south order, against the released pins. It fails on a copy with one west
+pin moved by one track and on a copy with two south pins swapped.
+
+17.5 Feed grid and drop
+-----------------------
+
+The released feed grid, floor(width / 30 um) columns centred on the die,
+gives 8 by 6 points on the derivative (24 a net). Each would carry about
+8.8 mA against the released 7.0 mA, and the outer columns would stand
+28.2 um from the die's edges, so the head banks would be fed from one side.
+The derivative is fed at a 26.6 um pitch instead, 10 columns by 7 rows
+centred on the die (35 points a net, about 6.0 mA each), whose west column
+lies over the head banks. Each point lands on the nearest M9 strap of its
+net. Integration section 12 states the feed map as a requirement on the
+chip.
+
+The table below gives the drop on the placed design at SS, on estimated
+wires with the feeds that sign-off uses (run 32), and sign-off's drop.
+
+================================  ===========  ===========
+Design, feeds                     VDD          VSS
+================================  ===========  ===========
+Released, 30 um (placed)          11.4 mV      8.7 mV
+Derivative, 30 um (placed)        11.3 mV      8.1 mV
+Derivative, 26.6 um (placed)      11.3 mV      6.3 mV
+Released, 30 um (sign-off)        2.07%        2.06%
+Derivative, 26.6 um (sign-off)    1.59%        1.94%
+================================  ===========  ===========
+
+17.6 Timing
+-----------
+
+The derivative's placed design reads -13.2 ps of setup at SS on estimated
+wires with ideal clocks, against -106.6 ps for the released placement, and
+its only classes under 0 ps are a one-cycle loop of the schedule (-13.2 ps)
+and four single paths. Its first routed layout (run 33) closes with +25.8 ps
+of setup at SS and +4.7 ps of hold on the layout's own extraction, with no
+router violation, so no class needed a fix and the RTL is unchanged. The
+table below lists the setup classes under 60 ps of slack at 1.0 ns of that
+layout and of the released ECO layout, both on the layout's own extraction
+at SS (``make compact-classes``).
+
+==============  ====================  ======================  ==========  ==========
+Kind            Start                 End                     Derivative  Released
+==============  ====================  ======================  ==========  ==========
+window write    hash unit             window banks (data)     19, 47.1    -
+loop            schedule              schedule                7, 25.8     -
+SRAM input      match unit            window banks            13, 31.4    -
+SRAM input      hash unit             window banks            1, 32.1     -
+port            ``src_*``             source ingress          2, 32.5     4, 23.8
+clock gate      source ingress        schedule gate           2, 35.1     -
+SRAM loop       chain table           chain banks (address)   8, 36.1     -
+register        hash unit             beat hold               5, 46.4     -
+register        source ingress        schedule                1, 49.8     -
+clock gate      schedule              schedule gate           4, 55.8     -
+clock gate      lookahead             lookahead gate          2, 56.6     2, 45.5
+register        match unit            fold units              1, 59.3     8, 46.2
+parity check    match unit            parity flag register    -           1, 13.3
+window write    engine                window banks (data)     -           125, 21.1
+window write    lookahead             window banks (data)     -           72, 29.8
+window write    match unit            window banks (data)     -           8, 42.6
+register        match unit (rotator)  compare window          -           22, 13.0
+SRAM input      engine                source banks            -           22, 24.5
+SRAM input      lookahead             window banks            -           7, 27.9
+SRAM input      engine                window banks            -           30, 30.1
+register        reconstruction        window parity buffer    -           4, 30.6
+register        engine                match unit              -           12, 38.4
+register        lookahead             beat hold               -           2, 42.4
+chain walk      chain banks           chain banks             -           1, 60.0
+==============  ====================  ======================  ==========  ==========
+
+Each entry gives the count of endpoints and the worst slack in ps.
+
+The compare loop, the chain walk and the parity check each keep one cycle.
+The classes that set the released layout's margin, the parity check, the
+compare window and the window write data from the engine, all have more
+than 60 ps in the derivative, and the chain walk too. The parity check was
+brought into the released layout by an ECO on its routed database, while
+the derivative places and routes the same logic afresh. The derivative's
+worst class is the schedule's one-cycle loop at +25.8 ps. Sign-off reads
++36.5 ps of setup at SS, at a ``src_*`` input into the source ingress
+parity, and +3.9 ps of hold at FF (run 34).
+
+17.7 Cells by class
+-------------------
+
+The table below gives the cells of the final layouts by class.
+
+======================  ===================  ==================
+Class                   Released ECO         Derivative
+======================  ===================  ==================
+Logic                   22,978               22,560
+Scan flops              10,383               10,383
+Clock gates             1,559                1,564
+Clock tree buffers      2,548                3,206
+Hold buffers            1,742                1,663
+Repair buffers          5,823                5,679
+Port buffers            377                  376
+Total                   45,411               45,432
+SLVT share              6.3%                 4.8%
+======================  ===================  ==================
+
+Repair buffers fell by 144, logic cells by 418 and the SLVT share by 1.5
+points, because the shorter east-west wires left repair fewer long nets to
+buffer and fewer cells to upsize. There is one port buffer for each port.
+The tree grew by 658 buffers, all of them leaf buffers under the clock
+gates. The tree builder gives a gated group of 5 or 6 registers either one
+BUFx16f or two BUFx4, and split 66% of such groups in the derivative, 56% in
+the 1.1 GHz grade and 26% in the closed design. The split follows no
+property of a group: on the closed design's placement a 2 ns clock alone
+raises it to the grade's share with every group unchanged. It came with the
+builder letting some register pins exceed its slew aim of 33.1 ps, which
+was seen in every run that split heavily and in none that did not. Two
+BUFx4 load the gate with less capacitance and take less area than one
+BUFx16f, so the split costs neither skew nor area. The register skew is
+36.5 ps at SS against 31.3 ps in the ECO layout. In the grade the extra
+skew was traced to the SRAM clock buffers, which its 50 ps lead target hung
+on higher trunk nets. The derivative keeps the released target of 40 ps,
+and where its extra 5 ps arise was not traced.
+
+The hold buffers are sorted by the endpoint that each one serves, on the
+sign-off's extracted parasitics (``make compact-hold-classes``), in the
+table below. The closed design's classes are those of release 1.1 (run 26).
+
+=========================================  ===========  ===========
+Class                                      Closed       Derivative
+=========================================  ===========  ===========
+Scan links in shift mode                   280          430
+Functional ``clk`` to ``clk``              22           47
+Register paths timed in shift mode only    126          176
+SRAM inputs                                712          448
+Other (ports and clock-gate enables)       600          562
+Total                                      1,740        1,663
+=========================================  ===========  ===========
+
+The SRAM inputs took 264 fewer buffers, because their hold checks gain the
+SRAM clock lead, which the tree stage set between 24.7 and 51.5 ps at SS
+against 13 to 27 ps in the closed design. The scan links took 150 more, and
+the register paths timed in shift mode 50 more. Both have little delay of
+their own, so they follow the skew between leaves, which is 36.5 ps at SS
+against 31.6 ps.

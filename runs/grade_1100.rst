@@ -136,9 +136,13 @@ SRAM clock lead, SS     13 to 27 ps          21.9 to 62.5 ps
 Repair buffers grew by 131 and the SLVT share by 8 points, because repair
 had 91 ps less on every path and reached the slack it needed by upsizing,
 buffering and faster cells. The clock tree grew by 402 buffers. The tree
-builder made 2,909 buffers for ``clk`` at the tree stage against 2,419 in
-the released layout, and the cause of that growth was not traced. Port
-buffers are one for each port and stay the same.
+builder made 2,813 buffers for ``clk`` at the tree stage against 2,419 in
+the released layout (the 2,909 first given here were those of the earlier
+build whose pins the pin placer chose). The growth is all leaf buffers
+under the clock gates, and its cause is traced in the record of the compact
+derivative (Compact derivative: floorplan and runs, section 3), together
+with the grade's register skew. Port buffers are one for each port and stay
+the same.
 
 Hold buffers fell by 436 against the closed design's 1,740. ``make
 grade-hold-classes`` sorts each buffer by the endpoint that it serves, on the
@@ -161,7 +165,8 @@ clock lead, which the grade's target of 50 ps raised to between 21.9 and
 62.5 ps at SS. The scan links took 136 more, since the grade's register
 tree spreads 49.9 ps at SS against 31.6 ps, and a scan link has little
 delay of its own against skew between leaves. The functional class grew by
-72 buffers, and the cause was not traced. Ports and clock-gate enables
+72 buffers: 68 of the grade's 94 capture under the one trunk net that the
+SRAM clock buffers made late (section 3 of the same record). Ports and clock-gate enables
 stayed the same. The count script first stopped on four
 grade buffers on a branch off every endpoint's worst path (into window
 bank 2's address), and now gives such a buffer the worst path through

@@ -330,3 +330,45 @@ named in the last column give the cause and the fix.
      - 0
      - 7,752
      - Release 1.1: the 1.1 GHz speed grade
+   * - 32
+     - compact derivative, floorplan with rows budgeted by region and
+       global placement (placement estimates, ideal clocks); drop on the
+       placed grid 11.3 and 6.3 mV
+     - -13.2
+     - -62.1
+     - -6.7
+     - -
+     - -
+     - -
+     - Compact derivative: floorplan and runs
+   * - 33
+     - compact derivative, first routed layout, final stage (flow), no
+       class under 25 ps
+     - +25.8 (flow)
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 7,712
+     - Compact derivative: floorplan and runs
+   * - 34
+     - whole sign-off of the compact derivative (``make
+       signoff-compact``), SIGNOFF FAIL on the record check alone, which
+       had no row for the derivative (30 passed)
+     - +36.5
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 7,712
+     - Compact derivative: floorplan and runs
+   * - 35
+     - whole sign-off of the compact derivative with ``--record``, the
+       layout of run 34, SIGNOFF PASS (30 passed)
+     - +36.5
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 7,712
+     - Compact derivative: floorplan and runs

@@ -5,12 +5,15 @@ the four engines of a cloud-desktop encoder chip. It codes each 64x64 CTU of
 8-bit RGB pixels as strings copied from earlier pixels, palette indices and
 unmatched pixels, and sends the packed syntax to the entropy coder. It is
 built flat in ASAP7 at a 1.0 GHz core clock around 20 SRAM macros, with an
-APB register file on its own clock, and in a second speed grade at 1.1 GHz
-on the same outline and pins.
+APB register file on its own clock, in a second speed grade at 1.1 GHz on
+the same outline and pins, and as a compact derivative at 1.0 GHz in a die
+of the same height and 13% less area.
 
 ![Final layout of the parity ECO (run 17 of release 1.0, the same layout as run 21) without wiring: the twenty macros (head banks at the west edge, then the window, source and chain banks), the sensor keep-out left of centre and the placed cells in grey. The pins lie on the west, east and south edges and are too thin to show at this scale.](doc/layout.png)
 
 ![Final layout of the 1.1 GHz grade (run 25, the same layout as runs 28 and 29) without wiring, drawn the same way: the same macro places and outline, with the cells placed afresh for the 909 ps clock.](doc/layout_1100.png)
+
+![Final layout of the compact derivative (run 34, the same layout as run 35) without wiring, drawn the same way at a larger scale: 266.3 um wide, the same columns and keep-out with the source and chain columns back to back and narrower hash and east strips.](doc/layout_compact.png)
 
 ## Targets and results
 
@@ -38,26 +41,34 @@ closure is recorded in [runs/grade_1100.rst](runs/grade_1100.rst). Timing,
 power and drop figures rest on the SRAM macros' typical-only views and are
 estimates.
 
-| Target | Specification | Closed design (run 31) | Parity ECO (run 30) | 1.1 GHz grade (run 29) | Verdict |
-|---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz, and 1.1 GHz for the grade, slack >= 0 | +44.2 ps | +30.1 ps | +14.0 ps at 909 ps | met |
-| Hold at SS, TT and FF with 8 ps | slack >= 0 | +3.7 ps | +3.9 ps | +6.3 ps | met |
-| Port budgets, drivers, loads, uncertainty, derates | as specified, budgets in ps for both grades | sdc, constrained and clocks pass, port skew 13.9 ps at SS | sdc, constrained and clocks pass, port skew 13.9 ps at SS | sdc, constrained and clocks pass, port skew 24.2 ps at SS; every interface met at SS (`make grade-ports`, `src_*` +38.6 ps) | met |
-| Cycles per CTU, desktop workload at depth 8 | at most 7,800 | 7,660 (slowest CTU 13,997) | 7,660 with parity on | 7,660 with parity on | met |
-| Parity errors on the testbench's runs | none missed, none false | not built | 0 false and 0 missed over the twelve runs, faults planted in five; each of the eleven sign-off faults (a lane tied low, a cancelled read unchecked, a parity error dropped beside a framing error) fails a run | 0 false and 0 missed over the same twelve runs; the eleven faults, planted in the grade's copy, each fail the same run | met |
-| Static IR drop per rail at SS | at most 2.5%, macros at 3.0 and 1.5 mW (3.3 and 1.65 mW for the grade) | 2.07% VDD, 2.06% VSS, point feeds at 30 um | 2.07% VDD, 2.06% VSS, point feeds at 30 um | 2.28%, point feeds at 30 um | met |
-| Die | 1.5:1 at 52%, at most 62,170 um2 | 305.37 x 203.58 um (62,167 um2), core 296.73 x 194.94 um, 52.1% sized, 53.4% placed | same outline, pins and macros (frozen check) | same outline and pins (frozen check against the ECO layout), same macro places | met |
-| Sensor keep-out, pin sides, macro orientation | as specified | floorplan check clean | floorplan check clean | floorplan check clean | met |
-| Signal routing | M1 to M7 | routing check passes, 0 router violations | routing check passes, 0 router violations, 2,536 nets rerouted | routing check passes, 0 router violations | met |
-| SLVT share | at most 25% | 5.6% of 44,786 cells | 6.3% of 45,411 cells | 14.4% of 45,288 cells | met |
-| Full scan | 16 chains within 10% | 16 chains of 646 or 647 flops, all shift | 16 chains of 646 to 663 flops, all shift | 16 chains of 648 or 649 flops, all shift | met |
-| Clock gating | every register group with an enable | 1,557 clock gates, test enable on `scan_en` | 1,559 clock gates | 1,564 clock gates | met |
-| Clock tree | skew and insertion recorded | `clk` 311 ps mean insertion, 31.6 ps skew at SS; SRAM clock lead 13 to 27 ps | `clk` 310 ps mean insertion, 32.4 ps skew at SS | `clk` 324 ps mean insertion, 49.9 ps skew at SS; SRAM clock lead 21.9 to 62.5 ps | recorded |
-| Size | about 50,000 cells planned, corrected to about 30,000 after synthesis | 34,166 after synthesis, which the corrected plan counts; 44,786 in the final layout (22,437 logic, 10,342 scan flops, 1,557 clock gates, 1 lockup latch, 2,548 tree, 1,740 hold, 5,784 repair and 377 port buffers), 13,000 taps besides | 34,376 after synthesis; 45,411 in the final layout (22,978 logic, 10,383 scan flops, 1,559 clock gates, 1 lockup latch, 2,548 tree, 1,742 hold, 5,823 repair and 377 port buffers) | 34,556 after synthesis; 45,288 in the final layout (22,755 logic, 10,383 scan flops, 1,564 clock gates, 1 lockup latch, 2,950 tree, 1,304 hold, 5,954 repair and 377 port buffers) | recorded |
-| ECO cells | at most 1,200 added (specification, section 15.4) |  | 679 added, 54 removed, 129 swapped to SLVT in place, none moved |  | met |
-| DRC, LVS, equivalence, gate-level runs, crossings | clean | pass | pass | pass | met |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.1% and 98.0%; 28 of 30 and 16 of 20 | 99.1% and 98.1%; 28 of 30 and 16 of 20 | 99.2% and 98.1%; 28 of 30 and 16 of 20 | met |
-| Power at SS on the workload | not specified | 132.9 mW | 133.1 mW | 146.3 mW | recorded |
+The compact derivative is not yet in a release: release 1.2, which adds it,
+is in preparation. It is the ECO's function at 1.0 GHz laid out afresh in a
+die of 266.298 x 203.58 um (specification, section 17), and its column
+gives the figures of its whole sign-off, run 35 (`make signoff-compact`,
+SIGNOFF PASS with 30 checks passed),
+on the layout recorded in the layout digests. Its floorplan and closure are
+recorded in [runs/compact.rst](runs/compact.rst).
+
+| Target | Specification | Closed design (run 31) | Parity ECO (run 30) | 1.1 GHz grade (run 29) | Compact derivative (run 35) | Verdict |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz, and 1.1 GHz for the grade, slack >= 0 | +44.2 ps | +30.1 ps | +14.0 ps at 909 ps | +36.5 ps | met |
+| Hold at SS, TT and FF with 8 ps | slack >= 0 | +3.7 ps | +3.9 ps | +6.3 ps | +3.9 ps | met |
+| Port budgets, drivers, loads, uncertainty, derates | as specified, budgets in ps for both grades | sdc, constrained and clocks pass, port skew 13.9 ps at SS | sdc, constrained and clocks pass, port skew 13.9 ps at SS | sdc, constrained and clocks pass, port skew 24.2 ps at SS; every interface met at SS (`make grade-ports`, `src_*` +38.6 ps) | sdc, constrained and clocks pass, port skew 16.6 ps at SS; every interface met at SS (`make compact-ports`, `src_*` +32.5 ps) | met |
+| Cycles per CTU, desktop workload at depth 8 | at most 7,800 | 7,660 (slowest CTU 13,997) | 7,660 with parity on | 7,660 with parity on | 7,660 with parity on | met |
+| Parity errors on the testbench's runs | none missed, none false | not built | 0 false and 0 missed over the twelve runs, faults planted in five; each of the eleven sign-off faults (a lane tied low, a cancelled read unchecked, a parity error dropped beside a framing error) fails a run | 0 false and 0 missed over the same twelve runs; the eleven faults, planted in the grade's copy, each fail the same run | 0 false and 0 missed over the same twelve runs; the eleven faults, planted in the derivative's copy, each fail the same run | met |
+| Static IR drop per rail at SS | at most 2.5%, macros at 3.0 and 1.5 mW (3.3 and 1.65 mW for the grade) | 2.07% VDD, 2.06% VSS, point feeds at 30 um | 2.07% VDD, 2.06% VSS, point feeds at 30 um | 2.28%, point feeds at 30 um | 1.59% VDD, 1.94% VSS, point feeds at 26.6 um (35 a rail) | met |
+| Die | 1.5:1 at 52%, at most 62,170 um2; the derivative 203.58 um tall, at most 266.3 um wide and 54,220 um2 | 305.37 x 203.58 um (62,167 um2), core 296.73 x 194.94 um, 52.1% sized, 53.4% placed | same outline, pins and macros (frozen check) | same outline and pins (frozen check against the ECO layout), same macro places | 266.298 x 203.58 um (54,213 um2), core 257.658 x 194.94 um, 60.1% sized, 61.5% placed; ports and their order held by the frozen check, west and east pins at their released y and layer by the pin check | met |
+| Sensor keep-out, pin sides, macro orientation | as specified | floorplan check clean | floorplan check clean | floorplan check clean | floorplan check clean | met |
+| Signal routing | M1 to M7 | routing check passes, 0 router violations | routing check passes, 0 router violations, 2,536 nets rerouted | routing check passes, 0 router violations | routing check passes, 0 router violations | met |
+| SLVT share | at most 25% | 5.6% of 44,786 cells | 6.3% of 45,411 cells | 14.4% of 45,288 cells | 4.8% of 45,432 cells | met |
+| Full scan | 16 chains within 10% | 16 chains of 646 or 647 flops, all shift | 16 chains of 646 to 663 flops, all shift | 16 chains of 648 or 649 flops, all shift | 16 chains of 648 or 649 flops, all shift | met |
+| Clock gating | every register group with an enable | 1,557 clock gates, test enable on `scan_en` | 1,559 clock gates | 1,564 clock gates | 1,564 clock gates | met |
+| Clock tree | skew and insertion recorded | `clk` 311 ps mean insertion, 31.6 ps skew at SS; SRAM clock lead 13 to 27 ps | `clk` 310 ps mean insertion, 32.4 ps skew at SS | `clk` 324 ps mean insertion, 49.9 ps skew at SS; SRAM clock lead 21.9 to 62.5 ps | `clk` 309 ps mean insertion, 33.2 ps skew at SS (36.5 ps by the clock report); SRAM clock lead 24.7 to 51.5 ps | recorded |
+| Size | about 50,000 cells planned, corrected to about 30,000 after synthesis | 34,166 after synthesis, which the corrected plan counts; 44,786 in the final layout (22,437 logic, 10,342 scan flops, 1,557 clock gates, 1 lockup latch, 2,548 tree, 1,740 hold, 5,784 repair and 377 port buffers), 13,000 taps besides | 34,376 after synthesis; 45,411 in the final layout (22,978 logic, 10,383 scan flops, 1,559 clock gates, 1 lockup latch, 2,548 tree, 1,742 hold, 5,823 repair and 377 port buffers) | 34,556 after synthesis; 45,288 in the final layout (22,755 logic, 10,383 scan flops, 1,564 clock gates, 1 lockup latch, 2,950 tree, 1,304 hold, 5,954 repair and 377 port buffers) | 34,376 after synthesis, the ECO's netlist; 45,432 in the final layout (22,560 logic, 10,383 scan flops, 1,564 clock gates, 1 lockup latch, 3,206 tree, 1,663 hold, 5,679 repair and 376 port buffers) | recorded |
+| ECO cells | at most 1,200 added (specification, section 15.4) |  | 679 added, 54 removed, 129 swapped to SLVT in place, none moved |  |   | met |
+| DRC, LVS, equivalence, gate-level runs, crossings | clean | pass | pass | pass | pass | met |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.1% and 98.0%; 28 of 30 and 16 of 20 | 99.1% and 98.1%; 28 of 30 and 16 of 20 | 99.2% and 98.1%; 28 of 30 and 16 of 20 | 99.2% and 98.1%; 28 of 30 and 16 of 20 | met |
+| Power at SS on the workload | not specified | 132.9 mW | 133.1 mW | 146.3 mW | 132.9 mW | recorded |
 
 ## Status
 
@@ -85,20 +96,35 @@ synthesis and layout on the released pins, a repair stage on the routed
 database, its own sign-off configuration with the frozen table and the
 eleven faults, its own checks (random start, port paths, same-cycle and
 cancelled-read cases, clock report, scan shift, four-state check,
-equivalence), its views and its CI coverage. The testbench is held in the
-state of release 1.0.1. [signoff/pending](signoff/pending) is empty.
+equivalence), its views and its CI coverage; for the compact derivative,
+its floorplan with the rows budgeted by region, its own macro placement,
+pin file and feed grid, the pin check with its failing cases, fresh
+synthesis and layout, its sign-off configuration with the frozen table and
+the eleven faults, its own checks (floorplan, pins, port paths, same-cycle
+and cancelled-read cases, clock report, scan shift, four-state check,
+equivalence), its views, its layout digest and its CI coverage. The
+testbench is held in the state of release 1.0.1.
+[signoff/pending](signoff/pending) is empty.
+
+Open: release 1.2, the release runs of all four layouts from a clean
+checkout (`make signoff`, then `signoff run --release` on each
+configuration), has not been made.
 
 The hand-off list is: the frozen RTL ([rtl/](rtl)), the ECO patches
 ([eco/](eco)) and the ECO's layout scripts (`flow/parity_*.tcl` with
 `scripts/eco_patch.py`), the grade's patch ([grade/](grade)), settings,
 SDC and repair stage (`flow/grade_1100.tcl`,
-`constraints/hawfinch_1100_func.sdc`, `flow/grade_repair.tcl`), the three
-sign-off configurations ([signoff/hawfinch.toml](signoff/hawfinch.toml),
-[signoff/hawfinch_eco.toml](signoff/hawfinch_eco.toml) and
-[signoff/hawfinch_1100.toml](signoff/hawfinch_1100.toml)), the parity cost
+`constraints/hawfinch_1100_func.sdc`, `flow/grade_repair.tcl`), the
+derivative's settings, floorplan stage, macro placement and pin file
+(`flow/compact.tcl`, `flow/compact_floorplan.tcl`,
+`flow/compact_macros.tcl`, `flow/pins_compact.tcl`), the four sign-off
+configurations ([signoff/hawfinch.toml](signoff/hawfinch.toml),
+[signoff/hawfinch_eco.toml](signoff/hawfinch_eco.toml),
+[signoff/hawfinch_1100.toml](signoff/hawfinch_1100.toml) and
+[signoff/hawfinch_compact.toml](signoff/hawfinch_compact.toml)), the parity cost
 note ([doc/parity_cost.rst](doc/parity_cost.rst)), the integration notes
 ([doc/integration.rst](doc/integration.rst)) and the views that `make views`
-writes for the three layouts.
+writes for the four layouts.
 
 Known weaknesses, which stay open:
 
@@ -141,12 +167,19 @@ Known weaknesses, which stay open:
   conservative.
 - The GDS is not the same byte for byte at each stream, since the stream
   writes its dates; the layout digest leaves them out.
-- In the 1.1 GHz grade the register tree has 402 more buffers and 49.9 ps
-  of skew at SS against 32.4 ps, and the functional hold class 72 more
-  buffers; neither cause was traced. The grade's setup margin is +14.0 ps
-  at SS, against +30.1 ps for the ECO at 1.0 GHz.
-- The grade's layout is not held to a recorded digest; the release record
-  gives its DEF's hash, and the frozen table holds its pins and outline.
+- The tree builder splits more 5- and 6-register gated groups into two
+  leaf buffers in the grade (402 more tree buffers) and the derivative (658
+  more) than in the closed design. The split follows no property of a
+  group and came with the builder letting some register pins exceed its
+  slew aim, seen over seven runs; the builder's rule could not be read, so
+  this is a correlation. The split costs neither skew nor area. The grade's
+  49.9 ps of skew and its 72 extra functional hold buffers were traced to
+  the SRAM clock buffers that its 50 ps lead target hung on one trunk net.
+  The derivative's 5 ps of extra skew against the ECO layout was not
+  traced. The grade's setup margin is +14.0 ps at SS, against +30.1 ps for
+  the ECO at 1.0 GHz.
+- The derivative's feed map (26.6 um, 35 points a rail) is a requirement
+  on the chip that differs from the released 30 um grid.
 
 ## Using the repository
 
@@ -167,15 +200,18 @@ placement, the equivalence proofs of the placed netlist, the floorplan check
 and an early sign-off run on the placed design, and for the 1.1 GHz grade
 its same-cycle, cancelled-read and random-start checks, its lock and design,
 its flow through global placement, its equivalence proofs, floorplan check
-and early sign-off run. It took 12 min 41 s on this machine with a sign-off
-run beside it. The main targets of the Makefile are listed below.
+and early sign-off run, and for the compact derivative its same-cycle and
+cancelled-read checks, its lock and design, its flow through global
+placement, its floorplan and pin checks, the pin check's own failing cases,
+its equivalence proofs and early sign-off run. It took 15 min 4 s on this
+machine with a sign-off run beside it. The main targets of the Makefile are listed below.
 
 | Target | Result |
 |---|---|
 | `make flow` | synthesis, floorplan, placement with scan (`build/place`) |
 | `make layout` | clock tree, routing, final netlist and GDS (`build/final`) |
-| `make views` | hand-off abstract, timing models at SS, TT and FF, parasitics, netlist, GDS and constraints of the three layouts (`build/views`, `build/parity/views`, `build/g1100/views`) |
-| `make signoff` | the three layouts, the closed design first, the ECO on its database, then the 1.1 GHz grade, each with the whole sign-off and the project's own checks, then `make layout-digest` |
+| `make views` | hand-off abstract, timing models at SS, TT and FF, parasitics, netlist, GDS and constraints of the four layouts (`build/views`, `build/parity/views`, `build/g1100/views`, `build/compact/views`) |
+| `make signoff` | the four layouts, the closed design first, the ECO on its database, then the 1.1 GHz grade and the compact derivative, each with the whole sign-off and the project's own checks, then `make layout-digest` |
 | `make parity-eco` | the window parity ECO on the closed routed database (`build/parity/final`) |
 | `make scan-shift` | a pattern shifted through every scan chain of the netlist |
 | `make xcheck` | four-state check that no control output is unknown after reset |
@@ -183,7 +219,7 @@ run beside it. The main targets of the Makefile are listed below.
 | `make parity-same-cycle` | the cycle in which each error flag's set input rises in the ECO's `errors` run; the parity and framing errors must meet, and vectors a beat later must not |
 | `make cancel-check` | every read of the markers of the ECO's `framing` run; each must be read once, by a cancelled read that is checked |
 | `make equivalence` | the synthesized and placed netlists proved equal to the RTL |
-| `make layout-digest` | both layouts held to the digests of release 1.0 in [runs/layout_digests.csv](runs/layout_digests.csv) (DEF bytes, GDS records without the stream dates) |
+| `make layout-digest` | the four layouts held to the digests in [runs/layout_digests.csv](runs/layout_digests.csv) (DEF bytes, GDS records without the stream dates) |
 | `make check-floorplan` | the placed design held to the floorplan targets |
 | `make grade` | the 1.1 GHz grade from its patched copy to GDS, with its repair stage (`build/g1100/final`) |
 | `make signoff-grade` | the grade's views, own checks and whole sign-off (`signoff/hawfinch_1100.toml`) |
@@ -193,6 +229,13 @@ run beside it. The main targets of the Makefile are listed below.
 | `make grade-same-cycle`, `make grade-cancel-check` | the ECO's cycle-exact cases on the grade's copy at 909 ps |
 | `make grade-equivalence`, `make grade-hold-classes` | the grade's equivalence proofs and hold buffers by class |
 | `make pin-file` | the released pins written from the ECO's final layout to `flow/pins_released.tcl` |
+| `make compact` | the compact derivative from its patched copy to GDS (`build/compact/final`) |
+| `make signoff-compact` | the derivative's views, own checks and whole sign-off (`signoff/hawfinch_compact.toml`) |
+| `make compact-budget` | rows and cells by floorplan region, the released placed design's cells against the derivative's rows |
+| `make compact-ir-drop` | the drop of the derivative's placed grid from its feed points |
+| `make compact-classes` | setup classes at 1.0 ns under a slack limit, in a routed database of the derivative and in the released ECO layout |
+| `make compact-check-pins`, `make check-pins-test` | the derivative's west and east pins at their released y and layer and its south pins in their released order; the check's own failing cases |
+| `make compact-pin-file` | the derivative's pins written from the ECO's final layout to `flow/pins_compact.tcl` |
 
 `build/` holds every result and is never committed. The specification is in
 [doc/plan.rst](doc/plan.rst), the ports and registers in
