@@ -1031,9 +1031,9 @@ Core                          305.37   25,236  7,310   29%       266.30   18,380
 
 Widths are in um and areas in um2. The first width, rows and density are
 the released floorplan's, and the last three columns the derivative's. No
-region rises above half its rows, and the keep-out gap, which holds the rotator and the compare loop,
-and the walker channel, which holds the chain walk, keep their released
-density. Placed afresh, the derivative fills the keep-out gap to 53% and
+region rises above half its rows, and the keep-out gap, which holds the
+rotator and the compare loop, and the walker channel, which holds the chain
+walk, keep their released density. Placed afresh, the derivative fills the keep-out gap to 53% and
 the walker channel to 42%, against the placement density of 0.62.
 
 17.3 Macro placement
@@ -1049,8 +1049,8 @@ released floorplan, each with its reason, are listed below.
   held no rows, since rows stop 2.16 um from each macro.
 * The hash strip narrows from 23.61 to 10.65 um and the east strip from
   31.61 to 10.25 um. Their rows held the fewest cells of the released core
-  (11% and 10%), and the hash unit and the decision unit's port registers
-  fit their narrower rows at a third of their area.
+  (11% and 10%), and the hash unit and the registers of the east pins
+  fill about a third of their narrower rows.
 * The keep-out margins (6.41 and 6.30 um), the four pin channels (8.77 um)
   and the walker channel (17.41 um) stay. With a 13 um walker channel the
   chain walk's region would stand at about 77% of its rows, over the
@@ -1083,8 +1083,8 @@ gives 8 by 6 points on the derivative (24 a net). Each would carry about
 The derivative is fed at a 26.6 um pitch instead, 10 columns by 7 rows
 centred on the die (35 points a net, about 6.0 mA each), whose west column
 lies over the head banks. Each point lands on the nearest M9 strap of its
-net. Integration section 12 states the feed map as a requirement on the
-chip.
+net. The integration notes, section 12, state the feed map as a
+requirement on the chip.
 
 The table below gives the drop on the placed design at SS, on estimated
 wires with the feeds that sign-off uses (run 32), and sign-off's drop.
@@ -1103,9 +1103,10 @@ Derivative, 26.6 um (sign-off)    1.59%        1.94%
 -----------
 
 The derivative's placed design reads -13.2 ps of setup at SS on estimated
-wires with ideal clocks, against -106.6 ps for the released placement, and
-its only classes under 0 ps are a one-cycle loop of the schedule (-13.2 ps)
-and four single paths. Its first routed layout (run 33) closes with +25.8 ps
+wires with ideal clocks, against -106.6 ps for the released placement. Its
+worst class is the schedule's one-cycle loop (four endpoints at -13.2 ps),
+and four other classes hold one or two endpoints each, none worse than
+-12.1 ps. Its first routed layout (run 33) closes with +25.8 ps
 of setup at SS and +4.7 ps of hold on the layout's own extraction, with no
 router violation, so no class needed a fix and the RTL is unchanged. The
 table below lists the setup classes under 60 ps of slack at 1.0 ns of that
@@ -1173,14 +1174,15 @@ SLVT share              6.3%                 4.8%
 ======================  ===================  ==================
 
 Repair buffers fell by 144, logic cells by 418 and the SLVT share by 1.5
-points, because the shorter east-west wires left repair fewer long nets to
-buffer and fewer cells to upsize. There is one port buffer for each port.
+points, on 645 mm of signal wire against 677 mm in the ECO layout. Repair
+had fewer long nets to buffer and fewer late paths to speed up, since the
+placed design started 93 ps closer to the clock. There is one port buffer for each port.
 The tree grew by 658 buffers, all of them leaf buffers under the clock
 gates. The tree builder gives a gated group of 5 or 6 registers either one
 BUFx16f or two BUFx4, and split 66% of such groups in the derivative, 56% in
 the 1.1 GHz grade and 26% in the closed design. The split follows no
-property of a group: on the closed design's placement a 2 ns clock alone
-raises it to the grade's share with every group unchanged. It came with the
+property of a group, since on the closed design's placement a 2 ns clock
+alone raises it to the grade's share with every group unchanged. It came with the
 builder letting some register pins exceed its slew aim of 33.1 ps, which
 was seen in every run that split heavily and in none that did not. Two
 BUFx4 load the gate with less capacitance and take less area than one

@@ -103,16 +103,20 @@ COMPACT_SLACK_LIMIT=60``).
    reg>sram     u_engine.u_match        u_engine.u_window.u_window_bank_*         13   31.4
    port         port src_*              u_src_ingress                              2   32.5
    reg>sram loop u_hash.u_chain_table   u_hash.u_chain_table.u_chain_bank_*        8   36.1
-   Classes: 65 endpoints below 60.0 ps in 12 classes, worst 47.1 ps
+   Classes: 65 endpoints below 60.0 ps in 12 classes, worst 25.8 ps
    == released: build/parity/final/hawfinch.odb
    parity       u_engine.u_match        u_engine.u_match                           1   13.3
    window-write u_engine                u_engine.u_window.u_window_bank_*        125   21.1
    reg>reg      u_engine.u_match        u_engine.u_match                          22   13.0
    port         port src_*              u_src_ingress                              4   23.8
    sram>sram loop u_hash.u_chain_table.u_chain_bank_* (same)                      1   60.0
-   Classes: 320 endpoints below 60.0 ps in 15 classes, worst 13.3 ps
+   Classes: 320 endpoints below 60.0 ps in 15 classes, worst 13.0 ps
 
-The specification, section 17.6, gives both tables in full. The classes
+The summary lines are those of the corrected class script. The runs
+printed the worst slack of the first class listed (47.1 and 13.3 ps),
+because the parity and window write classes are listed first, and the
+script now prints the worst of all classes. The specification, section
+17.6, gives both tables in full. The classes
 that set the released layout's margin, the parity check, the compare window
 and the window write data, all have more than 40 ps in the derivative, and
 the chain walk more than 60 ps. The schedule loop, a one-cycle loop through
@@ -139,10 +143,10 @@ Port buffers            377                  376
 Taps                    13,000               12,594
 ======================  ===================  ==================
 
-Repair buffers fell by 144 and logic cells by 418, because the shorter
-east-west wires left repair fewer long nets to buffer and fewer cells to
-upsize. Taps fell with the rows. Port buffers are one for each port. The
-hold buffers by class are given in the specification, section 17.7.
+Repair buffers fell by 144 and logic cells by 418, on 645 mm of signal
+wire against 677 mm in the ECO layout and from a placed design 93 ps closer
+to the clock. Taps fell with the rows. Port buffers are one for each port.
+The hold buffers by class are given in the specification, section 17.7.
 
 The tree grew by 658 buffers, and the 1.1 GHz grade's tree by 402, so the
 cause was traced first, on the placed databases of the three layouts with
@@ -177,8 +181,8 @@ against 549 um2). With the SRAM clock buffers taken off, the trees balance
 equally well, 18.6 ps of arrival spread in the derivative and 20.5 ps in the
 closed design on estimated wires.
 
-The register skew comes from where the SRAM clock buffers hang. In the 1.1
-GHz grade, the 50 ps lead target hung them on higher trunk nets, and one
+In the 1.1 GHz grade the register skew comes from where the SRAM clock
+buffers hang. The 50 ps lead target hung them on higher trunk nets, and one
 trunk net with six of them made its 1,604 registers about 22 ps late once
 routed, which set the grade's 49.9 ps of skew. The functional hold class of
 the grade follows that subtree: 68 of its 94 functional hold buffers capture
@@ -241,7 +245,7 @@ Cycles per CTU                 7,660               7,660
 
 The worst drop lies at the head banks on both rails (10.0 mV at head bank 3
 on ``VDD`` and 12.2 mV at head bank 2 on ``VSS``), as in the released layout,
-and the finer feed grid keeps both under the released figures. The worst
+and both stay under the released figures. The worst
 setup path at sign-off is a ``src_*`` input into the source ingress parity
 (+36.5 ps), and the worst hold path a scan link at FF (+3.9 ps).
 

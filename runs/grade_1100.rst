@@ -29,7 +29,10 @@ with less than 91 ps of slack at 1.0 GHz fails.
    port         port src_*            u_src_ingress                     4    -67.2
    sram>sram loop u_hash.u_chain_table.u_chain_bank_* (same)            18   -31.0
 
-The specification, section 16.2, gives the whole table down to 15 ps. The
+The summary line gave the worst slack of the first class listed. The worst
+of all classes is -78.0 ps, at the compare window, and the class script now
+prints that. The specification, section 16.2, gives the whole table down to
+15 ps. The
 worst path of the compare unit runs from the rotator's select
 (``read_window_start``) to the compare window register, and the parity check
 from the compare window to the flag register. The chain walk misses by 31 ps

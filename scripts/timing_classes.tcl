@@ -175,6 +175,6 @@ foreach row $rows {
 close $table
 close $listing
 
-set worst_slack [expr {[llength $rows] ? [lindex $rows 0 4] : 0.0}]
+set worst_slack [expr {[llength $rows] ? [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 4}]] : 0.0}]
 puts [format "Classes: %d endpoints below %.1f ps in %d classes, worst %.1f ps" \
           [llength $paths] $slack_limit [llength $rows] $worst_slack]
