@@ -45,8 +45,8 @@ The compact derivative is not yet in a release: release 1.2, which adds it,
 is in preparation. It is the ECO's function at 1.0 GHz laid out afresh in a
 die of 266.298 x 203.58 um (specification, section 17), and its column
 gives the figures of its whole sign-off, run 35 (`make signoff-compact`,
-SIGNOFF PASS with 30 checks passed),
-on the layout recorded in the layout digests. Its floorplan and closure are
+SIGNOFF PASS with 30 checks passed), made from commit 1ea49e7 on the
+layout that the layout digests record. Its floorplan and closure are
 recorded in [runs/compact.rst](runs/compact.rst).
 
 | Target | Specification | Closed design (run 31) | Parity ECO (run 30) | 1.1 GHz grade (run 29) | Compact derivative (run 35) | Verdict |
