@@ -1189,8 +1189,13 @@ BUFx4 load the gate with less capacitance and take less area than one
 BUFx16f, so the split costs neither skew nor area. The register skew is
 36.5 ps at SS against 31.3 ps in the ECO layout. In the grade the extra
 skew was traced to the SRAM clock buffers, which its 50 ps lead target hung
-on higher trunk nets. The derivative keeps the released target of 40 ps,
-and where its extra 5 ps arise was not traced.
+on higher trunk nets. The derivative keeps the released target of 40 ps
+and hangs at most three of them on one net, and disconnecting them changes
+its skew by 0.4 ps. Four registers of the reconstruction ingress set its
+latest arrival (334.9 ps). Their clock gate drives six registers that
+placement spread over about 60 um, and the routed delay below that gate is
+13 ps over the tree stage's estimate. Without those four the skew would be
+32.2 ps.
 
 The hold buffers are sorted by the endpoint that each one serves, on the
 sign-off's extracted parasitics (``make compact-hold-classes``), in the

@@ -188,7 +188,33 @@ routed, which set the grade's 49.9 ps of skew. The functional hold class of
 the grade follows that subtree: 68 of its 94 functional hold buffers capture
 under it. The derivative keeps the released target of 40 ps and reads
 36.5 ps of skew at SS (31.3 ps in the ECO layout), with SRAM clock leads of
-24.7 to 51.5 ps. Where its extra 5 ps of skew arises was not traced.
+24.7 to 51.5 ps, which are the tree stage reaching its target. Its SRAM
+clock buffers hang on 16 nets, at most three to a net, and with all of them
+disconnected the final skew reads 36.1 ps, so they are not the cause.
+
+The extra skew sits on one clock gate of the reconstruction ingress, which
+drives ``recon_write_word[6..9]`` and ``recon_write_data[0..1]``. In the
+closed design its six registers lie within about 30 um of each other. In the
+derivative placement put the four word bits 37 um below and 45 um east of
+the two data bits, and the tree builder gave the gate a BUFx12f with 85 um of
+routed wire and three BUFx4 leaves. The group is balanced on the tree
+stage's estimates, but once routed it gains 20 ps against the mean, the
+most of any register, 7 ps above the gate and 13 ps below it.
+
+=================================  ===========  ===========  ======
+Path to ``recon_write_word[9]``    Tree stage   Routed       Change
+=================================  ===========  ===========  ======
+Root to the gate's clock pin       225.2 ps     216.7 ps     -8.5
+Gate to the BUFx12f                42.0 ps      47.8 ps      +5.8
+BUFx12f and its net                34.0 ps      39.0 ps      +5.0
+BUFx4 leaf to the register         28.9 ps      31.3 ps      +2.4
+=================================  ===========  ===========  ======
+
+The average gate's clock pin arrives 15.5 ps earlier once routed, this one
+8.5 ps earlier. Its four word bits arrive at 334.9 ps, the latest of the
+tree, and without them the skew would be 32.2 ps. Why the routed delay
+below the gate exceeds the estimate by this much, and why placement split
+the group, were not traced.
 
 4. Sign-off (runs 34 and 35)
 ============================
@@ -255,5 +281,6 @@ setup path at sign-off is a ``src_*`` input into the source ingress parity
 The derivative is not yet in a release. Its layout is recorded in the
 layout digests from runs 34 and 35, and a release must rebuild it from a
 clean checkout equal to that record. The cause of the tree builder's splits
-is a correlation with its slew aim, not a proven rule, and the derivative's
-extra 5 ps of register skew was not traced.
+is a correlation with its slew aim, not a proven rule. The derivative's
+extra 5 ps of register skew is placed on one spread gated group, but why
+its routed delay exceeds the estimate was not traced.

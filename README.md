@@ -175,8 +175,10 @@ Known weaknesses, which stay open:
   this is a correlation. The split costs neither skew nor area. The grade's
   49.9 ps of skew and its 72 extra functional hold buffers were traced to
   the SRAM clock buffers that its 50 ps lead target hung on one trunk net.
-  The derivative's 5 ps of extra skew against the ECO layout was not
-  traced. The grade's setup margin is +14.0 ps at SS, against +30.1 ps for
+  The derivative's 5 ps of extra skew against the ECO layout comes from one
+  gated group of the reconstruction ingress, which placement spread and
+  whose routed clock delay exceeds the tree stage's estimate by 13 ps; why
+  it exceeds it was not traced. The grade's setup margin is +14.0 ps at SS, against +30.1 ps for
   the ECO at 1.0 GHz.
 - The derivative's feed map (26.6 um, 35 points a rail) is a requirement
   on the chip that differs from the released 30 um grid.
