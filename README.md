@@ -205,8 +205,9 @@ its flow through global placement, its equivalence proofs, floorplan check
 and early sign-off run, and for the compact derivative its same-cycle and
 cancelled-read checks, its lock and design, its flow through global
 placement, its floorplan and pin checks, the pin check's own failing cases,
-its equivalence proofs and early sign-off run. It took 15 min 4 s on this
-machine with a sign-off run beside it. The main targets of the Makefile are listed below.
+its equivalence proofs and early sign-off run. It took 16 min 24 s on this
+machine at commit 37df269, with the four layouts being rebuilt beside it.
+The main targets of the Makefile are listed below.
 
 | Target | Result |
 |---|---|
