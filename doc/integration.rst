@@ -309,7 +309,8 @@ folder.
 14. Open items
 ==============
 
-The compact derivative is signed off but not yet released, so its views are
-not yet those of a release. The figures that rest on the macros'
+The compact derivative is signed off and its release run has passed, but
+release 1.2 is not complete until the other three layouts' release runs
+pass. The figures that rest on the macros'
 typical-only views are estimates, and the drop is computed at more than
 twice the macro power stated in the specification.

@@ -372,3 +372,75 @@ named in the last column give the cause and the fix.
      - 0
      - 7,712
      - Compact derivative: floorplan and runs
+   * - 36
+     - whole sign-off of the closed design from a clean checkout of
+       37df269 (``make signoff``), all four layouts equal to their
+       recorded digests, SIGNOFF PASS (29 passed)
+     - +44.2
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 7,753
+     - Release 1.2: the compact derivative
+   * - 37
+     - whole sign-off of the ECO layout from the same checkout, SIGNOFF
+       PASS (31 passed)
+     - +30.1
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 7,851
+     - Release 1.2: the compact derivative
+   * - 38
+     - whole sign-off of the 1.1 GHz grade from the same checkout,
+       SIGNOFF PASS (31 passed)
+     - +14.0
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 7,756
+     - Release 1.2: the compact derivative
+   * - 39
+     - whole sign-off of the compact derivative from the same checkout,
+       SIGNOFF PASS (31 passed, the record compared)
+     - +36.5
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 7,712
+     - Release 1.2: the compact derivative
+   * - 40
+     - release run of the compact derivative, SIGNOFF FAIL: the disk
+       filled during the faults check, which stopped with one fault's
+       report unwritten (30 passed)
+     - +36.5
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 7,712
+     - Release 1.2: the compact derivative
+   * - 41
+     - release run of the 1.1 GHz grade, stopped by the full disk before
+       a verdict
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.2: the compact derivative
+   * - 42
+     - release run of the compact derivative from the same checkout,
+       SIGNOFF PASS (31 passed)
+     - +36.5
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 7,712
+     - Release 1.2: the compact derivative

@@ -13,7 +13,7 @@ of the same height and 13% less area.
 
 ![Final layout of the 1.1 GHz grade (run 25, the same layout as runs 28 and 29) without wiring, drawn the same way: the same macro places and outline, with the cells placed afresh for the 909 ps clock.](doc/layout_1100.png)
 
-![Final layout of the compact derivative (run 34, the same layout as run 35) without wiring, drawn the same way at a larger scale: 266.3 um wide, the same columns and keep-out with the source and chain columns back to back and narrower hash and east strips.](doc/layout_compact.png)
+![Final layout of the compact derivative (run 34, the same layout as runs 35, 39 and 42) without wiring, drawn the same way at a larger scale: 266.3 um wide, the same columns and keep-out with the source and chain columns back to back and narrower hash and east strips.](doc/layout_compact.png)
 
 ## Targets and results
 
@@ -41,15 +41,18 @@ closure is recorded in [runs/grade_1100.rst](runs/grade_1100.rst). Timing,
 power and drop figures rest on the SRAM macros' typical-only views and are
 estimates.
 
-The compact derivative is not yet in a release: release 1.2, which adds it,
-is in preparation. It is the ECO's function at 1.0 GHz laid out afresh in a
-die of 266.298 x 203.58 um (specification, section 17), and its column
-gives the figures of its whole sign-off, run 35 (`make signoff-compact`,
-SIGNOFF PASS with 30 checks passed), made from commit 1ea49e7 on the
-layout that the layout digests record. Its floorplan and closure are
-recorded in [runs/compact.rst](runs/compact.rst).
+The compact derivative is the ECO's function at 1.0 GHz laid out afresh in
+a die of 266.298 x 203.58 um (specification, section 17). Its floorplan and
+closure are recorded in [runs/compact.rst](runs/compact.rst). Release 1.2,
+which adds it, is in progress from a clean checkout of commit 37df269:
+`make signoff` passed on all four layouts, each equal to its recorded
+digest (runs 36 to 39), and the derivative's release run passed (run 42,
+SIGNOFF PASS with 31 checks passed), whose figures its column gives. The
+release runs of the other three layouts from that checkout are still to be
+made, and the record of the release is
+[runs/release_1_2.rst](runs/release_1_2.rst).
 
-| Target | Specification | Closed design (run 31) | Parity ECO (run 30) | 1.1 GHz grade (run 29) | Compact derivative (run 35) | Verdict |
+| Target | Specification | Closed design (run 31) | Parity ECO (run 30) | 1.1 GHz grade (run 29) | Compact derivative (run 42) | Verdict |
 |---|---|---|---|---|---|---|
 | Core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz, and 1.1 GHz for the grade, slack >= 0 | +44.2 ps | +30.1 ps | +14.0 ps at 909 ps | +36.5 ps | met |
 | Hold at SS, TT and FF with 8 ps | slack >= 0 | +3.7 ps | +3.9 ps | +6.3 ps | +3.9 ps | met |
@@ -106,9 +109,10 @@ equivalence), its views, its layout digest and its CI coverage. The
 testbench is held in the state of release 1.0.1.
 [signoff/pending](signoff/pending) is empty.
 
-Open: release 1.2, the release runs of all four layouts from a clean
-checkout (`make signoff`, then `signoff run --release` on each
-configuration), has not been made.
+Open: release 1.2 is not complete. The release runs of the 1.1 GHz grade,
+the ECO layout and the closed design from the clean checkout of 37df269 are
+still to be made; `make signoff` and the derivative's release run have
+passed there.
 
 The hand-off list is: the frozen RTL ([rtl/](rtl)), the ECO patches
 ([eco/](eco)) and the ECO's layout scripts (`flow/parity_*.tcl` with
