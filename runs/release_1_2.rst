@@ -55,6 +55,7 @@ Run  Configuration                   Kind           Setup ps   Hold ps   Verdict
 40   compact derivative              ``--release``  +36.5      +3.9      SIGNOFF FAIL, disk full in faults
 41   1.1 GHz grade                   ``--release``  -          -         stopped, disk full
 42   compact derivative              ``--release``  +36.5      +3.9      SIGNOFF PASS, 31 passed
+43   1.1 GHz grade                   ``--release``  +14.0      +6.3      SIGNOFF PASS, 31 passed
 ===  ==============================  =============  =========  ========  ==================================
 
 No run recorded its figures, so every ``record`` check compared the figures
@@ -81,5 +82,6 @@ figures of runs 35 and 39.
 3. Open items
 =============
 
-The release runs of the 1.1 GHz grade, the ECO layout and the closed design
-from this checkout are still to be made, so release 1.2 is not complete.
+The release runs of the ECO layout and the closed design from this checkout
+are still to be made, so release 1.2 is not complete. The grade's release
+run passed (run 43).

@@ -444,3 +444,13 @@ named in the last column give the cause and the fix.
      - 0
      - 7,712
      - Release 1.2: the compact derivative
+   * - 43
+     - release run of the 1.1 GHz grade from the same checkout, SIGNOFF PASS (31
+       passed)
+     - +14.0
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 7,756
+     - Release 1.2: the compact derivative

@@ -47,9 +47,9 @@ closure are recorded in [runs/compact.rst](runs/compact.rst). Release 1.2,
 which adds it, is in progress from a clean checkout of commit 37df269:
 `make signoff` passed on all four layouts, each equal to its recorded
 digest (runs 36 to 39), and the derivative's release run passed (run 42,
-SIGNOFF PASS with 31 checks passed), whose figures its column gives. The
-release runs of the other three layouts from that checkout are still to be
-made, and the record of the release is
+SIGNOFF PASS with 31 checks passed), whose figures its column gives, as
+did the grade's (run 43). The release runs of the ECO layout and the closed
+design from that checkout are still to be made, and the record of the release is
 [runs/release_1_2.rst](runs/release_1_2.rst).
 
 | Target | Specification | Closed design (run 31) | Parity ECO (run 30) | 1.1 GHz grade (run 29) | Compact derivative (run 42) | Verdict |
@@ -109,9 +109,9 @@ equivalence), its views, its layout digest and its CI coverage. The
 testbench is held in the state of release 1.0.1.
 [signoff/pending](signoff/pending) is empty.
 
-Open: release 1.2 is not complete. The release runs of the 1.1 GHz grade,
-the ECO layout and the closed design from the clean checkout of 37df269 are
-still to be made; `make signoff` and the derivative's release run have
+Open: release 1.2 is not complete. The release runs of the ECO layout and
+the closed design from the clean checkout of 37df269 are still to be made;
+`make signoff` and the release runs of the derivative and the grade have
 passed there.
 
 The hand-off list is: the frozen RTL ([rtl/](rtl)), the ECO patches
