@@ -309,8 +309,9 @@ folder.
 14. Open items
 ==============
 
-The compact derivative is signed off and its release run has passed, but
-release 1.2 is not complete until the other three layouts' release runs
-pass. The figures that rest on the macros'
-typical-only views are estimates, and the drop is computed at more than
-twice the macro power stated in the specification.
+The compact derivative is signed off, and release 1.2, which adds it, is
+complete: from one clean checkout, every layout was rebuilt equal to its
+recorded digest and the release run of each of the four layouts passed. The
+figures that rest on the macros' typical-only views are estimates, and the
+drop is computed at more than twice the macro power stated in the
+specification.

@@ -278,9 +278,10 @@ setup path at sign-off is a ``src_*`` input into the source ingress parity
 5. Open items
 =============
 
-The derivative's layout, recorded in the layout digests from runs 34 and
-35, was rebuilt equal to that record from a clean checkout for release 1.2,
-and its release run passed (run 42). The release itself is not complete. The cause of the tree builder's splits
-is a correlation with its slew aim, not a proven rule. The derivative's
-extra 5 ps of register skew is placed on one spread gated group, but why
-its routed delay exceeds the estimate was not traced.
+The derivative's layout, recorded in the layout digests from runs 34 and 35,
+was rebuilt equal to that record from a clean checkout for release 1.2, and
+its release run passed (run 42), as did the release runs of the three
+released layouts from the same checkout (runs 43 to 45). The cause of the
+tree builder's splits is a correlation with its slew aim, not a proven rule.
+The derivative's extra 5 ps of register skew is placed on one spread gated
+group, but why its routed delay exceeds the estimate was not traced.

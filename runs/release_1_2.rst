@@ -56,6 +56,8 @@ Run  Configuration                   Kind           Setup ps   Hold ps   Verdict
 41   1.1 GHz grade                   ``--release``  -          -         stopped, disk full
 42   compact derivative              ``--release``  +36.5      +3.9      SIGNOFF PASS, 31 passed
 43   1.1 GHz grade                   ``--release``  +14.0      +6.3      SIGNOFF PASS, 31 passed
+44   parity ECO                      ``--release``  +30.1      +3.9      SIGNOFF PASS, 31 passed
+45   closed design                   ``--release``  +44.2      +3.7      SIGNOFF PASS, 29 passed
 ===  ==============================  =============  =========  ========  ==================================
 
 No run recorded its figures, so every ``record`` check compared the figures
@@ -79,9 +81,24 @@ figures of runs 35 and 39.
    PASS  faults       11 of 11 items passed
    SIGNOFF PASS hawfinch_compact: 31 passed; not applicable: antenna, rebuilt, levels
 
+Runs 43 to 45 passed every check that applies, the record among them,
+which compared each run's figures with the committed record. The figures of
+each released layout equal those of its release 1.1 run, as its layout is
+the same.
+
+.. code-block:: text
+
+   SIGNOFF PASS hawfinch_1100: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS hawfinch_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS hawfinch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 3. Open items
 =============
 
-The release runs of the ECO layout and the closed design from this checkout
-are still to be made, so release 1.2 is not complete. The grade's release
-run passed (run 43).
+None for the release. Release 1.2 is commit 37df269: from one clean
+checkout of it, ``make signoff`` passed on all four layouts with every
+layout digest (runs 36 to 39), and the release run of each of the four
+configurations gave SIGNOFF PASS (runs 42 to 45). The commits after it add
+these records and a fix of the summary line of the class script, which no
+layout or sign-off run reads. The weaknesses that stay open are listed in
+the README.

@@ -454,3 +454,23 @@ named in the last column give the cause and the fix.
      - 0
      - 7,756
      - Release 1.2: the compact derivative
+   * - 44
+     - release run of the ECO layout from the same checkout, SIGNOFF PASS
+       (31 passed)
+     - +30.1
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 7,851
+     - Release 1.2: the compact derivative
+   * - 45
+     - release run of the closed design from the same checkout, SIGNOFF
+       PASS (29 passed)
+     - +44.2
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 7,753
+     - Release 1.2: the compact derivative

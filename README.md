@@ -17,42 +17,37 @@ of the same height and 13% less area.
 
 ## Targets and results
 
-Release 1.1 is commit 634baa4, from a clean checkout of which every run of
-the release was made. The commits after it add the figures that those runs
-recorded (`runs/signoff.csv`), the grade's picture and hold-class targets, a
-fix of the hold-class report and the documents. It adds the 1.1 GHz speed grade, the
-function of the window parity ECO at a 909 ps core clock, laid out afresh on
-the released outline, pins and macro places (specification, section 16).
-The released RTL, the ECO's patches, the testbench and both released
-layouts are unchanged: from a clean checkout of 634baa4, `make signoff`
-rebuilt both released layouts equal to their digests (DEF bytes, GDS
-records without the stream dates) and built the grade. The closed design is
-the RTL of commit 0465fc3 laid out with the scan chains in clock leaf
-order, and the ECO is the window parity change of the specification,
-section 15, brought into that routed layout. The figures below come from
-the release runs of release 1.1 in the run table,
-[runs/runs.rst](runs/runs.rst): the grade from run 29 (SIGNOFF PASS, 31
-checks passed with the frozen table against the ECO layout, the eleven
-faults and the recorded figures, three not applicable), the ECO from run 30 and the closed design
-from run 31, each one whole run after the runs of `make signoff` (runs 26
-to 28), and from the project's own checks on the same layouts. The record of
-the release is [runs/release_1_1.rst](runs/release_1_1.rst), and the grade's
-closure is recorded in [runs/grade_1100.rst](runs/grade_1100.rst). Timing,
-power and drop figures rest on the SRAM macros' typical-only views and are
-estimates.
+Release 1.2 is commit 37df269, from a clean checkout of which every run of
+the release was made. The commits after it add the records of those runs,
+a fix of the summary line of the class script, which no layout or sign-off
+run reads, and the documents. It adds the compact derivative, the ECO's
+function at 1.0 GHz laid out afresh in a die of 266.298 x 203.58 um
+(specification, section 17), whose floorplan and closure are recorded in
+[runs/compact.rst](runs/compact.rst). The released RTL, the ECO's patches,
+the grade's patch, the testbench and the three released layouts are
+unchanged: from the clean checkout of 37df269, `make signoff` rebuilt all
+four layouts equal to their recorded digests (DEF bytes, GDS records
+without the stream dates) and passed on each (runs 36 to 39). The figures
+below come from the release runs of release 1.2 in the run table,
+[runs/runs.rst](runs/runs.rst): the derivative from run 42, the grade from
+run 43, the ECO from run 44 and the closed design from run 45, each SIGNOFF
+PASS in one whole run with the recorded figures compared, and from the
+project's own checks on the same layouts. The record of the release is
+[runs/release_1_2.rst](runs/release_1_2.rst). Timing, power and drop
+figures rest on the SRAM macros' typical-only views and are estimates.
 
-The compact derivative is the ECO's function at 1.0 GHz laid out afresh in
-a die of 266.298 x 203.58 um (specification, section 17). Its floorplan and
-closure are recorded in [runs/compact.rst](runs/compact.rst). Release 1.2,
-which adds it, is in progress from a clean checkout of commit 37df269:
-`make signoff` passed on all four layouts, each equal to its recorded
-digest (runs 36 to 39), and the derivative's release run passed (run 42,
-SIGNOFF PASS with 31 checks passed), whose figures its column gives, as
-did the grade's (run 43). The release runs of the ECO layout and the closed
-design from that checkout are still to be made, and the record of the release is
-[runs/release_1_2.rst](runs/release_1_2.rst).
+Release 1.1 (commit 634baa4, record
+[runs/release_1_1.rst](runs/release_1_1.rst)) added the 1.1 GHz speed
+grade, the function of the window parity ECO at a 909 ps core clock, laid
+out afresh on the released outline, pins and macro places (specification,
+section 16); its closure is recorded in
+[runs/grade_1100.rst](runs/grade_1100.rst). The closed design is the RTL of
+commit 0465fc3 laid out with the scan chains in clock leaf order, and the
+ECO is the window parity change of the specification, section 15, brought
+into that routed layout. The three released layouts' figures equal those
+of their release 1.1 runs (runs 29 to 31).
 
-| Target | Specification | Closed design (run 31) | Parity ECO (run 30) | 1.1 GHz grade (run 29) | Compact derivative (run 42) | Verdict |
+| Target | Specification | Closed design (run 45) | Parity ECO (run 44) | 1.1 GHz grade (run 43) | Compact derivative (run 42) | Verdict |
 |---|---|---|---|---|---|---|
 | Core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz, and 1.1 GHz for the grade, slack >= 0 | +44.2 ps | +30.1 ps | +14.0 ps at 909 ps | +36.5 ps | met |
 | Hold at SS, TT and FF with 8 ps | slack >= 0 | +3.7 ps | +3.9 ps | +6.3 ps | +3.9 ps | met |
@@ -105,14 +100,12 @@ pin file and feed grid, the pin check with its failing cases, fresh
 synthesis and layout, its sign-off configuration with the frozen table and
 the eleven faults, its own checks (floorplan, pins, port paths, same-cycle
 and cancelled-read cases, clock report, scan shift, four-state check,
-equivalence), its views, its layout digest and its CI coverage. The
-testbench is held in the state of release 1.0.1.
+equivalence), its views, its layout digest and its CI coverage; release
+1.2, with `make signoff` and the release runs of all four layouts from one
+clean checkout. The testbench is held in the state of release 1.0.1.
 [signoff/pending](signoff/pending) is empty.
 
-Open: release 1.2 is not complete. The release runs of the ECO layout and
-the closed design from the clean checkout of 37df269 are still to be made;
-`make signoff` and the release runs of the derivative and the grade have
-passed there.
+Open: nothing of the releases; the weaknesses below stay open.
 
 The hand-off list is: the frozen RTL ([rtl/](rtl)), the ECO patches
 ([eco/](eco)) and the ECO's layout scripts (`flow/parity_*.tcl` with
