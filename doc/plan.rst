@@ -948,6 +948,18 @@ the share to 14.4% of cells (6.3% in the released ECO layout). The layout's
 own extraction after the repair stage reads +6.1 ps of setup at SS and
 +7.6 ps of hold. Sign-off's figures are in the run table.
 
+The figure below shows the grade's final layout. The outline, the macros
+and the keep-out stand as released, and the cells are placed afresh.
+
+.. figure:: layout_1100.png
+   :alt: Final layout of the 1.1 GHz grade without wiring
+
+   Final layout of the 1.1 GHz grade (run 25, the same layout as runs 28
+   and 29) without wiring. The twenty macros keep their released places,
+   with the head banks at the west edge, then the window, source and chain
+   banks. The sensor keep-out lies left of centre, and the cells placed
+   for the 909 ps clock are drawn in grey.
+
 16.4 Assertions from a random start
 -----------------------------------
 
@@ -1055,6 +1067,17 @@ released floorplan, each with its reason, are listed below.
   and the walker channel (17.41 um) stay. With a 13 um walker channel the
   chain walk's region would stand at about 77% of its rows, over the
   placement density.
+
+The figure below shows the derivative's final layout with these columns.
+
+.. figure:: layout_compact.png
+   :alt: Final layout of the compact derivative without wiring
+
+   Final layout of the compact derivative (run 34, the same layout as runs
+   35, 39 and 42) without wiring. The die is 266.3 um wide, the columns and
+   the keep-out are those of the released layout, the source and chain
+   columns stand back to back, and the hash and east strips are narrower.
+   The placed cells are drawn in grey.
 
 17.4 Pins
 ---------

@@ -125,6 +125,11 @@ for each. The scores are given in the table of section 4.
 4. Release runs
 ===============
 
+From this release on, ``make signoff`` ends with ``make layout-digest``,
+which holds each layout to its recorded digests (DEF bytes, GDS records
+without the stream dates), and the proofs of the synthesized and placed
+netlists against the RTL run as ``make equivalence``.
+
 From one clean checkout of commit e3d085e, on a machine that had built
 nothing before, ``make signoff`` rebuilt both layouts from the committed
 files and ran the whole sign-off of the closed design (run 18) and of the

@@ -12,6 +12,12 @@ of release 1.0.1. Its closure is recorded in the record of the grade's
 closure runs. The released RTL, the ECO's patches and the testbench are
 unchanged, and so are both released layouts.
 
+The grade comes with the class table of the released layout timed at
+909 ps (specification, section 16.2), fresh synthesis and layout on the
+released pins, and a repair stage on the routed database. It has its own
+sign-off configuration with the frozen table and the eleven faults planted
+in its copy, its own checks (section 3), its views and its checks in CI.
+
 1. Build from a clean checkout
 ==============================
 

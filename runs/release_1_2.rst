@@ -13,6 +13,14 @@ recorded in the record of the compact derivative. The released RTL, the
 ECO's patches, the grade's patch and the testbench are unchanged, and so are
 the three released layouts.
 
+The derivative comes with its floorplan with the rows budgeted by region,
+its own macro placement, pin file and feed grid, a pin check with its own
+failing cases, and fresh synthesis and layout. It has its own sign-off
+configuration with the frozen table and the eleven faults planted in its
+copy, its own checks (floorplan, pins, port paths, same-cycle and
+cancelled-read cases, clock report, scan shift, four-state check,
+equivalence), its views and its checks in CI.
+
 1. Build from a clean checkout
 ==============================
 
@@ -71,6 +79,13 @@ verdict. The old folders were deleted, the release build was left as it
 was, and the derivative's release run was made again as run 42. The other
 checks of run 40 passed, as they had in run 39.
 
+Runs 40 and 41 thus stopped on a full disk. A whole release from a clean
+checkout needs about 51 GB free, with headroom beyond it. Measured after
+the four release runs, the build folder holds 6.7 GB of layouts and views,
+22.3 GB in the four sign-off folders of ``make signoff`` (29 GB with the
+layouts) and as much again in the four folders of the release runs. The
+README gives the size of each folder under Using the repository.
+
 Run 42 passed every check that applies, the record among them, with the
 figures of runs 35 and 39.
 
@@ -92,7 +107,34 @@ the same.
    SIGNOFF PASS hawfinch_eco: 31 passed; not applicable: antenna, rebuilt, levels
    SIGNOFF PASS hawfinch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-3. Open items
+3. Hand-off
+===========
+
+The hand-off of the release is listed in the table below.
+
+==========================  ===================================================
+Item                        Files
+==========================  ===================================================
+Frozen RTL                  ``rtl/``
+Window parity ECO           patches in ``eco/``, layout scripts
+                            ``flow/parity_*.tcl`` with ``scripts/eco_patch.py``
+1.1 GHz grade               patch in ``grade/``, settings
+                            ``flow/grade_1100.tcl``, SDC
+                            ``constraints/hawfinch_1100_func.sdc``, repair
+                            stage ``flow/grade_repair.tcl``
+Compact derivative          settings ``flow/compact.tcl``, floorplan stage
+                            ``flow/compact_floorplan.tcl``, macro placement
+                            ``flow/compact_macros.tcl``, pin file
+                            ``flow/pins_compact.tcl``
+Sign-off configurations     ``signoff/hawfinch.toml``,
+                            ``signoff/hawfinch_eco.toml``,
+                            ``signoff/hawfinch_1100.toml``,
+                            ``signoff/hawfinch_compact.toml``
+Documents                   the parity cost note, the integration notes
+Views of the four layouts   written by ``make views``
+==========================  ===================================================
+
+4. Open items
 =============
 
 None for the release. Release 1.2 is commit 37df269: from one clean

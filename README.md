@@ -11,41 +11,15 @@ of the same height and 13% less area.
 
 ![Final layout of the parity ECO (run 17 of release 1.0, the same layout as run 21) without wiring: the twenty macros (head banks at the west edge, then the window, source and chain banks), the sensor keep-out left of centre and the placed cells in grey. The pins lie on the west, east and south edges and are too thin to show at this scale.](doc/layout.png)
 
-![Final layout of the 1.1 GHz grade (run 25, the same layout as runs 28 and 29) without wiring, drawn the same way: the same macro places and outline, with the cells placed afresh for the 909 ps clock.](doc/layout_1100.png)
-
-![Final layout of the compact derivative (run 34, the same layout as runs 35, 39 and 42) without wiring, drawn the same way at a larger scale: 266.3 um wide, the same columns and keep-out with the source and chain columns back to back and narrower hash and east strips.](doc/layout_compact.png)
-
 ## Targets and results
 
-Release 1.2 is commit 37df269, from a clean checkout of which every run of
-the release was made. The commits after it add the records of those runs,
-a fix of the summary line of the class script, which no layout or sign-off
-run reads, and the documents. It adds the compact derivative, the ECO's
-function at 1.0 GHz laid out afresh in a die of 266.298 x 203.58 um
-(specification, section 17), whose floorplan and closure are recorded in
-[runs/compact.rst](runs/compact.rst). The released RTL, the ECO's patches,
-the grade's patch, the testbench and the three released layouts are
-unchanged: from the clean checkout of 37df269, `make signoff` rebuilt all
-four layouts equal to their recorded digests (DEF bytes, GDS records
-without the stream dates) and passed on each (runs 36 to 39). The figures
-below come from the release runs of release 1.2 in the run table,
-[runs/runs.rst](runs/runs.rst): the derivative from run 42, the grade from
-run 43, the ECO from run 44 and the closed design from run 45, each SIGNOFF
-PASS in one whole run with the recorded figures compared, and from the
-project's own checks on the same layouts. The record of the release is
-[runs/release_1_2.rst](runs/release_1_2.rst). Timing, power and drop
-figures rest on the SRAM macros' typical-only views and are estimates.
-
-Release 1.1 (commit 634baa4, record
-[runs/release_1_1.rst](runs/release_1_1.rst)) added the 1.1 GHz speed
-grade, the function of the window parity ECO at a 909 ps core clock, laid
-out afresh on the released outline, pins and macro places (specification,
-section 16); its closure is recorded in
-[runs/grade_1100.rst](runs/grade_1100.rst). The closed design is the RTL of
-commit 0465fc3 laid out with the scan chains in clock leaf order, and the
-ECO is the window parity change of the specification, section 15, brought
-into that routed layout. The three released layouts' figures equal those
-of their release 1.1 runs (runs 29 to 31).
+The table below sets the specification's targets against the release runs
+of release 1.2 in the run table, [runs/runs.rst](runs/runs.rst): the
+derivative from run 42, the grade from run 43, the ECO from run 44 and the
+closed design from run 45, each SIGNOFF PASS in one whole run with the
+recorded figures compared, and against the project's own checks on the same
+layouts. Timing, power and drop figures rest on the SRAM macros'
+typical-only views and are estimates.
 
 | Target | Specification | Closed design (run 45) | Parity ECO (run 44) | 1.1 GHz grade (run 43) | Compact derivative (run 42) | Verdict |
 |---|---|---|---|---|---|---|
@@ -70,58 +44,30 @@ of their release 1.1 runs (runs 29 to 31).
 
 ## Status
 
-The RTL is frozen at commit 0465fc3, and the ECO's RTL and testbench
-changes are the patches in [eco/](eco). The 1.1 GHz grade adds one patch of
-its own in [grade/](grade), which changes only code that synthesis does not
-read, and its layout settings in `flow/grade_1100.tcl`. The outline for the limits is the
-die of 305.37 x 203.58 um with the core at (4.32, 4.32) to (301.05, 199.26)
-um, fixed in the floorplan settings.
+Release 1.2 is commit 37df269, and every run of the release, with the
+figures above, was made from one clean checkout of it. The commits after it
+add the records of those runs, the documents and a fix of the class
+script's summary line, which no layout or sign-off run reads. Nothing of
+the releases is open, and [signoff/pending](signoff/pending) is empty. The
+releases are listed in the table below with their records.
 
-Closed: the specification, the reference model and workload, the full RTL
-with three search slots, the testbench with twelve runs, coverage and
-mutants, constraints for the `func` and `shift` modes, synthesis, floorplan,
-power grid, scan, placement, clock tree, routing, a hold fix on the routed
-database, GDS and the whole sign-off of the closed design; the window parity
-ECO with its review, patches, scripted layout stages, sign-off configuration
-and whole sign-off; the hand-off views of both layouts and the integration
-notes; in release 1.0.1, the ECO's lane, cancelled-read and same-cycle cases,
-each with a run that fails on a copy without the feature (eleven sign-off
-faults), nonblocking stream drivers with all twelve runs unchanged on the RTL
-and on both layouts' netlists, a written reason for each surviving mutant,
-the `equivalence` target and the layout digest; in release 1.1, the 1.1 GHz
-grade with its class table of the released layout at 909 ps, fresh
-synthesis and layout on the released pins, a repair stage on the routed
-database, its own sign-off configuration with the frozen table and the
-eleven faults, its own checks (random start, port paths, same-cycle and
-cancelled-read cases, clock report, scan shift, four-state check,
-equivalence), its views and its CI coverage; for the compact derivative,
-its floorplan with the rows budgeted by region, its own macro placement,
-pin file and feed grid, the pin check with its failing cases, fresh
-synthesis and layout, its sign-off configuration with the frozen table and
-the eleven faults, its own checks (floorplan, pins, port paths, same-cycle
-and cancelled-read cases, clock report, scan shift, four-state check,
-equivalence), its views, its layout digest and its CI coverage; release
-1.2, with `make signoff` and the release runs of all four layouts from one
-clean checkout. The testbench is held in the state of release 1.0.1.
-[signoff/pending](signoff/pending) is empty.
+| Release | Commit | Release runs | Added | Record |
+|---|---|---|---|---|
+| 1.0 | 12dba98 | 15 and 17 | the closed design from the specification to its whole sign-off, and the window parity ECO with its whole sign-off, the views of both layouts and the integration notes | [runs/signoff_eco.rst](runs/signoff_eco.rst), section 4 |
+| 1.0.1 | e3d085e | 20 and 21 | the ECO's lane, cancelled-read and same-cycle cases with eleven sign-off faults, nonblocking stream drivers, mutant 7 caught and a written reason for each surviving mutant, the `equivalence` target and the layout digest | [runs/release_1_0_1.rst](runs/release_1_0_1.rst) |
+| 1.1 | 634baa4 | 29 to 31 | the 1.1 GHz grade (specification, section 16, closure in [runs/grade_1100.rst](runs/grade_1100.rst)) | [runs/release_1_1.rst](runs/release_1_1.rst) |
+| 1.2 | 37df269 | 42 to 45 | the compact derivative (specification, section 17, closure in [runs/compact.rst](runs/compact.rst)), and `make signoff` and the release runs of all four layouts from one clean checkout | [runs/release_1_2.rst](runs/release_1_2.rst) |
 
-Open: nothing of the releases; the weaknesses below stay open.
-
-The hand-off list is: the frozen RTL ([rtl/](rtl)), the ECO patches
-([eco/](eco)) and the ECO's layout scripts (`flow/parity_*.tcl` with
-`scripts/eco_patch.py`), the grade's patch ([grade/](grade)), settings,
-SDC and repair stage (`flow/grade_1100.tcl`,
-`constraints/hawfinch_1100_func.sdc`, `flow/grade_repair.tcl`), the
-derivative's settings, floorplan stage, macro placement and pin file
-(`flow/compact.tcl`, `flow/compact_floorplan.tcl`,
-`flow/compact_macros.tcl`, `flow/pins_compact.tcl`), the four sign-off
-configurations ([signoff/hawfinch.toml](signoff/hawfinch.toml),
-[signoff/hawfinch_eco.toml](signoff/hawfinch_eco.toml),
-[signoff/hawfinch_1100.toml](signoff/hawfinch_1100.toml) and
-[signoff/hawfinch_compact.toml](signoff/hawfinch_compact.toml)), the parity cost
-note ([doc/parity_cost.rst](doc/parity_cost.rst)), the integration notes
-([doc/integration.rst](doc/integration.rst)) and the views that `make views`
-writes for the four layouts.
+The RTL is frozen at commit 0465fc3, and the testbench is held in the
+state of release 1.0.1. The closed design is that RTL laid out with the
+scan chains in clock leaf order, and the ECO brings the window parity
+change (specification, section 15) into that routed layout by the patches
+in [eco/](eco). The 1.1 GHz grade adds one patch of its own in
+[grade/](grade), which changes only code that synthesis does not read, and
+its layout settings in `flow/grade_1100.tcl`. The outline for the limits
+is the die of 305.37 x 203.58 um with the core at (4.32, 4.32) to (301.05,
+199.26) um, fixed in the floorplan settings. The hand-off is listed in
+[runs/release_1_2.rst](runs/release_1_2.rst), section 3.
 
 Known weaknesses, which stay open:
 
@@ -148,37 +94,37 @@ Known weaknesses, which stay open:
 - The ECO's lane, cancelled-read and same-cycle cases are cycle-exact and
   rest on the schedule of this RTL. `make parity-same-cycle` and `make
   cancel-check`, run by CI, fail if a change moves the same-cycle or the
-  cancelled-read alignment; for the lanes, only the lane faults of the
-  ECO's sign-off show that each marker is still read in its lane alone. The same-cycle case
-  meets a parity error with a reconstructed framing error only, so a copy
-  that drops a parity error only beside a source framing error passes. The
-  generator's check that a lane marker is read in one lane alone walks the
-  reference model's candidates, not the RTL's. A fault run stops at its 40th
-  failure, so the cancelled read dropped in the read stage (the second
-  cancelled-read CTU) is reached only by the passing run and `make
-  cancel-check`, not by a fault.
+  cancelled-read alignment; for the lanes, only the lane faults of the ECO's
+  sign-off show that each marker is still read in its lane alone. The
+  same-cycle case meets a parity error with a reconstructed framing error
+  only, so a copy that drops a parity error only beside a source framing
+  error passes. The generator's check that a lane marker is read in one lane
+  alone walks the reference model's candidates, not the RTL's. A fault run
+  stops at its 40th failure, so the cancelled read dropped in the read stage
+  (the second cancelled-read CTU) is reached only by the passing run and
+  `make cancel-check`, not by a fault.
 - The ECO's patch script decides by random simulation which endpoints
   changed, and only sign-off's equivalence check proves the result.
-- Sign-off charges each macro at its Liberty power plus the power stated
-  for it, more than twice the stated macro power, so the drop figures are
+- Sign-off charges each macro at its Liberty power plus the power stated for
+  it, more than twice the stated macro power, so the drop figures are
   conservative.
 - The GDS is not the same byte for byte at each stream, since the stream
   writes its dates; the layout digest leaves them out.
-- The tree builder splits more 5- and 6-register gated groups into two
-  leaf buffers in the grade (402 more tree buffers) and the derivative (658
-  more) than in the closed design. The split follows no property of a
-  group and came with the builder letting some register pins exceed its
-  slew aim, seen over seven runs; the builder's rule could not be read, so
-  this is a correlation. The split costs neither skew nor area. The grade's
-  49.9 ps of skew and its 72 extra functional hold buffers were traced to
-  the SRAM clock buffers that its 50 ps lead target hung on one trunk net.
-  The derivative's 5 ps of extra skew against the ECO layout comes from one
+- The tree builder splits more 5- and 6-register gated groups into two leaf
+  buffers in the grade (402 more tree buffers) and the derivative (658 more)
+  than in the closed design. The split follows no property of a group and
+  came with the builder letting some register pins exceed its slew aim, seen
+  over seven runs; the builder's rule could not be read, so this is a
+  correlation. The split costs neither skew nor area. The grade's 49.9 ps of
+  skew and its 72 extra functional hold buffers were traced to the SRAM
+  clock buffers that its 50 ps lead target hung on one trunk net. The
+  derivative's 5 ps of extra skew against the ECO layout comes from one
   gated group of the reconstruction ingress, which placement spread and
   whose routed clock delay exceeds the tree stage's estimate by 13 ps; why
-  it exceeds it was not traced. The grade's setup margin is +14.0 ps at SS, against +30.1 ps for
-  the ECO at 1.0 GHz.
-- The derivative's feed map (26.6 um, 35 points a rail) is a requirement
-  on the chip that differs from the released 30 um grid.
+  it exceeds it was not traced. The grade's setup margin is +14.0 ps at SS,
+  against +30.1 ps for the ECO at 1.0 GHz.
+- The derivative's feed map (26.6 um, 35 points a rail) is a requirement on
+  the chip that differs from the released 30 um grid.
 
 ## Using the repository
 
@@ -192,18 +138,17 @@ The test command, which CI runs from a clean checkout, is:
 
     bash .ci/run
 
-It runs the model's self-test, the guard check, the ECO's same-cycle and
-cancelled-read checks, `signoff run` on the lock, design, bench, coverage
-and mutants, the ECO's lock, design and bench, the flow through global
-placement, the equivalence proofs of the placed netlist, the floorplan check
-and an early sign-off run on the placed design, and for the 1.1 GHz grade
-its same-cycle, cancelled-read and random-start checks, its lock and design,
-its flow through global placement, its equivalence proofs, floorplan check
-and early sign-off run, and for the compact derivative its same-cycle and
-cancelled-read checks, its lock and design, its flow through global
-placement, its floorplan and pin checks, the pin check's own failing cases,
-its equivalence proofs and early sign-off run. It took 16 min 24 s on this
-machine at commit 37df269, with the four layouts being rebuilt beside it.
+It runs the model's self-test and the checks listed below. It took
+16 min 24 s on this machine at commit 37df269, with the four layouts being
+rebuilt beside it.
+
+| Layout | Checks in CI |
+|---|---|
+| Closed design | guard check, `signoff run` on the lock, design, bench, coverage and mutants, flow through global placement, equivalence proofs of the placed netlist, floorplan check, early sign-off run on the placed design |
+| Parity ECO | same-cycle and cancelled-read checks, `signoff run` on the lock, design and bench |
+| 1.1 GHz grade | same-cycle, cancelled-read and random-start checks, lock and design, flow through global placement, equivalence proofs, floorplan check, early sign-off run |
+| Compact derivative | same-cycle and cancelled-read checks, lock and design, flow through global placement, floorplan and pin checks, the pin check's own failing cases, equivalence proofs, early sign-off run |
+
 The main targets of the Makefile are listed below.
 
 | Target | Result |
@@ -236,6 +181,24 @@ The main targets of the Makefile are listed below.
 | `make compact-classes` | setup classes at 1.0 ns under a slack limit, in a routed database of the derivative and in the released ECO layout |
 | `make compact-check-pins`, `make check-pins-test` | the derivative's west and east pins at their released y and layer and its south pins in their released order; the check's own failing cases |
 | `make compact-pin-file` | the derivative's pins written from the ECO's final layout to `flow/pins_compact.tcl` |
+
+`make signoff` and the release runs need much more disk than the layouts.
+The table below gives the folders of release 1.2 in `build/`, measured
+from a clean checkout of 37df269 after `make signoff` and the four release
+runs. The sign-off folders are in `build/signoff`, and the layouts and
+views are everything else.
+
+| Layout | Layout and views | `make signoff` | Release run |
+|---|---|---|---|
+| Closed design | about 1.2 GB | `full`, 2.4 GB | `release-hawfinch`, 2.4 GB |
+| Parity ECO | about 1.6 GB | `eco`, 7.1 GB | `release-hawfinch_eco`, 7.1 GB |
+| 1.1 GHz grade | about 2.0 GB | `g1100`, 7.0 GB | `release-hawfinch_1100`, 7.0 GB |
+| Compact derivative | about 1.6 GB | `compact`, 5.8 GB | `release-hawfinch_compact`, 5.8 GB |
+| All four | 6.7 GB | 22.3 GB | 22.3 GB |
+
+`make signoff` on the four layouts needs about 29 GB. Each release run
+adds the size of its layout's sign-off folder, so a whole release needs
+about 51 GB free, and headroom beyond that.
 
 `build/` holds every result and is never committed. The specification is in
 [doc/plan.rst](doc/plan.rst), the ports and registers in
