@@ -263,7 +263,7 @@ ci: check-model guard-check parity-same-cycle cancel-check signoff-function sign
     check-floorplan signoff-early grade-same-cycle grade-cancel-check grade-random-start signoff-grade-function grade-place \
     grade-equivalence grade-check-floorplan signoff-grade-early compact-same-cycle compact-cancel-check \
     signoff-compact-function compact-place compact-check-floorplan compact-check-pins check-pins-test \
-    compact-equivalence signoff-compact-early
+    compact-equivalence signoff-compact-early metal-same-cycle metal-cancel-check signoff-metal-function
 
 check-model:
 	python3 -m model.selftest
@@ -303,24 +303,29 @@ feed-points: gds
 # the main figures.
 SIGNOFF_FLAGS ?=
 
-# The closed design first, then the ECO on its database, then the 1.1 GHz
+# The closed design first, then the ECO on its database, the spare revision
+# on the ECO's and the metal ECO on the spare revision's, then the 1.1 GHz
 # grade and the compact derivative, one whole run at a time.
 signoff: signoff-closed
 	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory signoff-spare
+	$(MAKE) --no-print-directory signoff-metal
 	$(MAKE) --no-print-directory signoff-grade
 	$(MAKE) --no-print-directory signoff-compact
 	$(MAKE) --no-print-directory layout-digest
 
-# The released layouts and the derivative held to the recorded digests. GDS dates change at each stream,
+# Every layout held to its recorded digest. GDS dates change at each stream,
 # so they are left out. After a change to a layout, renew the record with
 # LAYOUT_DIGEST_FLAGS="--write runs/layout_digests.csv" and commit it.
 LAYOUT_DIGEST_FLAGS ?= --record runs/layout_digests.csv
 
 .PHONY: layout-digest
 
-layout-digest: gds parity-eco grade-gds compact-gds
+layout-digest: gds parity-eco spare-gds metal-gds grade-gds compact-gds
 	python3 scripts/layout_digest.py --layout closed $(FINAL_DIR)/hawfinch.def $(FINAL_DIR)/hawfinch.gds \
 	    --layout eco $(PARITY_FINAL_DIR)/hawfinch.def $(PARITY_FINAL_DIR)/hawfinch.gds \
+	    --layout spare $(SPARE_FINAL_DIR)/hawfinch.def $(SPARE_FINAL_DIR)/hawfinch.gds \
+	    --layout metal $(METAL_FINAL_DIR)/hawfinch.def $(METAL_FINAL_DIR)/hawfinch.gds \
 	    --layout grade $(GRADE_FINAL)/hawfinch.def $(GRADE_FINAL)/hawfinch.gds \
 	    --layout compact $(COMPACT_FINAL)/hawfinch.def $(COMPACT_FINAL)/hawfinch.gds $(LAYOUT_DIGEST_FLAGS)
 
@@ -615,7 +620,7 @@ VIEW_CORNERS    := slow typical fast
 
 .PHONY: views-closed views-eco views-grade
 
-views: views-closed views-eco views-grade views-compact
+views: views-closed views-eco views-spare views-metal views-grade views-compact
 
 # view_rules: views folder, the routed database that they describe, the func
 # SDC with the files that the session reads, and its environment. One session
@@ -1023,3 +1028,273 @@ signoff-compact: compact-gds views-compact compact-check-floorplan compact-check
 	$(MAKE) --no-print-directory compact-check-pins PINS_DEF=$(COMPACT_FINAL)/hawfinch.def
 	$(MAKE) --no-print-directory compact-same-cycle compact-cancel-check compact-ports
 	signoff run $(COMPACT_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/compact
+
+# ----------------------------------------------------------------------------
+# Spare-cell revision of the released ECO layout
+# ----------------------------------------------------------------------------
+
+# Clusters of spare cells go into free sites of the ECO's final layout, whose
+# cells keep their places. The route and finish steps are those of the
+# parity ECO; the released cells are the ECO layout's.
+SPARE_DIR        = $(BUILD)/spare
+SPARE_PLACE_DIR  = $(SPARE_DIR)/place
+SPARE_ROUTE_DIR  = $(SPARE_DIR)/route
+SPARE_REPAIR_DIR = $(SPARE_DIR)/repair
+SPARE_FINAL_DIR  = $(SPARE_DIR)/final
+SPARE_SCRIPTS   := $(PARITY_SCRIPTS) flow/clock_procs.tcl flow/spare_settings.tcl flow/spare_procs.tcl
+SPARE_ENV        = SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
+                   CLOSED_PLACES=$(SPARE_PLACE_DIR)/released_places.txt
+
+.PHONY: spare spare-place spare-route spare-repair spare-final spare-gds
+
+spare: spare-gds
+
+spare-place: $(SPARE_PLACE_DIR)/place.odb
+
+$(SPARE_PLACE_DIR)/inputs.sha: $(PARITY_FINAL_DIR)/hawfinch.def FORCE
+	@$(STAMP) $@ $(PARITY_FINAL_DIR)/hawfinch.odb $(SPARE_SCRIPTS) flow/spare_place.tcl \
+	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
+
+$(SPARE_PLACE_DIR)/place.odb: $(SPARE_PLACE_DIR)/inputs.sha
+	INPUT_DB=$(PARITY_FINAL_DIR)/hawfinch.odb STAGE_DIR=$(SPARE_PLACE_DIR) $(SPARE_ENV) \
+	    $(RUN_LAYOUT) flow/spare_place.tcl > $(SPARE_PLACE_DIR)/place.log 2>&1 \
+	    || (tail -20 $(SPARE_PLACE_DIR)/place.log; exit 1)
+	@python3 scripts/check_log.py $(SPARE_PLACE_DIR)/place.log $(LAYOUT_LOG_ERRORS)
+	@grep -E '^(Taps|Unit|Grid|Placed):' $(SPARE_PLACE_DIR)/place.log
+
+spare-route: $(SPARE_ROUTE_DIR)/route.odb
+
+$(SPARE_ROUTE_DIR)/inputs.sha: $(SPARE_PLACE_DIR)/place.odb FORCE
+	@$(STAMP) $@ $(SPARE_PLACE_DIR)/place.odb $(SPARE_SCRIPTS) flow/parity_route.tcl \
+	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
+
+$(SPARE_ROUTE_DIR)/route.odb: $(SPARE_ROUTE_DIR)/inputs.sha
+	INPUT_DB=$(SPARE_PLACE_DIR)/place.odb STAGE_DIR=$(SPARE_ROUTE_DIR) $(SPARE_ENV) \
+	    TOUCHED_FILES="$(SPARE_PLACE_DIR)/touched.txt" \
+	    $(RUN_LAYOUT) flow/parity_route.tcl > $(SPARE_ROUTE_DIR)/route.log 2>&1 \
+	    || (tail -20 $(SPARE_ROUTE_DIR)/route.log; exit 1)
+	@python3 scripts/check_log.py $(SPARE_ROUTE_DIR)/route.log $(LAYOUT_LOG_ERRORS)
+	@grep -E '^Routed:' $(SPARE_ROUTE_DIR)/route.log
+
+spare-repair: $(SPARE_REPAIR_DIR)/repair.odb
+
+$(SPARE_REPAIR_DIR)/inputs.sha: $(SPARE_ROUTE_DIR)/route.odb FORCE
+	@$(STAMP) $@ $(SPARE_ROUTE_DIR)/route.odb $(SPARE_SCRIPTS) flow/spare_repair.tcl \
+	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
+
+$(SPARE_REPAIR_DIR)/repair.odb: $(SPARE_REPAIR_DIR)/inputs.sha
+	rm -f $(SPARE_REPAIR_DIR)/drc.rpt
+	INPUT_DB=$(SPARE_ROUTE_DIR)/route.odb STAGE_DIR=$(SPARE_REPAIR_DIR) $(SPARE_ENV) \
+	    $(RUN_LAYOUT) flow/spare_repair.tcl > $(SPARE_REPAIR_DIR)/repair.log 2>&1 \
+	    || (tail -20 $(SPARE_REPAIR_DIR)/repair.log; exit 1)
+	@python3 scripts/check_log.py $(SPARE_REPAIR_DIR)/repair.log $(LAYOUT_LOG_ERRORS)
+	@grep -E '^(Extracted|Round [0-9]|Repaired):' $(SPARE_REPAIR_DIR)/repair.log
+
+spare-final: $(SPARE_FINAL_DIR)/hawfinch.def
+
+$(SPARE_FINAL_DIR)/inputs.sha: $(SPARE_REPAIR_DIR)/repair.odb FORCE
+	@$(STAMP) $@ $(SPARE_REPAIR_DIR)/repair.odb $(SPARE_SCRIPTS) flow/checks.tcl flow/parity_finish.tcl \
+	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
+
+$(SPARE_FINAL_DIR)/hawfinch.def: $(SPARE_FINAL_DIR)/inputs.sha
+	INPUT_DB=$(SPARE_REPAIR_DIR)/repair.odb STAGE_DIR=$(SPARE_FINAL_DIR) $(SPARE_ENV) \
+	    DRC_FILES="$(SPARE_ROUTE_DIR)/drc.rpt $(SPARE_REPAIR_DIR)/drc.rpt" \
+	    $(RUN_LAYOUT) flow/parity_finish.tcl > $(SPARE_FINAL_DIR)/finish.log 2>&1 \
+	    || (tail -20 $(SPARE_FINAL_DIR)/finish.log; exit 1)
+	@python3 scripts/check_log.py $(SPARE_FINAL_DIR)/finish.log $(LAYOUT_LOG_ERRORS)
+	@grep -E '^Finished:' $(SPARE_FINAL_DIR)/finish.log
+
+$(SPARE_FINAL_DIR)/hawfinch.v $(SPARE_FINAL_DIR)/hawfinch.odb: $(SPARE_FINAL_DIR)/hawfinch.def ;
+
+spare-gds: $(SPARE_FINAL_DIR)/hawfinch.gds
+
+$(SPARE_FINAL_DIR)/hawfinch.gds: $(SPARE_FINAL_DIR)/hawfinch.def scripts/stream_gds.py flow/config.tcl
+	$(call stream_gds,$(SPARE_FINAL_DIR))
+
+# Clock arrival of each spare flop against its region, and of each tapped
+# leaf against the released ECO layout (specification, finding M2)
+.PHONY: spare-taps
+
+spare-taps: $(SPARE_DIR)/taps.txt
+
+$(SPARE_DIR)/taps.txt: $(SPARE_FINAL_DIR)/hawfinch.def $(PARITY_FINAL_DIR)/hawfinch.def scripts/spare_taps.tcl scripts/spare_taps.py
+	@mkdir -p $(SPARE_DIR)/taps
+	for level in eco spare; do \
+	    db=$$(test $$level = eco && echo $(PARITY_FINAL_DIR) || echo $(SPARE_FINAL_DIR))/hawfinch.odb; \
+	    INPUT_DB=$$db SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) STAGE_DIR=$(SPARE_DIR)/taps TAPS_NAME=$$level \
+	        SPARE_FLOPS=$(SPARE_PLACE_DIR)/spare_flops.txt $(RUN_LAYOUT) scripts/spare_taps.tcl \
+	        > $(SPARE_DIR)/taps/taps_$$level.log 2>&1 || { tail -20 $(SPARE_DIR)/taps/taps_$$level.log; exit 1; }; done
+	python3 scripts/spare_taps.py $(SPARE_DIR)/taps/taps_eco.txt $(SPARE_DIR)/taps/taps_spare.txt > $@
+	@tail -1 $@
+
+# ----------------------------------------------------------------------------
+# Metal-only ECO: sources
+# ----------------------------------------------------------------------------
+
+# The metal change's RTL and bench patches apply on top of the parity
+# patches. They sit in eco/metal, so the parity ECO's patch list is unchanged.
+METAL_DIR      = $(BUILD)/metal
+METAL_SRC      = $(METAL_DIR)/src
+METAL_PATCHES := $(PARITY_PATCHES) $(sort $(wildcard eco/metal/*.patch))
+METAL_RTL      = $(addprefix $(METAL_SRC)/,$(RTL_FILES))
+
+.PHONY: metal-src
+
+metal-src: $(METAL_SRC)/design.json
+
+$(eval $(call source_rules,$(METAL_DIR),$(METAL_PATCHES)))
+
+# ----------------------------------------------------------------------------
+# Metal-only ECO on the spare revision
+# ----------------------------------------------------------------------------
+
+# The patched RTL is synthesized only for the proofs. The change itself is
+# mapped by hand onto spare gates, reading existing nets found by function.
+$(eval $(call synth_rules,metal-,$(METAL_DIR),$(METAL_RTL),$(SDC_FUNC),$(METAL_SRC)/design.json))
+
+METAL_MAP_DIR   = $(METAL_DIR)/map
+METAL_PATCH_DIR = $(METAL_DIR)/patch
+METAL_ROUTE_DIR = $(METAL_DIR)/route
+METAL_HOLD_DIR  = $(METAL_DIR)/hold
+METAL_FINAL_DIR = $(METAL_DIR)/final
+METAL_SCRIPTS  := $(PARITY_SCRIPTS) flow/clock_procs.tcl flow/spare_procs.tcl
+METAL_ENV       = SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
+                  CLOSED_PLACES=$(METAL_PATCH_DIR)/spare_places.txt
+
+.PHONY: metal metal-map metal-patch metal-route metal-hold metal-final metal-gds
+
+metal: metal-gds
+
+metal-map: $(METAL_MAP_DIR)/map.tcl
+
+$(METAL_MAP_DIR)/inputs.sha: $(SPARE_FINAL_DIR)/hawfinch.def FORCE
+	@$(STAMP) $@ $(SPARE_FINAL_DIR)/hawfinch.v $(PARITY_SYNTH_DIR)/registers.tsv scripts/metal_map.py \
+	    scripts/eco_patch.py
+
+$(METAL_MAP_DIR)/map.tcl: $(METAL_MAP_DIR)/inputs.sha
+	python3 scripts/metal_map.py --netlist $(SPARE_FINAL_DIR)/hawfinch.v \
+	    --registers $(PARITY_SYNTH_DIR)/registers.tsv $(addprefix --liberty ,$(KIT_LIBS)) \
+	    --out $@ --report $(METAL_MAP_DIR)/map.txt
+
+metal-patch: $(METAL_PATCH_DIR)/patch.odb
+
+$(METAL_PATCH_DIR)/inputs.sha: $(METAL_MAP_DIR)/map.tcl FORCE
+	@$(STAMP) $@ $(SPARE_FINAL_DIR)/hawfinch.odb $(METAL_MAP_DIR)/map.tcl $(METAL_SCRIPTS) flow/metal_patch.tcl \
+	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
+
+$(METAL_PATCH_DIR)/patch.odb: $(METAL_PATCH_DIR)/inputs.sha
+	INPUT_DB=$(SPARE_FINAL_DIR)/hawfinch.odb PATCH_FILE=$(METAL_MAP_DIR)/map.tcl STAGE_DIR=$(METAL_PATCH_DIR) \
+	    $(METAL_ENV) $(RUN_LAYOUT) flow/metal_patch.tcl > $(METAL_PATCH_DIR)/patch.log 2>&1 \
+	    || (tail -20 $(METAL_PATCH_DIR)/patch.log; exit 1)
+	@python3 scripts/check_log.py $(METAL_PATCH_DIR)/patch.log $(LAYOUT_LOG_ERRORS)
+	@grep -E '^Patch:' $(METAL_PATCH_DIR)/patch.log
+
+metal-route: $(METAL_ROUTE_DIR)/route.odb
+
+$(METAL_ROUTE_DIR)/inputs.sha: $(METAL_PATCH_DIR)/patch.odb FORCE
+	@$(STAMP) $@ $(METAL_PATCH_DIR)/patch.odb $(METAL_SCRIPTS) flow/parity_route.tcl \
+	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
+
+$(METAL_ROUTE_DIR)/route.odb: $(METAL_ROUTE_DIR)/inputs.sha
+	INPUT_DB=$(METAL_PATCH_DIR)/patch.odb STAGE_DIR=$(METAL_ROUTE_DIR) $(METAL_ENV) \
+	    TOUCHED_FILES="$(METAL_PATCH_DIR)/touched.txt" \
+	    $(RUN_LAYOUT) flow/parity_route.tcl > $(METAL_ROUTE_DIR)/route.log 2>&1 \
+	    || (tail -20 $(METAL_ROUTE_DIR)/route.log; exit 1)
+	@python3 scripts/check_log.py $(METAL_ROUTE_DIR)/route.log $(LAYOUT_LOG_ERRORS)
+	@grep -E '^Routed:' $(METAL_ROUTE_DIR)/route.log
+
+metal-hold: $(METAL_HOLD_DIR)/hold.odb
+
+$(METAL_HOLD_DIR)/inputs.sha: $(METAL_ROUTE_DIR)/route.odb FORCE
+	@$(STAMP) $@ $(METAL_ROUTE_DIR)/route.odb $(METAL_SCRIPTS) flow/spare_settings.tcl flow/metal_hold.tcl \
+	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
+
+# Hold at every corner, from spare buffers alone
+$(METAL_HOLD_DIR)/hold.odb: $(METAL_HOLD_DIR)/inputs.sha
+	rm -f $(METAL_HOLD_DIR)/drc.rpt
+	INPUT_DB=$(METAL_ROUTE_DIR)/route.odb STAGE_DIR=$(METAL_HOLD_DIR) $(METAL_ENV) \
+	    $(RUN_LAYOUT) flow/metal_hold.tcl > $(METAL_HOLD_DIR)/hold.log 2>&1 \
+	    || (tail -20 $(METAL_HOLD_DIR)/hold.log; exit 1)
+	@python3 scripts/check_log.py $(METAL_HOLD_DIR)/hold.log $(LAYOUT_LOG_ERRORS)
+	@grep -E '^(Extracted|Hold buffer|Round [0-9]|Hold):' $(METAL_HOLD_DIR)/hold.log
+
+metal-final: $(METAL_FINAL_DIR)/hawfinch.def
+
+$(METAL_FINAL_DIR)/inputs.sha: $(METAL_HOLD_DIR)/hold.odb FORCE
+	@$(STAMP) $@ $(METAL_HOLD_DIR)/hold.odb $(METAL_SCRIPTS) flow/checks.tcl flow/parity_finish.tcl \
+	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"
+
+# The spare revision's fill stays; the finish step finds no empty site.
+$(METAL_FINAL_DIR)/hawfinch.def: $(METAL_FINAL_DIR)/inputs.sha
+	INPUT_DB=$(METAL_HOLD_DIR)/hold.odb STAGE_DIR=$(METAL_FINAL_DIR) $(METAL_ENV) \
+	    DRC_FILES="$(METAL_ROUTE_DIR)/drc.rpt $(METAL_HOLD_DIR)/drc.rpt" \
+	    $(RUN_LAYOUT) flow/parity_finish.tcl > $(METAL_FINAL_DIR)/finish.log 2>&1 \
+	    || (tail -20 $(METAL_FINAL_DIR)/finish.log; exit 1)
+	@python3 scripts/check_log.py $(METAL_FINAL_DIR)/finish.log $(LAYOUT_LOG_ERRORS)
+	@grep -E '^Finished:' $(METAL_FINAL_DIR)/finish.log
+
+$(METAL_FINAL_DIR)/hawfinch.v $(METAL_FINAL_DIR)/hawfinch.odb: $(METAL_FINAL_DIR)/hawfinch.def ;
+
+metal-gds: $(METAL_FINAL_DIR)/hawfinch.gds
+
+$(METAL_FINAL_DIR)/hawfinch.gds: $(METAL_FINAL_DIR)/hawfinch.def scripts/stream_gds.py flow/config.tcl
+	$(call stream_gds,$(METAL_FINAL_DIR))
+
+# ----------------------------------------------------------------------------
+# Spare revision and metal ECO: own checks, views and sign-off
+# ----------------------------------------------------------------------------
+
+# The spare revision has the ECO's function; its copy of the sources serves
+# the netlist simulations of its own checks.
+SPARE_CONFIG := signoff/hawfinch_spare.toml
+METAL_CONFIG := signoff/hawfinch_metal.toml
+SPARE_VIEWS   = $(SPARE_DIR)/views
+METAL_VIEWS   = $(METAL_DIR)/views
+
+.PHONY: spare-src spare-checks metal-checks views-spare views-metal signoff-spare signoff-metal
+.PHONY: signoff-metal-function metal-same-cycle metal-cancel-check
+
+spare-src: $(SPARE_DIR)/src/design.json
+
+$(eval $(call source_rules,$(SPARE_DIR),$(PARITY_PATCHES)))
+$(eval $(call final_checks,spare-checks,$(SPARE_DIR),$(SPARE_FINAL_DIR),$(SPARE_FINAL_DIR)/hawfinch.odb,$(SDC_FUNC)))
+$(eval $(call final_checks,metal-checks,$(METAL_DIR),$(METAL_FINAL_DIR),$(METAL_FINAL_DIR)/hawfinch.odb,$(SDC_FUNC)))
+$(eval $(call view_rules,$(SPARE_VIEWS),$(SPARE_FINAL_DIR)/hawfinch.odb,$(SDC_FUNC)))
+$(eval $(call view_rules,$(METAL_VIEWS),$(METAL_FINAL_DIR)/hawfinch.odb,$(SDC_FUNC)))
+$(eval $(call same_cycle_rules,metal-same-cycle,$(METAL_DIR),1.0))
+$(eval $(call cancel_rules,metal-cancel-check,$(METAL_DIR),1.0))
+
+views-spare: $(foreach corner,$(VIEW_CORNERS),$(SPARE_VIEWS)/hawfinch_$(corner).lib) spare-gds
+	cp $(SPARE_FINAL_DIR)/hawfinch.v $(SPARE_FINAL_DIR)/hawfinch.gds $(SDC_FUNC) $(SDC_SHIFT) $(SPARE_VIEWS)/
+	python3 scripts/check_views.py $(SPARE_VIEWS) --def $(SPARE_FINAL_DIR)/hawfinch.def --corners $(VIEW_CORNERS)
+
+views-metal: $(foreach corner,$(VIEW_CORNERS),$(METAL_VIEWS)/hawfinch_$(corner).lib) metal-gds
+	cp $(METAL_FINAL_DIR)/hawfinch.v $(METAL_FINAL_DIR)/hawfinch.gds $(SDC_FUNC) $(SDC_SHIFT) $(METAL_VIEWS)/
+	python3 scripts/check_views.py $(METAL_VIEWS) --def $(METAL_FINAL_DIR)/hawfinch.def --corners $(VIEW_CORNERS)
+
+signoff-metal-function: metal-src
+	signoff run $(METAL_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff/ci-metal
+
+signoff-spare: spare-gds spare-src views-spare spare-checks spare-taps parity-eco
+	signoff run $(SPARE_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/spare
+
+signoff-metal: metal-gds metal-synth metal-src views-metal metal-checks metal-paths metal-layers
+	$(MAKE) --no-print-directory metal-same-cycle metal-cancel-check
+	signoff run $(METAL_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/metal
+
+# Timing of the paths through the metal change, and its wiring by layer
+# against the spare revision
+.PHONY: metal-paths metal-layers
+
+metal-paths: $(METAL_DIR)/paths.txt
+metal-layers: $(METAL_DIR)/layers.txt
+
+$(METAL_DIR)/paths.txt: $(METAL_FINAL_DIR)/hawfinch.def scripts/metal_paths.tcl
+	INPUT_DB=$(METAL_FINAL_DIR)/hawfinch.odb SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
+	    $(RUN_LAYOUT) scripts/metal_paths.tcl > $(METAL_DIR)/paths.log 2>&1 \
+	    || (tail -20 $(METAL_DIR)/paths.log; exit 1)
+	grep '^Path:' $(METAL_DIR)/paths.log > $@
+
+$(METAL_DIR)/layers.txt: $(METAL_FINAL_DIR)/hawfinch.def $(SPARE_FINAL_DIR)/hawfinch.def scripts/layer_changes.py
+	python3 scripts/layer_changes.py $(SPARE_FINAL_DIR)/hawfinch.def $(METAL_FINAL_DIR)/hawfinch.def > $@
+	@tail -1 $@

@@ -24,13 +24,17 @@ ADDED = [
     ("split", "repair buffers"),
     ("input", "port buffers"),
     ("output", "port buffers"),
+    ("spare_hold", "hold buffers"),
+    ("spare_", "spare cells"),
 ]
 
 ORDER = ["logic", "scan flops", "clock gates", "lockup latches", "clock tree buffers",
-         "hold buffers", "repair buffers", "port buffers"]
+         "hold buffers", "repair buffers", "port buffers", "spare cells"]
 
 
 def kind(master, name):
+    if name.startswith("spare_") and not name.startswith("spare_hold"):
+        return "spare cells"
     if master.startswith(("SDF", "DFF")):
         return "scan flops"
     if master.startswith("ICG"):
@@ -46,6 +50,8 @@ def kind(master, name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
+    parser.add_argument("--functions", type=int, metavar="N",
+                        help="list the N functions with the most cells, drive and threshold aside")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -53,9 +59,12 @@ def main():
         sys.exit(f"cell_makeup: {args.netlist} holds no module with ports")
     body = text.split(");", 1)[1]
     counts = collections.Counter()
+    functions = collections.Counter()
     taps = macros = 0
     for master, name in re.findall(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\(", body, re.M):
         name = name.lstrip("\\")
+        if not master.startswith(("TAPCELL", "fake")) and not name.startswith("spare_"):
+            functions[re.sub(r"(x\d+\w*|xp\d+)?_ASAP7_75t_\w+$", "", master)] += 1
         if master.startswith("TAPCELL"):
             taps += 1
         elif master.startswith("fake"):
@@ -66,6 +75,10 @@ def main():
     if total == 0 or counts["scan flops"] == 0:
         sys.exit(f"cell_makeup: no cells or no flip-flops read from {args.netlist}")
 
+    if args.functions:
+        for function, count in functions.most_common(args.functions):
+            print(f"{function:<20} {count:>7,}")
+        return
     for label in ORDER:
         print(f"{label:<20} {counts[label]:>7,}")
     print(f"{'total':<20} {total:>7,}")

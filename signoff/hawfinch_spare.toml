@@ -1,0 +1,215 @@
+# Hawfinch-SME sign-off configuration of the spare-cell revision
+include = [
+    "signoff/hawfinch_spare.limits.toml",
+    "signoff/hawfinch_feeds.toml",
+]
+design = "build/parity/src/design.json"
+patience = 3
+
+[files]
+synth = "build/parity/synth/hawfinch.v"
+def = "build/spare/final/hawfinch.def"
+gds = "build/spare/final/hawfinch.gds"
+
+# The released ECO layout with spare clusters in its free sites: its cells
+# keep their places, and the tree its cells and places.
+
+[frozen]
+start = "build/parity/final/hawfinch.def"
+keep = ["ports", "pins", "outline", "placement"]
+reason = "spare clusters, their tie cells and hold buffers go into free sites; no released cell moves or is removed"
+
+# Spares: 58 clusters of 12 and a tie cell each, and hold buffers of the
+# new scan links
+
+[[goal]]
+figure = "cells_added"
+max = 900
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hawfinch_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hawfinch_shift.sdc"]
+
+# Macros with the project's own behavioural models
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/parity/src/sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/parity/src/sim/fakeregfile_128x64.sv"]
+
+# Asynchronous inputs
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset ports, each synchronized in every domain that uses it"
+
+# Ports that the limits leave without an entry in a mode
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "pclk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "presetn"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "src_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "recon_*"
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan, added after synthesis
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan, the chains are stitched by location after global placement, and the ECO's registers and the spare flops join the chain of their nearest neighbour"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lockup latches where a scan chain passes between the clk and pclk trees"
+
+# Crossings between clk and pclk
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_hold.hold", "u_core_hold.hold", "u_clear_cdc.acknowledge", "u_clear_cdc.request", "u_config_cdc.acknowledge", "u_config_cdc.request", "u_status_cdc.acknowledge", "u_status_cdc.request", "u_core_status.error_flags", "u_ctu_done_cdc.toggle"]
+reason = "handshake requests and acknowledges, the peer-reset holds, the sticky error flags (the parity flag among them) and the CTU-done toggle, each a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_cdc.held_data", "u_config_cdc.held_data", "u_clear_cdc.held_data"]
+to = ["u_status_cdc.receive_data", "u_config_cdc.receive_data", "u_clear_cdc.receive_data"]
+reason = "words held stable by the sender while its request is pending, and loaded on the synchronized request"
+
+# Inputs that the function does not read
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]"]
+reason = "registers are decoded on apb_paddr[11:2], and bits 7 to 5 of SEARCH are undefined"
+
+# Faults of the parity check, each in the patched copy, as in the ECO's
+# configuration. The config run holds
+# a marker that one lane alone reads for each of the eight lanes, the errors
+# run a parity error in the cycle of a framing error, and the framing run two
+# markers that only a cancelled read reaches. The runs' names stand as
+# sign-off shortens them.
+
+[[fault]]
+name = "parity_lane_0_tied_low"
+build = "make parity-src && python3 tests/faults/tie_parity_lane.py 0"
+fails = "bench:run/test=config,cases=parity,window_fill=1,window_faults=e15725_0080004,82d81e_0000080,c5e182_0002000,c0"
+
+[[fault]]
+name = "parity_lane_1_tied_low"
+build = "make parity-src && python3 tests/faults/tie_parity_lane.py 1"
+fails = "bench:run/test=config,cases=parity,window_fill=1,window_faults=e15725_0080004,82d81e_0000080,c5e182_0002000,c0"
+
+[[fault]]
+name = "parity_lane_2_tied_low"
+build = "make parity-src && python3 tests/faults/tie_parity_lane.py 2"
+fails = "bench:run/test=config,cases=parity,window_fill=1,window_faults=e15725_0080004,82d81e_0000080,c5e182_0002000,c0"
+
+[[fault]]
+name = "parity_lane_3_tied_low"
+build = "make parity-src && python3 tests/faults/tie_parity_lane.py 3"
+fails = "bench:run/test=config,cases=parity,window_fill=1,window_faults=e15725_0080004,82d81e_0000080,c5e182_0002000,c0"
+
+[[fault]]
+name = "parity_lane_4_tied_low"
+build = "make parity-src && python3 tests/faults/tie_parity_lane.py 4"
+fails = "bench:run/test=config,cases=parity,window_fill=1,window_faults=e15725_0080004,82d81e_0000080,c5e182_0002000,c0"
+
+[[fault]]
+name = "parity_lane_5_tied_low"
+build = "make parity-src && python3 tests/faults/tie_parity_lane.py 5"
+fails = "bench:run/test=config,cases=parity,window_fill=1,window_faults=e15725_0080004,82d81e_0000080,c5e182_0002000,c0"
+
+[[fault]]
+name = "parity_lane_6_tied_low"
+build = "make parity-src && python3 tests/faults/tie_parity_lane.py 6"
+fails = "bench:run/test=config,cases=parity,window_fill=1,window_faults=e15725_0080004,82d81e_0000080,c5e182_0002000,c0"
+
+[[fault]]
+name = "parity_lane_7_tied_low"
+build = "make parity-src && python3 tests/faults/tie_parity_lane.py 7"
+fails = "bench:run/test=config,cases=parity,window_fill=1,window_faults=e15725_0080004,82d81e_0000080,c5e182_0002000,c0"
+
+[[fault]]
+name = "parity_dropped_beside_framing"
+build = "make parity-src && python3 tests/faults/drop_parity_with_framing.py"
+fails = "bench:run/test=errors,cases=parity,window_fill=1,window_faults=8cd0a4_0000001"
+
+[[fault]]
+name = "read_checked_follows_kill"
+build = "make parity-src && python3 tests/faults/cancelled_unchecked.py read"
+fails = "bench:run/test=framing,window_fill=1,cases=parity,window_faults=a5d69e_0000400,6bb0ac_0000400"
+
+[[fault]]
+name = "compare_checked_follows_valid"
+build = "make parity-src && python3 tests/faults/cancelled_unchecked.py compare"
+fails = "bench:run/test=framing,window_fill=1,cases=parity,window_faults=a5d69e_0000400,6bb0ac_0000400"
