@@ -300,18 +300,18 @@ feed-points: gds
 	    --out signoff/hawfinch_feeds.toml
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the main figures.
+# the main figures. SIGNOFF_CORES sets the threads of each sign-off run
+# apart from the layout stages, whose NUM_CORES their results depend on.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= $(NUM_CORES)
 
 # The closed design first, then the ECO on its database, the spare revision
 # on the ECO's and the metal ECO on the spare revision's, then the 1.1 GHz
-# grade and the compact derivative, one whole run at a time.
-signoff: signoff-closed
-	$(MAKE) --no-print-directory signoff-eco
-	$(MAKE) --no-print-directory signoff-spare
-	$(MAKE) --no-print-directory signoff-metal
-	$(MAKE) --no-print-directory signoff-grade
-	$(MAKE) --no-print-directory signoff-compact
+# grade and the compact derivative. Plain make runs one whole sign-off at a
+# time, in this order; make -j2 with SIGNOFF_CORES=7 runs two side by side.
+SIGNOFF_LEVELS := closed eco spare metal grade compact
+
+signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 	$(MAKE) --no-print-directory layout-digest
 
 # Every layout held to its recorded digest. GDS dates change at each stream,
@@ -332,7 +332,7 @@ layout-digest: gds parity-eco spare-gds metal-gds grade-gds compact-gds
 signoff-closed: gds views-closed check-floorplan clock-report feed-points
 	$(MAKE) --no-print-directory scan-shift xcheck-rtl xcheck-netlist \
 	    SCAN_NETLIST=$(FINAL_DIR)/hawfinch.v XCHECK_NETLIST=$(FINAL_DIR)/hawfinch.v
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 
 # ----------------------------------------------------------------------------
 # Hold buffers by class
@@ -715,7 +715,7 @@ parity-frozen: $(PARITY_FINAL_DIR)/hawfinch.def scripts/eco_frozen.py
 	    --out signoff/hawfinch_eco_frozen.toml
 
 signoff-eco: parity-eco parity-frozen views-eco parity-checks parity-paths
-	signoff run $(PARITY_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco
+	signoff run $(PARITY_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco
 
 # ----------------------------------------------------------------------------
 # Window parity ECO: cancelled-read case
@@ -884,7 +884,7 @@ $(eval $(call ci_signoff_rules,grade,$(GRADE_CONFIG),$(GRADE_DIR)))
 # sign-off fails on a moved pin or a changed outline.
 signoff-grade: grade-gds views-grade grade-check-floorplan grade-checks grade-feed-points parity-eco
 	$(MAKE) --no-print-directory grade-same-cycle grade-cancel-check grade-random-start grade-ports
-	signoff run $(GRADE_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/g1100
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/g1100
 
 # ----------------------------------------------------------------------------
 # Compact derivative
@@ -1027,7 +1027,7 @@ $(eval $(call ci_signoff_rules,compact,$(COMPACT_CONFIG),$(COMPACT_DIR)))
 signoff-compact: compact-gds views-compact compact-check-floorplan compact-checks compact-feed-points parity-eco
 	$(MAKE) --no-print-directory compact-check-pins PINS_DEF=$(COMPACT_FINAL)/hawfinch.def
 	$(MAKE) --no-print-directory compact-same-cycle compact-cancel-check compact-ports
-	signoff run $(COMPACT_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/compact
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/compact
 
 # ----------------------------------------------------------------------------
 # Spare-cell revision of the released ECO layout
@@ -1117,7 +1117,8 @@ $(SPARE_FINAL_DIR)/hawfinch.gds: $(SPARE_FINAL_DIR)/hawfinch.def scripts/stream_
 
 spare-taps: $(SPARE_DIR)/taps.txt
 
-$(SPARE_DIR)/taps.txt: $(SPARE_FINAL_DIR)/hawfinch.def $(PARITY_FINAL_DIR)/hawfinch.def scripts/spare_taps.tcl scripts/spare_taps.py
+$(SPARE_DIR)/taps.txt: $(SPARE_FINAL_DIR)/hawfinch.def $(PARITY_FINAL_DIR)/hawfinch.def scripts/spare_taps.tcl scripts/spare_taps.py \
+        flow/spare_procs.tcl flow/spare_settings.tcl
 	@mkdir -p $(SPARE_DIR)/taps
 	for level in eco spare; do \
 	    db=$$(test $$level = eco && echo $(PARITY_FINAL_DIR) || echo $(SPARE_FINAL_DIR))/hawfinch.odb; \
@@ -1276,11 +1277,11 @@ signoff-metal-function: metal-src
 	signoff run $(METAL_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff/ci-metal
 
 signoff-spare: spare-gds spare-src views-spare spare-checks spare-taps parity-eco
-	signoff run $(SPARE_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/spare
+	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/spare
 
 signoff-metal: metal-gds metal-synth metal-src views-metal metal-checks metal-paths metal-layers
 	$(MAKE) --no-print-directory metal-same-cycle metal-cancel-check
-	signoff run $(METAL_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/metal
+	signoff run $(METAL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/metal
 
 # Timing of the paths through the metal change, and its wiring by layer
 # against the spare revision

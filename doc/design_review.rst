@@ -12,7 +12,8 @@ Hawfinch-SME plan review
 The plan was read against the customer's requirements by working concrete
 cases through it, and the change to three job slots, the window parity
 ECO (rows R32 to R37), the plan of the 1.1 GHz grade (rows R38 to R41) and
-the plan of the compact derivative (rows R42 to R44) were reviewed the same
+the plan of the compact derivative (rows R42 to R44) and the plan of the
+spare revision and the metal-only ECO (rows M1 to M3) were reviewed the same
 way. Each finding below was shown with a failing case and led to a change of
 the plan or the specification. The table gives the case, its
 severity, the fix, and the test or run that covers it. Run names are those of
@@ -459,6 +460,53 @@ the testbench (``test=NAME``) and of the records in runs/.
        copy with one west pin moved one track and a copy with two south
        pins swapped each fail. ``make signoff-compact`` runs the check on
        the final layout.
+   * - M1
+     - About 58 clusters with two spare scan flops each leave at least 116
+       scan flops off the chains, and the scan shift check fails on every
+       one of them, so neither level could be signed off. Joining the used
+       flop by metal alone would add two scan links, the tightest hold
+       class, where no buffer can be added.
+     - high
+     - Every spare flop is joined into the chain of the nearest register of
+       its own clock in the spare revision, with its data input tied and
+       its scan enable on ``scan_en``, and hold on the new links is closed
+       there. The metal ECO rewires only the used flop's data input.
+     - ``make scan-shift`` on the final netlists of both levels: 10,499
+       scan flops, all on 16 traced chains of 647 to 668 flops with one
+       lockup latch. Hold at FF in the spare revision's sign-off (runs 48
+       and 49): the scan links took 41 buffers and its worst hold path,
+       +3.7 ps, ends on a spare flop's scan input.
+   * - M2
+     - Beside the parity check the nearest ungated leaf can be a window
+       bank's clock net, set 40 ps early. A spare flop there would capture
+       40 ps early, and two flops with their stubs add about 4 fF, delaying
+       that bank's clock out of its read path's margin and hold lead.
+     - medium
+     - Spare flops are tapped only from ungated leaves whose sinks are
+       ordinary registers, never from a net that reaches a macro clock pin
+       or a clock gate, nor from a port register's leaf. A leaf whose
+       registers have a path within 30 ps at SS is passed over, since the
+       first placement showed a tap 24 um long slowing a leaf by 4.6 ps and
+       taking 8.2 ps from the worst path (runs 46 and 47). Each spare's arrival is recorded
+       against its region.
+     - ``make spare-taps``: the 49 tapped leaves against the ECO layout and
+       each spare flop against the registers of its clock within 25 um
+       (specification, section 18.3). The setup slack of runs 48 and 49
+       equals the ECO layout's, on the same path, where the first
+       placement had lost 8.2 ps (run 46).
+   * - M3
+     - The plan said software written for the released block sees no
+       difference, but a driver that checks ``ID`` against 0x48460100,
+       compares ``IRQ_STATUS`` with 0x2 after a parity error, or reads back
+       all ones written to ``IRQ_ENABLE``, sees a change.
+     - low
+     - The claim is dropped. The interface specification defines the
+       ``ID`` fields with the metal revision as its own field, and says
+       that drivers mask undefined bits and match only the design field.
+     - The metal ECO's testbench reads ``ID``, ``IRQ_STATUS`` and
+       ``IRQ_ENABLE`` whole at the end of every run and after each new
+       case, and the fault that drops the revision bit fails every run
+       (run 51).
 
 2. Parity ECO cases without a fault
 ===================================

@@ -296,22 +296,46 @@ stay within the remaining 0.56% (3.5 mV). The timing models differ from the
 ECO layout's, since every cell and wire inside the core changed, and the
 chip must time the derivative with its own views.
 
-13. Rebuilding
+13. Spare revision and metal ECO
+================================
+
+The spare revision is the ECO layout with 58 clusters of spare cells in its
+free sites, 696 spare cells and 58 tie cells, and 41 hold buffers on the new
+scan links. Ports, pins, the outline, the macros and the place of every cell
+of the ECO layout are unchanged, which its sign-off checks. Each cluster has
+two spare scan flops, which join the nearest chain of their clock, so every
+chain gains about seven flops and the chains stay within 10% of each other.
+The spare flops are clocked from ungated leaves of the register tree, and
+the clk leaves that they tap arrive up to 11.9 ps later than in the ECO layout
+(specification, section 18.1). The chip must time the spare revision with
+its own views.
+
+The metal ECO changes only metal and via layers of the spare revision: 32
+nets on M2 to M6 and the vias from V1 to V5. Its ports, pins, outline and
+base layers equal the spare revision's, and its views are its own. It adds
+the ``PARITY`` bits of ``IRQ_STATUS`` and ``IRQ_ENABLE`` and reads metal
+revision 1 in ``ID`` (interface specification, section 3.1). A driver must
+match ``ID[31:8]`` only, mask undefined bits before comparing, and enable
+``IRQ_ENABLE.PARITY`` to take parity errors on ``irq`` without the framing
+errors. Software written for the released block runs unchanged on the metal
+ECO if it follows that rule. One that compares whole words sees the change.
+
+14. Rebuilding
 ==============
 
-``make signoff`` rebuilds the four layouts from a clean checkout with the
+``make signoff`` rebuilds the six layouts from a clean checkout with the
 installed tools and runs the sign-off and the project's own checks on each,
-the closed design first, the ECO on its database, then the 1.1 GHz grade
-and the compact derivative. ``make views`` then writes the views of all
-four. The tools and their versions are listed in the README of the tools
-folder.
+the closed design first, the ECO on its database, the spare revision on the
+ECO's and the metal ECO on the spare revision's, then the 1.1 GHz grade and
+the compact derivative. ``make views`` then writes the views of all six.
+The tools and their versions are listed in the README of the tools folder.
 
-14. Open items
+15. Open items
 ==============
 
-The compact derivative is signed off, and release 1.2, which adds it, is
-complete: from one clean checkout, every layout was rebuilt equal to its
-recorded digest and the release run of each of the four layouts passed. The
+The spare revision and the metal ECO are signed off in whole runs. Release
+1.3, which adds them, is complete once ``make signoff`` on the six layouts
+and the release run of each have passed from one clean checkout. The
 figures that rest on the macros' typical-only views are estimates, and the
 drop is computed at more than twice the macro power stated in the
 specification.

@@ -122,7 +122,7 @@ The register map is given in the table below.
 ======  ===================  ======  ==========================================
 Offset  Register             Access  Contents
 ======  ===================  ======  ==========================================
-0x000   ``ID``               R       design identifier and revision, 0x48460100
+0x000   ``ID``               R       design field and metal revision, section 3.1
 0x004   ``CTRL``             RW      CTU coding options
 0x008   ``SEARCH``           RW      search settings
 0x00C   ``STATUS``           R       core state
@@ -139,9 +139,9 @@ Offset  Register             Access  Contents
 The fields are listed in the next table. Reset values are those after an APB
 reset for the read-write fields, and after a core reset for the core's state.
 
-================  =====  ===============  =====  =================================
+================  =====  ===============  =====  =====================================
 Register          Bits   Field            Reset  Meaning
-================  =====  ===============  =====  =================================
+================  =====  ===============  =====  =====================================
 ``CTRL``          0      ``RECON_EN``     1      write reconstructions into the
                                                  window
 ``CTRL``          1      ``LAZY_EN``      1      lazy choice on
@@ -163,9 +163,13 @@ Register          Bits   Field            Reset  Meaning
                                                  (specification, section 15)
 ``IRQ_STATUS``    0      ``CTU_DONE``     0      a CTU was completed
 ``IRQ_STATUS``    1      ``ERROR``        0      an ``ERROR_STATUS`` bit is set
+``IRQ_STATUS``    2      ``PARITY``       0      ``ERROR_STATUS.PARITY`` is set,
+                                                 metal revision 1 only
 ``IRQ_ENABLE``    0      ``CTU_DONE``     0      enable of ``CTU_DONE``
 ``IRQ_ENABLE``    1      ``ERROR``        0      enable of ``ERROR``
-================  =====  ===============  =====  =================================
+``IRQ_ENABLE``    2      ``PARITY``       0      enable of ``PARITY``, metal
+                                                 revision 1 only
+================  =====  ===============  =====  =====================================
 
 A CTU is completed when its last entropy-coder word is transferred.
 ``CTU_CYCLES`` counts from the cycle in which its first source beat is
@@ -175,7 +179,36 @@ accepted to the cycle in which that word is transferred.
 ``IRQ_ENABLE`` are both set. ``IRQ_STATUS.CTU_DONE`` is set by every completed
 CTU and cleared by writing 1 to it. ``IRQ_STATUS.ERROR`` is not stored. It
 reads 1 while any flag of ``ERROR_STATUS`` reads 1, and writing it has no
-effect, so an error interrupt is cleared through ``ERROR_STATUS``.
+effect, so an error interrupt is cleared through ``ERROR_STATUS``. In metal
+revision 1, ``IRQ_STATUS.PARITY`` likewise reads 1 while
+``ERROR_STATUS.PARITY`` reads 1, is not stored and is cleared through
+``ERROR_STATUS``. A parity error then raises ``irq`` with only
+``IRQ_ENABLE.PARITY`` set, and a framing error does not.
+
+3.1 Identification
+------------------
+
+``ID`` holds two fields, given in the table below. The design field names
+the block and its function, and changes only with a new base-layer design.
+The metal revision counts changes made in metal alone on the spare revision
+of the layout.
+
+=====  ===================  ============  ==========================================
+Bits   Field                Value         Layouts
+=====  ===================  ============  ==========================================
+31:8   ``DESIGN``           0x484601      every layout
+7:0    ``METAL_REVISION``   0x00          the closed design, the parity ECO, the
+                                          1.1 GHz grade, the compact derivative and
+                                          the spare revision
+7:0    ``METAL_REVISION``   0x01          the metal ECO, which adds the ``PARITY``
+                                          bits of ``IRQ_STATUS`` and ``IRQ_ENABLE``
+=====  ===================  ============  ==========================================
+
+A driver must match ``ID[31:8]`` only, and must mask the bits that the field
+table leaves undefined before comparing a register with a value. A driver
+that compared whole words would see the metal revision: ``ID`` reads
+0x48460101, ``IRQ_STATUS`` reads 0x6 rather than 0x2 while only the parity
+flag is set, and ``IRQ_ENABLE`` reads back 0x7 after a write of all ones.
 
 4. Crossings between the clocks
 ===============================
@@ -224,7 +257,9 @@ Generation, slot  first CTU after release has generation 0  unchanged
 counters
 ``ERROR_STATUS``  flags cleared                             flags kept in the core, read
                                                             again after release
-``IRQ_STATUS``    unchanged, no bit set by the reset        cleared
+``IRQ_STATUS``    unchanged, no bit set by the reset        ``CTU_DONE`` cleared, ``ERROR``
+                                                            and ``PARITY`` follow the flags
+                                                            kept in the core
 ``IRQ_ENABLE``    unchanged                                 cleared
 ``apb_pready``    unchanged                                 low until the register file is
                                                             out of reset

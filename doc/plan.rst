@@ -1241,3 +1241,169 @@ against 13 to 27 ps in the closed design. The scan links took 150 more, and
 the register paths timed in shift mode 50 more. Both have little delay of
 their own, so they follow the skew between leaves, which is 36.5 ps at SS
 against 31.6 ps.
+
+18. Spare cells and the metal-only ECO
+======================================
+
+Later fixes to the released block must be possible in metal alone, so the
+released ECO layout gets a spare-cell revision (``hawfinch_spare``), and the
+first change made in metal on it is the metal-only ECO
+(``hawfinch_metal``). Both have the released targets: the clocks,
+uncertainties, port budgets, modes, corners and on-chip variation, the macro
+power of 3.0 and 1.5 mW, the 2.5% drop limit, routing on M1 to M7, the SLVT
+share, the 16 scan chains within 10%, clock gating, 7,800 cycles per CTU,
+the parity goals and the released die. The released layouts, the 1.1 GHz
+grade and the compact derivative are not changed.
+
+18.1 Spare revision
+-------------------
+
+The spare revision is the released ECO layout (section 15) with clusters of
+spare cells placed into its free sites, as an all-layer revision with the
+ECO's function. A scripted stage starts from the ECO's final database,
+removes the fill, places the clusters with every released cell locked,
+ties, clocks and chains them, and routes the changed nets incrementally. No
+released cell moves or is removed, and the clock tree keeps its cells and
+places, so the sign-off's frozen table holds the ECO layout's placement,
+ports, pin shapes and outline. What else changes is recorded: the tapped
+leaf nets gain sinks, and the nets whose pins changed are routed again.
+
+Each cluster holds 12 spare cells and a tie cell, in the regular-threshold
+flavour only. The mix follows the functions that the released netlist uses
+most, given in the table below with their cell counts in the ECO layout
+(``scripts/cell_makeup.py --functions``), and adds the basic gates that any
+small fix needs.
+
+========================  =====  =================  ==========================================
+Cell                      Count  Released cells     Reason
+========================  =====  =================  ==========================================
+``SDFHx1``                2      10,383 (SDFH)      the design's scan flop, for a new register
+``INVx1``                 2      7,919 (INV)        the most used gate, and polarity
+``BUFx2``                 2      7,247 (BUF)        hold and fanout, as the hold repair uses it
+``AO32x1``                1      4,643 (AO32)       the most used complex gate, a mux with
+                                                    an enable
+``AO21x1``                1      844 (AO21)         AND-OR, an enable or a term added to a net
+``OA21x2``                1      316 (OA21)         OR-AND, a term removed from a net
+``NAND2x1``               1      236 (NAND2)        basic gate
+``NOR2x1``                1      409 (NOR2)         basic gate
+``XOR2x2``                1      303 (XOR2)         parity and compare
+``TIELOx1``               1      355 (TIELO)        ties every input of its cluster
+========================  =====  =================  ==========================================
+
+The clusters stand on a grid of 9 columns and 6 rows over the core. A point
+more than 5 um from every register lies over a macro or the keep-out and
+moves to the nearest register, unless a point already stands within half a
+pitch of that place (5 points merged). Three clusters stand beside the APB
+register file and its interrupt logic, one beside the parity check and one
+beside the packer, each at the centroid of its unit's registers, found by
+their names. Points are then added at the farthest register until every
+register lies within 25 um of a cluster (4 added). That gives 58 clusters:
+696 spare cells and 58 tie cells, 1.5% of the released layout's 45,411
+cells. After legalization the mean distance from a register to the nearest
+spare flop is 10.0 um and the largest 24.9 um.
+
+Each spare flop's data input is tied, its scan enable is on the ``scan_en``
+net of its chain neighbour, and it joins the chain of the nearest register
+of its own clock just ahead of that register, so the chain keeps its clock
+crossings, its lockup latch and its last flop. The spare flops are clocked
+at base, so that no clock wire changes in a metal ECO. A cluster takes the
+clock of most of its 15 nearest registers (``pclk`` for the three beside the
+register file, ``clk`` elsewhere), and each flop is tapped from the nearest
+leaf net of that clock that no clock gate controls and whose sinks are all
+ordinary registers. A leaf that reaches a macro clock pin or a clock gate,
+or holds a port register (one whose data input a port reaches, or whose
+output reaches a port, through buffers alone), is never tapped. A tap slows
+its leaf by a few ps, so a leaf whose registers launch or capture a path
+within 30 ps at SS is passed over too (9 leaves). Of the 2,168 leaf nets
+of registers 2,031 are gated and 3 hold a port register, so 125 could be
+tapped. The 116 spare flops tap 49 of them, and the longest tap reaches
+56 um from the flop to the leaf's nearest register.
+
+18.2 Metal-only ECO
+-------------------
+
+The metal ECO makes the change of the interface specification, section 3.1,
+on the spare revision: ``IRQ_STATUS.PARITY`` reads ``ERROR_STATUS.PARITY``,
+``IRQ_ENABLE.PARITY`` is a read-write enable reset by an APB reset, ``irq``
+gains the term of the two, and ``ID`` reads metal revision 1. Its RTL and
+testbench changes are patches in eco/metal, applied to a copy on top of the
+parity patches. The patched RTL is synthesized only for the proofs, and the
+sign-off's equivalence and RTL checks prove the final netlist equal to it.
+
+The change is mapped by hand onto spare gates, reading existing nets that a
+script finds by their function in the spare revision's netlist
+(``scripts/metal_map.py``). It simulates the netlist's logic over 4,096
+random cycles, with addresses drawn mostly from the register offsets, and
+takes for each wanted function the net of fewest logic levels that carries
+it, in the polarity that the mapping asks for or else behind a spare
+inverter. The new state is one register, ``irq_enable[2]``, kept in a spare
+flop on a ``pclk`` leaf, whose output is its scan output and which is
+already on a chain, so only its data input moves. The functions and the
+gates are given in the table below.
+
+==================  ==========  ==============================================
+Net                 Gate        Function
+==================  ==========  ==============================================
+``enable_state``    INV         ``IRQ_ENABLE.PARITY``, from the flop's QN
+``enable_next``     AO32        the flop's next state: the write data behind
+                                the port buffer where the enable's write
+                                strobe is set outside the hold, else the
+                                state, as the other two enables do
+``run``             NOR2        neither the APB reset nor its hold
+``parity_enabled``  NOR2        parity flag and its enable both set
+``irq_next``        AO21        ``irq``'s next state with the parity term
+``id_next``         AO21        ``apb_prdata[0]``'s next state, 1 on a read of
+                                ``ID`` outside the hold
+``parity_read``     AO32        bit 2 of ``IRQ_STATUS`` or ``IRQ_ENABLE`` as
+                                read at the decoded offset
+``read_next``       AO21        ``apb_prdata[2]``'s next state with that bit
+three of INV        INV         the flag, the ``ID`` decode and the
+                                ``IRQ_ENABLE`` decode in true polarity
+==================  ==========  ==============================================
+
+The data inputs of ``irq``, ``apb_prdata[0]`` and ``apb_prdata[2]`` move to
+the new gates, which read the old data nets as one term each, so every other
+bit keeps its logic. The spares are taken nearest the register file, from
+its three clusters. A scripted stage on the spare revision's routed database
+rewires them (``flow/metal_patch.tcl``), the router takes only the nets whose
+pins changed, and a hold stage puts the nearest free spare buffer ahead of
+any pin under the 4 ps margin (``flow/metal_hold.tcl``). The finish stage
+finds no empty site, so the fill stays. The sign-off's frozen table holds the
+spare revision's base layers, with the cells and fill in their places, its
+ports, pin shapes and outline.
+
+18.3 Timing and records
+-----------------------
+
+The spare revision's own timing equals the ECO layout's at SS (+13.0 ps in
+the flow's extraction, +30.1 ps at sign-off, on the same path). The new scan
+links failed hold by up to 16.9 ps after routing, and 41 buffers closed
+them (``flow/spare_repair.tcl``). The tapped leaves are recorded by ``make
+spare-taps`` against the ECO layout, and each spare flop against the
+registers of its clock within 25 um, as summarized in the table below.
+
+===============================================  ====================
+Item                                             Value
+===============================================  ====================
+Leaf nets tapped                                 49
+Arrival shift of a tapped leaf at SS             +0.4 to +13.3 ps
+Arrival shift of a tapped ``clk`` leaf at SS     at most +11.9 ps
+Spare flop against its region, mean              7.0 ps later
+Spare flop against its region, range             25.9 ps later to 9.9 ps earlier
+Register skew of ``clk`` at SS                   36.6 ps (ECO 32.4 ps)
+===============================================  ====================
+
+The latest spare flops are those tapped farthest from their leaf, up to
+56 um. A later capture clock helps a path into such a flop and takes the
+same from a path out of it, so an ECO that uses one should read its
+arrival first.
+
+The metal ECO's new paths are timed by ``make metal-paths``. Its worst
+setup path through the new gates keeps 4,150 ps at SS, from ``apb_paddr``
+through the ``ID`` decode, and its worst hold path, from ``apb_pwdata[2]``
+to the new enable, failed by 4.9 ps after routing. The spare buffer nearest
+the flop, taken from the register file's clusters, now gives it +4.5 ps in
+the flow's extraction and +3.5 ps at sign-off.
+Every other new path holds by at least 68 ps. ``make metal-layers`` compares
+the wiring with the spare revision's: 32 nets differ, on M2 to M6 and the
+vias V1 to V5, and M1 and M7 are unchanged.

@@ -21,42 +21,9 @@ proc is_register {inst} {
     string match SDF* [[$inst getMaster] getName]
 }
 
-proc driver_iterm {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return "NULL"
-}
-
 # ----------------------------------------------------------------------------
 # Registers, domains and port registers
 # ----------------------------------------------------------------------------
-
-# Clock port behind a register, through buffers and clock gates alike
-proc register_domain {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver [driver_iterm $net]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set cell [$driver getInst]
-        set input [$cell findITerm A]
-        if {$input eq "NULL"} {
-            set input [$cell findITerm CLK]
-        }
-        if {$input eq "NULL"} {
-            return ""
-        }
-        set net [$input getNet]
-    }
-    return ""
-}
 
 set registers {}
 foreach inst [$block getInsts] {

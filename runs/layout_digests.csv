@@ -10,3 +10,8 @@ grade,gds,4c8d2825281b4e915c738f8f844d5c3102545ba8dd9a56d9fac59ae790947431
 # the compact derivative, from the layout of runs 34 and 35,,
 compact,def,c137f007a1b65bb3d38ffe4cd924e3964bfaefe44795407abb56b7b571a25633
 compact,gds,673a1cb57d1afcc0976441ae27a0806bbeae8f2972d23c037ec934e3016a88fc
+# the spare revision and the metal ECO, from the layouts of runs 49 and 51,,
+spare,def,2877c4c0f2c53245932ff84fc79b59cf5abad9ebd5da4ff4139e4f6c92789532
+spare,gds,39b77290ce3da2d7194bd7f60df232befc9c5cc1047d06f31b61a81eea01dcb0
+metal,def,5e8fa51432d1d08fe1670a019d240411644d3bc78b8947cf312766faa0035cd8
+metal,gds,328f9022e0e9f733a9f5d6f39f0d74eb7555aedb0f754ed6322f837d321aeca3

@@ -474,3 +474,63 @@ named in the last column give the cause and the fix.
      - 0
      - 7,753
      - Release 1.2: the compact derivative
+   * - 46
+     - spare revision, first placement of the spares to its routed and
+       repaired layout (flow), taps on near-critical leaves
+     - +4.8 (flow)
+     - 0
+     - +4.3 (flow)
+     - 0
+     - 0
+     - 7,949
+     - Spare revision and metal-only ECO: runs
+   * - 47
+     - spare revision with near-critical leaves passed over, routed and
+       repaired (flow)
+     - +13.0 (flow)
+     - 0
+     - +4.3 (flow)
+     - 0
+     - 0
+     - 7,949
+     - Spare revision and metal-only ECO: runs
+   * - 48
+     - spare revision, first whole sign-off, SIGNOFF FAIL on the record
+       alone, which had no row yet (30 passed)
+     - +30.1
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 7,949
+     - Spare revision and metal-only ECO: runs
+   * - 49
+     - spare revision, whole sign-off recording its figures, SIGNOFF PASS
+       (30 passed)
+     - +30.1
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 7,949
+     - Spare revision and metal-only ECO: runs
+   * - 50
+     - metal ECO on the spare revision, routed, one spare buffer for hold
+       (flow)
+     - +13.0 (flow)
+     - 0
+     - +4.3 (flow)
+     - 0
+     - 0
+     - 7,949
+     - Spare revision and metal-only ECO: runs
+   * - 51
+     - metal ECO, whole sign-off recording its figures beside run 49,
+       SIGNOFF PASS (30 passed)
+     - +30.1
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 7,949
+     - Spare revision and metal-only ECO: runs

@@ -61,3 +61,35 @@ hawfinch_eco,setup_slack_ns,0.030057
 hawfinch_eco,synth_cells,34376
 hawfinch_eco,timed_endpoints,49714
 hawfinch_eco,wire_length_um,677302
+hawfinch_metal,bench_ctu_cycles,7660
+hawfinch_metal,bench_parity_false,0
+hawfinch_metal,bench_parity_missed,0
+hawfinch_metal,cell_area_um2,7949.44
+hawfinch_metal,core_area_um2,57844.5
+hawfinch_metal,die_area_um2,62167.2
+hawfinch_metal,excepted_endpoints,320
+hawfinch_metal,exceptions,13
+hawfinch_metal,hold_slack_ns,0.003462
+hawfinch_metal,max_delays_ns,1
+hawfinch_metal,period_ns,1
+hawfinch_metal,power_mw,133.286
+hawfinch_metal,setup_slack_ns,0.030061
+hawfinch_metal,synth_cells,34416
+hawfinch_metal,timed_endpoints,49948
+hawfinch_metal,wire_length_um,679090
+hawfinch_spare,bench_ctu_cycles,7660
+hawfinch_spare,bench_parity_false,0
+hawfinch_spare,bench_parity_missed,0
+hawfinch_spare,cell_area_um2,7949.44
+hawfinch_spare,core_area_um2,57844.5
+hawfinch_spare,die_area_um2,62167.2
+hawfinch_spare,excepted_endpoints,320
+hawfinch_spare,exceptions,13
+hawfinch_spare,hold_slack_ns,0.003743
+hawfinch_spare,max_delays_ns,1
+hawfinch_spare,period_ns,1
+hawfinch_spare,power_mw,133.289
+hawfinch_spare,setup_slack_ns,0.030061
+hawfinch_spare,synth_cells,34376
+hawfinch_spare,timed_endpoints,49946
+hawfinch_spare,wire_length_um,678888

@@ -4,7 +4,7 @@
 
 # For each leaf net that clocks a spare flop: the mean SS arrival of its
 # other registers, and each spare flop's own arrival with the mean of the
-# registers within the reach around it. Run on the spare revision and on the
+# registers of its clock within the reach around it. Run on the spare revision and on the
 # released ECO layout, the leaves' arrivals show what the taps cost. Writes
 # STAGE_DIR/taps_NAME.txt.
 
@@ -22,8 +22,11 @@ set dbu [$block getDefUnits]
 
 set registers {}
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
-        lappend registers $inst
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        set domain($inst) [register_domain $inst]
+        if {![string match spare_* [$inst getName]]} {
+            lappend registers $inst
+        }
     }
 }
 
@@ -35,7 +38,7 @@ set lines {}
 set leaves {}
 set channel [open $::env(SPARE_FLOPS)]
 while {[gets $channel line] >= 0} {
-    lassign $line name domain leaf
+    lassign $line name clock leaf
     lappend leaves $leaf
     set flop [$block findInst $name]
     if {$flop eq "NULL"} {
@@ -44,7 +47,7 @@ while {[gets $channel line] >= 0} {
     set point [center $flop]
     set region {}
     foreach inst $registers {
-        if {[distance $point [center $inst]] <= $SPARE_REACH_UM * $dbu} {
+        if {$domain($inst) eq $domain($flop) && [distance $point [center $inst]] <= $SPARE_REACH_UM * $dbu} {
             lappend region [clock_pin $inst]
         }
     }

@@ -7,49 +7,55 @@ unmatched pixels, and sends the packed syntax to the entropy coder. It is
 built flat in ASAP7 at a 1.0 GHz core clock around 20 SRAM macros, with an
 APB register file on its own clock, in a second speed grade at 1.1 GHz on
 the same outline and pins, and as a compact derivative at 1.0 GHz in a die
-of the same height and 13% less area.
+of the same height and 13% less area. A spare-cell revision of the released
+layout takes later fixes in metal alone, and the first of them, a parity
+interrupt enable, is the metal-only ECO.
 
 ![Final layout of the parity ECO (run 17 of release 1.0, the same layout as run 21) without wiring: the twenty macros (head banks at the west edge, then the window, source and chain banks), the sensor keep-out left of centre and the placed cells in grey. The pins lie on the west, east and south edges and are too thin to show at this scale.](doc/layout.png)
 
 ## Targets and results
 
-The table below sets the specification's targets against the release runs
-of release 1.2 in the run table, [runs/runs.rst](runs/runs.rst): the
-derivative from run 42, the grade from run 43, the ECO from run 44 and the
-closed design from run 45, each SIGNOFF PASS in one whole run with the
-recorded figures compared, and against the project's own checks on the same
-layouts. Timing, power and drop figures rest on the SRAM macros'
+The table below sets the specification's targets against the runs in the
+run table, [runs/runs.rst](runs/runs.rst): the release runs of release 1.2
+for the four layouts that it released (the derivative from run 42, the grade
+from run 43, the ECO from run 44 and the closed design from run 45), and
+the whole sign-off runs of the spare revision (run 49) and the metal ECO
+(run 51), each SIGNOFF PASS in one whole run, and against the project's own
+checks on the same layouts. The spare revision and the metal ECO are
+specified in the specification, section 18, and their runs are recorded in
+[runs/spare_metal.rst](runs/spare_metal.rst). Timing, power and drop figures rest on the SRAM macros'
 typical-only views and are estimates.
 
-| Target | Specification | Closed design (run 45) | Parity ECO (run 44) | 1.1 GHz grade (run 43) | Compact derivative (run 42) | Verdict |
-|---|---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz, and 1.1 GHz for the grade, slack >= 0 | +44.2 ps | +30.1 ps | +14.0 ps at 909 ps | +36.5 ps | met |
-| Hold at SS, TT and FF with 8 ps | slack >= 0 | +3.7 ps | +3.9 ps | +6.3 ps | +3.9 ps | met |
-| Port budgets, drivers, loads, uncertainty, derates | as specified, budgets in ps for both grades | sdc, constrained and clocks pass, port skew 13.9 ps at SS | sdc, constrained and clocks pass, port skew 13.9 ps at SS | sdc, constrained and clocks pass, port skew 24.2 ps at SS; every interface met at SS (`make grade-ports`, `src_*` +38.6 ps) | sdc, constrained and clocks pass, port skew 16.6 ps at SS; every interface met at SS (`make compact-ports`, `src_*` +32.5 ps) | met |
-| Cycles per CTU, desktop workload at depth 8 | at most 7,800 | 7,660 (slowest CTU 13,997) | 7,660 with parity on | 7,660 with parity on | 7,660 with parity on | met |
-| Parity errors on the testbench's runs | none missed, none false | not built | 0 false and 0 missed over the twelve runs, faults planted in five; each of the eleven sign-off faults (a lane tied low, a cancelled read unchecked, a parity error dropped beside a framing error) fails a run | 0 false and 0 missed over the same twelve runs; the eleven faults, planted in the grade's copy, each fail the same run | 0 false and 0 missed over the same twelve runs; the eleven faults, planted in the derivative's copy, each fail the same run | met |
-| Static IR drop per rail at SS | at most 2.5%, macros at 3.0 and 1.5 mW (3.3 and 1.65 mW for the grade) | 2.07% VDD, 2.06% VSS, point feeds at 30 um | 2.07% VDD, 2.06% VSS, point feeds at 30 um | 2.28%, point feeds at 30 um | 1.59% VDD, 1.94% VSS, point feeds at 26.6 um (35 a rail) | met |
-| Die | 1.5:1 at 52%, at most 62,170 um2; the derivative 203.58 um tall, at most 266.3 um wide and 54,220 um2 | 305.37 x 203.58 um (62,167 um2), core 296.73 x 194.94 um, 52.1% sized, 53.4% placed | same outline, pins and macros (frozen check) | same outline and pins (frozen check against the ECO layout), same macro places | 266.298 x 203.58 um (54,213 um2), core 257.658 x 194.94 um, 60.1% sized, 61.5% placed; ports and their order held by the frozen check, west and east pins at their released y and layer by the pin check | met |
-| Sensor keep-out, pin sides, macro orientation | as specified | floorplan check clean | floorplan check clean | floorplan check clean | floorplan check clean | met |
-| Signal routing | M1 to M7 | routing check passes, 0 router violations | routing check passes, 0 router violations, 2,536 nets rerouted | routing check passes, 0 router violations | routing check passes, 0 router violations | met |
-| SLVT share | at most 25% | 5.6% of 44,786 cells | 6.3% of 45,411 cells | 14.4% of 45,288 cells | 4.8% of 45,432 cells | met |
-| Full scan | 16 chains within 10% | 16 chains of 646 or 647 flops, all shift | 16 chains of 646 to 663 flops, all shift | 16 chains of 648 or 649 flops, all shift | 16 chains of 648 or 649 flops, all shift | met |
-| Clock gating | every register group with an enable | 1,557 clock gates, test enable on `scan_en` | 1,559 clock gates | 1,564 clock gates | 1,564 clock gates | met |
-| Clock tree | skew and insertion recorded | `clk` 311 ps mean insertion, 31.6 ps skew at SS; SRAM clock lead 13 to 27 ps | `clk` 310 ps mean insertion, 32.4 ps skew at SS | `clk` 324 ps mean insertion, 49.9 ps skew at SS; SRAM clock lead 21.9 to 62.5 ps | `clk` 309 ps mean insertion, 33.2 ps skew at SS (36.5 ps by the clock report); SRAM clock lead 24.7 to 51.5 ps | recorded |
-| Size | about 50,000 cells planned, corrected to about 30,000 after synthesis | 34,166 after synthesis, which the corrected plan counts; 44,786 in the final layout (22,437 logic, 10,342 scan flops, 1,557 clock gates, 1 lockup latch, 2,548 tree, 1,740 hold, 5,784 repair and 377 port buffers), 13,000 taps besides | 34,376 after synthesis; 45,411 in the final layout (22,978 logic, 10,383 scan flops, 1,559 clock gates, 1 lockup latch, 2,548 tree, 1,742 hold, 5,823 repair and 377 port buffers) | 34,556 after synthesis; 45,288 in the final layout (22,755 logic, 10,383 scan flops, 1,564 clock gates, 1 lockup latch, 2,950 tree, 1,304 hold, 5,954 repair and 377 port buffers) | 34,376 after synthesis, the ECO's netlist; 45,432 in the final layout (22,560 logic, 10,383 scan flops, 1,564 clock gates, 1 lockup latch, 3,206 tree, 1,663 hold, 5,679 repair and 376 port buffers) | recorded |
-| ECO cells | at most 1,200 added (specification, section 15.4) |  | 679 added, 54 removed, 129 swapped to SLVT in place, none moved |  |   | met |
-| DRC, LVS, equivalence, gate-level runs, crossings | clean | pass | pass | pass | pass | met |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.1% and 98.0%; 28 of 30 and 16 of 20 | 99.1% and 98.1%; 28 of 30 and 16 of 20 | 99.2% and 98.1%; 28 of 30 and 16 of 20 | 99.2% and 98.1%; 28 of 30 and 16 of 20 | met |
-| Power at SS on the workload | not specified | 132.9 mW | 133.1 mW | 146.3 mW | 132.9 mW | recorded |
+| Target | Specification | Closed design (run 45) | Parity ECO (run 44) | Spare revision (run 49) | Metal ECO (run 51) | 1.1 GHz grade (run 43) | Compact derivative (run 42) | Verdict |
+|---|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz, and 1.1 GHz for the grade, slack >= 0 | +44.2 ps | +30.1 ps | +30.1 ps | +30.1 ps | +14.0 ps at 909 ps | +36.5 ps | met |
+| Hold at SS, TT and FF with 8 ps | slack >= 0 | +3.7 ps | +3.9 ps | +3.7 ps | +3.5 ps | +6.3 ps | +3.9 ps | met |
+| Port budgets, drivers, loads, uncertainty, derates | as specified, budgets in ps for both grades | sdc, constrained and clocks pass, port skew 13.9 ps at SS | sdc, constrained and clocks pass, port skew 13.9 ps at SS | sdc, constrained and clocks pass, port skew 13.9 ps at SS | sdc, constrained and clocks pass, port skew 13.9 ps on clk and 14.7 ps on pclk (the used spare flop) at SS | sdc, constrained and clocks pass, port skew 24.2 ps at SS; every interface met at SS (`make grade-ports`, `src_*` +38.6 ps) | sdc, constrained and clocks pass, port skew 16.6 ps at SS; every interface met at SS (`make compact-ports`, `src_*` +32.5 ps) | met |
+| Cycles per CTU, desktop workload at depth 8 | at most 7,800 | 7,660 (slowest CTU 13,997) | 7,660 with parity on | 7,660 with parity on | 7,660 with parity on | 7,660 with parity on | 7,660 with parity on | met |
+| Parity errors on the testbench's runs | none missed, none false | not built | 0 false and 0 missed over the twelve runs, faults planted in five; each of the eleven sign-off faults (a lane tied low, a cancelled read unchecked, a parity error dropped beside a framing error) fails a run | 0 false and 0 missed over the twelve runs; the eleven faults each fail the same run | 0 false and 0 missed over the twelve runs; the eleven faults and four of the change (enable, status bit, `irq` term, revision) each fail a run | 0 false and 0 missed over the same twelve runs; the eleven faults, planted in the grade's copy, each fail the same run | 0 false and 0 missed over the same twelve runs; the eleven faults, planted in the derivative's copy, each fail the same run | met |
+| Static IR drop per rail at SS | at most 2.5%, macros at 3.0 and 1.5 mW (3.3 and 1.65 mW for the grade) | 2.07% VDD, 2.06% VSS, point feeds at 30 um | 2.07% VDD, 2.06% VSS, point feeds at 30 um | 2.07% VDD, 2.07% VSS, point feeds at 30 um | 2.07% VDD, 2.07% VSS, point feeds at 30 um | 2.28%, point feeds at 30 um | 1.59% VDD, 1.94% VSS, point feeds at 26.6 um (35 a rail) | met |
+| Die | 1.5:1 at 52%, at most 62,170 um2; the derivative 203.58 um tall, at most 266.3 um wide and 54,220 um2 | 305.37 x 203.58 um (62,167 um2), core 296.73 x 194.94 um, 52.1% sized, 53.4% placed | same outline, pins and macros (frozen check) | same outline, pins and placement of every ECO cell (frozen check) | same outline, pins and base layers as the spare revision (frozen check) | same outline and pins (frozen check against the ECO layout), same macro places | 266.298 x 203.58 um (54,213 um2), core 257.658 x 194.94 um, 60.1% sized, 61.5% placed; ports and their order held by the frozen check, west and east pins at their released y and layer by the pin check | met |
+| Sensor keep-out, pin sides, macro orientation | as specified | floorplan check clean | floorplan check clean | floorplan check clean | floorplan check clean | floorplan check clean | floorplan check clean | met |
+| Signal routing | M1 to M7 | routing check passes, 0 router violations | routing check passes, 0 router violations, 2,536 nets rerouted | routing check passes, 0 router violations, 880 nets rerouted | routing check passes, 0 router violations, 32 nets rerouted on M2 to M6 | routing check passes, 0 router violations | routing check passes, 0 router violations | met |
+| SLVT share | at most 25% | 5.6% of 44,786 cells | 6.3% of 45,411 cells | 6.2% of 46,206 cells | 6.2% of 46,206 cells | 14.4% of 45,288 cells | 4.8% of 45,432 cells | met |
+| Full scan | 16 chains within 10% | 16 chains of 646 or 647 flops, all shift | 16 chains of 646 to 663 flops, all shift | 16 chains of 647 to 668 flops, 116 spare flops among them, all shift | as the spare revision, all shift | 16 chains of 648 or 649 flops, all shift | 16 chains of 648 or 649 flops, all shift | met |
+| Clock gating | every register group with an enable | 1,557 clock gates, test enable on `scan_en` | 1,559 clock gates | 1,559 clock gates | 1,559 clock gates | 1,564 clock gates | 1,564 clock gates | met |
+| Clock tree | skew and insertion recorded | `clk` 311 ps mean insertion, 31.6 ps skew at SS; SRAM clock lead 13 to 27 ps | `clk` 310 ps mean insertion, 32.4 ps skew at SS | `clk` 310 ps mean insertion, 36.6 ps skew at SS; tapped leaves up to 11.9 ps later than in the ECO layout | as the spare revision | `clk` 324 ps mean insertion, 49.9 ps skew at SS; SRAM clock lead 21.9 to 62.5 ps | `clk` 309 ps mean insertion, 33.2 ps skew at SS (36.5 ps by the clock report); SRAM clock lead 24.7 to 51.5 ps | recorded |
+| Size | about 50,000 cells planned, corrected to about 30,000 after synthesis | 34,166 after synthesis, which the corrected plan counts; 44,786 in the final layout (22,437 logic, 10,342 scan flops, 1,557 clock gates, 1 lockup latch, 2,548 tree, 1,740 hold, 5,784 repair and 377 port buffers), 13,000 taps besides | 34,376 after synthesis; 45,411 in the final layout (22,978 logic, 10,383 scan flops, 1,559 clock gates, 1 lockup latch, 2,548 tree, 1,742 hold, 5,823 repair and 377 port buffers) | 46,206 in the final layout: the ECO layout's 45,411, 696 spare cells with 58 tie cells in 58 clusters, and 41 hold buffers | 46,206, the spare revision's cells, 11 spare gates, one spare flop and one spare buffer used | 34,556 after synthesis; 45,288 in the final layout (22,755 logic, 10,383 scan flops, 1,564 clock gates, 1 lockup latch, 2,950 tree, 1,304 hold, 5,954 repair and 377 port buffers) | 34,376 after synthesis, the ECO's netlist; 45,432 in the final layout (22,560 logic, 10,383 scan flops, 1,564 clock gates, 1 lockup latch, 3,206 tree, 1,663 hold, 5,679 repair and 376 port buffers) | recorded |
+| ECO cells | at most 1,200 added (specification, section 15.4) |  | 679 added, 54 removed, 129 swapped to SLVT in place, none moved | 795 added (spares, ties and hold buffers), none removed or moved | none added, removed or moved; the change uses spares only |  |   | met |
+| DRC, LVS, equivalence, gate-level runs, crossings | clean | pass | pass | pass | pass | pass | pass | met |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.1% and 98.0%; 28 of 30 and 16 of 20 | 99.1% and 98.1%; 28 of 30 and 16 of 20 | 99.1% and 98.1%; 28 of 30 and 16 of 20 | 99.1% and 98.1%; 28 of 30 and 16 of 20 | 99.2% and 98.1%; 28 of 30 and 16 of 20 | 99.2% and 98.1%; 28 of 30 and 16 of 20 | met |
+| Power at SS on the workload | not specified | 132.9 mW | 133.1 mW | 133.3 mW | 133.3 mW | 146.3 mW | 132.9 mW | recorded |
 
 ## Status
 
-Release 1.2 is commit 37df269, and every run of the release, with the
-figures above, was made from one clean checkout of it. The commits after it
-add the records of those runs, the documents and a fix of the class
-script's summary line, which no layout or sign-off run reads. Nothing of
-the releases is open, and [signoff/pending](signoff/pending) is empty. The
-releases are listed in the table below with their records.
+Release 1.2 is commit 37df269, and every run of that release was made
+from one clean checkout of it. The spare revision and the metal ECO are
+signed off in whole runs (runs 49 and 51) with the four released
+configurations and layouts unchanged. Release 1.3, which adds them, is
+open until `make signoff` on all six layouts and their release runs have
+passed from one clean checkout. [signoff/pending](signoff/pending) is
+empty. The releases are listed in the table below with their records.
 
 | Release | Commit | Release runs | Added | Record |
 |---|---|---|---|---|
@@ -64,7 +70,8 @@ scan chains in clock leaf order, and the ECO brings the window parity
 change (specification, section 15) into that routed layout by the patches
 in [eco/](eco). The 1.1 GHz grade adds one patch of its own in
 [grade/](grade), which changes only code that synthesis does not read, and
-its layout settings in `flow/grade_1100.tcl`. The outline for the limits
+its layout settings in `flow/grade_1100.tcl`. The metal ECO's RTL and bench
+patches are in [eco/metal/](eco/metal). The outline for the limits
 is the die of 305.37 x 203.58 um with the core at (4.32, 4.32) to (301.05,
 199.26) um, fixed in the floorplan settings. The hand-off is listed in
 [runs/release_1_2.rst](runs/release_1_2.rst), section 3.
@@ -125,6 +132,23 @@ Known weaknesses, which stay open:
   against +30.1 ps for the ECO at 1.0 GHz.
 - The derivative's feed map (26.6 um, 35 points a rail) is a requirement on
   the chip that differs from the released 30 um grid.
+- Only 125 of 2,168 register leaves of the spare revision are ungated, hold
+  no port register and no near-critical path, so some spare flops are tapped
+  up to 56 um from their leaf. The tapped `clk` leaves arrive up to 11.9 ps
+  later than in the ECO layout, the register skew at SS rose from 32.4 to
+  36.6 ps, and a spare flop arrives up to 25.9 ps after the registers of its
+  clock around it (`make spare-taps`). An ECO that uses such a flop must read
+  its arrival first.
+- The metal ECO's nets are found by random simulation of the spare
+  revision's netlist (4,096 cycles with addresses drawn mostly from the
+  register offsets), and only the sign-off's equivalence and RTL checks
+  prove the result.
+- The metal ECO's bench never sees `IRQ_STATUS.PARITY` without `ERROR`,
+  which the function rules out. It checks that `irq` is registered on one
+  rising edge after an enable write only, and allows any `irq` level for two
+  `pclk` periods after an enable change and around the copy of a flag. Its
+  framing case needs the framing errors of the `framing` run ahead of the
+  parity CTUs, and fails the run if they are not.
 
 ## Using the repository
 
@@ -139,48 +163,36 @@ The test command, which CI runs from a clean checkout, is:
     bash .ci/run
 
 It runs the model's self-test and the checks listed below. It took
-16 min 24 s on this machine at commit 37df269, with the four layouts being
-rebuilt beside it.
+13 min 7 s on this machine at commit 4289cad, with a whole sign-off run
+beside it.
 
 | Layout | Checks in CI |
 |---|---|
 | Closed design | guard check, `signoff run` on the lock, design, bench, coverage and mutants, flow through global placement, equivalence proofs of the placed netlist, floorplan check, early sign-off run on the placed design |
 | Parity ECO | same-cycle and cancelled-read checks, `signoff run` on the lock, design and bench |
+| Metal ECO | same-cycle and cancelled-read checks on its patched copy, `signoff run` on the lock, design and bench |
 | 1.1 GHz grade | same-cycle, cancelled-read and random-start checks, lock and design, flow through global placement, equivalence proofs, floorplan check, early sign-off run |
 | Compact derivative | same-cycle and cancelled-read checks, lock and design, flow through global placement, floorplan and pin checks, the pin check's own failing cases, equivalence proofs, early sign-off run |
 
-The main targets of the Makefile are listed below.
+The main targets of the Makefile are listed below. The targets of each
+level's own checks and studies are listed in the layout notes,
+[flow/README.rst](flow/README.rst), section 12.
 
 | Target | Result |
 |---|---|
 | `make flow` | synthesis, floorplan, placement with scan (`build/place`) |
 | `make layout` | clock tree, routing, final netlist and GDS (`build/final`) |
-| `make views` | hand-off abstract, timing models at SS, TT and FF, parasitics, netlist, GDS and constraints of the four layouts (`build/views`, `build/parity/views`, `build/g1100/views`, `build/compact/views`) |
-| `make signoff` | the four layouts, the closed design first, the ECO on its database, then the 1.1 GHz grade and the compact derivative, each with the whole sign-off and the project's own checks, then `make layout-digest` |
 | `make parity-eco` | the window parity ECO on the closed routed database (`build/parity/final`) |
-| `make scan-shift` | a pattern shifted through every scan chain of the netlist |
-| `make xcheck` | four-state check that no control output is unknown after reset |
-| `make guard-check` | cycles in which the compare-thread guard refuses a younger search, and a stall with the guard removed |
-| `make parity-same-cycle` | the cycle in which each error flag's set input rises in the ECO's `errors` run; the parity and framing errors must meet, and vectors a beat later must not |
-| `make cancel-check` | every read of the markers of the ECO's `framing` run; each must be read once, by a cancelled read that is checked |
-| `make equivalence` | the synthesized and placed netlists proved equal to the RTL |
-| `make layout-digest` | the four layouts held to the digests in [runs/layout_digests.csv](runs/layout_digests.csv) (DEF bytes, GDS records without the stream dates) |
-| `make check-floorplan` | the placed design held to the floorplan targets |
+| `make spare` | the spare revision on the ECO's final database (`build/spare/final`) |
+| `make metal` | the metal-only ECO on the spare revision's final database (`build/metal/final`) |
 | `make grade` | the 1.1 GHz grade from its patched copy to GDS, with its repair stage (`build/g1100/final`) |
-| `make signoff-grade` | the grade's views, own checks and whole sign-off (`signoff/hawfinch_1100.toml`) |
-| `make grade-classes` | failing setup endpoints of a routed database at 909 ps by class (`CLASSES_DB`, the ECO's final layout by default) |
-| `make grade-ports` | each interface's port paths on the grade, timed at SS |
-| `make grade-random-start` | the grade's twelve runs from random start states at seeds 1 to 3, with no assertion failing |
-| `make grade-same-cycle`, `make grade-cancel-check` | the ECO's cycle-exact cases on the grade's copy at 909 ps |
-| `make grade-equivalence`, `make grade-hold-classes` | the grade's equivalence proofs and hold buffers by class |
-| `make pin-file` | the released pins written from the ECO's final layout to `flow/pins_released.tcl` |
 | `make compact` | the compact derivative from its patched copy to GDS (`build/compact/final`) |
-| `make signoff-compact` | the derivative's views, own checks and whole sign-off (`signoff/hawfinch_compact.toml`) |
-| `make compact-budget` | rows and cells by floorplan region, the released placed design's cells against the derivative's rows |
-| `make compact-ir-drop` | the drop of the derivative's placed grid from its feed points |
-| `make compact-classes` | setup classes at 1.0 ns under a slack limit, in a routed database of the derivative and in the released ECO layout |
-| `make compact-check-pins`, `make check-pins-test` | the derivative's west and east pins at their released y and layer and its south pins in their released order; the check's own failing cases |
-| `make compact-pin-file` | the derivative's pins written from the ECO's final layout to `flow/pins_compact.tcl` |
+| `make views` | hand-off abstract, timing models at SS, TT and FF, parasitics, netlist, GDS and constraints of the six layouts (`build/views` and each level's `views` folder) |
+| `make signoff` | the six layouts, the closed design first, the ECO on its database, the spare revision and the metal ECO, then the 1.1 GHz grade and the compact derivative, each with the whole sign-off and the project's own checks, then `make layout-digest`; `make -j2 signoff SIGNOFF_CORES=7` runs two levels side by side |
+| `make signoff-eco`, `make signoff-spare`, `make signoff-metal`, `make signoff-grade`, `make signoff-compact` | one level's views, own checks and whole sign-off |
+| `make layout-digest` | the six layouts held to the digests in [runs/layout_digests.csv](runs/layout_digests.csv) (DEF bytes, GDS records without the stream dates) |
+| `make equivalence` | the synthesized and placed netlists proved equal to the RTL |
+| `make scan-shift`, `make xcheck` | a pattern shifted through every scan chain, and the four-state check that no control output is unknown after reset |
 
 `make signoff` and the release runs need much more disk than the layouts.
 The table below gives the folders of release 1.2 in `build/`, measured
