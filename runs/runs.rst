@@ -534,3 +534,123 @@ named in the last column give the cause and the fix.
      - 0
      - 7,949
      - Spare revision and metal-only ECO: runs
+   * - 52
+     - make signoff from a clean checkout of bbc6a14, closed design, SIGNOFF
+       PASS (29 passed)
+     - +44.2
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 7,753
+     - Release 1.3: spare cells and a metal-only ECO
+   * - 53
+     - make signoff from the same checkout, ECO layout, SIGNOFF PASS (31
+       passed)
+     - +30.1
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 7,851
+     - Release 1.3: spare cells and a metal-only ECO
+   * - 54
+     - make signoff from the same checkout, compact derivative, SIGNOFF PASS
+       (31 passed)
+     - +36.5
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 7,712
+     - Release 1.3: spare cells and a metal-only ECO
+   * - 55
+     - make signoff from the same checkout, 1.1 GHz grade, SIGNOFF PASS (31
+       passed)
+     - +14.0
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 7,756
+     - Release 1.3: spare cells and a metal-only ECO
+   * - 56
+     - make signoff from the same checkout, spare revision, SIGNOFF PASS (31
+       passed)
+     - +30.1
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 7,949
+     - Release 1.3: spare cells and a metal-only ECO
+   * - 57
+     - make signoff from the same checkout, metal ECO, SIGNOFF PASS (31
+       passed); layout digest PASS on all six layouts
+     - +30.1
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 7,949
+     - Release 1.3: spare cells and a metal-only ECO
+   * - 58
+     - release run of the 1.1 GHz grade, stopped after 8 minutes to keep
+       three runs side by side within the memory
+     - -
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+     - Release 1.3: spare cells and a metal-only ECO
+   * - 59
+     - release run of the spare revision from the same checkout, SIGNOFF PASS
+       (31 passed)
+     - +30.1
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 7,949
+     - Release 1.3: spare cells and a metal-only ECO
+   * - 60
+     - release run of the metal ECO from the same checkout, SIGNOFF PASS
+       (31 passed)
+     - +30.1
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 7,949
+     - Release 1.3: spare cells and a metal-only ECO
+   * - 61
+     - release run of the closed design from the same checkout, SIGNOFF PASS
+       (29 passed)
+     - +44.2
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 7,753
+     - Release 1.3: spare cells and a metal-only ECO
+   * - 62
+     - release run of the parity ECO from the same checkout, SIGNOFF PASS
+       (31 passed)
+     - +30.1
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 7,851
+     - Release 1.3: spare cells and a metal-only ECO
+   * - 63
+     - release run of the 1.1 GHz grade from the same checkout, started
+       after run 61, not ended at this commit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.3: spare cells and a metal-only ECO

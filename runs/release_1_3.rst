@@ -1,0 +1,89 @@
+.. ============================================================================
+.. release_1_3.rst : record of release 1.3, spare cells and a metal ECO
+.. ============================================================================
+
+=================================================
+Release 1.3: spare cells and a metal-only ECO
+=================================================
+
+Release 1.3 adds two levels on the released ECO layout: the spare revision,
+whose 58 clusters of spare cells take later fixes in metal alone, and the
+metal-only ECO, the first such fix, which adds a parity interrupt enable and
+reads metal revision 1 in ``ID``. Both are specified in the specification,
+section 18, and their runs are recorded in the record of the spare revision
+and the metal-only ECO. The released RTL, the ECO's patches, the grade's
+patch, the testbench and the four layouts of release 1.2 are unchanged.
+
+1. Build from a clean checkout
+==============================
+
+The release build ran in a clean checkout of bbc6a14. Its build
+folder already held the four layouts of release 1.2, built in the same
+folder from a clean checkout of 08049d4, whose inputs to those layouts are
+the same, and every stage of them was found up to date. ``make -j2 signoff
+NUM_CORES=8 SIGNOFF_CORES=6`` then built the spare revision and the metal
+ECO and ran one whole sign-off on each of the six layouts, two side by side,
+each with six threads, and the layout stages at their usual eight. Every
+layout came out equal to its recorded digest.
+
+.. code-block:: text
+
+   closed   def  8765a5d4e949e44e5b26b9ab0b7c6c5a998eebd0ad7954281f816389f788aa03
+   eco      def  3124de38c3c34214820a9553ff4118ec8f9e5235bc5ca61742e915141fda38d6
+   spare    def  2877c4c0f2c53245932ff84fc79b59cf5abad9ebd5da4ff4139e4f6c92789532
+   spare    gds  39b77290ce3da2d7194bd7f60df232befc9c5cc1047d06f31b61a81eea01dcb0  (13189890 records, dates left out)
+   metal    def  5e8fa51432d1d08fe1670a019d240411644d3bc78b8947cf312766faa0035cd8
+   metal    gds  328f9022e0e9f733a9f5d6f39f0d74eb7555aedb0f754ed6322f837d321aeca3  (13192036 records, dates left out)
+   grade    def  0c6e5bed509c8afabcaaa352d04069168e128b27688ef86621d64017109f185f
+   compact  def  c137f007a1b65bb3d38ffe4cd924e3964bfaefe44795407abb56b7b571a25633
+   layout_digest: PASS, 12 digests, 0 differ from runs/layout_digests.csv
+
+2. Sign-off runs
+================
+
+The table below gives the whole runs of ``make signoff``, two at a time,
+and the release runs, each with its verdict.
+
+===  ==============================  =============  =========  ========  ==================================
+Run  Configuration                   Kind           Setup ps   Hold ps   Verdict
+===  ==============================  =============  =========  ========  ==================================
+52   closed design                   make signoff   +44.2      +3.7      SIGNOFF PASS, 29 passed
+53   parity ECO                      make signoff   +30.1      +3.9      SIGNOFF PASS, 31 passed
+54   compact derivative              make signoff   +36.5      +3.9      SIGNOFF PASS, 31 passed
+55   1.1 GHz grade                   make signoff   +14.0      +6.3      SIGNOFF PASS, 31 passed
+56   spare revision                  make signoff   +30.1      +3.7      SIGNOFF PASS, 31 passed
+57   metal ECO                       make signoff   +30.1      +3.5      SIGNOFF PASS, 31 passed
+58   1.1 GHz grade                   ``--release``  -          -         stopped after 8 minutes
+59   spare revision                  ``--release``  +30.1      +3.7      SIGNOFF PASS, 31 passed
+60   metal ECO                       ``--release``  +30.1      +3.5      SIGNOFF PASS, 31 passed
+61   closed design                   ``--release``  +44.2      +3.7      SIGNOFF PASS, 29 passed
+62   parity ECO                      ``--release``  +30.1      +3.9      SIGNOFF PASS, 31 passed
+===  ==============================  =============  =========  ========  ==================================
+
+No run recorded its figures, so every ``record`` check compared the figures
+with the committed record and passed. The closed design's ``frozen`` and
+``faults`` checks have no entry in its configuration.
+
+Run 58 was started as a third run beside runs 59 and 60, with five threads
+each. In its first minutes the three runs used 46.2 GB of the machine's
+48.3 GB, with 2.1 GB left, so it was stopped by hand before a run could be
+killed for memory, and the grade's release run was made again as run 63,
+two runs at a time.
+
+3. Disk and memory
+==================
+
+Two whole sign-off runs side by side, at six or five threads each, used up
+to 36.5 GB of memory, and three used 46.2 GB, so ``make -j2 signoff`` is
+the most that the machine takes. The build folder's sizes after the release
+are given in the README, under Using the repository.
+
+4. Open items
+=============
+
+The release runs of the 1.1 GHz grade and the compact derivative remain.
+The grade's (run 63) was started from the same checkout after run 61 ended
+and had not ended at the commit of this record, and the derivative's is to
+be made next. Their layouts are those of release 1.2, equal to their
+recorded digests, and both passed ``make signoff`` here (runs 54 and 55).
+Release 1.3 is complete once both release runs have passed.

@@ -15,18 +15,19 @@ interrupt enable, is the metal-only ECO.
 
 ## Targets and results
 
-The table below sets the specification's targets against the runs in the
-run table, [runs/runs.rst](runs/runs.rst): the release runs of release 1.2
-for the four layouts that it released (the derivative from run 42, the grade
-from run 43, the ECO from run 44 and the closed design from run 45), and
-the whole sign-off runs of the spare revision (run 49) and the metal ECO
-(run 51), each SIGNOFF PASS in one whole run, and against the project's own
-checks on the same layouts. The spare revision and the metal ECO are
-specified in the specification, section 18, and their runs are recorded in
-[runs/spare_metal.rst](runs/spare_metal.rst). Timing, power and drop figures rest on the SRAM macros'
-typical-only views and are estimates.
+The table below sets the specification's targets against release runs in
+the run table, [runs/runs.rst](runs/runs.rst): for the four layouts of
+release 1.2 its release runs (the derivative from run 42, the grade from run
+43, the ECO from run 44 and the closed design from run 45), and for the
+spare revision and the metal ECO the release runs of release 1.3 (runs 59
+and 60), each SIGNOFF PASS in one whole run with the recorded figures
+compared, and against the project's own checks on the same layouts. The
+spare revision and the metal ECO are specified in the specification,
+section 18, and their runs are recorded in
+[runs/spare_metal.rst](runs/spare_metal.rst). Timing, power and drop
+figures rest on the SRAM macros' typical-only views and are estimates.
 
-| Target | Specification | Closed design (run 45) | Parity ECO (run 44) | Spare revision (run 49) | Metal ECO (run 51) | 1.1 GHz grade (run 43) | Compact derivative (run 42) | Verdict |
+| Target | Specification | Closed design (run 45) | Parity ECO (run 44) | Spare revision (run 59) | Metal ECO (run 60) | 1.1 GHz grade (run 43) | Compact derivative (run 42) | Verdict |
 |---|---|---|---|---|---|---|---|---|
 | Core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz, and 1.1 GHz for the grade, slack >= 0 | +44.2 ps | +30.1 ps | +30.1 ps | +30.1 ps | +14.0 ps at 909 ps | +36.5 ps | met |
 | Hold at SS, TT and FF with 8 ps | slack >= 0 | +3.7 ps | +3.9 ps | +3.7 ps | +3.5 ps | +6.3 ps | +3.9 ps | met |
@@ -49,13 +50,15 @@ typical-only views and are estimates.
 
 ## Status
 
-Release 1.2 is commit 37df269, and every run of that release was made
-from one clean checkout of it. The spare revision and the metal ECO are
-signed off in whole runs (runs 49 and 51) with the four released
-configurations and layouts unchanged. Release 1.3, which adds them, is
-open until `make signoff` on all six layouts and their release runs have
-passed from one clean checkout. [signoff/pending](signoff/pending) is
-empty. The releases are listed in the table below with their records.
+Release 1.3 is commit bbc6a14 and is open. From one clean checkout of
+it, `make signoff` passed on all six layouts, each equal to its recorded
+digest (runs 52 to 57), and the release runs of the spare revision, the
+metal ECO, the closed design and the ECO passed (runs 59 to 62). The
+release runs of the 1.1 GHz grade and the compact derivative remain; their
+layouts are those of release 1.2, unchanged by digest. The commits after
+bbc6a14 add the records of those runs and the documents.
+[signoff/pending](signoff/pending) is empty. The releases are listed in
+the table below with their records.
 
 | Release | Commit | Release runs | Added | Record |
 |---|---|---|---|---|
@@ -63,6 +66,7 @@ empty. The releases are listed in the table below with their records.
 | 1.0.1 | e3d085e | 20 and 21 | the ECO's lane, cancelled-read and same-cycle cases with eleven sign-off faults, nonblocking stream drivers, mutant 7 caught and a written reason for each surviving mutant, the `equivalence` target and the layout digest | [runs/release_1_0_1.rst](runs/release_1_0_1.rst) |
 | 1.1 | 634baa4 | 29 to 31 | the 1.1 GHz grade (specification, section 16, closure in [runs/grade_1100.rst](runs/grade_1100.rst)) | [runs/release_1_1.rst](runs/release_1_1.rst) |
 | 1.2 | 37df269 | 42 to 45 | the compact derivative (specification, section 17, closure in [runs/compact.rst](runs/compact.rst)), and `make signoff` and the release runs of all four layouts from one clean checkout | [runs/release_1_2.rst](runs/release_1_2.rst) |
+| 1.3 (open) | bbc6a14 | 59 to 62 so far | the spare revision and the metal-only ECO (specification, section 18, runs in [runs/spare_metal.rst](runs/spare_metal.rst)), and `make signoff` of all six layouts from one clean checkout | [runs/release_1_3.rst](runs/release_1_3.rst) |
 
 The RTL is frozen at commit 0465fc3, and the testbench is held in the
 state of release 1.0.1. The closed design is that RTL laid out with the
@@ -195,22 +199,25 @@ level's own checks and studies are listed in the layout notes,
 | `make scan-shift`, `make xcheck` | a pattern shifted through every scan chain, and the four-state check that no control output is unknown after reset |
 
 `make signoff` and the release runs need much more disk than the layouts.
-The table below gives the folders of release 1.2 in `build/`, measured
-from a clean checkout of 37df269 after `make signoff` and the four release
-runs. The sign-off folders are in `build/signoff`, and the layouts and
-views are everything else.
+The table below gives the folders of release 1.3 in `build/`, measured in
+the clean checkout of bbc6a14 after `make signoff`. The sign-off folders
+are in `build/signoff`, and the layouts and views are everything else. A
+release run's folder is as large as its layout's `make signoff` folder.
 
 | Layout | Layout and views | `make signoff` | Release run |
 |---|---|---|---|
-| Closed design | about 1.2 GB | `full`, 2.4 GB | `release-hawfinch`, 2.4 GB |
+| Closed design | about 1.6 GB | `full`, 2.4 GB | `release-hawfinch`, 2.4 GB |
 | Parity ECO | about 1.6 GB | `eco`, 7.1 GB | `release-hawfinch_eco`, 7.1 GB |
-| 1.1 GHz grade | about 2.0 GB | `g1100`, 7.0 GB | `release-hawfinch_1100`, 7.0 GB |
+| Spare revision | about 1.2 GB | `spare`, 7.1 GB | `release-hawfinch_spare`, 7.1 GB |
+| Metal ECO | about 1.9 GB | `metal`, 9.5 GB | `release-hawfinch_metal`, 9.5 GB |
+| 1.1 GHz grade | about 2.1 GB | `g1100`, 7.0 GB | `release-hawfinch_1100`, 7.0 GB |
 | Compact derivative | about 1.6 GB | `compact`, 5.8 GB | `release-hawfinch_compact`, 5.8 GB |
-| All four | 6.7 GB | 22.3 GB | 22.3 GB |
+| All six | 9.6 GB | 38.9 GB | 38.9 GB |
 
-`make signoff` on the four layouts needs about 29 GB. Each release run
-adds the size of its layout's sign-off folder, so a whole release needs
-about 51 GB free, and headroom beyond that.
+`make signoff` on the six layouts needs about 49 GB, and a whole release
+about 88 GB free, with headroom beyond that. Two whole sign-off runs side
+by side used up to 36.5 GB of memory and three 46.2 GB of the machine's
+48 GB, so `make -j2 signoff` is the most that it takes.
 
 `build/` holds every result and is never committed. The specification is in
 [doc/plan.rst](doc/plan.rst), the ports and registers in
