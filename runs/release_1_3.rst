@@ -82,8 +82,27 @@ are given in the README, under Using the repository.
 =============
 
 The release runs of the 1.1 GHz grade and the compact derivative remain.
-The grade's (run 63) was started from the same checkout after run 61 ended
-and had not ended at the commit of this record, and the derivative's is to
-be made next. Their layouts are those of release 1.2, equal to their
-recorded digests, and both passed ``make signoff`` here (runs 54 and 55).
+The grade's first release run (run 63) was started from the same checkout
+after run 61 ended, on the earlier machine, and its result was lost with
+that machine before it was recorded.
+
+On the machine that replaced it, a clean checkout of bbc6a14 with an empty
+build folder rebuilt the closed design, the ECO and the 1.1 GHz grade
+(run 64), each equal to its recorded digests, and the grade's release run
+and the derivative's layout were started from it.
+
+.. code-block:: text
+
+   closed   def  8765a5d4e949e44e5b26b9ab0b7c6c5a998eebd0ad7954281f816389f788aa03
+   eco      def  3124de38c3c34214820a9553ff4118ec8f9e5235bc5ca61742e915141fda38d6
+   grade    def  0c6e5bed509c8afabcaaa352d04069168e128b27688ef86621d64017109f185f
+   layout_digest: PASS, 6 digests, 0 differ from runs/layout_digests.csv
+
+In that build, ``make -j2 gds parity-eco grade-gds compact-gds`` stopped at
+the ECO's patch stage, whose input stamp reads the closed design's ECO
+database before the closed layout had made it. The stamp rule names only
+the ECO's netlist as a prerequisite, so the order holds only in a serial
+make. The layouts were then built with ``make gds`` followed by ``make
+parity-eco``. The rule is not changed yet.
+
 Release 1.3 is complete once both release runs have passed.

@@ -646,7 +646,19 @@ named in the last column give the cause and the fix.
      - Release 1.3: spare cells and a metal-only ECO
    * - 63
      - release run of the 1.1 GHz grade from the same checkout, started
-       after run 61, not ended at this commit
+       after run 61 on the earlier machine; its result was lost with that
+       machine and never recorded
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.3: spare cells and a metal-only ECO
+   * - 64
+     - new machine: a clean checkout of bbc6a14 rebuilt the closed design,
+       the ECO and the 1.1 GHz grade, each equal to its recorded DEF and GDS
+       digests (6 digests); the grade's release run was started after it
      - -
      - -
      - -

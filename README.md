@@ -55,7 +55,12 @@ it, `make signoff` passed on all six layouts, each equal to its recorded
 digest (runs 52 to 57), and the release runs of the spare revision, the
 metal ECO, the closed design and the ECO passed (runs 59 to 62). The
 release runs of the 1.1 GHz grade and the compact derivative remain; their
-layouts are those of release 1.2, unchanged by digest. The commits after
+layouts are those of release 1.2, unchanged by digest. The grade's first
+release run (run 63) was lost with the machine that ran it, and on its
+replacement a clean checkout of bbc6a14 rebuilt the closed design, the ECO
+and the grade equal to their digests (run 64). In a parallel make, the ECO's
+patch stage can start before the closed design's ECO database exists, since
+its stamp rule does not name that database (release record, section 4). The commits after
 bbc6a14 add the records of those runs and the documents.
 [signoff/pending](signoff/pending) is empty. The releases are listed in
 the table below with their records.
@@ -167,7 +172,7 @@ The test command, which CI runs from a clean checkout, is:
     bash .ci/run
 
 It runs the model's self-test and the checks listed below. It took
-13 min 7 s on this machine at commit 4289cad, with a whole sign-off run
+14 min 48 s on this machine at commit fdc5a17, with two layouts building
 beside it.
 
 | Layout | Checks in CI |
