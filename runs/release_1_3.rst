@@ -87,16 +87,17 @@ after run 61 ended, on the earlier machine, and its result was lost with
 that machine before it was recorded.
 
 On the machine that replaced it, a clean checkout of bbc6a14 with an empty
-build folder rebuilt the closed design, the ECO and the 1.1 GHz grade
-(run 64), each equal to its recorded digests, and the grade's release run
-and the derivative's layout were started from it.
+build folder rebuilt the closed design, the ECO, the 1.1 GHz grade and the
+compact derivative (run 64), each equal to its recorded digests, and the
+grade's release run was started from it.
 
 .. code-block:: text
 
    closed   def  8765a5d4e949e44e5b26b9ab0b7c6c5a998eebd0ad7954281f816389f788aa03
    eco      def  3124de38c3c34214820a9553ff4118ec8f9e5235bc5ca61742e915141fda38d6
    grade    def  0c6e5bed509c8afabcaaa352d04069168e128b27688ef86621d64017109f185f
-   layout_digest: PASS, 6 digests, 0 differ from runs/layout_digests.csv
+   compact  def  c137f007a1b65bb3d38ffe4cd924e3964bfaefe44795407abb56b7b571a25633
+   layout_digest: PASS, 8 digests, 0 differ from runs/layout_digests.csv
 
 In that build, ``make -j2 gds parity-eco grade-gds compact-gds`` stopped at
 the ECO's patch stage, whose input stamp reads the closed design's ECO

@@ -657,8 +657,9 @@ named in the last column give the cause and the fix.
      - Release 1.3: spare cells and a metal-only ECO
    * - 64
      - new machine: a clean checkout of bbc6a14 rebuilt the closed design,
-       the ECO and the 1.1 GHz grade, each equal to its recorded DEF and GDS
-       digests (6 digests); the grade's release run was started after it
+       the ECO, the 1.1 GHz grade and the compact derivative, each equal to
+       its recorded DEF and GDS digests (8 digests); the grade's release run
+       was started after it
      - -
      - -
      - -

@@ -57,8 +57,8 @@ metal ECO, the closed design and the ECO passed (runs 59 to 62). The
 release runs of the 1.1 GHz grade and the compact derivative remain; their
 layouts are those of release 1.2, unchanged by digest. The grade's first
 release run (run 63) was lost with the machine that ran it, and on its
-replacement a clean checkout of bbc6a14 rebuilt the closed design, the ECO
-and the grade equal to their digests (run 64). In a parallel make, the ECO's
+replacement a clean checkout of bbc6a14 rebuilt the closed design, the ECO,
+the grade and the derivative equal to their digests (run 64). In a parallel make, the ECO's
 patch stage can start before the closed design's ECO database exists, since
 its stamp rule does not name that database (release record, section 4). The commits after
 bbc6a14 add the records of those runs and the documents.
