@@ -530,7 +530,7 @@ PARITY_ENV        = SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
 
 parity-patch: $(PARITY_PATCH_DIR)/patch.odb
 
-$(PARITY_PATCH_DIR)/inputs.sha: $(PARITY_SYNTH_DIR)/hawfinch.v FORCE
+$(PARITY_PATCH_DIR)/inputs.sha: $(PARITY_SYNTH_DIR)/hawfinch.v $(ECO_DIR)/eco.odb $(FINAL_DIR)/hawfinch.v FORCE
 	@$(STAMP) $@ $(SYNTH_DIR)/hawfinch.v $(PARITY_SYNTH_DIR)/hawfinch.v $(ECO_DIR)/eco.odb \
 	    $(FINAL_DIR)/hawfinch.v scripts/eco_patch.py $(PARITY_SCRIPTS) flow/parity_patch.tcl \
 	    -- "$(LAYOUT_VERSION)" "$(NUM_CORES)"

@@ -104,6 +104,10 @@ the ECO's patch stage, whose input stamp reads the closed design's ECO
 database before the closed layout had made it. The stamp rule names only
 the ECO's netlist as a prerequisite, so the order holds only in a serial
 make. The layouts were then built with ``make gds`` followed by ``make
-parity-eco``. The rule is not changed yet.
+parity-eco``. After the release, the stamp rule names the closed design's
+ECO database and final netlist as prerequisites as well. It writes the same
+stamp, so no stage of a released layout is redone, and ``make -n
+parity-patch`` in an empty build folder now lists the closed layout's
+routing and finishing stages ahead of the patch.
 
 Release 1.3 is complete once both release runs have passed.

@@ -58,9 +58,7 @@ release runs of the 1.1 GHz grade and the compact derivative remain; their
 layouts are those of release 1.2, unchanged by digest. The grade's first
 release run (run 63) was lost with the machine that ran it, and on its
 replacement a clean checkout of bbc6a14 rebuilt the closed design, the ECO,
-the grade and the derivative equal to their digests (run 64). In a parallel make, the ECO's
-patch stage can start before the closed design's ECO database exists, since
-its stamp rule does not name that database (release record, section 4). The commits after
+the grade and the derivative equal to their digests (run 64). The commits after
 bbc6a14 add the records of those runs and the documents.
 [signoff/pending](signoff/pending) is empty. The releases are listed in
 the table below with their records.
