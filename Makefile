@@ -389,8 +389,8 @@ xcheck-netlist: $(XCHECK_NETLIST)
 # ----------------------------------------------------------------------------
 
 # The bench runs inside a top that counts the cycles in which the guard
-# refuses a younger search, and once more with the guard forced off, when the
-# same vectors must stall.
+# refuses a search other than the lead, and once more with the guard forced
+# off, when the same vectors must stall.
 GUARD_DIR   = $(BUILD)/guard
 GUARD_BIN   = $(GUARD_DIR)/obj/hawfinch_guard_tb
 GUARD_RUN  ?= +test=frontier +seed=3

@@ -263,6 +263,7 @@ module hawfinch
     logic        job_head_count_valid;
     logic [2:0]  job_head_count;
     logic [2:0]  job_cancel;
+    logic [2:0]  job_lead;
     logic        result_valid;
     logic [1:0]  result_id;
     logic [12:0] result_length;
@@ -316,6 +317,7 @@ module hawfinch
         .job_head_count_valid    (job_head_count_valid),
         .job_head_count          (job_head_count),
         .job_cancel              (job_cancel),
+        .job_lead                (job_lead),
         .result_valid            (result_valid),
         .result_id               (result_id),
         .result_length           (result_length),
@@ -381,6 +383,7 @@ module hawfinch
         .job_head_count_valid    (job_head_count_valid),
         .job_head_count          (job_head_count),
         .job_cancel              (job_cancel),
+        .job_lead                (job_lead),
         .result_valid            (result_valid),
         .result_id               (result_id),
         .result_length           (result_length),

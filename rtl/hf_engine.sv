@@ -52,6 +52,7 @@ module hf_engine
     input  logic         job_head_count_valid,
     input  logic [2:0]   job_head_count,
     input  logic [2:0]   job_cancel,
+    input  logic [2:0]   job_lead,
 
     // Results
     output logic         result_valid,
@@ -300,6 +301,7 @@ module hf_engine
         .queue_count          (queue_count),
         .older                (older),
         .kill                 (kill),
+        .job_lead             (job_lead),
         .committed_words      (committed_words),
         .beat_valid           (beat_valid),
         .beat_bank            (beat_group[2:0]),

@@ -28,6 +28,7 @@ module hf_match
     output logic [2:0][1:0]  queue_count,
     input  logic [2:0][2:0]  older,
     input  logic [2:0]       kill,
+    input  logic [2:0]       job_lead,
 
     // Write side
     input  logic [10:0]      committed_words,
@@ -251,8 +252,7 @@ module hf_match
     logic [THREADS-1:0] thread_eligible;
     logic [JOBS-1:0]    queue_eligible;
     logic [JOBS-1:0]    queue_oldest;
-    logic [JOBS-1:0]    job_oldest;
-    logic               oldest_holds;
+    logic               lead_holds;
     logic               threads_spare;
     logic               thread_free;
     logic [1:0]         free_index;
@@ -267,24 +267,18 @@ module hf_match
             end
         end
 
-        // The last free thread goes to a younger job only while the oldest
-        // live job holds a thread. Younger searches could otherwise hold
-        // every thread with compares that wait for beats, which a full
-        // lookahead takes only once the oldest has ended.
-        for (int j = 0; j < JOBS; j++) begin
-            job_oldest[j] = ~kill[j];
-            for (int k = 0; k < JOBS; k++) begin
-                if (k != j) begin
-                    job_oldest[j] = job_oldest[j] & (kill[k] | older[j][k]);
-                end
+        // The last free thread goes to another job only while the lead job,
+        // whose search the decision waits for, holds a thread. The others
+        // could otherwise hold every thread with compares that wait for
+        // beats, which a full lookahead takes only once the lead has ended.
+        lead_holds = 1'b0;
+        for (int t = 0; t < THREADS; t++) begin
+            for (int j = 0; j < JOBS; j++) begin
+                lead_holds = lead_holds | (thread_busy[t] & (thread_job[t] == 2'(j)) & job_lead[j]);
             end
         end
-        oldest_holds = 1'b0;
-        for (int t = 0; t < THREADS; t++) begin
-            oldest_holds = oldest_holds | (thread_busy[t] & job_oldest[thread_job[t]]);
-        end
         threads_spare = ~((thread_busy[0] & thread_busy[1]) | (thread_busy[0] & thread_busy[2])
-                        | (thread_busy[1] & thread_busy[2])) | oldest_holds;
+                        | (thread_busy[1] & thread_busy[2])) | lead_holds;
 
         for (int t = 0; t < THREADS; t++) begin
             thread_eligible[t] = thread_busy[t] & thread_pending[t] & thread_committed[t]
@@ -293,7 +287,7 @@ module hf_match
         end
         for (int j = 0; j < JOBS; j++) begin
             queue_eligible[j] = (queue_count[j] != 2'd0) & queue_committed[j][0] & thread_free
-                              & (threads_spare | job_oldest[j])
+                              & (threads_spare | job_lead[j])
                               & ((queue[j][0].window_mask & window_blocked) == 8'd0)
                               & ((queue[j][0].source_mask & source_blocked) == 4'd0);
         end

@@ -36,6 +36,7 @@ module hf_schedule
     output logic        job_head_count_valid,
     output logic [2:0]  job_head_count,
     output logic [2:0]  job_cancel,
+    output logic [2:0]  job_lead,
     input  logic        result_valid,
     input  logic [1:0]  result_id,
     input  logic [12:0] result_length,
@@ -761,6 +762,29 @@ module hf_schedule
                 job_head_count_valid <= (copy_position[1:0] == 2'd0);
                 job_head_count       <= copy_count;
             end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Lead search
+    // ------------------------------------------------------------------------
+
+    // The match unit keeps its last free thread for the search that the
+    // decision waits for, at p, or at p + 1 once the result at p is known.
+    // Age cannot tell that search, since one restarted at quarter depth is the
+    // youngest. The slot lags the state by a cycle, by which time the search
+    // that it leaves has ended or been cancelled.
+    logic lead_current;
+    logic lead_next;
+
+    assign lead_current = (current.state == SEARCH_PENDING) || (current.state == SEARCH_RUNNING);
+    assign lead_next    = (current.state == SEARCH_DONE) && next_busy;
+
+    always_ff @(posedge clk) begin
+        if (reset || ctu_clear) begin
+            job_lead <= '0;
+        end else begin
+            job_lead <= ({2'b00, lead_current} << current.id) | ({2'b00, lead_next} << next.id);
         end
     end
 

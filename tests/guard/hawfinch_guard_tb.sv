@@ -21,14 +21,14 @@ module hawfinch_guard_tb;
         end
     end
 
-    // Engaged: one thread free, none held by the oldest live job, and a
-    // younger job's queue head refused that the guard term alone stops
+    // Engaged: one thread free, none held by the lead job, and another
+    // job's queue head refused that the guard term alone stops
     always @(posedge bench.clk) begin
         logic refused;
 
         refused = 1'b0;
         for (int j = 0; j < 3; j++) begin
-            if (`MATCH.thread_free && !`MATCH.threads_spare && !`MATCH.job_oldest[j]
+            if (`MATCH.thread_free && !`MATCH.threads_spare && !`MATCH.job_lead[j]
                 && `MATCH.queue_count[j] != 2'd0 && `MATCH.queue_committed[j][0]
                 && (`MATCH.queue[j][0].window_mask & `MATCH.window_blocked) == 8'd0
                 && (`MATCH.queue[j][0].source_mask & `MATCH.source_blocked) == 4'd0) begin
