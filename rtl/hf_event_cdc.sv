@@ -1,5 +1,5 @@
 // ============================================================================
-// hf_event_cdc.sv : single events carried between clocks as toggles
+// hf_event_cdc.sv : events carried between clocks by a toggle handshake
 // ============================================================================
 
 module hf_event_cdc (
@@ -15,28 +15,57 @@ module hf_event_cdc (
     output logic receive_event
 );
 
-    logic toggle;
-    logic toggle_sync;
-    logic toggle_seen;
+    logic request;
+    logic pending;
+    logic idle;
+    logic request_sync;
+    logic acknowledge;
+    logic acknowledge_sync;
 
+    // ------------------------------------------------------------------------
+    // Sending side
+    // ------------------------------------------------------------------------
+
+    // The request changes again only after the receiver has acknowledged
+    // it, so no two changes fall between its samples. Events that arrive
+    // meanwhile are merged and sent as one once the acknowledge returns.
+    assign idle = request == acknowledge_sync;
+
+    // Cleared halfway through the core's hold, which drops an event still
+    // pending at a core reset
     always_ff @(posedge send_clk) begin
         if (send_crossing_reset) begin
-            toggle <= 1'b0;
+            request <= 1'b0;
+            pending <= 1'b0;
+        end else if (idle && (pending || send_event)) begin
+            request <= !request;
+            pending <= 1'b0;
         end else if (send_event) begin
-            toggle <= !toggle;
+            pending <= 1'b1;
         end
     end
 
-    hf_sync u_toggle_sync (
+    hf_sync u_acknowledge_sync (
+        .clk      (send_clk),
+        .reset    (1'b0),
+        .data_in  (acknowledge),
+        .data_out (acknowledge_sync)
+    );
+
+    // ------------------------------------------------------------------------
+    // Receiving side
+    // ------------------------------------------------------------------------
+
+    hf_sync u_request_sync (
         .clk      (receive_clk),
         .reset    (1'b0),
-        .data_in  (toggle),
-        .data_out (toggle_sync)
+        .data_in  (request),
+        .data_out (request_sync)
     );
 
     always_ff @(posedge receive_clk) begin
-        toggle_seen   <= toggle_sync;
-        receive_event <= toggle_sync != toggle_seen && !receive_own_reset && !receive_peer_hold;
+        acknowledge   <= request_sync;
+        receive_event <= request_sync != acknowledge && !receive_own_reset && !receive_peer_hold;
     end
 
 endmodule

@@ -137,8 +137,13 @@ reason = "lockup latches where a scan chain passes between the clk and pclk tree
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_hold.hold", "u_core_hold.hold", "u_clear_cdc.acknowledge", "u_clear_cdc.request", "u_config_cdc.acknowledge", "u_config_cdc.request", "u_status_cdc.acknowledge", "u_status_cdc.request", "u_core_status.error_flags", "u_ctu_done_cdc.toggle"]
-reason = "handshake requests and acknowledges, the peer-reset holds, the sticky error flags (the parity flag among them) and the CTU-done toggle, each a level through a two-flop synchronizer"
+from = ["u_apb_hold.hold", "u_core_hold.hold", "u_clear_cdc.acknowledge", "u_clear_cdc.request", "u_config_cdc.acknowledge", "u_config_cdc.request", "u_status_cdc.acknowledge", "u_status_cdc.request", "u_core_status.error_flags"]
+reason = "handshake requests and acknowledges, the peer-reset holds and the sticky error flags (the parity flag among them), each a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctu_done_cdc.request", "u_ctu_done_cdc.acknowledge"]
+reason = "the CTU-done request and its acknowledge, each a level through a two-flop synchronizer. The request changes again only once its acknowledge has returned, and completions meanwhile wait in the core domain and are sent together after it"
 
 [[crossing]]
 scheme = "qualified"
