@@ -117,7 +117,7 @@ diff -ruN a/rtl/hf_core_status.sv b/rtl/hf_core_status.sv
  
      // Copy for the registers
      output logic [5:0]  status_flags,
-@@ -157,16 +158,16 @@
+@@ -167,16 +168,16 @@
      // Error flags
      // ------------------------------------------------------------------------
  

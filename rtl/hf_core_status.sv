@@ -67,7 +67,7 @@ module hf_core_status (
             done_delayed <= ctu_done;
             if (ctu_completed) begin
                 oldest     <= !oldest;
-                words_sent <= 1'b0;
+                words_sent <= last_word_sent;
             end else if (last_word_sent) begin
                 words_sent <= 1'b1;
             end
@@ -100,13 +100,23 @@ module hf_core_status (
     // cycle ahead when the lower half is about to wrap, to keep a full-width
     // carry out of one cycle.
     logic [1:0] slot_low_full;
+    logic [1:0] slot_sent;
+
+    // A last word belongs to the oldest CTU, or to the next one once the
+    // oldest's own has been sent
+    always_comb begin
+        for (int slot = 0; slot < 2; slot++) begin
+            slot_sent[slot] = (oldest == slot[0] && words_sent)
+                            || (last_word_sent && (oldest ^ words_sent) == slot[0]);
+        end
+    end
 
     always_ff @(posedge clk) begin
         for (int slot = 0; slot < 2; slot++) begin
             if (ctu_start && ctu_slot == slot[0]) begin
                 slot_cycles[slot]   <= 32'd1;
                 slot_low_full[slot] <= 1'b0;
-            end else if (slot_in_flight[slot] && !(oldest == slot[0] && (words_sent || last_word_sent))) begin
+            end else if (slot_in_flight[slot] && !slot_sent[slot]) begin
                 slot_cycles[slot][15:0]  <= slot_cycles[slot][15:0] + 16'd1;
                 slot_cycles[slot][31:16] <= slot_cycles[slot][31:16] + {15'd0, slot_low_full[slot]};
                 slot_low_full[slot]      <= (slot_cycles[slot][15:0] == 16'hFFFE);
