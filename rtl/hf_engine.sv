@@ -430,12 +430,14 @@ module hf_engine
     // Idle
     // =========================================================================
 
+    // Reconstructed writes do not hold the end of a CTU. Each carries its
+    // slot, and the ingress keeps a slot from reuse until it is written.
     always_ff @(posedge clk) begin
         if (core_reset) begin
             engine_idle <= 1'b0;
         end else begin
             engine_idle <= (fold_busy == '0) & ~job_valid & ~first_valid & ~walker_busy & ~match_busy
-                         & ~held_valid & recon_write_idle & ~recon_write_valid;
+                         & ~held_valid;
         end
     end
 
