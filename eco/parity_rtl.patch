@@ -9,7 +9,7 @@ diff -ruN a/rtl/hawfinch.sv b/rtl/hawfinch.sv
      logic        beat_first;
      logic        beat_last;
      logic [1:0]  ctu_generation;
-@@ -152,6 +153,7 @@
+@@ -153,6 +154,7 @@
          .beat_valid         (beat_valid),
          .beat_group         (beat_group),
          .beat_pixels        (beat_pixels),
@@ -17,7 +17,7 @@ diff -ruN a/rtl/hawfinch.sv b/rtl/hawfinch.sv
          .beat_first         (beat_first),
          .beat_last          (beat_last),
          .ctu_generation     (ctu_generation),
-@@ -276,6 +278,7 @@
+@@ -279,6 +281,7 @@
      logic [2:0][12:0] quarter_distance;
      logic [2:0][12:0] quarter_end;
      logic [2:0][12:0] job_lower_bound;
@@ -25,7 +25,7 @@ diff -ruN a/rtl/hawfinch.sv b/rtl/hawfinch.sv
      logic        engine_idle;
  
      hf_engine u_engine (
-@@ -284,6 +287,7 @@
+@@ -287,6 +290,7 @@
          .beat_valid              (beat_valid),
          .beat_group              (beat_group),
          .beat_pixels             (beat_pixels),
@@ -33,7 +33,7 @@ diff -ruN a/rtl/hawfinch.sv b/rtl/hawfinch.sv
          .beat_first              (beat_first),
          .ctu_slot                (ctu_slot),
          .nice_length             (ctu_config.nice_length),
-@@ -329,6 +333,7 @@
+@@ -332,6 +336,7 @@
          .quarter_distance        (quarter_distance),
          .quarter_end             (quarter_end),
          .job_lower_bound         (job_lower_bound),
@@ -41,7 +41,7 @@ diff -ruN a/rtl/hawfinch.sv b/rtl/hawfinch.sv
          .engine_idle             (engine_idle)
      );
  
-@@ -439,8 +444,8 @@
+@@ -442,8 +447,8 @@
  
      logic        ctu_completed;
      logic        clear_valid;
@@ -52,7 +52,7 @@ diff -ruN a/rtl/hawfinch.sv b/rtl/hawfinch.sv
      logic [5:0]  status_flags;
      logic [31:0] ctu_count;
      logic [31:0] ctu_cycles;
-@@ -467,6 +472,7 @@
+@@ -470,6 +475,7 @@
          .ctu_completed     (ctu_completed),
          .src_frame_error   (src_frame_error),
          .recon_frame_error (recon_frame_error),
@@ -60,7 +60,7 @@ diff -ruN a/rtl/hawfinch.sv b/rtl/hawfinch.sv
          .clear_valid       (clear_valid),
          .clear_flags       (clear_flags),
          .error_flags       (error_flags),
-@@ -486,7 +492,7 @@
+@@ -489,7 +495,7 @@
      ctu_config_t config_send_data;
      logic        config_send_ready;
      logic        clear_send_valid;
@@ -69,7 +69,7 @@ diff -ruN a/rtl/hawfinch.sv b/rtl/hawfinch.sv
      logic        clear_send_ready;
      logic        status_valid;
      logic [5:0]  copied_status_flags;
-@@ -495,7 +501,7 @@
+@@ -498,7 +504,7 @@
      logic [12:0] copied_string_count;
      logic [12:0] copied_palette_count;
      logic [12:0] copied_pixel_count;
@@ -78,7 +78,7 @@ diff -ruN a/rtl/hawfinch.sv b/rtl/hawfinch.sv
      logic        ctu_done_event;
  
      hf_handshake #(
-@@ -516,7 +522,7 @@
+@@ -519,7 +525,7 @@
      );
  
      hf_handshake #(
@@ -87,7 +87,7 @@ diff -ruN a/rtl/hawfinch.sv b/rtl/hawfinch.sv
      ) u_clear_cdc (
          .send_clk            (pclk),
          .send_crossing_reset (apb_crossing_reset),
-@@ -576,6 +582,13 @@
+@@ -579,6 +585,13 @@
          .data_out (copied_error_flags[1])
      );
  
@@ -433,7 +433,7 @@ diff -ruN a/rtl/hf_src_ingress.sv b/rtl/hf_src_ingress.sv
      output logic        beat_first,
      output logic        beat_last,
  
-@@ -173,6 +174,16 @@
+@@ -175,6 +176,16 @@
  
      // Padding repeats the last pixel of the CTU's last beat, which is still
      // held in the beat register.
@@ -450,7 +450,7 @@ diff -ruN a/rtl/hf_src_ingress.sv b/rtl/hf_src_ingress.sv
      always_ff @(posedge clk) begin
          beat_padding <= pad_ready;
          if (src_ready || pad_ready) begin
-@@ -181,6 +192,7 @@
+@@ -183,6 +194,7 @@
              beat_last     <= next_group == 10'd1023;
              beat_src_last <= src_last;
              beat_pixels   <= pad_ready ? {4{beat_pixels[95:72]}} : src_data;

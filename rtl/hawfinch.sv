@@ -139,6 +139,7 @@ module hawfinch
     logic [1:0]  slot_in_flight;
     logic [1:0]  recon_slot_dirty;
     logic        recon_backlog_full;
+    logic        recon_padding;
     logic        src_frame_error;
 
     hf_src_ingress u_src_ingress (
@@ -168,6 +169,7 @@ module hawfinch
         .slot_in_flight     (slot_in_flight),
         .recon_slot_dirty   (recon_slot_dirty),
         .recon_backlog_full (recon_backlog_full),
+        .recon_padding      (recon_padding),
         .src_frame_error    (src_frame_error)
     );
 
@@ -201,6 +203,7 @@ module hawfinch
         .recon_write_idle   (recon_write_idle),
         .recon_slot_dirty   (recon_slot_dirty),
         .recon_backlog_full (recon_backlog_full),
+        .recon_padding      (recon_padding),
         .recon_frame_error  (recon_frame_error)
     );
 

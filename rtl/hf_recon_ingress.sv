@@ -28,6 +28,7 @@ module hf_recon_ingress (
     // Slot reuse
     output logic [1:0]  recon_slot_dirty,
     output logic        recon_backlog_full,
+    output logic        recon_padding,
 
     output logic        recon_frame_error
 );
@@ -61,6 +62,8 @@ module hf_recon_ingress (
     logic        flush_done;
     logic        finish;
     logic        ready_held;
+    logic        short_end;
+    logic        padding_pending;
 
     assign accept     = recon_valid && recon_ready;
     assign write_free = !recon_write_valid || recon_write_ready;
@@ -109,6 +112,24 @@ module hf_recon_ingress (
     // belongs to a later CTU.
     assign write_enable       = pending < 8'd3 && recon_slot_dirty[recon_slot];
     assign recon_backlog_full = pending >= 8'd254;
+
+    // A written reconstruction that ends early is padded one word at a time
+    // after its last beat, for up to about 1,030 cycles. The next CTU can
+    // read the padding as its left slot, so its first beat is held until the
+    // padding is written. The hold is taken from the port itself so that it
+    // also covers a first beat in the cycle after that last beat.
+    assign short_end     = accept && recon_last && next_group != 10'd1023 && write_enable;
+    assign recon_padding = short_end || padding_pending;
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            padding_pending <= 1'b0;
+        end else if (short_end) begin
+            padding_pending <= 1'b1;
+        end else if (finish) begin
+            padding_pending <= 1'b0;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Framing

@@ -41,6 +41,7 @@ module hf_src_ingress
     input  logic [1:0]  slot_in_flight,
     input  logic [1:0]  recon_slot_dirty,
     input  logic        recon_backlog_full,
+    input  logic        recon_padding,
 
     output logic        src_frame_error
 );
@@ -140,7 +141,8 @@ module hf_src_ingress
     // ------------------------------------------------------------------------
 
     assign pace_ok  = hash_wants_beat && lookahead_room;
-    assign start_ok = heads_ready && config_loaded && !slot_in_flight[next_slot] && !recon_slot_dirty[next_slot] && !recon_backlog_full;
+    assign start_ok = heads_ready && config_loaded && !slot_in_flight[next_slot] && !recon_slot_dirty[next_slot]
+                   && !recon_backlog_full && !recon_padding;
 
     // Ready drops for the cycle after every accepted beat, which lets the
     // framing decision use the registered beat. The hash unit takes at most
