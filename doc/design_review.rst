@@ -176,7 +176,10 @@ the testbench (``test=NAME``) and of the records in runs/.
        shared toggle twice and raise no interrupt, then or later.
      - high
      - Each sticky flag crosses as a level, and ``IRQ_STATUS.ERROR`` is high
-       while any of them is set. Toggles carry CTU done only.
+       while any of them is set. Only CTU done crosses as an event, by a
+       request and acknowledge handshake whose request changes again only
+       once acknowledged, and completions meanwhile are sent as one request
+       after it.
      - ``test=errors``.
    * - R20
      - Losing the beat that carries ``src_last`` merges two CTUs and discards
@@ -188,9 +191,9 @@ the testbench (``test=NAME``) and of the records in runs/.
        CTUs and the count of CTUs is kept.
      - ``test=framing`` with a lost ``last`` beat on both streams.
    * - R21
-     - A core reset alone returns the CTU-done toggle to 0 while the
-       register side still holds 1, which raises a CTU done for an aborted
-       CTU.
+     - A core reset alone returns the CTU-done request to 0 while the
+       register side's acknowledge still holds 1, which raises a CTU done
+       for an aborted CTU.
      - medium
      - Each domain synchronizes the other's reset, suppresses events and
        reloads its history while the peer is in reset, and detects events
@@ -260,22 +263,26 @@ the testbench (``test=NAME``) and of the records in runs/.
        position, and the terms are defined (section 8.1).
      - RTL assertion that at most one result leaves per cycle.
    * - R29
-     - Younger searches hold all three compare threads with compares that
+     - Other searches hold all three compare threads with compares that
        wait for beats, while the full lookahead takes no beat until the
-       oldest search ends, which needs a thread. A trial schedule hung the
-       workload this way, and the two-slot engine had the same exposure.
+       search that the decision waits for ends, which needs a thread. A
+       trial schedule hung the workload this way, and the two-slot engine
+       had the same exposure. A guard on the oldest live search is not
+       enough, because the search at p + 1 restarted at quarter depth
+       becomes the youngest.
      - high
-     - The last free thread goes to a younger search only while the oldest
-       live search holds one (section 8.1).
+     - The schedule marks the lead search, the one at p while it is pending
+       or running or the one at p + 1 once the result at p is known, and the
+       last free thread goes to another search only while the lead holds one
+       (section 8.1).
      - ``test=frontier``: its last CTU sets a depth of 16 by register and
        stops the entropy coder before a position whose search walks twelve
        entries that it skips, while the searches at p + 1 and p + 2 compare
        long copies. The guard check (``make guard-check``) counts the cycles
-       in which the guard refuses a younger search (133 in that run, 40 with
-       the lookahead full, and every other run engages it too) and shows the
-       same vectors stalling with the guard forced off, three younger
-       compares waiting at the full lookahead. The run checks the syntax
-       against the model.
+       in which the guard refuses a search other than the lead (139 in that
+       run, 50 with the lookahead full, and every other run engages it too)
+       and shows the same vectors stalling with the guard forced off. The
+       run checks the syntax against the model.
    * - R30
      - The order on a window bank of a source beat, a reconstructed word
        that has waited four cycles and the reserved first compare was not

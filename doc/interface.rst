@@ -78,11 +78,17 @@ section 7.1 of the specification.
 it while the head table is cleared and the configuration is loaded, and from
 a CTU's last beat until its last element is decided. A source beat is
 otherwise accepted when the hash unit can take it, about one beat every four
-cycles. The first beat of a CTU is also held back until the reconstruction of
-the CTU two before it has arrived in full, when that CTU was coded with
-``RECON_EN`` set, and until the CTU two before it has sent its last
-entropy-coder word, which matters only when the entropy coder stalls for
-about a CTU.
+cycles, and the first beat of a CTU only once each of the following holds:
+
+* The reconstruction of the CTU two before it has arrived in full, when that
+  CTU was coded with ``RECON_EN`` set.
+* No written reconstruction that ended early is still being padded in the
+  window (specification, section 7.3). This arises only after a
+  reconstructed framing error, and lasts 1,024 - N cycles and about 7 more
+  after the last beat of a reconstruction of N beats.
+* The CTU two before it has sent its last entropy-coder word, which matters
+  only when the entropy coder stalls for about a CTU.
+* Fewer than 254 coded CTUs are waiting for their reconstructions.
 
 2.3 Reconstructed stream
 ------------------------
@@ -266,10 +272,10 @@ counters
 ================  ========================================  ==================================
 
 A reset of one domain never sets an interrupt cause in the other. A CTU that a
-core reset aborts is not completed and raises no ``CTU_DONE``. A CTU that
-completes less than about 40 ns before a core reset may raise no
-``CTU_DONE`` either, because its event is still crossing when the reset
-reaches the register side. The first
+core reset aborts is not completed and raises no ``CTU_DONE``. A CTU whose
+last word is transferred less than one ``pclk`` period before ``rst_n``
+falls may raise no ``CTU_DONE`` either, because the reset can reach the
+register side before its completion does. The first
 source beat can be accepted 132 ``clk`` cycles after ``rst_n`` rises at the
 earliest. An APB transfer that starts in the first ``pclk`` cycle after
 ``presetn`` rises is held by ``apb_pready`` until the register file is out of

@@ -278,7 +278,12 @@ with ``RECON_EN`` set is written into that CTU's slot. The reconstruction of
 a CTU coded with it clear is accepted and discarded, and the slot keeps the
 source pixels. A CTU cannot start before the reconstruction of the CTU two
 before it has been written in full, if that CTU was coded with ``RECON_EN``
-set, because it reuses the slot.
+set, because it reuses the slot. Nor can it start while a written
+reconstruction that ended early is being padded in the window (section 7.1),
+so that the CTU compares against the padded reconstruction. For a
+reconstruction of N beats the padding takes 1,024 - N cycles and about 7
+more after its last beat, and it arises only after a reconstructed framing
+error.
 
 The syntax is exact against the reference model when every written
 reconstruction equals the source, or has arrived in full before the next
@@ -361,11 +366,13 @@ the slot in a later cycle never sees the old one's data. No search starts at
 position 4,096 or beyond. Results are functions of the position alone, so
 the order in which searches run never changes the syntax.
 
-A compare waiting for a beat holds its thread. Younger searches could then
+A compare waiting for a beat holds its thread. Other searches could then
 hold all three threads while the lookahead is full and accepts no beat until
-the oldest search ends, which needs a thread. So the last free thread goes to
-a younger search only while the oldest live search holds a thread. The
-reserved first compare needs no thread.
+the search that the decision waits for ends, which needs a thread. The
+schedule therefore marks that search as the lead: the search at p while it is
+pending or running, or the search at p + 1 once the result at p is known. The
+last free thread goes to another search only while the lead holds a thread.
+The reserved first compare needs no thread.
 
 8.2 First compare
 -----------------
@@ -481,8 +488,12 @@ have the pins of the abstracts.
 ``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, asynchronous to each other.
 Configuration crosses from ``pclk`` to ``clk`` and status from ``clk`` to
 ``pclk`` by request and acknowledge handshakes on two-flop synchronizers, with
-the data held stable while the request is pending. Single-bit levels, the
-error flags among them, cross through two-flop synchronizers.
+the data held stable while the request is pending. CTU completions cross to
+``pclk`` by a request and acknowledge handshake of their own. Completions that
+arrive before the last request has been acknowledged are kept pending in the
+``clk`` domain and sent as one request afterwards, which is enough because
+``CTU_DONE`` is sticky. Single-bit levels, the error flags among them, cross
+through two-flop synchronizers.
 
 ``rst_n`` and ``presetn`` are asynchronous inputs. Each is synchronized in
 its own domain and applied synchronously, because the cell library has no
@@ -566,13 +577,13 @@ A ``GOOD_LENGTH`` of 4 is the largest lever, because most desktop strings are
 depth. ``LAZY_LIMIT`` moves the figure little. The bit count rises by 0.1%.
 The estimate is the model's. It charges the lazy search at its final depth,
 while the hardware starts that search before the length at p is known and
-runs it at full depth, which the model puts at 7,682 cycles per CTU. The
-frozen RTL, with three search slots, takes 7,660 cycles per CTU on the
-workload (seed 1), 1.8% inside the budget, and the slowest CTU, a
-photographic one, takes 13,997 (run 10 of the run table). The throughput
-record gives the steps from the two-slot engine's 8,157 cycles: the third
-slot, the chain port grant, the early load of the lookahead and the
-compare-thread guard. The chain read port is 83% busy on the slowest CTU.
+runs it at full depth, which the model puts at 7,682 cycles per CTU. In the
+testbench's workload run the RTL, with three search slots, takes 7,666
+cycles per CTU (seed 1), 1.7% inside the budget, and the slowest CTU, a
+photographic one, takes 14,006. The throughput record gives the steps from
+the two-slot engine's 8,157 cycles: the third slot, the chain port grant, the
+early load of the lookahead and the compare-thread guard. The chain read port
+is 83% busy on the slowest CTU.
 
 12. Timing budgets
 ==================
