@@ -92,8 +92,10 @@ below (interface specification, section 5).
 ==================  ===========================================  ================================
 Port                Core reset (``rst_n``) alone                 APB reset (``presetn``) alone
 ==================  ===========================================  ================================
-``src_ready``       low, and low until the head table is         unchanged
-                    cleared, 132 ``clk`` cycles after release
+``src_ready``       low, and after release until the head        unchanged
+                    table is cleared and the configuration has
+                    arrived, at least 132 ``clk`` cycles, about
+                    160 at the rated clocks
 ``recon_ready``     low                                          unchanged
 ``ec_valid``        low, the aborted CTU's words not sent        unchanged
 ``apb_pready``      unchanged                                    low until the register file is

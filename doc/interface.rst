@@ -50,7 +50,7 @@ Port               Dir  Width  Clock  Function
 
 ``scan_en`` must be held at 0 in functional operation. In shift mode the
 tester drives ``clk`` and ``pclk`` at 100 MHz in phase. The scan outputs carry
-the chains in shift mode and have no defined value in functional mode.
+the chains in shift mode and are held low in functional mode.
 
 2. Streams
 ==========
@@ -74,11 +74,14 @@ first beat, is 1 when the CTU starts a CTU row of this engine's region and has
 no left CTU. The framing rule for a CTU that ends early or late is given in
 section 7.1 of the specification.
 
-``src_ready`` is low while the core is in reset, for 128 cycles or more after
-it while the head table is cleared and the configuration is loaded, and from
-a CTU's last beat until its last element is decided. A source beat is
-otherwise accepted when the hash unit can take it, about one beat every four
-cycles, and the first beat of a CTU only once each of the following holds:
+``src_ready`` is low while the core is in reset, after it until the head
+table is cleared and the configuration has arrived (section 5), and from a
+CTU's last beat until its last element is decided. When ``rst_n`` is
+released while ``presetn`` is still low, ``src_ready`` stays low until the
+register file is out of reset and its configuration has arrived. A source
+beat is otherwise accepted when the hash unit can take it, about one beat
+every four cycles, and the first beat of a CTU only once each of the
+following holds:
 
 * The reconstruction of the CTU two before it has arrived in full, when that
   CTU was coded with ``RECON_EN`` set.
@@ -96,8 +99,11 @@ cycles, and the first beat of a CTU only once each of the following holds:
 The reconstructed stream uses the source format, with ``recon_last`` on the
 last beat of each reconstruction and the same framing rule. It carries the
 chip's final reconstruction of every CTU that the block has coded, in coding
-order. ``recon_ready`` is low while the core is in reset and until the CTU
-that the next beat reconstructs has had its last element decided. The sender
+order. A reconstruction gained from an added beat shifts the pairing of
+reconstructions with CTUs by one until the next core reset (specification,
+section 7.3), so software resets the core after ``RECON_FRAME``.
+``recon_ready`` is low while the core is in reset and until the CTU that the
+next beat reconstructs has had its last element decided. The sender
 of this stream must be reset together with the core and must drop every beat
 from before the reset, because the block numbers reconstructions from the
 first CTU after the reset.
@@ -121,7 +127,8 @@ Writes to read-only registers are ignored without an error. ``apb_pready`` is
 low while the register file is in reset and until the first copy of the
 core's state has arrived after it (about 9 ``pclk`` cycles), so that no read
 returns a stale copy. Otherwise it is high, and a transfer takes two ``pclk``
-cycles (setup and access).
+cycles (setup and access). Until ``clk`` has run through a core reset, the
+core's registers are undefined and an APB access may be held.
 
 The register map is given in the table below.
 
@@ -151,12 +158,14 @@ Register          Bits   Field            Reset  Meaning
 ``CTRL``          0      ``RECON_EN``     1      write reconstructions into the
                                                  window
 ``CTRL``          1      ``LAZY_EN``      1      lazy choice on
-``SEARCH``        4:0    ``CHAIN_DEPTH``  8      candidates, clamped to 1 to 16
+``SEARCH``        4:0    ``CHAIN_DEPTH``  8      candidates, clamped to 1 to 16,
+                                                 reads back as written
 ``SEARCH``        15:8   ``NICE_LENGTH``  16     length that ends a search
 ``SEARCH``        23:16  ``GOOD_LENGTH``  4      length for the quarter-depth
                                                  lazy search
 ``SEARCH``        31:24  ``LAZY_LIMIT``   16     length that skips the lazy search
-``STATUS``        0      ``BUSY``         0      a CTU is being coded
+``STATUS``        0      ``BUSY``         0      1 from a CTU's first accepted beat
+                                                 until the CTU is completed
 ``STATUS``        1      ``SLOT``         0      slot of the current or last CTU
 ``STATUS``        3:2    ``GENERATION``   0      generation of that CTU
 ``STATUS``        4      ``LEFT``         0      that CTU has a left CTU
@@ -178,8 +187,8 @@ Register          Bits   Field            Reset  Meaning
 ================  =====  ===============  =====  =====================================
 
 A CTU is completed when its last entropy-coder word is transferred.
-``CTU_CYCLES`` counts from the cycle in which its first source beat is
-accepted to the cycle in which that word is transferred.
+``CTU_CYCLES`` is the cycle in which that word is transferred less the cycle
+in which its first source beat is accepted.
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and the same bit of
 ``IRQ_ENABLE`` are both set. ``IRQ_STATUS.CTU_DONE`` is set by every completed
@@ -237,7 +246,8 @@ cycle in which the clear arrives, which keeps it set. A clear covers every
 error of its flag up to its arrival in the core, so an error that occurs
 after software has read the flag and before the clear arrives is cleared
 with it. Errors of different flags, and errors after a clear has arrived, are
-never lost.
+never lost. A clear whose write completed before ``presetn`` falls takes
+effect.
 
 5. Resets
 =========
@@ -275,11 +285,12 @@ A reset of one domain never sets an interrupt cause in the other. A CTU that a
 core reset aborts is not completed and raises no ``CTU_DONE``. A CTU whose
 last word is transferred less than one ``pclk`` period before ``rst_n``
 falls may raise no ``CTU_DONE`` either, because the reset can reach the
-register side before its completion does. The first
-source beat can be accepted 132 ``clk`` cycles after ``rst_n`` rises at the
-earliest. An APB transfer that starts in the first ``pclk`` cycle after
-``presetn`` rises is held by ``apb_pready`` until the register file is out of
-reset, and then completes normally.
+register side before its completion does. The first source beat can be
+accepted at least 132 ``clk`` cycles after ``rst_n`` rises, and about 160 at
+the rated clocks, because the configuration that the register file sends
+after the release must arrive as well. An APB transfer that starts in the
+first ``pclk`` cycle after ``presetn`` rises is held by ``apb_pready`` until
+the register file is out of reset, and then completes normally.
 
 6. Requests that meet
 =====================

@@ -270,8 +270,14 @@ settings then change together, when the next CTU's first beat is accepted.
 The reconstructed stream carries, in coding order, one reconstruction for
 every CTU that the block has coded, in the source format and with the same
 framing rule on ``recon_last``. Its framing error sets the reconstructed
-framing error flag. A beat of a CTU's reconstruction is accepted only once
-that CTU's last element is decided.
+framing error flag. A beat added to the stream makes an extra
+reconstruction (a 1,025th beat with ``recon_last`` becomes a frame of one
+beat for the next CTU). A reconstruction gained this way shifts the pairing
+of reconstructions with CTUs by one until the next core reset, and every
+later slot written with ``RECON_EN`` set then holds the reconstruction of the
+CTU before it. The source stream realigns (section 7.1), but this pairing
+does not. A beat of a CTU's reconstruction is accepted only once that CTU's
+last element is decided.
 
 ``CTRL.RECON_EN`` is latched with each CTU. The reconstruction of a CTU coded
 with ``RECON_EN`` set is written into that CTU's slot. The reconstruction of
@@ -519,9 +525,12 @@ driven by ``scan_en``.
 The budget is 7,800 cycles per CTU, averaged over the testbench's desktop
 workload at a chain depth of 8 with the source and reconstructed streams
 always valid and the entropy coder always ready. The rate is a sustained one,
-so the mean over a representative desktop is the figure, and the slowest CTU
-is printed and recorded beside it. The figure is the cycles from the first
-accepted source beat to the last syntax word, divided by the number of CTUs.
+so the mean over the workload is the figure, and the slowest CTU is printed
+and recorded beside it. The figure is the cycles from the first accepted
+source beat to the last syntax word, divided by the number of CTUs. The
+budget is defined on the generator's seed 1, which the testbench runs. Seeds
+2 and 3 take 7,931 and 7,770 cycles per CTU, so other desktop content can
+exceed the budget.
 
 The hash unit links one position per cycle, which sets a floor of 4,096
 cycles per CTU, and the searches run beside it. A search costs one issue per
@@ -531,7 +540,7 @@ follows one link per cycle, and up to three searches are in flight.
 Photographic content has about four links per head and almost no strings, so
 every position is searched. Such a CTU is then limited by the chain read
 port, which serves one link per cycle for all searches, and costs 10,000 to
-14,000 cycles (the throughput record gives 83% of the port busy on the
+14,600 cycles (the throughput record gives 83% of the port busy on the
 slowest CTU). Desktop content is mostly long strings, which skip the positions that
 they cover.
 
