@@ -122,7 +122,7 @@ index 4590c81..467d737 100644
 +
  endmodule
 diff --git a/tb/hawfinch_tb.sv b/tb/hawfinch_tb.sv
-index 8b784c8..d296cf4 100644
+index 4136926..bdf13e1 100644
 --- a/tb/hawfinch_tb.sv
 +++ b/tb/hawfinch_tb.sv
 @@ -97,6 +97,7 @@ module hawfinch_tb;
@@ -133,7 +133,7 @@ index 8b784c8..d296cf4 100644
  
      int unsigned source_random;
      int unsigned recon_random;
-@@ -207,12 +208,22 @@ module hawfinch_tb;
+@@ -211,12 +212,22 @@ module hawfinch_tb;
      // Status flags and their events
      real         event_early [FLAGS][MAX_EVENTS];
      real         event_late  [FLAGS][MAX_EVENTS];
@@ -156,7 +156,7 @@ index 8b784c8..d296cf4 100644
      // Completed CTUs as the register file reports them
      real         completion_time     [MAX_COMPLETIONS];
      int          completion_number   [MAX_COMPLETIONS];
-@@ -259,6 +270,10 @@ module hawfinch_tb;
+@@ -278,6 +289,10 @@ module hawfinch_tb;
  
      task automatic finish_run();
          run_finished = 1;
@@ -167,7 +167,7 @@ index 8b784c8..d296cf4 100644
          $display("run %s: %0d CTUs completed, %0d errors", test_name, ctus_completed, error_count);
          if (error_count == 0) begin
              $display("BENCH PASS");
-@@ -307,6 +322,7 @@ module hawfinch_tb;
+@@ -326,6 +341,7 @@ module hawfinch_tb;
          poll_registers     = 1;
          service_errors     = 1;
          service_done       = 1;
@@ -175,7 +175,7 @@ index 8b784c8..d296cf4 100644
  
          case (test_name)
              "workload": begin
-@@ -348,6 +364,7 @@ module hawfinch_tb;
+@@ -367,6 +383,7 @@ module hawfinch_tb;
                  service_errors     = 0;
              end
              "framing", "config": begin
@@ -183,7 +183,7 @@ index 8b784c8..d296cf4 100644
              end
              default: begin
                  $display("BENCH FAIL unknown test %s", test_name);
-@@ -511,6 +528,9 @@ module hawfinch_tb;
+@@ -539,6 +556,9 @@ module hawfinch_tb;
              ctu_first_time[ctu]  = $realtime;
              ctu_recon_cycle[ctu] = -1;
              first_after_reset    = 1'b0;
@@ -193,7 +193,7 @@ index 8b784c8..d296cf4 100644
              ctus_since_reset++;
              record_state({ctu_has_left[ctu], 2'(ctu_generation[ctu])});
              idle_since = -1.0;
-@@ -520,6 +540,9 @@ module hawfinch_tb;
+@@ -548,6 +568,9 @@ module hawfinch_tb;
              source_pixels[ctu][4 * beat + i] = line[24 * i +: 24];
          end
          source_beats = beat + 1;
@@ -203,7 +203,7 @@ index 8b784c8..d296cf4 100644
  
          // Framing rule
          ends = line[BEAT_LAST] || source_beats == CTU_BEATS;
-@@ -810,6 +833,7 @@ module hawfinch_tb;
+@@ -855,6 +878,7 @@ module hawfinch_tb;
              completion_total++;
          end
          record_event(FLAG_CTU_DONE);
@@ -211,7 +211,7 @@ index 8b784c8..d296cf4 100644
          if (source_beats == 0 && source_done == ctu + 1) begin
              idle_since = $realtime;
          end
-@@ -1078,10 +1102,13 @@ module hawfinch_tb;
+@@ -1123,10 +1147,13 @@ module hawfinch_tb;
          completions_since_reset = 0;
          record_state(3'b000);
          idle_since = $realtime;
@@ -228,7 +228,7 @@ index 8b784c8..d296cf4 100644
          while (word_lines[word_index][LINE_VALID] === 1'b1 && line_epoch(word_lines[word_index]) < core_epoch) begin
              word_index++;
          end
-@@ -1092,8 +1119,10 @@ module hawfinch_tb;
+@@ -1137,8 +1164,10 @@ module hawfinch_tb;
          rst_n = 1'b1;
          core_rise_time  = $realtime;
          core_rise_cycle = int'(cycle);
@@ -241,7 +241,7 @@ index 8b784c8..d296cf4 100644
          end
      endtask
  
-@@ -1113,6 +1142,7 @@ module hawfinch_tb;
+@@ -1158,6 +1187,7 @@ module hawfinch_tb;
      task automatic record_event(int flag, int padding_pixels = 0);
          event_early[flag][event_count[flag] % MAX_EVENTS] = $realtime;
          event_late[flag][event_count[flag] % MAX_EVENTS]  = $realtime + padding_pixels * clk_period_ns;
@@ -249,7 +249,7 @@ index 8b784c8..d296cf4 100644
          event_count[flag]++;
      endtask
  
-@@ -1137,7 +1167,7 @@ module hawfinch_tb;
+@@ -1182,7 +1212,7 @@ module hawfinch_tb;
              if (event_early[flag][i] > clear_high[flag] && event_late[flag][i] <= read_time - copy_margin_ns) begin
                  settled = 1'b1;
              end
@@ -258,7 +258,7 @@ index 8b784c8..d296cf4 100644
                  recent = 1'b1;
              end
          end
-@@ -1161,7 +1191,8 @@ module hawfinch_tb;
+@@ -1206,7 +1236,8 @@ module hawfinch_tb;
      endfunction
  
      function automatic int error_expectation(real read_time);
@@ -268,7 +268,7 @@ index 8b784c8..d296cf4 100644
      endfunction
  
      task automatic check_flag(string name, int expectation, logic value, int flag);
-@@ -1316,11 +1347,12 @@ module hawfinch_tb;
+@@ -1361,11 +1392,12 @@ module hawfinch_tb;
                  check_status(value, read_time);
              end
              REG_ERROR_STATUS: begin
@@ -282,7 +282,7 @@ index 8b784c8..d296cf4 100644
              end
              REG_IRQ_STATUS: begin
                  if (value[31:2] != 0) begin
-@@ -1352,6 +1384,166 @@ module hawfinch_tb;
+@@ -1397,6 +1429,166 @@ module hawfinch_tb;
          endcase
      endtask
  
@@ -449,7 +449,7 @@ index 8b784c8..d296cf4 100644
      // ========================================================================
      // APB master
      // ========================================================================
-@@ -1434,8 +1626,8 @@ module hawfinch_tb;
+@@ -1479,8 +1671,8 @@ module hawfinch_tb;
                  irq_enable_time     = apb_access_time;
              end
              REG_ERROR_STATUS: begin
@@ -460,8 +460,8 @@ index 8b784c8..d296cf4 100644
                          clear_low[flag]  = apb_access_time - 2.0 * clk_period_ns;
                          clear_high[flag] = apb_access_time + copy_margin_ns;
                      end
-@@ -1612,7 +1804,7 @@ module hawfinch_tb;
-         while (!run_finished) begin
+@@ -1664,7 +1856,7 @@ module hawfinch_tb;
+             poll_active = 1'b1;
              apb_read(poll_order[slot], value);
              if (poll_order[slot] == REG_ERROR_STATUS && service_errors && value[1:0] != 0) begin
 -                apb_write(REG_ERROR_STATUS, value);
@@ -469,7 +469,7 @@ index 8b784c8..d296cf4 100644
              end
              if (poll_order[slot] == REG_IRQ_STATUS && service_done && value[0]) begin
                  apb_write(REG_IRQ_STATUS, 32'h1);
-@@ -1630,11 +1822,9 @@ module hawfinch_tb;
+@@ -1683,11 +1875,9 @@ module hawfinch_tb;
          wait_pclk(int'(copy_margin_ns / pclk_period_ns) + 2);
      endtask
  
@@ -483,7 +483,7 @@ index 8b784c8..d296cf4 100644
              @(posedge pclk);
          end
          wait_pclk(2);
-@@ -1667,6 +1857,21 @@ module hawfinch_tb;
+@@ -1720,6 +1910,21 @@ module hawfinch_tb;
          end
      endtask
  
@@ -505,7 +505,7 @@ index 8b784c8..d296cf4 100644
      task automatic errors_sequence();
          logic [31:0] value;
          real         source_time;
-@@ -1684,7 +1889,7 @@ module hawfinch_tb;
+@@ -1737,7 +1942,7 @@ module hawfinch_tb;
          apb_read(REG_IRQ_STATUS, value);
          apb_write(REG_IRQ_ENABLE, 32'h2);
  
@@ -514,7 +514,7 @@ index 8b784c8..d296cf4 100644
          wait (event_count[FLAG_SRC_FRAME] >= 1 && event_count[FLAG_RECON_FRAME] >= 1);
          source_time = event_early[FLAG_SRC_FRAME][0];
          recon_time  = event_early[FLAG_RECON_FRAME][0];
-@@ -1692,21 +1897,27 @@ module hawfinch_tb;
+@@ -1745,21 +1950,27 @@ module hawfinch_tb;
          $display("framing errors %0.1f ns apart", error_pair_spacing);
          wait_flag_settled(FLAG_SRC_FRAME);
          wait_flag_settled(FLAG_RECON_FRAME);
@@ -549,7 +549,7 @@ index 8b784c8..d296cf4 100644
          wait_pclk(20);
  
          apb_write(REG_IRQ_ENABLE, 32'h3);
-@@ -1717,7 +1928,7 @@ module hawfinch_tb;
+@@ -1770,7 +1981,7 @@ module hawfinch_tb;
      task automatic core_reset_sequence();
          logic [31:0] value;
  
@@ -558,7 +558,7 @@ index 8b784c8..d296cf4 100644
          wait (core_epoch >= 1);
          wait (rst_n === 1'b1);
          wait_pclk(1);
-@@ -1767,6 +1978,24 @@ module hawfinch_tb;
+@@ -1820,6 +2031,24 @@ module hawfinch_tb;
              end
          end
  
@@ -583,7 +583,7 @@ index 8b784c8..d296cf4 100644
          case (test_name)
              "errors": begin
                  if (definite_reads[FLAG_SRC_FRAME][1] == 0 || definite_reads[FLAG_RECON_FRAME][1] == 0) begin
-@@ -1877,6 +2106,7 @@ module hawfinch_tb;
+@@ -2110,6 +2339,7 @@ module hawfinch_tb;
  
          set_profile();
          load_vectors();
@@ -591,7 +591,7 @@ index 8b784c8..d296cf4 100644
          $display("run %s: vectors in %s, seed %0d, clk %0.3f ns", test_name, case_directory, seed, clk_period_ns);
  
          // Bench state
-@@ -1926,6 +2156,7 @@ module hawfinch_tb;
+@@ -2159,6 +2389,7 @@ module hawfinch_tb;
          state_total      = 0;
          idle_since       = 0.0;
          error_pair_spacing = 0.0;
@@ -599,7 +599,7 @@ index 8b784c8..d296cf4 100644
          for (int flag = 0; flag < FLAGS; flag++) begin
              event_count[flag]       = 0;
              clear_low[flag]         = 0.0;
-@@ -1999,11 +2230,18 @@ module hawfinch_tb;
+@@ -2244,11 +2475,18 @@ module hawfinch_tb;
                  register_poller();
              join_none
          end
@@ -619,7 +619,7 @@ index 8b784c8..d296cf4 100644
          endcase
  
 diff --git a/tb/hawfinch_tb_pkg.sv b/tb/hawfinch_tb_pkg.sv
-index d260c8a..1609a2b 100644
+index c88c8b9..c208d0f 100644
 --- a/tb/hawfinch_tb_pkg.sv
 +++ b/tb/hawfinch_tb_pkg.sv
 @@ -33,7 +33,8 @@ package hawfinch_tb_pkg;
@@ -640,9 +640,9 @@ index d260c8a..1609a2b 100644
      localparam int LINE_CTU        = 104;
      localparam int LINE_EPOCH      = 112;
      localparam int LINE_HOLD       = 116;
-@@ -74,6 +76,7 @@ package hawfinch_tb_pkg;
+@@ -87,6 +89,7 @@ package hawfinch_tb_pkg;
      localparam int MAX_CTU_WORDS   = 2048;
-     localparam int MAX_COMPLETIONS = 64;
+     localparam int MAX_COMPLETIONS = 128;
      localparam int MAX_EVENTS      = 64;
 +    localparam int MAX_FAULTS      = 16;
  

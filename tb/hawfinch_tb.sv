@@ -128,6 +128,10 @@ module hawfinch_tb;
         return config_lines[ctu][31:0];
     endfunction
 
+    function automatic bit ctu_step(int ctu, int step);
+        return ctu >= 0 && ctu < MAX_CTUS && config_lines[ctu][step];
+    endfunction
+
     // ========================================================================
     // Bench state
     // ========================================================================
@@ -231,6 +235,21 @@ module hawfinch_tb;
     logic [2:0]  state_value [MAX_COMPLETIONS];
     int          state_total;
     real         idle_since;
+
+    // Completion checks
+    int          ctu_done_number [MAX_CTUS];
+    real         ctu_done_time   [MAX_CTUS];
+    int          ctu_recon_beats [MAX_CTUS];
+    int          checked_through;
+    int          reset_epoch_asked;
+    bit          poll_hold;
+    bit          poll_active;
+    bit          ec_gate;
+
+    // Monitors
+    bit          irq_mismatch_seen;
+    int          longest_pause;
+    int          padding_end;
 
     // Register contents
     logic [31:0] expected_ctrl;
@@ -419,13 +438,22 @@ module hawfinch_tb;
             end
             if (line_epoch(line) > epoch) begin
                 src_valid <= 1'b0;
+                // Late enough that the last completion has reached the register file
+                if (ctu_step(line_ctu(line), CONFIG_RESET_FIRST) && reset_epoch_asked < line_epoch(line)
+                    && ec_ctu >= line_ctu(line) && $realtime > ctu_done_time[line_ctu(line) - 1] + copy_margin_ns
+                    && !(ctu_step(line_ctu(line), CONFIG_AFTER_CHECK) && checked_through < line_ctu(line) - 1)) begin
+                    reset_epoch_asked  = line_epoch(line);
+                    core_reset_request = 1'b1;
+                end
                 @(negedge clk);
                 continue;
             end
 
             // Preconditions of a new CTU
             if (line_ctu(line) != previous_ctu) begin
-                while (epoch == core_epoch && (config_ready < line_ctu(line) || $realtime < config_settle_time)) begin
+                while (epoch == core_epoch && (config_ready < line_ctu(line) || $realtime < config_settle_time
+                                               || (ctu_step(line_ctu(line), CONFIG_AFTER_CHECK)
+                                                   && checked_through < line_ctu(line) - 1))) begin
                     src_valid <= 1'b0;
                     @(negedge clk);
                 end
@@ -438,7 +466,7 @@ module hawfinch_tb;
             end
 
             gap = 0;
-            if (source_gap_percent > 0) begin
+            if (source_gap_percent > 0 && !ctu_step(line_ctu(line), CONFIG_STEADY)) begin
                 source_random = random_step(source_random);
                 if (source_random % 100 < source_gap_percent) begin
                     source_random = random_step(source_random);
@@ -532,6 +560,7 @@ module hawfinch_tb;
             end
             ctu_source_complete[ctu] = 1'b1;
             ctu_last_beat_cycle[ctu] = int'(cycle);
+            padding_end              = int'(cycle) + CTU_PIXELS - 4 * source_beats;
             source_ready_must_fall   = 1'b1;
             source_beats = 0;
             source_ctu   = ctu + 1;
@@ -582,7 +611,7 @@ module hawfinch_tb;
             end
 
             gap = 0;
-            if (recon_gap_percent > 0) begin
+            if (recon_gap_percent > 0 && !ctu_step(line_ctu(line), CONFIG_STEADY)) begin
                 recon_random = random_step(recon_random);
                 if (recon_random % 100 < recon_gap_percent) begin
                     recon_random = random_step(recon_random);
@@ -660,6 +689,7 @@ module hawfinch_tb;
                 recon_pixels[ctu][p] = line[95:72];
             end
             ctu_recon_cycle[ctu] = int'(cycle);
+            ctu_recon_beats[ctu] = recon_beats;
             if (ctu + 1 < MAX_CTUS && ctu_started[ctu + 1]) begin
                 $display("reconstruction of CTU %0d complete %0d cycles after the first beat of CTU %0d",
                          ctu, int'(cycle) - ctu_first_cycle[ctu + 1], ctu + 1);
@@ -713,7 +743,9 @@ module hawfinch_tb;
         if (ec_drain) begin
             drain_step();
         end
-        if (ec_pause_cycles > 0) begin
+        if (ec_gate) begin
+            // ec_ready is driven by the completion check
+        end else if (ec_pause_cycles > 0) begin
             ec_ready <= 1'b0;
             ec_pause_cycles--;
         end else if (ec_valid === 1'b1 && word_index != ec_paused_word
@@ -761,7 +793,8 @@ module hawfinch_tb;
         end else begin
             if (ec_data !== line[63:0] || ec_last !== line[WORD_LAST]) begin
                 if (!word_mismatch_seen) begin
-                    fail($sformatf("ec_data: CTU %0d word %0d is %016h last %0b, expected %016h last %0b", ec_ctu, ctu_word_count, ec_data, ec_last, line[63:0], line[WORD_LAST]));
+                    fail($sformatf("ec_data: CTU %0d word %0d is %016h last %0b, expected %016h last %0b%s", ec_ctu, ctu_word_count, ec_data, ec_last, line[63:0], line[WORD_LAST],
+                                   short_left_note(ec_ctu)));
                 end
                 word_mismatch_seen = 1'b1;
             end
@@ -777,6 +810,16 @@ module hawfinch_tb;
             complete_ctu();
         end
     endtask
+
+    // A short reconstruction is padded with its last pixel before the next CTU reads it
+    function automatic string short_left_note(int ctu);
+        if (ctu < 1 || ctu >= MAX_CTUS || !ctu_has_left[ctu] || !ctu_ctrl(ctu - 1)[0] || ctu_recon_cycle[ctu - 1] < 0
+            || ctu_recon_cycle[ctu - 1] >= ctu_first_cycle[ctu] || ctu_recon_beats[ctu - 1] >= CTU_BEATS) begin
+            return "";
+        end
+        return $sformatf(" (the model's syntax, with the left slot holding the reconstruction of CTU %0d padded from its beat %0d)",
+                         ctu - 1, ctu_recon_beats[ctu - 1]);
+    endfunction
 
     task automatic complete_ctu();
         int ctu;
@@ -798,7 +841,9 @@ module hawfinch_tb;
         decode_ctu(ctu);
 
         ctu_done_cycle[ctu] = int'(cycle);
+        ctu_done_time[ctu]  = $realtime;
         completions_since_reset++;
+        ctu_done_number[ctu] = completions_since_reset;
         ctus_completed++;
         if (completion_total < MAX_COMPLETIONS) begin
             completion_time[completion_total]    = $realtime;
@@ -1546,7 +1591,12 @@ module hawfinch_tb;
                 if ($isunknown(irq)) begin
                     fail("irq is unknown");
                 end else if (expectation != 2 && irq !== expectation[0]) begin
-                    fail($sformatf("irq is %b, expected %0d (IRQ_ENABLE %b)", irq, expectation, expected_irq_enable));
+                    if (!irq_mismatch_seen) begin
+                        fail($sformatf("irq is %b, expected %0d (IRQ_ENABLE %b)", irq, expectation, expected_irq_enable));
+                    end
+                    irq_mismatch_seen = 1'b1;
+                end else begin
+                    irq_mismatch_seen = 1'b0;
                 end
             end
         end
@@ -1610,6 +1660,8 @@ module hawfinch_tb;
 
         slot = 0;
         while (!run_finished) begin
+            wait (!poll_hold);
+            poll_active = 1'b1;
             apb_read(poll_order[slot], value);
             if (poll_order[slot] == REG_ERROR_STATUS && service_errors && value[1:0] != 0) begin
                 apb_write(REG_ERROR_STATUS, value);
@@ -1617,6 +1669,7 @@ module hawfinch_tb;
             if (poll_order[slot] == REG_IRQ_STATUS && service_done && value[0]) begin
                 apb_write(REG_IRQ_STATUS, 32'h1);
             end
+            poll_active = 1'b0;
             slot = (slot + 1) % 12;
             repeat (3) @(posedge pclk);
         end
@@ -1787,6 +1840,167 @@ module hawfinch_tb;
     endtask
 
     // ========================================================================
+    // Completion checks
+    // ========================================================================
+
+    // The poller would clear CTU_DONE before a check reads it
+    task automatic hold_poller();
+        poll_hold = 1'b1;
+        wait (!poll_active);
+    endtask
+
+    task automatic release_poller(int ctu);
+        checked_through = ctu;
+        poll_hold       = 1'b0;
+    endtask
+
+    // CTU_DONE enabled and clear before the checked CTUs complete
+    task automatic arm_done(output logic [31:0] enables);
+        enables = 32'(expected_irq_enable);
+        if (!enables[0]) begin
+            apb_write(REG_IRQ_ENABLE, enables | 32'h1);
+        end
+        apb_write(REG_IRQ_STATUS, 32'h1);
+    endtask
+
+    task automatic disarm_done(logic [31:0] enables);
+        apb_write(REG_IRQ_STATUS, 32'h1);
+        if (!enables[0]) begin
+            apb_write(REG_IRQ_ENABLE, enables);
+        end
+    endtask
+
+    // Every copy read 12 pclk periods after the CTU's last word is newer than that word
+    task automatic expect_completion(int ctu, string label);
+        logic [31:0] value;
+        logic        error;
+        logic        level;
+        int          cycles;
+
+        while ($realtime < ctu_done_time[ctu] + 12.0 * pclk_period_ns) begin
+            @(posedge pclk);
+        end
+
+        apb_transfer(1'b0, REG_IRQ_STATUS, 32'h0, value, error);
+        level = irq;
+        if (value[0] !== 1'b1 || level !== 1'b1) begin
+            fail($sformatf("IRQ_STATUS.CTU_DONE reads %b and irq is %b 12 pclk periods after CTU %0d completed%s: every completed CTU sets CTU_DONE, which raises irq while enabled",
+                           value[0], level, ctu, label));
+        end
+
+        apb_transfer(1'b0, REG_CTU_COUNT, 32'h0, value, error);
+        if (value != 32'(ctu_done_number[ctu])) begin
+            fail($sformatf("CTU_COUNT reads %0d 12 pclk periods after CTU %0d completed%s, expected %0d: CTU_COUNT counts every completed CTU",
+                           value, ctu, label, ctu_done_number[ctu]));
+        end
+
+        cycles = ctu_done_cycle[ctu] - ctu_first_cycle[ctu];
+        apb_transfer(1'b0, REG_CTU_CYCLES, 32'h0, value, error);
+        if (value != 32'(cycles) && value != 32'(cycles + 1)) begin
+            fail($sformatf("CTU_CYCLES reads %0d after CTU %0d completed%s, expected its %0d: the last-CTU registers follow every completed CTU",
+                           value, ctu, label, cycles));
+        end
+
+        apb_transfer(1'b0, REG_STATUS, 32'h0, value, error);
+        if (value[0] !== 1'b0 && !ctu_started[ctu + 1]) begin
+            fail($sformatf("STATUS.BUSY reads 1 after CTU %0d completed%s, with no CTU in the block", ctu, label));
+        end
+    endtask
+
+    // Two one-word CTUs. The coder holds the first word until both are
+    // decided, then takes the two words the given cycles apart, starting the
+    // given clk cycles after a pclk edge. The next CTU waits for the check.
+    task automatic completion_pair(int first);
+        logic [31:0] enables;
+        int          second;
+        int          spacing;
+        int          phase;
+        int          waited;
+        real         edge_offset;
+        string       label;
+        string       plural;
+
+        second  = first + 1;
+        spacing = int'(config_lines[first][CONFIG_SPACING +: 4]);
+        phase   = int'(config_lines[first][CONFIG_PHASE +: 4]);
+
+        wait (ec_ctu >= first);
+        ec_gate = 1'b1;
+        @(negedge clk);
+        ec_ready <= 1'b0;
+        hold_poller();
+        arm_done(enables);
+
+        // The second CTU may start while the first holds its word
+        wait (ctu_source_complete[first]);
+        waited = 0;
+        while (!ctu_started[second] && waited < 3000) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (!ctu_started[second]) begin
+            fail($sformatf("src_ready: first beat of CTU %0d held %0d cycles after the last beat of CTU %0d while only that CTU had a word to send: a first beat waits for the CTU two before it, not one",
+                           second, waited, first));
+            ec_gate = 1'b0;
+            wait (ec_ctu > second);
+            expect_completion(second, ", its first beat held for the CTU before");
+            disarm_done(enables);
+            release_poller(second);
+            return;
+        end
+        wait (ctu_source_complete[second]);
+        repeat (1000) @(posedge clk);
+
+        @(posedge pclk);
+        repeat (phase + 1) @(negedge clk);
+        ec_ready <= 1'b1;
+        for (int i = 1; i < spacing; i++) begin
+            @(negedge clk);
+            ec_ready <= 1'b0;
+        end
+        @(negedge clk);
+        ec_ready <= 1'b1;
+        wait (ec_ctu > second);
+        ec_gate = 1'b0;
+
+        if (ctu_done_cycle[second] - ctu_done_cycle[first] != spacing) begin
+            fail($sformatf("CTUs %0d and %0d completed %0d cycles apart, not %0d, so their completions were not checked",
+                           first, second, ctu_done_cycle[second] - ctu_done_cycle[first], spacing));
+        end else begin
+            edge_offset = ctu_done_time[second] - 3.37;
+            edge_offset = edge_offset - pclk_period_ns * $floor(edge_offset / pclk_period_ns);
+            plural = spacing > 1 ? "s" : "";
+            label  = $sformatf(", %0d cycle%s after CTU %0d and %0.2f ns after a pclk edge", spacing, plural, first, edge_offset);
+            expect_completion(second, label);
+        end
+        disarm_done(enables);
+        release_poller(second);
+    endtask
+
+    // A single CTU, read after it completes
+    task automatic completion_check(int ctu);
+        logic [31:0] enables;
+
+        wait (ec_ctu >= ctu && ctu_started[ctu]);
+        hold_poller();
+        arm_done(enables);
+        wait (ec_ctu > ctu);
+        expect_completion(ctu, "");
+        disarm_done(enables);
+        release_poller(ctu);
+    endtask
+
+    task automatic completion_checks();
+        for (int ctu = 0; ctu < ctus_sent; ctu++) begin
+            if (ctu_step(ctu, CONFIG_PAIR)) begin
+                completion_pair(ctu);
+            end else if (ctu_step(ctu, CONFIG_CHECK)) begin
+                completion_check(ctu);
+            end
+        end
+    endtask
+
+    // ========================================================================
     // Throughput
     // ========================================================================
 
@@ -1825,27 +2039,46 @@ module hawfinch_tb;
             $display("FIGURE ctu_cycles %0d", (last - first + counted / 2) / counted);
         end
         $display("slowest CTU %0d: %0d cycles", slowest_ctu, slowest);
+        $display("longest pause without a transfer: %0d cycles", longest_pause);
     endtask
 
     // ========================================================================
     // Watchdog
     // ========================================================================
 
+    // Passing runs pause for at most about 800 cycles, and for the padding
+    // of a short CTU, which the block codes without a transfer
+    localparam int WATCHDOG_CYCLES = 3000;
+
     task automatic watchdog();
+        int pause;
+
         forever begin
             @(posedge clk);
             if (int'(cycle) > max_cycles) begin
                 fail($sformatf("watchdog: run not finished after %0d cycles (%0d CTUs completed)", max_cycles, ctus_completed));
                 finish_run();
             end
-            if (int'(cycle) - last_activity > 40000) begin
-                fail($sformatf("watchdog: no transfer since cycle %0d (src CTU %0d beat %0d valid %b ready %b, recon CTU %0d valid %b ready %b, ec CTU %0d word %0d valid %b)",
+            pause = int'(cycle) - (last_activity > padding_end ? last_activity : padding_end);
+            if (rst_n === 1'b1 && pause > longest_pause) begin
+                longest_pause = pause;
+            end
+            if (pause > WATCHDOG_CYCLES) begin
+                fail($sformatf("watchdog: no transfer since cycle %0d (src CTU %0d beat %0d valid %b ready %b, recon CTU %0d valid %b ready %b, ec CTU %0d word %0d valid %b)%s",
                                last_activity, source_ctu, source_beats, src_valid, src_ready, recon_ctu, recon_valid, recon_ready,
-                               ec_ctu, ctu_word_count, ec_valid));
+                               ec_ctu, ctu_word_count, ec_valid, stopped_note()));
                 finish_run();
             end
         end
     endtask
+
+    function automatic string stopped_note();
+        if (src_valid === 1'b1 && src_ready !== 1'b1 && source_beats > 0 && ec_valid !== 1'b1) begin
+            return $sformatf(": CTU %0d stopped at beat %0d with src_valid high and the coder idle, but a legal CTU completes",
+                             source_ctu, source_beats);
+        end
+        return "";
+    endfunction
 
     // ========================================================================
     // Main sequence
@@ -1937,7 +2170,10 @@ module hawfinch_tb;
             ctu_started[ctu]         = 1'b0;
             ctu_source_complete[ctu] = 1'b0;
             ctu_recon_cycle[ctu]     = -1;
+            ctu_recon_beats[ctu]     = 0;
             ctu_done_cycle[ctu]      = 0;
+            ctu_done_number[ctu]     = 0;
+            ctu_done_time[ctu]       = 0.0;
         end
         expected_ctrl       = CTRL_RESET;
         expected_search     = SEARCH_RESET;
@@ -1949,6 +2185,14 @@ module hawfinch_tb;
         config_settle_time  = 0.0;
         ctus_sent           = count_ctus();
         max_cycles          = 30000 + 26000 * ctus_sent;
+        checked_through     = -1;
+        reset_epoch_asked   = 0;
+        poll_hold           = 1'b0;
+        poll_active         = 1'b0;
+        ec_gate             = 1'b0;
+        irq_mismatch_seen   = 1'b0;
+        longest_pause       = 0;
+        padding_end         = 0;
 
         // Ports at rest, both resets asserted
         clk           = 1'b0;
@@ -1985,6 +2229,7 @@ module hawfinch_tb;
             config_writer();
             source_player();
             recon_player();
+            completion_checks();
         join_none
         while (config_ready < 0 || $realtime < config_settle_time) begin
             @(posedge clk);

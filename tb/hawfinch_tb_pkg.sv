@@ -62,17 +62,30 @@ package hawfinch_tb_pkg;
     localparam int CONFIG_CTRL     = 32;
     localparam int CONFIG_HOLD     = 126;
 
+    // Steps of the bench around a CTU, also on its configuration line. A CTU
+    // can start from a core reset once every earlier CTU has completed, send
+    // its streams without pauses, wait until the CTU before has been
+    // checked, have its registers checked once it completes, or start a pair
+    // of completions SPACING cycles apart, PHASE clk cycles after a pclk edge.
+    localparam int CONFIG_RESET_FIRST = 40;
+    localparam int CONFIG_STEADY      = 41;
+    localparam int CONFIG_AFTER_CHECK = 42;
+    localparam int CONFIG_CHECK       = 43;
+    localparam int CONFIG_PAIR        = 44;
+    localparam int CONFIG_SPACING     = 48;
+    localparam int CONFIG_PHASE       = 52;
+
     // ------------------------------------------------------------------------
     // Sizes
     // ------------------------------------------------------------------------
 
     localparam int CTU_PIXELS      = 4096;
     localparam int CTU_BEATS       = 1024;
-    localparam int MAX_CTUS        = 48;
-    localparam int MAX_BEAT_LINES  = 49152;
+    localparam int MAX_CTUS        = 96;
+    localparam int MAX_BEAT_LINES  = 98304;
     localparam int MAX_WORD_LINES  = 40960;
     localparam int MAX_CTU_WORDS   = 2048;
-    localparam int MAX_COMPLETIONS = 64;
+    localparam int MAX_COMPLETIONS = 128;
     localparam int MAX_EVENTS      = 64;
 
     // ------------------------------------------------------------------------

@@ -1,8 +1,8 @@
 diff --git a/tb/hawfinch_tb.sv b/tb/hawfinch_tb.sv
-index d296cf4..c29f87c 100644
+index bdf13e1..04495d9 100644
 --- a/tb/hawfinch_tb.sv
 +++ b/tb/hawfinch_tb.sv
-@@ -246,8 +246,8 @@
+@@ -265,8 +265,8 @@
      // Register contents
      logic [31:0] expected_ctrl;
      logic [31:0] expected_search;
@@ -13,7 +13,7 @@ index d296cf4..c29f87c 100644
      real         irq_enable_time;
      int          config_next;
      int          config_ready;
-@@ -255,6 +255,10 @@
+@@ -274,6 +274,10 @@
      bit          apb_busy;
      real         apb_access_time;
  
@@ -24,7 +24,7 @@ index d296cf4..c29f87c 100644
      // ========================================================================
      // Reporting
      // ========================================================================
-@@ -1355,15 +1359,16 @@
+@@ -1400,15 +1404,16 @@
                  check_parity(value[2], read_time);
              end
              REG_IRQ_STATUS: begin
@@ -44,7 +44,7 @@ index d296cf4..c29f87c 100644
                  end
              end
              REG_CTU_COUNT: begin
-@@ -1486,10 +1491,15 @@
+@@ -1531,10 +1536,15 @@
          end
      endtask
  
@@ -61,7 +61,7 @@ index d296cf4..c29f87c 100644
          if (value === 1'b1 && expectation == 0) begin
              parity_false++;
          end
-@@ -1526,7 +1536,13 @@
+@@ -1571,7 +1581,13 @@
              wait (next < event_count[FLAG_PARITY] && event_late[FLAG_PARITY][next % MAX_EVENTS] < 1.0e17);
              wait_flag_settled_at(next);
              apb_read(REG_ERROR_STATUS, flags);
@@ -76,7 +76,7 @@ index d296cf4..c29f87c 100644
              if (service_parity && flags[2]) begin
                  apb_write(REG_ERROR_STATUS, 32'h4);
                  wait_copy();
-@@ -1622,7 +1638,7 @@
+@@ -1667,7 +1683,7 @@
              end
              REG_IRQ_ENABLE: begin
                  previous_irq_enable = expected_irq_enable;
@@ -85,7 +85,7 @@ index d296cf4..c29f87c 100644
                  irq_enable_time     = apb_access_time;
              end
              REG_ERROR_STATUS: begin
-@@ -1663,7 +1679,7 @@
+@@ -1708,7 +1724,7 @@
          clear_low[FLAG_CTU_DONE]  = apb_fall_time - copy_margin_ns;
          clear_high[FLAG_CTU_DONE] = 1.0e18;
          previous_irq_enable = expected_irq_enable;
@@ -94,7 +94,7 @@ index d296cf4..c29f87c 100644
          irq_enable_time     = apb_fall_time;
          expected_ctrl       = CTRL_RESET;
          expected_search     = SEARCH_RESET;
-@@ -1704,13 +1720,15 @@
+@@ -1749,13 +1765,15 @@
      function automatic int irq_expectation(real now);
          int done_term;
          int error_term;
@@ -113,10 +113,11 @@ index d296cf4..c29f87c 100644
      endfunction
  
      // The depth of the reset synchronizers is not specified, so pready and irq may lag either edge of presetn
-@@ -1831,6 +1849,84 @@
+@@ -1883,6 +1901,84 @@
+         wait_pclk(2);
      endtask
  
-     // ========================================================================
++    // ========================================================================
 +    // Interrupt registers
 +    // ========================================================================
 +
@@ -194,11 +195,10 @@ index d296cf4..c29f87c 100644
 +        expect_interrupts(label, FROM_MODEL, FROM_MODEL, 2);
 +    endtask
 +
-+    // ========================================================================
+     // ========================================================================
      // Test sequences
      // ========================================================================
- 
-@@ -1857,27 +1953,33 @@
+@@ -1910,27 +2006,33 @@
          end
      endtask
  
@@ -242,7 +242,7 @@ index d296cf4..c29f87c 100644
  
          // CTU_DONE raises irq and clears by writing 1
          apb_write(REG_IRQ_ENABLE, 32'h1);
-@@ -1902,33 +2004,99 @@
+@@ -1955,33 +2057,99 @@
              $display("parity error compared between %0.1f and %0.1f ns from the source framing error",
                       event_early[FLAG_PARITY][0] - source_time, event_late[FLAG_PARITY][0] - source_time);
          end
@@ -251,7 +251,8 @@ index d296cf4..c29f87c 100644
 -        apb_read(REG_IRQ_STATUS, value);
 +        parity = fault_count > 0;
 +        expect_errors({parity, 2'b11});
-+
+ 
+-        // Clear one flag at a time, which leaves the others and irq set
 +        // ERROR and PARITY are not stored, so writing them changes nothing
 +        apb_write(REG_IRQ_STATUS, 32'h6);
 +        expect_interrupts("ERROR and PARITY written", parity, 1, 1);
@@ -262,8 +263,7 @@ index d296cf4..c29f87c 100644
 +        apb_write(REG_IRQ_ENABLE, 32'h6);
 +        expect_interrupts("framing and parity errors, ERROR and PARITY enabled", parity, 1, 1);
 +        registers_after("framing and parity errors");
- 
--        // Clear one flag at a time, which leaves the others and irq set
++
 +        // Clear one flag at a time, which leaves the others set
          apb_write(REG_ERROR_STATUS, 32'h1);
          wait_copy();
@@ -352,7 +352,7 @@ index d296cf4..c29f87c 100644
          wait (core_epoch >= 1);
          wait (rst_n === 1'b1);
          wait_pclk(1);
-@@ -1940,30 +2108,61 @@
+@@ -1993,30 +2161,61 @@
          end
          apb_read(REG_CTRL, value);
          apb_read(REG_SEARCH, value);
@@ -421,7 +421,7 @@ index d296cf4..c29f87c 100644
          wait_pclk(10);
          service_errors = 1'b1;
      endtask
-@@ -1995,6 +2194,10 @@
+@@ -2048,6 +2247,10 @@
          if (parity_missed() > 0) begin
              fail($sformatf("%0d planted parity errors never read back from ERROR_STATUS.PARITY", parity_missed()));
          end
@@ -432,7 +432,7 @@ index d296cf4..c29f87c 100644
  
          case (test_name)
              "errors": begin
-@@ -2172,8 +2375,10 @@
+@@ -2408,8 +2611,10 @@
          end
          expected_ctrl       = CTRL_RESET;
          expected_search     = SEARCH_RESET;
@@ -445,7 +445,7 @@ index d296cf4..c29f87c 100644
          irq_enable_time     = 0.0;
          config_next         = 0;
          config_ready        = -1;
-@@ -2239,9 +2444,11 @@
+@@ -2484,9 +2689,11 @@
              "errors":     errors_sequence();
              "core_reset": core_reset_sequence();
              "apb_reset":  apb_reset_sequence();
@@ -460,7 +460,7 @@ index d296cf4..c29f87c 100644
          endcase
  
 diff --git a/tb/hawfinch_tb_pkg.sv b/tb/hawfinch_tb_pkg.sv
-index 1609a2b..62c3a4c 100644
+index c208d0f..fe7ba9d 100644
 --- a/tb/hawfinch_tb_pkg.sv
 +++ b/tb/hawfinch_tb_pkg.sv
 @@ -21,7 +21,8 @@

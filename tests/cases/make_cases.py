@@ -14,7 +14,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model.hawfinch_model import (CTU_BEATS, CTU_PIXELS, ELEMENT_PALETTE, GROUP_PIXELS,  # noqa: E402
+from model.hawfinch_model import (CTU_BEATS, CTU_PIXELS, ELEMENT_PALETTE, ELEMENT_STRING, GROUP_PIXELS,  # noqa: E402
                                   HASHED_POSITIONS, PIXEL_MASK, Config, Ctu, Encoder, ctu_beats,
                                   element_bits, frame_stream, hash_triple, match_length)
 from model.workload import desktop_workload                        # noqa: E402
@@ -24,6 +24,15 @@ OUTPUT = Path(__file__).resolve().parent
 PARITY_OUTPUT = OUTPUT / "parity"
 
 DEFAULT = Config()
+
+# Steps of the bench around a CTU, on its configuration line
+RESET_FIRST = 1 << 40
+STEADY = 1 << 41
+AFTER_CHECK = 1 << 42
+CHECK = 1 << 43
+PAIR = 1 << 44
+PAIR_SPACING = 48
+PAIR_PHASE = 52
 
 
 # ----------------------------------------------------------------------------
@@ -78,6 +87,7 @@ class Case:
         self.late = {}
         self.word_holds = {}
         self.faults = []
+        self.steps = {}
 
     def add(self, pixels, row_start=False, epoch=0, recon=None, faults=()):
         """One CTU sent in full, with its reconstruction."""
@@ -105,6 +115,10 @@ class Case:
         framed_ctus(self.recon)
         next(beat for beat in self.recon if beat.ctu == ctu).hold = beats
         self.late[ctu] = beats
+
+    def step(self, ctu, steps):
+        """Steps of the bench around this CTU."""
+        self.steps[ctu] = self.steps.get(ctu, 0) | steps
 
     def hold_word(self, ctu, position, cycles):
         """The entropy coder stops for these cycles at the word holding this position's element."""
@@ -221,7 +235,8 @@ class Case:
         beat_lines = [beat_line(beat) for beat in self.source]
         recon_lines = [beat_line(beat) for beat in self.recon]
         word_lines = [word_line(*word) for word in words]
-        config_lines = [config_line(config, number in self.held) for number, config in enumerate(self.configs)]
+        config_lines = [config_line(config, number in self.held, self.steps.get(number, 0))
+                        for number, config in enumerate(self.configs)]
         for suffix, lines in (("src", beat_lines), ("recon", recon_lines),
                               ("ec", word_lines), ("config", config_lines)):
             self.folder.mkdir(parents=True, exist_ok=True)
@@ -261,12 +276,12 @@ def word_line(word, last, ctu, epoch, hold):
     return word | int(last) << 64 | ctu << 104 | epoch << 112 | hold << 116 | 1 << 127
 
 
-def config_line(config, held):
-    """The configuration a CTU is coded with, and whether the bench leaves it to a reset."""
+def config_line(config, held, steps=0):
+    """The configuration a CTU is coded with, whether the bench leaves it to a reset, and the bench's steps."""
     search = (config.chain_depth | config.nice_length << 8
               | config.good_length << 16 | config.lazy_limit << 24)
     ctrl = config.recon_enable | config.lazy_enable << 1
-    return search | ctrl << 32 | int(held) << 126 | 1 << 127
+    return search | ctrl << 32 | steps | int(held) << 126 | 1 << 127
 
 
 # ----------------------------------------------------------------------------
@@ -319,6 +334,58 @@ def tag_twin(rng, used, triple):
         if hash_triple(*twin) == (index, tag ^ 2):
             return twin
         used.difference_update(twin)
+
+
+def striped(seed, stripes=14):
+    """Noise crossed by stripes, short patterns of greys and odd colours repeated down a few rows."""
+    rng = random.Random(seed)
+    greys = [rgb(level, level, level) for level in (0, 51, 102, 153, 204)]
+    pixels = [rng.randrange(1 << 24) for _ in range(CTU_PIXELS)]
+    for _ in range(stripes):
+        length = rng.randint(24, 60)
+        pattern = [rng.choice(greys) if rng.random() < 0.7 else rng.randrange(1 << 24) for _ in range(length)]
+        place = rng.randrange(CTU_PIXELS - 10 * 64)
+        for _ in range(rng.randint(2, 5)):
+            pixels[place:place + length] = pattern
+            for _ in range(rng.randint(0, 2)):
+                pixels[place + rng.randrange(length)] = rng.choice(greys)
+            place += rng.choice([64, 64, 64, 128, 124])
+    return pixels
+
+
+def held_frontier():
+    """Noise with a stripe of 56 pixels that the lazy step codes from 188 pixels back.
+
+    The model codes strings of 56 at distance 64 from 1,918 and 1,982, 3 at
+    distance 128 from 2,045, then pixel 2,104 alone and 57 at distance 188
+    from 2,105, while younger searches wait at the source frontier.
+    """
+    grey = [rgb(level, level, level) for level in (0, 51, 102, 153, 204)]
+    black, dark, middle, light, pale = grey
+    stripe = [middle, 0xfd91ac, 0xa7fd81, pale, dark, 0xe49088, light, pale, 0x649906, pale, 0x7eea86, middle,
+              middle, 0xe75c01, 0xe01563, 0xaf5cf6, 0xbca9b0, middle, middle, black, middle, black, 0x652921,
+              0x2f8da6, black, 0x5b33f9, pale, middle, light, black, 0xcfd793, dark, middle, pale, 0x36870d, light,
+              pale, dark, 0x965375, 0x0bfee6, 0xb28d0b, light, 0x373318, 0xf7a0a7, middle, black, 0x2b1e83,
+              0x53adff, black, 0xfde043, middle, 0xcfdf45, light, 0x4d0e7d, 0x52dffa, black]
+    pixels = [((p * 2654435761) % (1 << 32)) >> 8 for p in range(CTU_PIXELS)]
+    for start in (1854, 1918, 1982, 2106):
+        pixels[start:start + len(stripe)] = stripe
+    pixels[1917] = pixels[2105] = pale
+    pixels[2104] = dark
+    pixels[2044:2048] = [dark, pale, middle, 0xfd91ac]
+    return pixels
+
+
+def check_held_frontier(result, encoder):
+    strings = {(e.position, e.length, e.distance) for e in result.elements if e.kind == ELEMENT_STRING}
+    alone = {e.position for e in result.elements if e.kind != ELEMENT_STRING}
+    if not {(1918, 56, 64), (1982, 56, 64), (2045, 3, 128), (2105, 57, 188)} <= strings or 2104 not in alone:
+        raise ValueError(f"CTU {result.index}: not the strings of the held frontier")
+
+
+def check_one_word(result, encoder):
+    if len(result.words) != 1:
+        raise ValueError(f"CTU {result.index}: {len(result.words)} words where one was planned")
 
 
 def decision_at(result, position):
@@ -932,6 +999,36 @@ def case_recon():
     case.arrive_late(late, 128)
     enables += [1, 1]
     case.configs = [replace(DEFAULT, recon_enable=enable) for enable in enables]
+
+    # From a core reset, reconstructions of 1 to 200 beats, padded with their
+    # last pixel. Each next CTU starts with the last 96 source pixels of the
+    # one before, and is offered a cycle after the last reconstructed beat.
+    rng = random.Random(17)
+    pixels = [rng.randrange(1 << 24) for _ in range(CTU_PIXELS)]
+    first = len(case.configs)
+    for number, beats in enumerate([1, 2, 3, 5, 24, 77, 128, 200, CTU_BEATS]):
+        case.add(pixels, row_start=number == 0, epoch=1)
+        case.recon[-CTU_BEATS:] = case.recon[-CTU_BEATS:len(case.recon) - CTU_BEATS + beats]
+        case.recon[-1].last = True
+        case.configs.append(DEFAULT)
+        pixels = pixels[-96:] + [rng.randrange(1 << 24) for _ in range(CTU_PIXELS - 96)]
+    case.wait_for_reconstructions(range(first + 1, len(case.configs)))
+    case.step(first, RESET_FIRST)
+
+    # From a core reset, the reconstruction of the first CTU is let go 240
+    # beats before the end of the second and sent without pauses, so it still
+    # arrives when the second completes. The third CTU is offered at once and
+    # held for it. Runs of a few colours are taken at the full source rate.
+    first = len(case.configs)
+    bands = [[rgb(240, 240, 240)], [rgb(30, 60, 200), rgb(200, 200, 40)], [rgb(10, 10, 10), rgb(90, 90, 90)],
+             [rgb(120, 0, 0)]]
+    for number in range(3):
+        pixels = with_glyphs(periodic_rows(bands[number:] + bands[:number]), rng, 20, [rgb(0, 0, 255)])
+        case.add(pixels, row_start=number == 0, epoch=2)
+        case.configs.append(DEFAULT)
+    case.arrive_late(first, CTU_BEATS - 240)
+    case.step(first, RESET_FIRST | STEADY)
+    case.step(first + 1, CHECK)
     return case
 
 
@@ -963,6 +1060,24 @@ def case_core_reset():
     case.source[7 * CTU_BEATS + 699].core_reset = True
     case.add([rng.randrange(1 << 24) for _ in range(CTU_PIXELS)], epoch=2)
     case.configs = [config] * 9
+
+    # Pairs of one-word CTUs whose words the coder takes 1 to 9 cycles apart,
+    # at several pclk phases, each group from a core reset. A pair one cycle
+    # apart first, with a pair after it that shows what the first left.
+    groups = [[(1, 0), (5, 5)],
+              [(spacing, (3 * spacing + 3 * turn) % 10) for spacing in range(2, 10) for turn in range(3)]
+              + [(1, 3), (1, 7)]]
+    checked = False
+    for epoch, group in enumerate(groups, start=3):
+        for number, (spacing, phase) in enumerate(group):
+            first = len(case.configs)
+            for color in (rgb(40 * number % 256, 90, 200), rgb(200, 40 * number % 256, 90)):
+                case.checks[len(case.configs)] = check_one_word
+                case.add([color] * CTU_PIXELS, row_start=True, epoch=epoch)
+                case.configs.append(DEFAULT)
+            case.step(first, PAIR | spacing << PAIR_SPACING | phase << PAIR_PHASE
+                      | (RESET_FIRST if number == 0 else 0) | (AFTER_CHECK if checked else 0))
+            checked = True
     return case
 
 
@@ -1085,6 +1200,18 @@ def case_frontier():
     case.checks = {5: check_guarded(guarded)}
     case.hold_word(5, guarded.position - 40, 300)
     case.configs = [DEFAULT] * 5 + [Config(chain_depth=16, nice_length=255)]
+
+    # Striped noise with pauses in the source, near the reset settings
+    for seed, good_length in ((21, 0), (22, 2), (23, 3)):
+        case.add(striped(seed), row_start=seed == 21)
+        case.configs.append(replace(DEFAULT, good_length=good_length))
+
+    # From a core reset at the reset settings, with no pause in the source
+    held = len(case.configs)
+    case.add(held_frontier(), row_start=True, epoch=1)
+    case.configs.append(DEFAULT)
+    case.checks[held] = check_held_frontier
+    case.step(held, RESET_FIRST | STEADY)
     return case
 
 
