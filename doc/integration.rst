@@ -333,9 +333,9 @@ The tools and their versions are listed in the README of the tools folder.
 15. Open items
 ==============
 
-The spare revision and the metal ECO are signed off in whole runs. Release
-1.3, which adds them, is complete once ``make signoff`` on the six layouts
-and the release run of each have passed from one clean checkout. The
+The spare revision and the metal ECO are signed off in whole runs, and
+``make signoff`` on the six layouts and the release run of each have passed
+from one clean checkout of release 1.3. The
 figures that rest on the macros' typical-only views are estimates, and the
 drop is computed at more than twice the macro power stated in the
 specification.

@@ -659,11 +659,54 @@ named in the last column give the cause and the fix.
      - new machine: a clean checkout of bbc6a14 rebuilt the closed design,
        the ECO, the 1.1 GHz grade and the compact derivative, each equal to
        its recorded DEF and GDS digests (8 digests); the grade's release run
-       was started after it
+       was started after it (run 65)
      - -
      - -
      - -
      - -
      - -
      - -
+     - Release 1.3: spare cells and a metal-only ECO
+   * - 65
+     - release run of the 1.1 GHz grade from the build of run 64; its first
+       16 checks had passed when that machine was replaced, and its result
+       was lost
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.3: spare cells and a metal-only ECO
+   * - 66
+     - third machine: the same clean checkout of bbc6a14 with an empty build
+       folder rebuilt the closed design, the ECO, the 1.1 GHz grade and the
+       compact derivative, each equal to its recorded DEF and GDS digests (8
+       digests)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.3: spare cells and a metal-only ECO
+   * - 67
+     - release run of the 1.1 GHz grade from the build of run 66, SIGNOFF
+       PASS (31 passed)
+     - +14.0
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 7,756
+     - Release 1.3: spare cells and a metal-only ECO
+   * - 68
+     - release run of the compact derivative from the build of run 66,
+       SIGNOFF PASS (31 passed)
+     - +36.5
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 7,712
      - Release 1.3: spare cells and a metal-only ECO

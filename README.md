@@ -16,18 +16,18 @@ interrupt enable, is the metal-only ECO.
 ## Targets and results
 
 The table below sets the specification's targets against release runs in
-the run table, [runs/runs.rst](runs/runs.rst): for the four layouts of
-release 1.2 its release runs (the derivative from run 42, the grade from run
-43, the ECO from run 44 and the closed design from run 45), and for the
-spare revision and the metal ECO the release runs of release 1.3 (runs 59
-and 60), each SIGNOFF PASS in one whole run with the recorded figures
-compared, and against the project's own checks on the same layouts. The
+the run table, [runs/runs.rst](runs/runs.rst): the release runs of release
+1.3 (the spare revision from run 59, the metal ECO from run 60, the closed
+design from run 61, the ECO from run 62, the grade from run 67 and the
+derivative from run 68), each SIGNOFF PASS in one whole run with the
+recorded figures compared, and against the project's own checks on the same
+layouts. The
 spare revision and the metal ECO are specified in the specification,
 section 18, and their runs are recorded in
 [runs/spare_metal.rst](runs/spare_metal.rst). Timing, power and drop
 figures rest on the SRAM macros' typical-only views and are estimates.
 
-| Target | Specification | Closed design (run 45) | Parity ECO (run 44) | Spare revision (run 59) | Metal ECO (run 60) | 1.1 GHz grade (run 43) | Compact derivative (run 42) | Verdict |
+| Target | Specification | Closed design (run 61) | Parity ECO (run 62) | Spare revision (run 59) | Metal ECO (run 60) | 1.1 GHz grade (run 67) | Compact derivative (run 68) | Verdict |
 |---|---|---|---|---|---|---|---|---|
 | Core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz, and 1.1 GHz for the grade, slack >= 0 | +44.2 ps | +30.1 ps | +30.1 ps | +30.1 ps | +14.0 ps at 909 ps | +36.5 ps | met |
 | Hold at SS, TT and FF with 8 ps | slack >= 0 | +3.7 ps | +3.9 ps | +3.7 ps | +3.5 ps | +6.3 ps | +3.9 ps | met |
@@ -50,16 +50,15 @@ figures rest on the SRAM macros' typical-only views and are estimates.
 
 ## Status
 
-Release 1.3 is commit bbc6a14 and is open. From one clean checkout of
+Release 1.3 is commit bbc6a14 and is complete. From one clean checkout of
 it, `make signoff` passed on all six layouts, each equal to its recorded
-digest (runs 52 to 57), and the release runs of the spare revision, the
-metal ECO, the closed design and the ECO passed (runs 59 to 62). The
-release runs of the 1.1 GHz grade and the compact derivative remain; their
-layouts are those of release 1.2, unchanged by digest. The grade's first
-release run (run 63) was lost with the machine that ran it, and on its
-replacement a clean checkout of bbc6a14 rebuilt the closed design, the ECO,
-the grade and the derivative equal to their digests (run 64). The commits after
-bbc6a14 add the records of those runs and the documents.
+digest (runs 52 to 57), and every level passed its release run (runs 59 to
+62, 67 and 68). The layouts of the grade and the derivative are those of
+release 1.2, unchanged by digest. Two release runs of the grade were lost
+with the machines that ran them, and the same checkout rebuilt the four
+layouts equal to their digests on each replacement (runs 64 and 66, release
+record, section 4). The commits after bbc6a14 add the records of those runs,
+the documents and the parallel-build fix of the ECO's patch stamp.
 [signoff/pending](signoff/pending) is empty. The releases are listed in
 the table below with their records.
 
@@ -69,7 +68,7 @@ the table below with their records.
 | 1.0.1 | e3d085e | 20 and 21 | the ECO's lane, cancelled-read and same-cycle cases with eleven sign-off faults, nonblocking stream drivers, mutant 7 caught and a written reason for each surviving mutant, the `equivalence` target and the layout digest | [runs/release_1_0_1.rst](runs/release_1_0_1.rst) |
 | 1.1 | 634baa4 | 29 to 31 | the 1.1 GHz grade (specification, section 16, closure in [runs/grade_1100.rst](runs/grade_1100.rst)) | [runs/release_1_1.rst](runs/release_1_1.rst) |
 | 1.2 | 37df269 | 42 to 45 | the compact derivative (specification, section 17, closure in [runs/compact.rst](runs/compact.rst)), and `make signoff` and the release runs of all four layouts from one clean checkout | [runs/release_1_2.rst](runs/release_1_2.rst) |
-| 1.3 (open) | bbc6a14 | 59 to 62 so far | the spare revision and the metal-only ECO (specification, section 18, runs in [runs/spare_metal.rst](runs/spare_metal.rst)), and `make signoff` of all six layouts from one clean checkout | [runs/release_1_3.rst](runs/release_1_3.rst) |
+| 1.3 | bbc6a14 | 59 to 62, 67 and 68 | the spare revision and the metal-only ECO (specification, section 18, runs in [runs/spare_metal.rst](runs/spare_metal.rst)), and `make signoff` of all six layouts from one clean checkout | [runs/release_1_3.rst](runs/release_1_3.rst) |
 
 The RTL is frozen at commit 0465fc3, and the testbench is held in the
 state of release 1.0.1. The closed design is that RTL laid out with the
