@@ -191,7 +191,11 @@ endef
 .PHONY: synth floorplan place cts route eco final gds check-floorplan
 
 $(eval $(call synth_rules,,$(BUILD),$(RTL_FILES),$(SDC_FUNC)))
-$(eval $(call layout_rules,,$(BUILD),$(RTL_FILES),$(SDC_FUNC)))
+# The closed design keeps the pins of the released layout, which the grade
+# and the derivative hold as well.
+RELEASED_PIN_FILE := flow/pins_released.tcl
+
+$(eval $(call layout_rules,,$(BUILD),$(RTL_FILES),$(SDC_FUNC),,$(RELEASED_PIN_FILE)))
 
 clock-report: $(ROUTE_DIR)/clock_report.txt
 
@@ -765,7 +769,7 @@ GRADE_PERIOD  := 0.909
 GRADE_CONFIG  := signoff/hawfinch_1100.toml
 GRADE_FINAL    = $(GRADE_DIR)/final
 GRADE_VIEWS    = $(GRADE_DIR)/views
-GRADE_PIN_FILE := flow/pins_released.tcl
+GRADE_PIN_FILE := $(RELEASED_PIN_FILE)
 GRADE_SETTINGS := flow/grade_1100.tcl
 GRADE_ENV      := FLOW_SETTINGS=$(GRADE_SETTINGS)
 GRADE_DB       = $(GRADE_DIR)/repair/repair.odb

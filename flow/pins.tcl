@@ -2,7 +2,8 @@
 # pins.tcl : port sides by interface
 # ============================================================================
 
-# A speed grade keeps the released pins, which PIN_FILE places one by one
+# The closed design and a speed grade keep the released pins, which
+# PIN_FILE places one by one
 if {[info exists ::env(PIN_FILE)]} {
     source $::env(PIN_FILE)
 } else {
