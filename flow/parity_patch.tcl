@@ -51,12 +51,30 @@ proc patch_net {reference} {
         }
         port {
             # New logic reads an input behind its port buffer, as the closed
-            # logic does, so that no port drives a gate directly.
+            # logic does, so that no port drives a gate directly. Hold repair
+            # can put a chain of hold buffers ahead of the port buffer, and
+            # the chain is followed to it.
             set net [[$block findBTerm $name] getNet]
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[string match input* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
-                    set net [[$inst findITerm Y] getNet]
+            for {set depth 0} {$depth < 16} {incr depth} {
+                set buffer ""
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {[[$iterm getMTerm] getName] ne "A" || ![string match BUF* [[$inst getMaster] getName]]} {
+                        continue
+                    }
+                    if {[string match input* [$inst getName]]} {
+                        set buffer $inst
+                        break
+                    }
+                    if {[string match hold* [$inst getName]]} {
+                        set buffer $inst
+                    }
+                }
+                if {$buffer eq ""} {
+                    break
+                }
+                set net [[$buffer findITerm Y] getNet]
+                if {[string match input* [$buffer getName]]} {
                     break
                 }
             }

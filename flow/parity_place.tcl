@@ -169,6 +169,18 @@ proc nearest {inst names} {
     return $best
 }
 
+# A register that joins a leaf must not take the clock of a new gate, whose
+# enable belongs to other registers.
+proc leaf_clock {inst neighbour} {
+    set net [[$neighbour findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match eco_gate_* [[$iterm getInst] getName]]} {
+            error "[$inst getName] would join the leaf of [$neighbour getName], which [[$iterm getInst] getName] gates"
+        }
+    }
+    return $net
+}
+
 proc move_pin {iterm net} {
     lappend ::touched [[$iterm getNet] getName] [$net getName]
     $iterm disconnect
@@ -188,7 +200,7 @@ foreach move $patch_moves {
     lassign $move name clock neighbours
     if {[lindex $clock 0] ne "gate"} {
         set inst [$block findInst $name]
-        move_pin [$inst findITerm CLK] [[[nearest $inst $neighbours] findITerm CLK] getNet]
+        move_pin [$inst findITerm CLK] [leaf_clock $inst [nearest $inst $neighbours]]
     }
 }
 
@@ -201,7 +213,7 @@ foreach flop $patch_flops {
     set inst [$block findInst $name]
     set neighbour [nearest $inst $neighbours]
     if {[lindex $clock 0] ne "gate"} {
-        move_pin [$inst findITerm CLK] [[$neighbour findITerm CLK] getNet]
+        move_pin [$inst findITerm CLK] [leaf_clock $inst $neighbour]
     }
     move_pin [$inst findITerm SE] [[$neighbour findITerm SE] getNet]
 

@@ -540,9 +540,14 @@ def main():
             if old_clock != new_clock:
                 reclocked.append((old_ends[key][0], instance))
 
+    # A register that moves leaves its closed group. Left in it, it could be
+    # the nearest neighbour of a new register, which would then take the
+    # leaf of the moved register's new clock gate and its enable.
+    moving = {old_instance for old_instance, _ in reclocked}
     old_groups = defaultdict(list)
     for instance in old.registers:
-        old_groups[old.clock(instance)].append(instance)
+        if instance not in moving:
+            old_groups[old.clock(instance)].append(instance)
 
     # ------------------------------------------------------------------------
     # Cones to copy
