@@ -544,12 +544,15 @@ $(PARITY_PATCH_DIR)/patch.odb: $(PARITY_PATCH_DIR)/inputs.sha
 	python3 scripts/eco_patch.py --old $(SYNTH_DIR)/hawfinch.v --new $(PARITY_SYNTH_DIR)/hawfinch.v \
 	    --old-registers $(SYNTH_DIR)/registers.tsv --new-registers $(PARITY_SYNTH_DIR)/registers.tsv \
 	    --layout $(FINAL_DIR)/hawfinch.v $(addprefix --liberty ,$(KIT_LIBS)) \
-	    --out $(PARITY_PATCH_DIR)/patch.tcl --report $(PARITY_PATCH_DIR)/patch.txt
+	    --out $(PARITY_PATCH_DIR)/patch.tcl --report $(PARITY_PATCH_DIR)/patch.txt \
+	    --reference $(PARITY_PATCH_DIR)/reference.v
 	INPUT_DB=$(ECO_DIR)/eco.odb PATCH_FILE=$(PARITY_PATCH_DIR)/patch.tcl STAGE_DIR=$(PARITY_PATCH_DIR) \
 	    $(PARITY_ENV) $(RUN_LAYOUT) flow/parity_patch.tcl > $(PARITY_PATCH_DIR)/patch.log 2>&1 \
 	    || (tail -20 $(PARITY_PATCH_DIR)/patch.log; exit 1)
 	@python3 scripts/check_log.py $(PARITY_PATCH_DIR)/patch.log $(LAYOUT_LOG_ERRORS)
 	@grep -E '^Patch:' $(PARITY_PATCH_DIR)/patch.log
+
+$(PARITY_PATCH_DIR)/reference.v: $(PARITY_PATCH_DIR)/patch.odb ;
 
 parity-place: $(PARITY_PLACE_DIR)/place.odb
 

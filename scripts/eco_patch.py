@@ -471,6 +471,55 @@ def reusable_nets(path, cells, registers, synthesized):
             for value, candidates in result.items()}
 
 
+# Synthesis numbers its clock gates afresh, so a gate of the changed netlist
+# can carry the name of an unrelated gate of the closed layout. Sign-off pairs
+# the two by that name once a latch in the layout reads a gated clock (the
+# scan lockup latch), and then reports the gate as changed. Each gate takes
+# the name of the closed gate that clocks most of its registers, new gates
+# take their names in the patch, and the rest a name of their own.
+def write_reference(path, out, old, new, gate_names):
+    def gated(design):
+        groups = defaultdict(set)
+        for instance, (source, _, _) in design.registers.items():
+            gate = design.clock_gate(instance)
+            if gate is not None:
+                groups[gate].add(source)
+        return groups
+
+    owner = {source: gate for gate, sources in gated(old).items() for source in sources}
+    names = {}
+    taken = set()
+    spare = 0
+    for gate, sources in sorted(gated(new).items(), key=lambda item: (len(item[0]), item[0])):
+        votes = defaultdict(int)
+        for source in sources:
+            if source in owner:
+                votes[owner[source]] += 1
+        best = max(sorted(votes), key=votes.get) if votes else None
+        if gate in gate_names:
+            names[gate] = gate_names[gate]
+        elif best is not None and best not in taken:
+            names[gate] = best
+            taken.add(best)
+        else:
+            names[gate] = f"eco_synth_gate_{spare}"
+            spare += 1
+    kept = [gate for gate in new.netlist.instances if new.master(gate).clock_gate and gate not in names]
+    if len(set(names.values()) | set(kept)) != len(names) + len(kept):
+        sys.exit("eco_patch.py: two clock gates of the reference share a name")
+
+    def rename(match):
+        name = match.group(4).lstrip("\\")
+        cell = new.cells.get(match.group(2))
+        if name not in names or cell is None or not cell.clock_gate:
+            return match.group(0)
+        return match.group(1) + match.group(2) + match.group(3) + names[name] + match.group(5)
+
+    text = re.sub(r"(?m)^(\s*)(\w+)(\s+)(\\?[^\s(]+)(\s*\()", rename, open(path).read())
+    with open(out, "w") as handle:
+        handle.write(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, help="synthesized netlist of the closed design")
@@ -482,6 +531,7 @@ def main():
     parser.add_argument("--flop", default="SDFHx1", help="scan flop that new registers become")
     parser.add_argument("--out", required=True, help="Tcl file of the patch")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--reference", help="changed netlist with the clock gates under their closed names")
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty)
@@ -705,6 +755,9 @@ def main():
         for instance in gone_registers:
             handle.write(f"    {{{instance}}}\n")
         handle.write("}\n")
+
+    if arguments.reference:
+        write_reference(arguments.new, arguments.reference, old, new, gate_names)
 
     kinds = defaultdict(int)
     for key in changed:
