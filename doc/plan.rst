@@ -683,11 +683,12 @@ compare loop at 1.0 GHz, and avoids the two-cycle first operand that C = 16
 needs. Nothing is added to reach a size. SLVT cells are limited to 25% of the
 total.
 
-The corrected size counts the cells after synthesis. The frozen RTL gives
-34,166 cells there, of which 10,342 are flip-flops and 1,557 clock gates. The
-layout adds scan, the clock trees and repair, and its final netlist holds
-44,786 cells (run 13), made up as given in the table below, with 13,000 taps
-besides.
+The corrected size counts the cells after synthesis. The RTL of release 1.3
+gave 34,166 cells there, of which 10,342 were flip-flops and 1,557 clock
+gates. The layout adds scan, the clock trees and repair, and its final
+netlist held 44,786 cells (run 13), made up as given in the table below,
+with 13,000 taps besides. The mended RTL gives @SYNTH@ cells after synthesis
+and 44,595 in the final layout (run 69).
 
 =====================  =======
 Kind                   Cells
@@ -711,8 +712,8 @@ window, checked on every candidate read, with errors reported by bit 2 of
 ``ERROR_STATUS`` and the existing error interrupt. The closed design was built
 for it. The window wrapper carries all 128 bits to and from each macro, the
 spare write bits are driven low, ``ERROR_STATUS`` bit 2 is reserved, and the
-placement leaves free rows beside the window banks and the rotator. The frozen
-RTL holds no logic for the check. The ECO adds no port, register address or
+placement leaves free rows beside the window banks and the rotator. The
+base RTL holds no logic for the check. The ECO adds no port, register address or
 cycle, and keeps the outline, the pins and the macro placement.
 
 15.1 Parity bits
@@ -787,8 +788,8 @@ parity bits with the source beat and four with the held beat, 16 in the
 reconstructed write buffer, eight in the compare stage, a check valid bit in
 the read and compare stages, the registered check, the flag, its two-flop
 synchronizer and one bit in each of the three registers of the clear request.
-Synthesis gives 210 cells more than the frozen netlist (34,376 against
-34,166). The write trees lie between registers, off the macros' input paths,
+Synthesis gave 210 cells more than the closed netlist of release 1.3
+(34,376 against 34,166). The write trees lie between registers, off the macros' input paths,
 and the check trees sit between two registers, off the compare loop. The
 layout takes the synthesized change and the buffers and cells of its repair,
 at most 1,200 cells added, which the ECO's sign-off holds as a goal. The cost

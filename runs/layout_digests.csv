@@ -1,17 +1,14 @@
 layout,file,digest
-# written by scripts/layout_digest.py from the layouts of release 1.0 (commit 12dba98); GDS dates left out,,
-closed,def,8765a5d4e949e44e5b26b9ab0b7c6c5a998eebd0ad7954281f816389f788aa03
-closed,gds,64a2d3a15af0e34034011c9a7f6cf90318921d6bc3ba729d97241a179aab23ba
-eco,def,3124de38c3c34214820a9553ff4118ec8f9e5235bc5ca61742e915141fda38d6
-eco,gds,8abbaaa706f46f93eb0723b0f63298ff48c1ae1c5b31e8e06d82447c98f8cd8c
-# the 1.1 GHz grade, from the layout of release 1.1 (commit 634baa4),,
-grade,def,0c6e5bed509c8afabcaaa352d04069168e128b27688ef86621d64017109f185f
-grade,gds,4c8d2825281b4e915c738f8f844d5c3102545ba8dd9a56d9fac59ae790947431
-# the compact derivative, from the layout of runs 34 and 35,,
-compact,def,c137f007a1b65bb3d38ffe4cd924e3964bfaefe44795407abb56b7b571a25633
-compact,gds,673a1cb57d1afcc0976441ae27a0806bbeae8f2972d23c037ec934e3016a88fc
-# the spare revision and the metal ECO, from the layouts of runs 49 and 51,,
-spare,def,2877c4c0f2c53245932ff84fc79b59cf5abad9ebd5da4ff4139e4f6c92789532
-spare,gds,39b77290ce3da2d7194bd7f60df232befc9c5cc1047d06f31b61a81eea01dcb0
-metal,def,5e8fa51432d1d08fe1670a019d240411644d3bc78b8947cf312766faa0035cd8
-metal,gds,328f9022e0e9f733a9f5d6f39f0d74eb7555aedb0f754ed6322f837d321aeca3
+# written by scripts/layout_digest.py; GDS dates left out,,
+closed,def,9b91fb8e8a4b6a09c92dbeef1392d73e2cd61f9df2a5665318cc3d90b6365a48
+closed,gds,13c8d6096e4e8d6841956c9f356fc8c6de25d4a0f4b6a20330c28e8cb2eaf411
+eco,def,f5bc3b81cae675a89e46a3da641da3a561466c179bc8084d09f02231bee64f74
+eco,gds,e2008f68e8fdf6855038b0ba75081b808814ff056a76825dd95f128488ba6524
+spare,def,5433d459c6d020db47c0f9d5e1a528b01aa8a47da90a59a05a14c4d17e797366
+spare,gds,496e571ae13c2add9e76e1f4a5d2367073cc4c54a56f99bccf20f4262b1b183c
+metal,def,7b41bc31138d0eec2df31eea10ec9fb933b34f8aecd24baeeab9690bd242ec44
+metal,gds,5bd3dcb6d4b42d83d9ccab7b1e635ab707742a175a37c99f7d61e1f80aed88ba
+grade,def,89160614438643fcf5a38bb935c762654d36d76a37a153461247898e9e79a8f4
+grade,gds,a48ec5fbe6cdc1651ef1b95577d285547d0e372c39c14ea9751d15c3cdfdda32
+compact,def,5e0d1871938cd0a7165cce9384b0c4c24378795c1c44865552f8d5c75959e37b
+compact,gds,05f5af712ce129d33d16187c9d6417a8a67fc04132e5aea8bc2ab2ecc4402e40

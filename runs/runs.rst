@@ -710,3 +710,116 @@ named in the last column give the cause and the fix.
      - 0
      - 7,712
      - Release 1.3: spare cells and a metal-only ECO
+   * - 69
+     - all six levels laid out from the mended RTL with the released flow;
+       the closed design placed its pins anew (flow figures of the closed
+       design)
+     - +30.4 (flow)
+     - 0
+     - +4.2 (flow)
+     - 0
+     - 0
+     - -
+     - Five RTL mends: source stop, completions and padding
+   * - 70
+     - whole sign-off of the closed design of run 69, figures recorded,
+       SIGNOFF PASS (28 passed)
+     - +49.3
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 7,634
+     - Five RTL mends: source stop, completions and padding
+   * - 71
+     - whole sign-off of the parity ECO of run 69, stopped once equiv (2
+       registers differ) and electrical (2 ports drive logic unbuffered) had
+       failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Five RTL mends: source stop, completions and padding
+   * - 72
+     - whole sign-off of the 1.1 GHz grade of run 69, stopped once frozen had
+       failed: 366 pins of the ECO layout had moved from their released
+       places
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Five RTL mends: source stop, completions and padding
+   * - 73
+     - whole sign-off of the compact derivative of run 69, stopped with run
+       72 before its frozen check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Five RTL mends: source stop, completions and padding
+   * - 74
+     - closed design laid out again with the released pins, and the parity
+       ECO, the spare revision and the metal ECO on it (flow figures of the
+       closed design)
+     - +50.2 (flow)
+     - 0
+     - +6.3 (flow)
+     - 0
+     - 0
+     - -
+     - Five RTL mends: source stop, completions and padding
+   * - 75
+     - whole sign-off of the closed design of run 74, figures recorded,
+       SIGNOFF PASS (28 passed)
+     - +61.3
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 7,627
+     - Five RTL mends: source stop, completions and padding
+   * - 76
+     - whole sign-off of the 1.1 GHz grade of run 69, figures recorded, SIGNOFF PASS (30 passed)
+     - +44.0
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 7,791
+     - Five RTL mends: source stop, completions and padding
+   * - 77
+     - whole sign-off of the compact derivative of run 69, figures recorded,
+       still running
+     - -
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+     - Five RTL mends: source stop, completions and padding
+   * - 78
+     - the parity ECO of run 74, equiv and electrical only: equiv fails on
+       one clock gate, electrical passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Five RTL mends: source stop, completions and padding
+   * - 79
+     - the same ECO layout rebuilt with the patch fixes, equal by digest,
+       equiv, electrical and frozen only: all pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Five RTL mends: source stop, completions and padding

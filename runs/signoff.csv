@@ -1,34 +1,34 @@
 name,figure,value
-hawfinch,bench_ctu_cycles,7660
-hawfinch,cell_area_um2,7752.54
+hawfinch,bench_ctu_cycles,7666
+hawfinch,cell_area_um2,7627.4
 hawfinch,core_area_um2,57844.5
 hawfinch,die_area_um2,62167.2
-hawfinch,excepted_endpoints,316
+hawfinch,excepted_endpoints,318
 hawfinch,exceptions,13
-hawfinch,hold_slack_ns,0.003741
+hawfinch,hold_slack_ns,0.004712
 hawfinch,max_delays_ns,1
 hawfinch,period_ns,1
-hawfinch,power_mw,132.912
-hawfinch,setup_slack_ns,0.044173
-hawfinch,synth_cells,34166
-hawfinch,timed_endpoints,49482
-hawfinch,wire_length_um,660262
-hawfinch_1100,bench_ctu_cycles,7660
+hawfinch,power_mw,132.917
+hawfinch,setup_slack_ns,0.061328
+hawfinch,synth_cells,34134
+hawfinch,timed_endpoints,49512
+hawfinch,wire_length_um,660316
+hawfinch_1100,bench_ctu_cycles,7666
 hawfinch_1100,bench_parity_false,0
 hawfinch_1100,bench_parity_missed,0
-hawfinch_1100,cell_area_um2,7756.02
+hawfinch_1100,cell_area_um2,7791.33
 hawfinch_1100,core_area_um2,57844.5
 hawfinch_1100,die_area_um2,62167.2
-hawfinch_1100,excepted_endpoints,320
+hawfinch_1100,excepted_endpoints,322
 hawfinch_1100,exceptions,13
-hawfinch_1100,hold_slack_ns,0.006325
+hawfinch_1100,hold_slack_ns,0.007132
 hawfinch_1100,max_delays_ns,1.909
 hawfinch_1100,period_ns,0.909
-hawfinch_1100,power_mw,146.327
-hawfinch_1100,setup_slack_ns,0.014024
-hawfinch_1100,synth_cells,34556
-hawfinch_1100,timed_endpoints,49724
-hawfinch_1100,wire_length_um,658915
+hawfinch_1100,power_mw,146.447
+hawfinch_1100,setup_slack_ns,0.044011
+hawfinch_1100,synth_cells,34492
+hawfinch_1100,timed_endpoints,49754
+hawfinch_1100,wire_length_um,661783
 hawfinch_compact,bench_ctu_cycles,7660
 hawfinch_compact,bench_parity_false,0
 hawfinch_compact,bench_parity_missed,0
