@@ -190,7 +190,7 @@ Run  Level                   Layout  Setup ps  Hold ps   Verdict
 73   compact derivative      69      -         -         stopped with run 72
 75   closed design           74      +61.3     +4.7      SIGNOFF PASS, 28 passed
 76   1.1 GHz grade           69      +44.0     +7.1      SIGNOFF PASS, 30 passed
-77   compact derivative      69      -         -         running
+77   compact derivative      69      +34.4     +7.1      SIGNOFF PASS, 30 passed
 78   parity ECO, equiv and   74      -         -         equiv fails on 1 register, electrical passes
      electrical only
 79   parity ECO, equiv,      74      -         -         all three pass, with the patch fixes below

@@ -795,13 +795,13 @@ named in the last column give the cause and the fix.
      - Five RTL mends: source stop, completions and padding
    * - 77
      - whole sign-off of the compact derivative of run 69, figures recorded,
-       still running
-     - -
+       SIGNOFF PASS (30 passed)
+     - +34.4
      - 0
-     - -
+     - +7.1
      - 0
      - 0
-     - -
+     - 7,702
      - Five RTL mends: source stop, completions and padding
    * - 78
      - the parity ECO of run 74, equiv and electrical only: equiv fails on

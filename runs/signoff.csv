@@ -29,22 +29,22 @@ hawfinch_1100,setup_slack_ns,0.044011
 hawfinch_1100,synth_cells,34492
 hawfinch_1100,timed_endpoints,49754
 hawfinch_1100,wire_length_um,661783
-hawfinch_compact,bench_ctu_cycles,7660
+hawfinch_compact,bench_ctu_cycles,7666
 hawfinch_compact,bench_parity_false,0
 hawfinch_compact,bench_parity_missed,0
-hawfinch_compact,cell_area_um2,7712.05
+hawfinch_compact,cell_area_um2,7702.06
 hawfinch_compact,core_area_um2,50223.2
 hawfinch_compact,die_area_um2,54212.9
-hawfinch_compact,excepted_endpoints,320
+hawfinch_compact,excepted_endpoints,322
 hawfinch_compact,exceptions,13
-hawfinch_compact,hold_slack_ns,0.003932
+hawfinch_compact,hold_slack_ns,0.007092
 hawfinch_compact,max_delays_ns,1
 hawfinch_compact,period_ns,1
-hawfinch_compact,power_mw,132.872
-hawfinch_compact,setup_slack_ns,0.036462
-hawfinch_compact,synth_cells,34376
-hawfinch_compact,timed_endpoints,49724
-hawfinch_compact,wire_length_um,644929
+hawfinch_compact,power_mw,132.862
+hawfinch_compact,setup_slack_ns,0.034387
+hawfinch_compact,synth_cells,34443
+hawfinch_compact,timed_endpoints,49754
+hawfinch_compact,wire_length_um,610774
 hawfinch_eco,bench_ctu_cycles,7660
 hawfinch_eco,bench_parity_false,0
 hawfinch_eco,bench_parity_missed,0

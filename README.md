@@ -23,9 +23,10 @@ consecutive cycles both count, a CTU is counted complete while a
 reconstruction is still being written, and the next CTU waits for the
 padding of a short reconstruction. All six levels were laid out again from
 it. The table below sets the specification's targets against the whole
-sign-off runs of the closed design (run 75) and the 1.1 GHz grade (run 76)
-in the run table, [runs/runs.rst](runs/runs.rst), each SIGNOFF PASS with
-its figures recorded (the compact derivative's run 77 was still running), at commit 49cc95f, and against the project's own checks on the
+sign-off runs of the closed design (run 75), the 1.1 GHz grade (run 76)
+and the compact derivative (run 77) in the run table,
+[runs/runs.rst](runs/runs.rst), each SIGNOFF PASS with its figures
+recorded, at commit 49cc95f, and against the project's own checks on the
 same layouts. The parity ECO, the spare revision and the metal ECO of the
 mended RTL are not signed off (Status). The figures of release 1.3, all six
 levels, are in its record, [runs/release_1_3.rst](runs/release_1_3.rst).
@@ -34,30 +35,30 @@ and are estimates.
 
 | Target | Specification | Closed design (run 75) | 1.1 GHz grade (run 76) | Compact derivative (run 77) | Verdict |
 |---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz, and 1.1 GHz for the grade, slack >= 0 | +61.3 ps | +44.0 ps at 909 ps | run 77 not finished | met |
-| Hold at SS, TT and FF with 8 ps | slack >= 0 | +4.7 ps | +7.1 ps | run 77 not finished | met |
-| Port budgets, drivers, loads, uncertainty, derates | as specified, budgets in ps for both grades | sdc, constrained and clocks pass, port skew 23.3 ps at SS | sdc, constrained and clocks pass, port skew 18.4 ps at SS; every interface met at SS (`make grade-ports`) | sdc, constrained and clocks pass, port skew run 77 not finished at SS; every interface met at SS (`make compact-ports`) | met |
+| Core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz, and 1.1 GHz for the grade, slack >= 0 | +61.3 ps | +44.0 ps at 909 ps | +34.4 ps | met |
+| Hold at SS, TT and FF with 8 ps | slack >= 0 | +4.7 ps | +7.1 ps | +7.1 ps | met |
+| Port budgets, drivers, loads, uncertainty, derates | as specified, budgets in ps for both grades | sdc, constrained and clocks pass, port skew 23.3 ps at SS | sdc, constrained and clocks pass, port skew 18.4 ps at SS; every interface met at SS (`make grade-ports`) | sdc, constrained and clocks pass, port skew 24.7 ps at SS; every interface met at SS (`make compact-ports`) | met |
 | Cycles per CTU, desktop workload (generator seed 1) at depth 8 | at most 7,800 | 7,666 (slowest CTU 14,006) | 7,666 with parity on | 7,666 with parity on | met |
 | Parity errors on the testbench's runs | none missed, none false | not built | 0 false and 0 missed over the twelve runs; the eleven sign-off faults each fail a run | 0 false and 0 missed over the twelve runs; the eleven sign-off faults each fail a run | met |
-| Static IR drop per rail at SS | at most 2.5%, macros at 3.0 and 1.5 mW (3.3 and 1.65 mW for the grade) | 2.18% VDD, 2.09% VSS, point feeds at 30 um | 2.28% VDD, 2.27% VSS, point feeds at 30 um | run 77 not finished, point feeds at 26.6 um (35 a rail) | met |
+| Static IR drop per rail at SS | at most 2.5%, macros at 3.0 and 1.5 mW (3.3 and 1.65 mW for the grade) | 2.18% VDD, 2.09% VSS, point feeds at 30 um | 2.28% VDD, 2.27% VSS, point feeds at 30 um | 1.66% VDD, 1.94% VSS, point feeds at 26.6 um (35 a rail) | met |
 | Die | 1.5:1 at 52%, at most 62,170 um2; the derivative 203.58 um tall, at most 266.3 um wide and 54,220 um2 | 305.37 x 203.58 um (62,167 um2), core 296.73 x 194.94 um, released pins | same outline and pins (frozen check against the ECO layout) | 266.298 x 203.58 um (54,213 um2); ports and their order held by the frozen check, west and east pins at their released y and layer by the pin check | met |
 | Sensor keep-out, pin sides, macro orientation | as specified | floorplan check clean | floorplan check clean | floorplan check clean | met |
 | Signal routing | M1 to M7 | routing check passes, 0 router violations | routing check passes, 0 router violations | routing check passes, 0 router violations | met |
-| SLVT share | at most 25% | 6.8% of 44,561 cells | 16.5% of 46,009 cells | run 77 not finished | met |
+| SLVT share | at most 25% | 6.8% of 44,561 cells | 16.5% of 46,009 cells | 6.1% of 45,398 cells | met |
 | Full scan | 16 chains within 10% | 16 chains of 10,349 flops, all shift | 16 chains of 10,390 flops, all shift | 16 chains of 10,390 flops, all shift | met |
-| Size | about 50,000 cells planned, corrected to about 30,000 after synthesis | 34,134 after synthesis; 44,561 in the final layout | 34,492 after synthesis; 46,009 in the final layout | run 77 not finished after synthesis; run 77 not finished in the final layout | recorded |
-| Clock tree | skew and insertion recorded (sign-off figures) | `clk` arrival 308 ps, skew 42.6 ps at SS | `clk` arrival 326 ps, skew 36.3 ps at SS | `clk` arrival run 77 not finished, skew run 77 not finished at SS | recorded |
+| Size | about 50,000 cells planned, corrected to about 30,000 after synthesis | 34,134 after synthesis; 44,561 in the final layout | 34,492 after synthesis; 46,009 in the final layout | 34,443 after synthesis; 45,398 in the final layout | recorded |
+| Clock tree | skew and insertion recorded (sign-off figures) | `clk` arrival 308 ps, skew 42.6 ps at SS | `clk` arrival 326 ps, skew 36.3 ps at SS | `clk` arrival 309 ps, skew 34.0 ps at SS | recorded |
 | DRC, LVS, equivalence, gate-level runs, crossings | clean | pass | pass | pass | met |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.1% and 98.0%; 28 of 30 and 16 of 20 | 99.2% and 98.1%; 28 of 30 and 16 of 20 | run 77 not finished; run 77 not finished | met |
-| Power at SS on the workload | not specified | 132.9 mW | 146.4 mW | run 77 not finished | recorded |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.1% and 98.0%; 28 of 30 and 16 of 20 | 99.2% and 98.1%; 28 of 30 and 16 of 20 | 99.2% and 98.1%; 28 of 30 and 16 of 20 | met |
+| Power at SS on the workload | not specified | 132.9 mW | 146.4 mW | 132.9 mW | recorded |
 
 ## Status
 
 The RTL on main carries the five mends, and the testbench a check of each
-that fails on the RTL of release 1.3 (record, section 2). The closed design
-and the 1.1 GHz grade of the mended RTL each passed one whole sign-off with
-their figures recorded (runs 75 and 76, commit 49cc95f), and the compact
-derivative's (run 77) was still running. Their release runs have not been made. The parity ECO, the spare
+that fails on the RTL of release 1.3 (record, section 2). The closed design,
+the 1.1 GHz grade and the compact derivative of the mended RTL each passed
+one whole sign-off with their figures recorded (runs 75, 76 and 77, commit
+49cc95f). Their release runs have not been made. The parity ECO, the spare
 revision and the metal ECO were laid out again on the new closed layout
 (runs 69 and 74) but have had no whole sign-off run with the patch fixes. On the ECO, the
 equivalence check first failed on names of clock gates and on a new
