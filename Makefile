@@ -1160,6 +1160,21 @@ $(eval $(call source_rules,$(METAL_DIR),$(METAL_PATCHES)))
 # mapped by hand onto spare gates, reading existing nets found by function.
 $(eval $(call synth_rules,metal-,$(METAL_DIR),$(METAL_RTL),$(SDC_FUNC),$(METAL_SRC)/design.json))
 
+# Sign-off's reference: that netlist with its clock gates named after the
+# spare revision's layout, whose gates are the ECO's
+.PHONY: metal-reference
+
+metal-reference: $(METAL_DIR)/synth/reference.v
+
+$(METAL_DIR)/synth/reference.sha: $(METAL_DIR)/synth/hawfinch.v $(PARITY_PATCH_DIR)/reference.v FORCE
+	@$(STAMP) $@ $(METAL_DIR)/synth/hawfinch.v $(METAL_DIR)/synth/registers.tsv $(PARITY_PATCH_DIR)/reference.v \
+	    $(PARITY_SYNTH_DIR)/registers.tsv scripts/gate_names.py scripts/eco_patch.py
+
+$(METAL_DIR)/synth/reference.v: $(METAL_DIR)/synth/reference.sha
+	python3 scripts/gate_names.py --named $(PARITY_PATCH_DIR)/reference.v \
+	    --named-registers $(PARITY_SYNTH_DIR)/registers.tsv --new $(METAL_DIR)/synth/hawfinch.v \
+	    --new-registers $(METAL_DIR)/synth/registers.tsv $(addprefix --liberty ,$(KIT_LIBS)) --out $@
+
 METAL_MAP_DIR   = $(METAL_DIR)/map
 METAL_PATCH_DIR = $(METAL_DIR)/patch
 METAL_ROUTE_DIR = $(METAL_DIR)/route
@@ -1286,7 +1301,7 @@ signoff-metal-function: metal-src
 signoff-spare: spare-gds spare-src views-spare spare-checks spare-taps parity-eco
 	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/spare
 
-signoff-metal: metal-gds metal-synth metal-src views-metal metal-checks metal-paths metal-layers
+signoff-metal: metal-gds metal-reference metal-src views-metal metal-checks metal-paths metal-layers
 	$(MAKE) --no-print-directory metal-same-cycle metal-cancel-check
 	signoff run $(METAL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/metal
 

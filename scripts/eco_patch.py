@@ -489,6 +489,9 @@ def write_reference(path, out, old, new, gate_names):
     owner = {source: gate for gate, sources in gated(old).items() for source in sources}
     names = {}
     taken = set()
+    # A name of its own is one that no gate of the old netlist carries, which
+    # may itself be a reference written here
+    used = {gate for gate in old.netlist.instances if old.master(gate).clock_gate} | set(gate_names.values())
     spare = 0
     for gate, sources in sorted(gated(new).items(), key=lambda item: (len(item[0]), item[0])):
         votes = defaultdict(int)
@@ -502,6 +505,8 @@ def write_reference(path, out, old, new, gate_names):
             names[gate] = best
             taken.add(best)
         else:
+            while f"eco_synth_gate_{spare}" in used:
+                spare += 1
             names[gate] = f"eco_synth_gate_{spare}"
             spare += 1
     kept = [gate for gate in new.netlist.instances if new.master(gate).clock_gate and gate not in names]

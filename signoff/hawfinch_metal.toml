@@ -7,7 +7,8 @@ design = "build/metal/src/design.json"
 patience = 3
 
 [files]
-synth = "build/metal/synth/hawfinch.v"
+# The metal change's synthesized netlist, its clock gates under the layout's names
+synth = "build/metal/synth/reference.v"
 def = "build/metal/final/hawfinch.def"
 gds = "build/metal/final/hawfinch.gds"
 

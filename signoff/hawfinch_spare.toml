@@ -7,7 +7,8 @@ design = "build/parity/src/design.json"
 patience = 3
 
 [files]
-synth = "build/parity/synth/hawfinch.v"
+# The ECO's synthesized netlist, its clock gates under the closed layout's names
+synth = "build/parity/patch/reference.v"
 def = "build/spare/final/hawfinch.def"
 gds = "build/spare/final/hawfinch.gds"
 
