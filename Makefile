@@ -1181,7 +1181,7 @@ METAL_ROUTE_DIR = $(METAL_DIR)/route
 METAL_HOLD_DIR  = $(METAL_DIR)/hold
 METAL_FINAL_DIR = $(METAL_DIR)/final
 METAL_SCRIPTS  := $(PARITY_SCRIPTS) flow/clock_procs.tcl flow/spare_procs.tcl
-METAL_ENV       = SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
+METAL_ENV       = SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) KEEP_ROUTED_NETS=1 \
                   CLOSED_PLACES=$(METAL_PATCH_DIR)/spare_places.txt
 
 .PHONY: metal metal-map metal-patch metal-route metal-hold metal-final metal-gds

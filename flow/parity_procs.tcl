@@ -69,12 +69,26 @@ proc router_violations {path} {
 # without an access point (DRT-1231) can stop the router on a net that was
 # not touched, and a crowded spot can leave violations between new and old
 # wires. Every net named there loses its wires too, and the router runs
-# again on the updated global routes.
+# again on the updated global routes. For a metal-only change
+# (KEEP_ROUTED_NETS=1) every net that has its wires is named first to the
+# router, which then moves it last and makes way with the new wires, so that
+# few nets besides the changed ones are routed again.
 proc route_changed_nets {drc_file} {
     global_route -end_incremental
+    set keep_routed [expr {[info exists ::env(KEEP_ROUTED_NETS)] && $::env(KEEP_ROUTED_NETS)}]
+    set options {}
     set count -1
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
-        if {[catch {detailed_route -output_drc $drc_file -verbose 1} message]} {
+        if {$keep_routed} {
+            set routed {}
+            foreach net [[ord::get_db_block] getNets] {
+                if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+                    lappend routed [$net getName]
+                }
+            }
+            set options [list -first_nets $routed]
+        }
+        if {[catch {detailed_route -output_drc $drc_file -verbose 1 {*}$options} message]} {
             set names [lmap {line name} [regexp -all -inline {DRT-1231[^\n]*?net (\S+)} $message] {set name}]
             if {![llength $names]} {
                 error $message
