@@ -80,8 +80,9 @@ Macro                   Count  Use
 
 ``clk`` (1.0 GHz) and ``pclk`` (100 MHz) are asynchronous to each other, and
 all crossings between them are inside the block. The insertion delays of the
-trees at SS in the ECO layout (run 17 of the run table) are 310 ps for
-``clk`` and 320 ps for ``pclk``, with 32 ps of skew, as in the closed layout. The chip balances its clock to the port
+trees at SS in the ECO layout (sign-off run 80 of the run table) are
+308 ps for ``clk`` and 310 ps for ``pclk``, with 42.8 ps of skew, against
+42.6 ps in the closed layout (run 75). The chip balances its clock to the port
 registers with these latencies, which the timing models carry.
 
 ``rst_n`` and ``presetn`` are asynchronous, active low, and must each be held
@@ -129,14 +130,15 @@ APB and ``irq``        ``pclk``    5 ns            ``func``
 Scan ports             10 ns       4 ns            ``shift``
 =====================  ==========  ==============  ==========================
 
-The port registers lie within 13.9 ps of the mean arrival of their clock at
-SS (run 17).
+The port registers lie within 16.6 ps (``clk``) and 6.0 ps (``pclk``) of the
+mean arrival of their clock at SS in the functional mode, and within
+23.3 ps in the shift mode (run 80).
 
 7. Scan and test mode
 =====================
 
-The block has full scan in 16 chains of 646 to 663 flops (646 or 647 in the
-closed layout, to which the ECO's 41 registers were added) between
+The block has full scan in 16 chains of 646 to 659 flops (the closed
+layout's chains, to which the ECO's 41 registers were added; run 80) between
 ``scan_in[15:0]`` and ``scan_out[15:0]``. With ``scan_en`` high the tester
 drives ``clk`` and ``pclk`` at 100 MHz in phase. Each chain passes between the
 two clock trees through a lockup latch. The scan flops have an inverting
@@ -148,15 +150,15 @@ functional operation. It also drives the test enable of every clock gate.
 8. Power
 ========
 
-The block draws 133.1 mW at SS on the workload (run 17, 132.9 mW without the
-ECO), of which the macros take 121 mW with the power that the limits add to
+The block draws 133.1 mW at SS on the workload (run 80, 132.9 mW without the
+ECO in run 75), of which the macros take 121 mW with the power that the limits add to
 each macro. Its grid ends
 in ``VDD`` and ``VSS`` straps on M9, 1.6 um wide at a 5.4 um pitch. The chip
 must feed each rail at points no more than 30 um apart on those straps,
 alternating ``VDD`` and ``VSS``, as sign-off did. The static drop inside the
-block at those feeds is 2.07% on ``VDD`` and 2.06% on ``VSS`` at SS (run 17),
+block at those feeds is 2.18% on ``VDD`` and 2.09% on ``VSS`` at SS (run 80),
 of the 2.5% that the specification allows, so the chip's own grid up to the
-feed points must stay within the remaining 0.43% (2.7 mV). Note that this
+feed points must stay within the remaining 0.32% (2.0 mV). Note that this
 drop was computed at more than twice the macro power stated in the
 specification, so it is conservative.
 
@@ -194,10 +196,11 @@ clock-to-output delays.
 10. Window parity ECO
 =====================
 
-The ECO layout differs from the closed one only inside the core. It adds 679
-cells in free sites beside the window banks and the compare stage, removes
-54 gates of the replaced cones, swaps 129 cells to their SLVT flavour in
-place and reroutes 2,536 nets. Ports, pins, the outline, the macros and the
+The ECO layout differs from the closed one only inside the core. In the
+layout of run 74 it adds 559 cells in free sites beside the window banks and
+the compare stage, removes 53 gates of the replaced cones, resizes 138
+closed cells in place and reroutes 2,425 nets
+(sign-off run 80). Ports, pins, the outline, the macros and the
 place of every closed cell are unchanged, which the ECO's sign-off checks.
 ``ERROR_STATUS.PARITY`` (bit 2) reports a window parity error through the
 existing error interrupt (interface specification, section 3). The timing,
@@ -211,7 +214,7 @@ The 1.1 GHz grade is the function of the ECO layout, laid out afresh for a
 the same outline and every pin on the same layer, shape and position, which
 the grade's sign-off holds against the ECO layout. The sensor keep-out, the
 power grid and the macro places come from the same scripts and settings. The differences for the chip
-are given in the table below.
+are given in the table below, with the figures of sign-off runs 80 and 76.
 
 =============================  ======================  ======================
 Item                           1.0 GHz grade           1.1 GHz grade
@@ -222,9 +225,9 @@ Port budgets outside block     450, 350, 400 ps        the same
 Functional constraints         ``hawfinch_func.sdc``   ``hawfinch_1100_func.sdc``
 Views                          ``build/parity/views``  ``build/g1100/views``
 Macro power in the drop        3.0 and 1.5 mW          3.3 and 1.65 mW
-Power at SS on the workload    133.1 mW                146.3 mW
-Static drop at SS              2.07%                   2.28%
-``clk`` insertion at SS        310 ps                  324 ps
+Power at SS on the workload    133.1 mW                146.4 mW
+Static drop at SS              2.18%                   2.28%
+``clk`` insertion at SS        308 ps                  326 ps
 =============================  ======================  ======================
 
 The grade's functional SDC sets the period and reads the 1.0 GHz grade's
@@ -232,7 +235,7 @@ SDC, so both keep the same budgets and exceptions. In its views folder the
 two are written out as one file. The timing models differ from the 1.0 GHz
 grade's, since every cell and wire inside the core changed, and the chip
 must time the grade with its own views. The register file, the interrupt,
-the scan chains (16 chains of 648 or 649 flops) and the test mode behave as
+the scan chains (16 chains of 649 or 650 flops) and the test mode behave as
 in the 1.0 GHz grade.
 
 12. Compact derivative
@@ -244,7 +247,7 @@ product. Its clocks, resets, modes, port budgets, register file, interrupt,
 scan chains (16 chains) and test mode behave as in the ECO layout, and its
 functional and shift SDC are the released ones. Its views are in
 ``build/compact/views``. The differences for the chip are given in the
-table below.
+table below, with the figures of sign-off runs 80 and 77.
 
 =============================  ========================  ========================
 Item                           ECO layout                Derivative
@@ -259,8 +262,8 @@ East pins                      x = 305.37 um             x = 266.298 um, the sam
 South pins                     as placed                 the same order, moved west (below)
 Feed points                    30 um grid, 30 a rail     26.6 um grid, 35 a rail
 Power at SS on the workload    133.1 mW                  132.9 mW
-Static drop at SS              2.07% and 2.06%           1.59% and 1.94%
-``clk`` insertion at SS        310 ps                    309 ps
+Static drop at SS              2.18% and 2.09%           1.66% and 1.94%
+``clk`` insertion at SS        308 ps                    309 ps
 =============================  ========================  ========================
 
 A south pin keeps its distance from the nearest of the south-west corner,
@@ -292,8 +295,8 @@ Column    ``VDD`` x    ``VSS`` x
 9         252.72 um    255.42 um
 ========  ===========  ===========
 
-The drop inside the block at those feeds is 1.59% on ``VDD`` and 1.94% on
-``VSS`` at SS (run 34), so the chip's own grid up to the feed points must
+The drop inside the block at those feeds is 1.66% on ``VDD`` and 1.94% on
+``VSS`` at SS (run 77), so the chip's own grid up to the feed points must
 stay within the remaining 0.56% (3.5 mV). The timing models differ from the
 ECO layout's, since every cell and wire inside the core changed, and the
 chip must time the derivative with its own views.
@@ -302,18 +305,18 @@ chip must time the derivative with its own views.
 ================================
 
 The spare revision is the ECO layout with 58 clusters of spare cells in its
-free sites, 696 spare cells and 58 tie cells, and 41 hold buffers on the new
-scan links. Ports, pins, the outline, the macros and the place of every cell
+free sites, 696 spare cells and 58 tie cells, and 63 hold buffers on the new
+scan links (run 74). Ports, pins, the outline, the macros and the place of every cell
 of the ECO layout are unchanged, which its sign-off checks. Each cluster has
 two spare scan flops, which join the nearest chain of their clock, so every
 chain gains about seven flops and the chains stay within 10% of each other.
 The spare flops are clocked from ungated leaves of the register tree, and
-the clk leaves that they tap arrive up to 11.9 ps later than in the ECO layout
-(specification, section 18.1). The chip must time the spare revision with
+the leaves that they tap arrive up to 16.3 ps later than in the ECO layout
+(specification, section 18.3). The chip must time the spare revision with
 its own views.
 
 The metal ECO changes only metal and via layers of the spare revision: 32
-nets on M2 to M6 and the vias from V1 to V5. Its ports, pins, outline and
+nets on M2 to M6 and the vias from V1 to V4 (run 83). Its ports, pins, outline and
 base layers equal the spare revision's, and its views are its own. It adds
 the ``PARITY`` bits of ``IRQ_STATUS`` and ``IRQ_ENABLE`` and reads metal
 revision 1 in ``ID`` (interface specification, section 3.1). A driver must
@@ -335,9 +338,11 @@ The tools and their versions are listed in the README of the tools folder.
 15. Open items
 ==============
 
-The spare revision and the metal ECO are signed off in whole runs, and
-``make signoff`` on the six layouts and the release run of each have passed
-from one clean checkout of release 1.3. The
+Each of the six layouts of the current RTL passed a whole sign-off run
+(runs 75 to 77, 80, 81 and 83). Their release runs have not been made;
+``make signoff`` on the six layouts and the release run of each passed from
+one clean checkout of release 1.3, whose RTL came before the five mends
+that the current layouts carry. The
 figures that rest on the macros' typical-only views are estimates, and the
 drop is computed at more than twice the macro power stated in the
 specification.

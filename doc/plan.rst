@@ -1292,7 +1292,8 @@ leaf nets gain sinks, and the nets whose pins changed are routed again.
 Each cluster holds 12 spare cells and a tie cell, in the regular-threshold
 flavour only. The mix follows the functions that the released netlist uses
 most, given in the table below with their cell counts in the ECO layout
-(``scripts/cell_makeup.py --functions``), and adds the basic gates that any
+of release 1.3, from which it was chosen (``scripts/cell_makeup.py
+--functions``), and adds the basic gates that any
 small fix needs.
 
 ========================  =====  =================  ==========================================
@@ -1314,14 +1315,14 @@ Cell                      Count  Released cells     Reason
 The clusters stand on a grid of 9 columns and 6 rows over the core. A point
 more than 5 um from every register lies over a macro or the keep-out and
 moves to the nearest register, unless a point already stands within half a
-pitch of that place (5 points merged). Three clusters stand beside the APB
+pitch of that place (6 points merged). Three clusters stand beside the APB
 register file and its interrupt logic, one beside the parity check and one
 beside the packer, each at the centroid of its unit's registers, found by
 their names. Points are then added at the farthest register until every
-register lies within 25 um of a cluster (4 added). That gives 58 clusters:
-696 spare cells and 58 tie cells, 1.5% of the released layout's 45,411
-cells. After legalization the mean distance from a register to the nearest
-spare flop is 10.0 um and the largest 24.9 um.
+register lies within 25 um of a cluster (5 added). In the layout of run
+74 that gives 58 clusters: 696 spare cells and 58 tie cells, 1.7% of the
+ECO layout's 45,067 cells. After legalization the mean distance from a
+register to the nearest spare flop is 9.7 um and the largest 23.4 um.
 
 Each spare flop's data input is tied, its scan enable is on the ``scan_en``
 net of its chain neighbour, and it joins the chain of the nearest register
@@ -1335,10 +1336,10 @@ ordinary registers. A leaf that reaches a macro clock pin or a clock gate,
 or holds a port register (one whose data input a port reaches, or whose
 output reaches a port, through buffers alone), is never tapped. A tap slows
 its leaf by a few ps, so a leaf whose registers launch or capture a path
-within 30 ps at SS is passed over too (9 leaves). Of the 2,168 leaf nets
-of registers 2,031 are gated and 3 hold a port register, so 125 could be
-tapped. The 116 spare flops tap 49 of them, and the longest tap reaches
-56 um from the flop to the leaf's nearest register.
+within 30 ps at SS is passed over too (17 leaves in run 74). Of the 2,638
+leaf nets of registers 2,458 are gated and 2 hold a port register, so 161
+could be tapped. The 116 spare flops tap 43 of them, and the longest tap reaches
+50 um (Manhattan) from the flop to the leaf's nearest register.
 
 18.2 Metal-only ECO
 -------------------
@@ -1386,8 +1387,9 @@ The data inputs of ``irq``, ``apb_prdata[0]`` and ``apb_prdata[2]`` move to
 the new gates, which read the old data nets as one term each, so every other
 bit keeps its logic. The spares are taken nearest the register file, from
 its three clusters. A scripted stage on the spare revision's routed database
-rewires them (``flow/metal_patch.tcl``), the router takes only the nets whose
-pins changed, and a hold stage puts the nearest free spare buffer ahead of
+rewires them (``flow/metal_patch.tcl``), the router routes the nets whose
+pins changed again and moves as few others as it can (section 18.3), and a
+hold stage puts the nearest free spare buffer ahead of
 any pin under the 4 ps margin (``flow/metal_hold.tcl``). The finish stage
 finds no empty site, so the fill stays. The sign-off's frozen table holds the
 spare revision's base layers, with the cells and fill in their places, its
@@ -1396,35 +1398,40 @@ ports, pin shapes and outline.
 18.3 Timing and records
 -----------------------
 
-The spare revision's own timing equals the ECO layout's at SS (+13.0 ps in
-the flow's extraction, +30.1 ps at sign-off, on the same path). The new scan
-links failed hold by up to 16.9 ps after routing, and 41 buffers closed
-them (``flow/spare_repair.tcl``). The tapped leaves are recorded by ``make
-spare-taps`` against the ECO layout, and each spare flop against the
+The figures of this section are those of the spare revision of run 74 and
+the metal ECO of run 83, and of their sign-off runs 81 and 83. The spare
+revision's worst setup path is the ECO layout's, from ``src_data[78]`` into
+the source ingress parity, with +23.7 ps at SS against the ECO's +25.1 ps at
+sign-off (+10.8 and +10.7 ps in the flow's extraction). The new scan links
+failed hold by up to 24.9 ps after routing, and 63 buffers in three rounds
+closed them (``flow/spare_repair.tcl``). The tapped leaves are recorded by
+``make spare-taps`` against the ECO layout, and each spare flop against the
 registers of its clock within 25 um, as summarized in the table below.
 
 ===============================================  ====================
 Item                                             Value
 ===============================================  ====================
-Leaf nets tapped                                 49
-Arrival shift of a tapped leaf at SS             +0.4 to +13.3 ps
-Arrival shift of a tapped ``clk`` leaf at SS     at most +11.9 ps
-Spare flop against its region, mean              7.0 ps later
-Spare flop against its region, range             25.9 ps later to 9.9 ps earlier
-Register skew of ``clk`` at SS                   36.6 ps (ECO 32.4 ps)
+Leaf nets tapped                                 43
+Arrival shift of a tapped leaf at SS             +0.6 to +16.3 ps
+Spare flop against its region, mean              7.5 ps later
+Spare flop against its region, range             42.1 ps later to 20.3 ps earlier
+Register skew at SS, sign-off                    52.9 ps (ECO 42.8 ps)
 ===============================================  ====================
 
-The latest spare flops are those tapped farthest from their leaf, up to
-56 um. A later capture clock helps a path into such a flop and takes the
+The two latest spare flops, one cluster's pair, are tapped 45 and 50 um
+from their leaf's nearest register, the farthest taps. A later capture clock helps a path into such a flop and takes the
 same from a path out of it, so an ECO that uses one should read its
 arrival first.
 
 The metal ECO's new paths are timed by ``make metal-paths``. Its worst
-setup path through the new gates keeps 4,150 ps at SS, from ``apb_paddr``
-through the ``ID`` decode, and its worst hold path, from ``apb_pwdata[2]``
-to the new enable, failed by 4.9 ps after routing. The spare buffer nearest
-the flop, taken from the register file's clusters, now gives it +4.5 ps in
-the flow's extraction and +3.5 ps at sign-off.
-Every other new path holds by at least 68 ps. ``make metal-layers`` compares
-the wiring with the spare revision's: 32 nets differ, on M2 to M6 and the
-vias V1 to V5, and M1 and M7 are unchanged.
+setup path through the new gates keeps 4,193 ps at SS, from ``apb_paddr[9]``
+through the read of bit 2, and its worst hold path, from ``apb_pwdata[2]``
+to the new enable, held by 3.7 ps after routing, under the hold stage's 4 ps
+margin. The spare buffer nearest the flop, taken from the register file's
+clusters, now gives that path 14.8 ps in the flow's extraction, and every
+other new path holds by at least 36 ps. The router moves wires of
+neighbouring nets to make way for new ones, so the metal stages name every
+routed net to it first, which it then moves last. ``make metal-layers``
+compares the wiring with the spare revision's: 32 nets differ, the 29 whose
+pins changed and three neighbours, on M2 to M6 and the vias V1 to V4, and
+M1 and M7 are unchanged.
