@@ -195,6 +195,11 @@ Run  Level                   Layout  Setup ps  Hold ps   Verdict
      electrical only
 79   parity ECO, equiv,      74      -         -         all three pass, with the patch fixes below
      electrical and frozen
+80   parity ECO              74      +25.1     +1.2      SIGNOFF PASS, 30 passed
+81   spare revision          74      +23.7     +1.2      SIGNOFF PASS, 30 passed
+82   metal ECO               74      -         -         goals fails: nets_rerouted 42, at most 40;
+                                                           stopped in faults
+83   metal ECO               83      +23.7     +1.3      SIGNOFF PASS, 30 passed
 ===  ======================  ======  ========  ========  ==============================================
 
 The ECO of run 69 failed two checks. Its patch read two source inputs at
@@ -239,12 +244,45 @@ differ from the synthesized netlist, and the script stops if two gates would
 share a name. With both fixes, the ECO of run 74, whose layout they leave
 unchanged by digest, passes equiv, electrical and frozen (run 79).
 
+The spare revision's and the metal ECO's equivalence checks met the same
+pairing of clock gates by name: on the layouts of run 74, both failed on
+``clockgate$_1241`` while they compared against a netlist as synthesis names
+it. The spare revision now compares against the ECO's renamed netlist, whose
+function is its own, and the metal ECO against its own synthesized netlist
+renamed by the same rule after that netlist, since its layout's gates are
+the ECO's (``make metal-reference``). A gate that the rule names anew takes
+a name that no gate of the named netlist carries, since the ECO's netlist
+can hold such names itself; the ECO's renamed netlist is unchanged by this.
+With these, both pass equiv (runs by ``--only`` before the whole runs).
+
+The metal ECO of run 74 changed the wiring of 42 nets: the 28 nets of its
+route stage and the hold stage's, 29 in all, and 13 neighbours whose wires
+the router moved to make way, one more than the metal ECO's goal of at most
+40 (run 82). A trial of the route stage that marked every other net
+dont_touch moved the same neighbours. The route now names every net that has its wires to the router
+first (``-first_nets``), which routes those first and moves them last, and
+the metal stages ask for it (``KEEP_ROUTED_NETS=1``). The metal ECO laid out
+again with it (run 83) changes the wiring of 32 nets, the 29 and three
+neighbours. The other five layouts read the same procedure and were built
+again equal to their digests.
+
+The whole runs of the parity ECO and the spare revision (80 and 81) read the
+layouts of run 74, and that of the metal ECO (83) its layout of run 83. The
+worst hold of the ECO and the spare revision, +1.2 ps, is in the shift mode
+at FF, against +3.9 ps for the ECO of release 1.3. The spare revision's
+register skew at SS rose from 42.8 ps in the ECO to 52.9 ps (10.1 ps,
+against 4.2 ps in release 1.3). Its tapped leaves arrive up to 16.3 ps later
+than in the ECO, and a spare flop up to 42.1 ps after the registers of its
+clock around it (``make spare-taps``); which registers set the skew figure
+was not traced. The metal ECO's run 83 passed with +23.7 ps of setup,
++1.3 ps of hold in the shift mode at FF and 32 nets rerouted, against its
+goal of at most 40. Its bench also catches mutant 99, a stuck bit of the
+packer FIFO's write pointer, so 17 of 20 control mutants are caught there.
+
 5. Open items
 =============
 
-The parity ECO, the spare revision and the metal ECO of the mended RTL have
-had no whole sign-off run with the patch fixes. The spare revision's and the
-metal ECO's configurations still compare against the ECO's synthesized
-netlist as synthesis names it, so they can meet the same pairing of clock
-gates by name. The release runs of the closed design, the grade and the
-derivative have not been made.
+No release runs of the six layouts of the mended RTL have been made. The
+check of a completion during reconstruction writes needs the reconstruction
+sent without pauses, and a short reconstruction followed by a long pause
+before the next CTU is not among the checks (section 2).

@@ -823,3 +823,47 @@ named in the last column give the cause and the fix.
      - -
      - -
      - Five RTL mends: source stop, completions and padding
+   * - 80
+     - whole sign-off of the parity ECO of run 74 with the patch fixes,
+       figures recorded, SIGNOFF PASS (30 passed)
+     - +25.1
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 7,713
+     - Five RTL mends: source stop, completions and padding
+   * - 81
+     - whole sign-off of the spare revision of run 74, against the ECO's
+       renamed reference, figures recorded, SIGNOFF PASS (30 passed)
+     - +23.7
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 7,813
+     - Five RTL mends: source stop, completions and padding
+   * - 82
+     - whole sign-off of the metal ECO of run 74, against its own renamed
+       reference: every check passed but goals, nets_rerouted 42 against at
+       most 40, since the router had moved 13 neighbouring nets; stopped in
+       faults once the layout was rebuilt
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - Five RTL mends: source stop, completions and padding
+   * - 83
+     - metal ECO routed again with every routed net named first to the router
+       (32 nets changed, the 29 whose pins changed and three neighbours);
+       the other five layouts equal to their digests; whole sign-off,
+       figures recorded, SIGNOFF PASS (30 passed)
+     - +23.7
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 7,813
+     - Five RTL mends: source stop, completions and padding

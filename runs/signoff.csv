@@ -45,51 +45,51 @@ hawfinch_compact,setup_slack_ns,0.034387
 hawfinch_compact,synth_cells,34443
 hawfinch_compact,timed_endpoints,49754
 hawfinch_compact,wire_length_um,610774
-hawfinch_eco,bench_ctu_cycles,7660
+hawfinch_eco,bench_ctu_cycles,7666
 hawfinch_eco,bench_parity_false,0
 hawfinch_eco,bench_parity_missed,0
-hawfinch_eco,cell_area_um2,7850.89
+hawfinch_eco,cell_area_um2,7712.85
 hawfinch_eco,core_area_um2,57844.5
 hawfinch_eco,die_area_um2,62167.2
-hawfinch_eco,excepted_endpoints,320
+hawfinch_eco,excepted_endpoints,322
 hawfinch_eco,exceptions,13
-hawfinch_eco,hold_slack_ns,0.003882
+hawfinch_eco,hold_slack_ns,0.001208
 hawfinch_eco,max_delays_ns,1
 hawfinch_eco,period_ns,1
-hawfinch_eco,power_mw,133.116
-hawfinch_eco,setup_slack_ns,0.030057
-hawfinch_eco,synth_cells,34376
-hawfinch_eco,timed_endpoints,49714
-hawfinch_eco,wire_length_um,677302
-hawfinch_metal,bench_ctu_cycles,7660
+hawfinch_eco,power_mw,133.104
+hawfinch_eco,setup_slack_ns,0.025081
+hawfinch_eco,synth_cells,34443
+hawfinch_eco,timed_endpoints,49744
+hawfinch_eco,wire_length_um,675366
+hawfinch_metal,bench_ctu_cycles,7666
 hawfinch_metal,bench_parity_false,0
 hawfinch_metal,bench_parity_missed,0
-hawfinch_metal,cell_area_um2,7949.44
+hawfinch_metal,cell_area_um2,7813
 hawfinch_metal,core_area_um2,57844.5
 hawfinch_metal,die_area_um2,62167.2
-hawfinch_metal,excepted_endpoints,320
+hawfinch_metal,excepted_endpoints,322
 hawfinch_metal,exceptions,13
-hawfinch_metal,hold_slack_ns,0.003462
+hawfinch_metal,hold_slack_ns,0.001253
 hawfinch_metal,max_delays_ns,1
 hawfinch_metal,period_ns,1
-hawfinch_metal,power_mw,133.286
-hawfinch_metal,setup_slack_ns,0.030061
-hawfinch_metal,synth_cells,34416
-hawfinch_metal,timed_endpoints,49948
-hawfinch_metal,wire_length_um,679090
-hawfinch_spare,bench_ctu_cycles,7660
+hawfinch_metal,power_mw,133.272
+hawfinch_metal,setup_slack_ns,0.023673
+hawfinch_metal,synth_cells,34434
+hawfinch_metal,timed_endpoints,49978
+hawfinch_metal,wire_length_um,677150
+hawfinch_spare,bench_ctu_cycles,7666
 hawfinch_spare,bench_parity_false,0
 hawfinch_spare,bench_parity_missed,0
-hawfinch_spare,cell_area_um2,7949.44
+hawfinch_spare,cell_area_um2,7813
 hawfinch_spare,core_area_um2,57844.5
 hawfinch_spare,die_area_um2,62167.2
-hawfinch_spare,excepted_endpoints,320
+hawfinch_spare,excepted_endpoints,322
 hawfinch_spare,exceptions,13
-hawfinch_spare,hold_slack_ns,0.003743
+hawfinch_spare,hold_slack_ns,0.001214
 hawfinch_spare,max_delays_ns,1
 hawfinch_spare,period_ns,1
-hawfinch_spare,power_mw,133.289
-hawfinch_spare,setup_slack_ns,0.030061
-hawfinch_spare,synth_cells,34376
-hawfinch_spare,timed_endpoints,49946
-hawfinch_spare,wire_length_um,678888
+hawfinch_spare,power_mw,133.275
+hawfinch_spare,setup_slack_ns,0.023673
+hawfinch_spare,synth_cells,34443
+hawfinch_spare,timed_endpoints,49976
+hawfinch_spare,wire_length_um,677032

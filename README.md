@@ -22,54 +22,58 @@ CTU-done crossing is a request and acknowledge handshake, two completions in
 consecutive cycles both count, a CTU is counted complete while a
 reconstruction is still being written, and the next CTU waits for the
 padding of a short reconstruction. All six levels were laid out again from
-it. The table below sets the specification's targets against the whole
-sign-off runs of the closed design (run 75), the 1.1 GHz grade (run 76)
-and the compact derivative (run 77) in the run table,
+it: the closed design, the parity ECO and the spare revision in run 74, the
+metal ECO in run 83, and the 1.1 GHz grade and the compact derivative in
+run 69. The table below sets the specification's targets against the whole
+sign-off runs of the six levels in the run table,
 [runs/runs.rst](runs/runs.rst), each SIGNOFF PASS with its figures
-recorded, at commit 49cc95f, and against the project's own checks on the
-same layouts. The parity ECO, the spare revision and the metal ECO of the
-mended RTL are not signed off (Status). The figures of release 1.3, all six
-levels, are in its record, [runs/release_1_3.rst](runs/release_1_3.rst).
+recorded: the closed design (run 75), the grade (run 76) and the derivative
+(run 77) at commit 49cc95f, the ECO (run 80) and the spare revision (run
+81) at commit 88602fb, and the metal ECO (run 83) at commit ec2fc8f. The
+layouts of all six are those of the current commit, equal to the digests in
+[runs/layout_digests.csv](runs/layout_digests.csv). The figures of release
+1.3 are in its record, [runs/release_1_3.rst](runs/release_1_3.rst).
 Timing, power and drop figures rest on the SRAM macros' typical-only views
 and are estimates.
 
-| Target | Specification | Closed design (run 75) | 1.1 GHz grade (run 76) | Compact derivative (run 77) | Verdict |
-|---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz, and 1.1 GHz for the grade, slack >= 0 | +61.3 ps | +44.0 ps at 909 ps | +34.4 ps | met |
-| Hold at SS, TT and FF with 8 ps | slack >= 0 | +4.7 ps | +7.1 ps | +7.1 ps | met |
-| Port budgets, drivers, loads, uncertainty, derates | as specified, budgets in ps for both grades | sdc, constrained and clocks pass, port skew 23.3 ps at SS | sdc, constrained and clocks pass, port skew 18.4 ps at SS; every interface met at SS (`make grade-ports`) | sdc, constrained and clocks pass, port skew 24.7 ps at SS; every interface met at SS (`make compact-ports`) | met |
-| Cycles per CTU, desktop workload (generator seed 1) at depth 8 | at most 7,800 | 7,666 (slowest CTU 14,006) | 7,666 with parity on | 7,666 with parity on | met |
-| Parity errors on the testbench's runs | none missed, none false | not built | 0 false and 0 missed over the twelve runs; the eleven sign-off faults each fail a run | 0 false and 0 missed over the twelve runs; the eleven sign-off faults each fail a run | met |
-| Static IR drop per rail at SS | at most 2.5%, macros at 3.0 and 1.5 mW (3.3 and 1.65 mW for the grade) | 2.18% VDD, 2.09% VSS, point feeds at 30 um | 2.28% VDD, 2.27% VSS, point feeds at 30 um | 1.66% VDD, 1.94% VSS, point feeds at 26.6 um (35 a rail) | met |
-| Die | 1.5:1 at 52%, at most 62,170 um2; the derivative 203.58 um tall, at most 266.3 um wide and 54,220 um2 | 305.37 x 203.58 um (62,167 um2), core 296.73 x 194.94 um, released pins | same outline and pins (frozen check against the ECO layout) | 266.298 x 203.58 um (54,213 um2); ports and their order held by the frozen check, west and east pins at their released y and layer by the pin check | met |
-| Sensor keep-out, pin sides, macro orientation | as specified | floorplan check clean | floorplan check clean | floorplan check clean | met |
-| Signal routing | M1 to M7 | routing check passes, 0 router violations | routing check passes, 0 router violations | routing check passes, 0 router violations | met |
-| SLVT share | at most 25% | 6.8% of 44,561 cells | 16.5% of 46,009 cells | 6.1% of 45,398 cells | met |
-| Full scan | 16 chains within 10% | 16 chains of 10,349 flops, all shift | 16 chains of 10,390 flops, all shift | 16 chains of 10,390 flops, all shift | met |
-| Size | about 50,000 cells planned, corrected to about 30,000 after synthesis | 34,134 after synthesis; 44,561 in the final layout | 34,492 after synthesis; 46,009 in the final layout | 34,443 after synthesis; 45,398 in the final layout | recorded |
-| Clock tree | skew and insertion recorded (sign-off figures) | `clk` arrival 308 ps, skew 42.6 ps at SS | `clk` arrival 326 ps, skew 36.3 ps at SS | `clk` arrival 309 ps, skew 34.0 ps at SS | recorded |
-| DRC, LVS, equivalence, gate-level runs, crossings | clean | pass | pass | pass | met |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.1% and 98.0%; 28 of 30 and 16 of 20 | 99.2% and 98.1%; 28 of 30 and 16 of 20 | 99.2% and 98.1%; 28 of 30 and 16 of 20 | met |
-| Power at SS on the workload | not specified | 132.9 mW | 146.4 mW | 132.9 mW | recorded |
+| Target | Specification | Closed design (run 75) | Parity ECO (run 80) | Spare revision (run 81) | Metal ECO (run 83) | 1.1 GHz grade (run 76) | Compact derivative (run 77) | Verdict |
+|---|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz, and 1.1 GHz for the grade, slack >= 0 | +61.3 ps | +25.1 ps | +23.7 ps | +23.7 ps | +44.0 ps at 909 ps | +34.4 ps | met |
+| Hold at SS, TT and FF with 8 ps | slack >= 0 | +4.7 ps | +1.2 ps | +1.2 ps | +1.3 ps | +7.1 ps | +7.1 ps | met |
+| Port budgets, drivers, loads, uncertainty, derates | as specified, budgets in ps for both grades | sdc, constrained and clocks pass, port skew 23.3 ps at SS | sdc, constrained and clocks pass, port skew 23.3 ps at SS | sdc, constrained and clocks pass, port skew 25.2 ps at SS | sdc, constrained and clocks pass, port skew 25.2 ps at SS | sdc, constrained and clocks pass, port skew 18.4 ps at SS; every interface met at SS (`make grade-ports`) | sdc, constrained and clocks pass, port skew 24.7 ps at SS; every interface met at SS (`make compact-ports`) | met |
+| Cycles per CTU, desktop workload (generator seed 1) at depth 8 | at most 7,800 | 7,666 (slowest CTU 14,006) | 7,666 with parity on | 7,666 with parity on | 7,666 with parity on | 7,666 with parity on | 7,666 with parity on | met |
+| Parity errors on the testbench's runs | none missed, none false | not built | 0 false and 0 missed over the twelve runs; the eleven sign-off faults each fail a run | 0 false and 0 missed over the twelve runs; the eleven faults each fail a run | 0 false and 0 missed over the twelve runs; the 15 sign-off faults (the eleven of the ECO and four of the metal change) each fail a run | 0 false and 0 missed over the twelve runs; the eleven sign-off faults each fail a run | 0 false and 0 missed over the twelve runs; the eleven sign-off faults each fail a run | met |
+| Static IR drop per rail at SS | at most 2.5%, macros at 3.0 and 1.5 mW (3.3 and 1.65 mW for the grade) | 2.18% VDD, 2.09% VSS, point feeds at 30 um | 2.18% VDD, 2.09% VSS, point feeds at 30 um | 2.18% VDD, 2.10% VSS, point feeds at 30 um | 2.18% VDD, 2.10% VSS, point feeds at 30 um | 2.28% VDD, 2.27% VSS, point feeds at 30 um | 1.66% VDD, 1.94% VSS, point feeds at 26.6 um (35 a rail) | met |
+| Die | 1.5:1 at 52%, at most 62,170 um2; the derivative 203.58 um tall, at most 266.3 um wide and 54,220 um2 | 305.37 x 203.58 um (62,167 um2), core 296.73 x 194.94 um, released pins | same outline, pins and macros (frozen check against the closed layout) | same outline, pins and placement of every ECO cell (frozen check) | same outline, pins and base layers as the spare revision (frozen check) | same outline and pins (frozen check against the ECO layout) | 266.298 x 203.58 um (54,213 um2); ports and their order held by the frozen check, west and east pins at their released y and layer by the pin check | met |
+| Sensor keep-out, pin sides, macro orientation | as specified | floorplan check clean | floorplan check clean | floorplan check clean | floorplan check clean | floorplan check clean | floorplan check clean | met |
+| Signal routing | M1 to M7 | routing check passes, 0 router violations | routing check passes, 0 router violations, 2,425 nets rerouted | routing check passes, 0 router violations, 857 nets rerouted | routing check passes, 0 router violations, 32 nets rerouted on M2 to M6 | routing check passes, 0 router violations | routing check passes, 0 router violations | met |
+| SLVT share | at most 25% | 6.8% of 44,561 cells | 7.4% of 45,067 cells | 7.2% of 45,884 cells | 7.2% of 45,884 cells | 16.5% of 46,009 cells | 6.1% of 45,398 cells | met |
+| Full scan | 16 chains within 10% | 16 chains of 10,349 flops, all shift | 16 chains of 10,390 flops (646 to 659), all shift | 16 chains of 10,506 flops (647 to 675), 116 spare flops among them, all shift | as the spare revision, all shift | 16 chains of 10,390 flops, all shift | 16 chains of 10,390 flops, all shift | met |
+| ECO cells | at most 1,200 added for the ECO (specification, section 15.4); the spare revision's own goal is 900, the metal ECO's none | | 559 added, 53 removed, 138 resized, none moved | 817 added (spares, ties and hold buffers), none removed or moved | none added, removed or moved; the change uses 11 spare gates, a spare flop and a spare buffer | | | met |
+| Size | about 50,000 cells planned, corrected to about 30,000 after synthesis | 34,134 after synthesis; 44,561 in the final layout | 34,443 after synthesis; 45,067 in the final layout | 34,443 after synthesis; 45,884 in the final layout | 34,434 after synthesis; 45,884 in the final layout | 34,492 after synthesis; 46,009 in the final layout | 34,443 after synthesis; 45,398 in the final layout | recorded |
+| Clock tree | skew and insertion recorded (sign-off figures) | `clk` arrival 308 ps, skew 42.6 ps at SS | `clk` arrival 308 ps, skew 42.8 ps at SS | `clk` arrival 308 ps, skew 52.9 ps at SS; tapped leaves up to 16.3 ps later than in the ECO layout | `clk` arrival 308 ps, skew 52.9 ps at SS | `clk` arrival 326 ps, skew 36.3 ps at SS | `clk` arrival 309 ps, skew 34.0 ps at SS | recorded |
+| DRC, LVS, equivalence, gate-level runs, crossings | clean | pass | pass | pass | pass | pass | pass | met |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.1% and 98.0%; 28 of 30 and 16 of 20 | 99.1% and 98.1%; 28 of 30 and 16 of 20 | 99.1% and 98.1%; 28 of 30 and 16 of 20 | 99.1% and 98.1%; 28 of 30 and 17 of 20 | 99.2% and 98.1%; 28 of 30 and 16 of 20 | 99.2% and 98.1%; 28 of 30 and 16 of 20 | met |
+| Power at SS on the workload | not specified | 132.9 mW | 133.1 mW | 133.3 mW | 133.3 mW | 146.4 mW | 132.9 mW | recorded |
 
 ## Status
 
 The RTL on main carries the five mends, and the testbench a check of each
-that fails on the RTL of release 1.3 (record, section 2). The closed design,
-the 1.1 GHz grade and the compact derivative of the mended RTL each passed
-one whole sign-off with their figures recorded (runs 75, 76 and 77, commit
-49cc95f). Their release runs have not been made. The parity ECO, the spare
-revision and the metal ECO were laid out again on the new closed layout
-(runs 69 and 74) but have had no whole sign-off run with the patch fixes. On the ECO, the
-equivalence check first failed on names of clock gates and on a new
-register clocked by a moved register's gate, and the electrical check on
-two ports read without their buffer. The patch fixes leave the ECO layout of
-run 74 unchanged and make those checks and the frozen check pass (run 79,
-record, section 4). The spare revision's and the metal ECO's configurations
-do not compare against the renamed netlist yet.
-[signoff/pending](signoff/pending) is empty. The layout digests in
-[runs/layout_digests.csv](runs/layout_digests.csv) are those of the six
-layouts of the mended RTL.
+that fails on the RTL of release 1.3 (record, section 2). Each of the six
+levels laid out from it passed one whole sign-off with its figures
+recorded (runs 75, 76, 77, 80, 81 and 83; record, section 4). On the way,
+the equivalence checks of the three ECO levels met clock gates that
+synthesis names afresh, and now compare against netlists whose clock gates
+carry the layout's names; the ECO's patch gained two fixes; and the metal
+ECO's route now moves neighbouring nets last, after its first whole run
+(82) failed its goal of at most 40 nets rerouted with 42.
+The worst hold of the ECO and the spare revision is +1.2 ps, and of the
+metal ECO +1.3 ps, in the shift mode at FF. [signoff/pending](signoff/pending) is empty. The layout digests
+in [runs/layout_digests.csv](runs/layout_digests.csv) are those of the six
+layouts of the mended RTL. No release runs (`signoff run --release`) of
+these layouts have been made, so the last release is 1.3. The ECO, spare
+and metal scripts and patches all serve the new layouts, none is left over
+from the released ones.
 
 Release 1.3 is commit bbc6a14 and is complete. From one clean checkout of
 it, `make signoff` passed on all six layouts, each equal to its recorded
@@ -78,8 +82,7 @@ digest (runs 52 to 57), and every level passed its release run (runs 59 to
 release 1.2, unchanged by digest. Two release runs of the grade were lost
 with the machines that ran them, and the same checkout rebuilt the four
 layouts equal to their digests on each replacement (runs 64 and 66, release
-record, section 4). The commits after bbc6a14 add the records of those runs,
-the documents and the parallel-build fix of the ECO's patch stamp.
+record, section 4). Its RTL is that of release 1.3, before the five mends.
 The releases are listed in the table below with their records.
 
 | Release | Commit | Release runs | Added | Record |
@@ -104,10 +107,11 @@ is the die of 305.37 x 203.58 um with the core at (4.32, 4.32) to (301.05,
 [runs/release_1_2.rst](runs/release_1_2.rst), section 3.
 
 Known weaknesses, which stay open. Layout figures in this list are those
-of release 1.3.
+of release 1.3 where a line names no run.
 
 - Six mutants survive both testbenches, which catch 28 of 30 and 16 of 20
-  (runs 18 and 19, and the same six in run 75). The review, section 3, gives for each the reason from
+  (runs 18 and 19, and the same six in runs 75 to 81). The metal ECO's bench
+  also catches mutant 99, so five survive it (28 of 30 and 17 of 20, run 83). The review, section 3, gives for each the reason from
   the RTL and from hand-made copies traced through all twelve runs: one
   changes only cycle counts, one shows only in four-state simulation, where
   the project's four-state check fails on it, and four change no value at
@@ -145,7 +149,8 @@ of release 1.3.
   `make cancel-check`, not by a fault.
 - The ECO's patch script decides by random simulation which endpoints
   changed, and only sign-off's equivalence check proves the result. On the
-  mended RTL that check found two faults of the patch (Status).
+  mended RTL that check found two faults of the patch (record of the
+  mends, section 4).
 - Sign-off charges each macro at its Liberty power plus the power stated for
   it, more than twice the stated macro power, so the drop figures are
   conservative.
@@ -166,13 +171,19 @@ of release 1.3.
   against +30.1 ps for the ECO at 1.0 GHz.
 - The derivative's feed map (26.6 um, 35 points a rail) is a requirement on
   the chip that differs from the released 30 um grid.
-- Only 125 of 2,168 register leaves of the spare revision are ungated, hold
+- Only 161 of 2,638 register leaves of the spare revision are ungated, hold
   no port register and no near-critical path, so some spare flops are tapped
-  up to 56 um from their leaf. The tapped `clk` leaves arrive up to 11.9 ps
-  later than in the ECO layout, the register skew at SS rose from 32.4 to
-  36.6 ps, and a spare flop arrives up to 25.9 ps after the registers of its
-  clock around it (`make spare-taps`). An ECO that uses such a flop must read
-  its arrival first.
+  up to 50 um from their leaf (run 74). The tapped leaves arrive up to
+  16.3 ps later than in the ECO layout, the register skew at SS rose from
+  42.8 to 52.9 ps (runs 80 and 81), and a spare flop arrives up to 42.1 ps
+  after the registers of its clock around it (`make spare-taps`). Which
+  registers set the skew figure was not traced. An ECO that uses such a
+  flop must read its arrival first.
+- The parity ECO and the spare revision keep +1.2 ps of hold, in the shift
+  mode at FF (runs 80 and 81), against +3.9 ps for the ECO of release 1.3.
+- The router moves wires of neighbouring nets to make way for new ones. The
+  metal ECO names every routed net to it first, and it still moved three
+  (run 83); nothing holds a neighbour in place.
 - The metal ECO's nets are found by random simulation of the spare
   revision's netlist (4,096 cycles with addresses drawn mostly from the
   register offsets), and only the sign-off's equivalence and RTL checks
@@ -197,8 +208,8 @@ The test command, which CI runs from a clean checkout, is:
     bash .ci/run
 
 It runs the model's self-test and the checks listed below. It took
-26 min 55 s on this machine at commit 4349416, with two whole sign-off
-runs beside it.
+34 min 20 s on this machine at commit ec2fc8f, with one whole sign-off
+run beside it.
 
 | Layout | Checks in CI |
 |---|---|
