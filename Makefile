@@ -403,11 +403,17 @@ BENCH_FILES := tb/hawfinch_tb_pkg.sv tb/hawfinch_tb.sv
 
 .PHONY: guard-check
 
+# bench_top: the bench inside the top $(1), built in the folder $(2) from
+# the rule's inputs
+define bench_top
+	@mkdir -p $(2)
+	$(SIM_BUILD) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(1) \
+	    -Mdir $(2)/obj -o $(1) $^ > $(2)/build.log 2>&1 \
+	    || (tail -20 $(2)/build.log; exit 1)
+endef
+
 $(GUARD_BIN): $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tests/guard/hawfinch_guard_tb.sv
-	@mkdir -p $(GUARD_DIR)
-	$(SIM_BUILD) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module hawfinch_guard_tb \
-	    -Mdir $(GUARD_DIR)/obj -o hawfinch_guard_tb $^ > $(GUARD_DIR)/build.log 2>&1 \
-	    || (tail -20 $(GUARD_DIR)/build.log; exit 1)
+	$(call bench_top,hawfinch_guard_tb,$(GUARD_DIR))
 
 guard-check: $(GUARD_BIN)
 	@timeout 300 $(GUARD_BIN) $(GUARD_RUN) +cases=$(GUARD_CASES) +period_ns=1.0 > $(GUARD_DIR)/guard.log 2>&1; \
@@ -420,6 +426,21 @@ guard-check: $(GUARD_BIN)
 	    grep -o 'watchdog: no transfer since cycle [0-9]*' $(GUARD_DIR)/guard_off.log \
 	    || { echo "guard-check: FAIL, the vectors pass with the guard removed"; exit 1; }
 	@echo "guard-check: PASS"
+
+# Cycles per CTU of photographic and noise content: the bench runs inside a
+# top that prints each CTU's cycles. CYCLES_ARGS takes the script's options,
+# such as --low 10000 --high 14900 to check the range of the specification.
+CYCLES_DIR   = $(BUILD)/cycles
+CYCLES_BIN   = $(CYCLES_DIR)/obj/hawfinch_cycles_tb
+CYCLES_ARGS ?=
+
+.PHONY: ctu-cycles
+
+$(CYCLES_BIN): $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tests/throughput/hawfinch_cycles_tb.sv
+	$(call bench_top,hawfinch_cycles_tb,$(CYCLES_DIR))
+
+ctu-cycles: $(CYCLES_BIN) scripts/ctu_cycles.py
+	python3 scripts/ctu_cycles.py --bin $(CYCLES_BIN) --out $(CYCLES_DIR)/runs --jobs $(NUM_CORES) $(CYCLES_ARGS)
 
 # ----------------------------------------------------------------------------
 # Window parity ECO: sources
