@@ -539,10 +539,12 @@ one reserved issue per beat for the group's first compare. The chain walker
 follows one link per cycle, and up to three searches are in flight.
 Photographic content has about four links per head and almost no strings, so
 every position is searched. Such a CTU is then limited by the chain read
-port, which serves one link per cycle for all searches, and costs 10,000 to
-14,600 cycles (the throughput record gives 83% of the port busy on the
-slowest CTU). Desktop content is mostly long strings, which skip the positions that
-they cover.
+port, which serves one link per cycle for all searches (83% busy on the
+workload's slowest CTU, by the throughput record). It costs 10,000 to 14,900
+cycles, and about 8,500 without a left CTU (run 84: 60,000 CTUs of noisy
+gradients and of uniform noise, and the workload's photographic CTUs).
+Desktop content is mostly long strings, which skip the positions that they
+cover.
 
 11.2 Workload
 -------------
@@ -683,25 +685,23 @@ compare loop at 1.0 GHz, and avoids the two-cycle first operand that C = 16
 needs. Nothing is added to reach a size. SLVT cells are limited to 25% of the
 total.
 
-The corrected size counts the cells after synthesis. The RTL of release 1.3
-gave 34,166 cells there, of which 10,342 were flip-flops and 1,557 clock
-gates. The layout adds scan, the clock trees and repair, and its final
-netlist held 44,786 cells (run 13), made up as given in the table below,
-with 13,000 taps besides. The mended RTL gives @SYNTH@ cells after synthesis
-and 44,595 in the final layout (run 69).
+The corrected size counts the cells after synthesis, where the RTL gives
+34,134 cells (run 75). The layout adds scan, the clock trees and repair, and
+the closed design's final netlist holds 44,561 cells (run 74), made up as
+given in the table below, with 13,000 taps besides.
 
 =====================  =======
 Kind                   Cells
 =====================  =======
-Logic                  22,437
-Scan flip-flops        10,342
-Clock gates            1,557
+Logic                  22,366
+Scan flip-flops        10,349
+Clock gates            1,558
 Lockup latch           1
-Clock tree buffers     2,548
-Hold buffers           1,740
-Repair buffers         5,784
-Port buffers           377
-Total                  44,786
+Clock tree buffers     3,101
+Hold buffers           1,422
+Repair buffers         5,389
+Port buffers           375
+Total                  44,561
 =====================  =======
 
 15. Window parity ECO

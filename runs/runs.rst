@@ -867,3 +867,14 @@ named in the last column give the cause and the fix.
      - 0
      - 7,813
      - Five RTL mends: source stop, completions and padding
+   * - 84
+     - cycles per CTU on the bench (``make ctu-cycles``), no layout: 3,000
+       rows of 20 photographic or noise CTUs and the workload's
+       photographic CTUs; range check 10,000 to 14,900 passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Throughput of the first RTL

@@ -137,3 +137,37 @@ lazy search at p + 1. Measured and not taken: p + 2 in the third slot outside
 runs coded alone (7,925), an early search at the end of a string (about 12
 cycles), a fourth compare thread (no change). The margin on the budget is
 1.8%.
+
+Photographic and noise content
+==============================
+
+Run 84, at commit d2b9808, counts the cycles of each CTU on the mended RTL
+with ``make ctu-cycles``: the bench in its workload profile (source and
+reconstructed streams always valid, entropy coder always ready, reset
+settings at depth 8) inside a top that prints every CTU's cycles from its
+first accepted source beat to its last syntax word, and checks every syntax
+word against the model. Each of 3,000 runs codes one row of 20 CTUs from a
+core reset, so its first CTU has no left CTU. Photographic CTUs are smooth
+gradients with noise of plus or minus 4, pixel (x, y) = (R0 + x/2 + n1, G0 +
+y/2 + n2, B0 + (x + y)/4 + n3), with R0, G0 and B0 drawn from 0 to 199 once
+per CTU and n1, n2 and n3 from 0 to 8 per pixel; noise CTUs hold uniform
+random 24-bit pixels. The figures are given in the table below.
+
+================================  ======  ======  ========  ======
+CTUs                              Count   Least   Mean      Most
+================================  ======  ======  ========  ======
+Photographic, with a left CTU     47,500  14,048  14,444.0  14,864
+Photographic, first after reset   2,500   8,260   8,500.6   8,741
+Noise, with a left CTU            9,500   14,097  14,442.1  14,792
+Noise, first after reset          500     8,303   8,503.3   8,683
+Workload, CTUs 7, 8 and 9         3       10,525  11,748.7  14,006
+================================  ======  ======  ========  ======
+
+The workload's photographic CTUs are partly photograph (81%, 100% and 62%
+of their pixels) and set the low end of the range in the specification,
+section 11.1; the sample sets the high end. The run passed the range check
+``CYCLES_ARGS="--low 10000 --high 14900"``. Of the CTUs with a left CTU,
+2,867 photographic and 536 noise CTUs took more than 14,600 cycles. The
+check fails on a range that the workload's CTU 9 misses (``--low 10600``)
+and on a bench that does not run. An earlier run of the first 600 rows gave
+the same cycles on each of its 12,000 CTUs.

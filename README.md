@@ -73,7 +73,10 @@ in [runs/layout_digests.csv](runs/layout_digests.csv) are those of the six
 layouts of the mended RTL. No release runs (`signoff run --release`) of
 these layouts have been made, so the last release is 1.3. The ECO, spare
 and metal scripts and patches all serve the new layouts, none is left over
-from the released ones.
+from the released ones. The cycle range of photographic CTUs in the specification,
+section 11.1, rests on run 84 at commit d2b9808: 60,000 CTUs coded on the
+bench by `make ctu-cycles` (throughput record, section on photographic and
+noise content).
 
 Release 1.3 is commit bbc6a14 and is complete. From one clean checkout of
 it, `make signoff` passed on all six layouts, each equal to its recorded
